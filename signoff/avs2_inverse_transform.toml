@@ -1,0 +1,19 @@
+include = "signoff/avs2_inverse_transform.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/synth/netlist.v"
+odb = "build/flow/final/final.odb"
+gds = "build/flow/final/final.gds"
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["macros/fakeregfile_128x64.sv"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
