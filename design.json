@@ -7,6 +7,8 @@
     "rtl/coefficient_intake.sv",
     "rtl/line_buffer.sv",
     "rtl/secondary_transform.sv",
+    "rtl/butterfly_8.sv",
+    "rtl/mac_lane.sv",
     "rtl/pass_engine.sv",
     "rtl/sram_1r1w.sv",
     "rtl/transpose_memory.sv",
@@ -16,22 +18,62 @@
     "rtl/avs2_inverse_transform.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "core_clk", "period_ns": 0.943, "target_ns": 0.943}],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": true},
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 0.943,
+      "target_ns": 0.943
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "avs2_inverse_transform_tb",
-    "files": ["tb/avs2_inverse_transform_tb.sv"],
+    "files": [
+      "tb/avs2_inverse_transform_tb.sv"
+    ],
     "inc": [],
-    "data": ["tb/vectors"],
+    "data": [
+      "tb/vectors"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=shapes",
+      "+test=secondary",
+      "+test=config",
+      "+test=errors",
+      "+test=backpressure",
+      "+test=reset",
+      "+test=dr1",
+      "+test=dr2",
+      "+test=workload"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/avs2_itx.py",
-  "macros": ["fakeregfile_128x64"],
+  "macros": [
+    "fakeregfile_128x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.tcl", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": ["GB/T 33475.2 Information technology, Advanced coding of audio and video, Part 2: Video", "Design of Unified Inverse Transformer for HEVC and VP9"]}
+  "flow": {
+    "config": "flow/config.tcl",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "GB/T 33475.2 Information technology, Advanced coding of audio and video, Part 2: Video",
+      "Design of Unified Inverse Transformer for HEVC and VP9"
+    ]
+  }
 }

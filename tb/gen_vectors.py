@@ -1,0 +1,450 @@
+#!/usr/bin/env python3
+# Testbench vector generator
+
+import argparse
+import pathlib
+import random
+import sys
+
+import numpy as np
+
+sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent.parent / "model"))
+import avs2_itx as itx  # noqa: E402
+
+# Entry kinds, bits 3:0 of the operation byte
+BEAT = 0
+HEADER = 1
+ILLEGAL = 2
+COMMAND = 3
+
+# Entry flags
+LAST_BEAT = 1 << 4
+MEASURED = 1 << 5
+GROUP_32X32 = 1 << 6
+GROUP_64X64 = 2 << 6
+
+# Bench commands, bits 63:56 of a command entry
+WAIT_IDLE = 0x01
+ARM_RESET = 0x02
+RESET_POINT = 0x03
+READY_MODE = 0x04
+GAP_RATE = 0x05
+LATENCY_LIMIT = 0x06
+REPORT_FIGURES = 0x07
+END = 0xFF
+
+READY_HIGH = 0
+READY_RANDOM = 1
+READY_LOW = 2
+
+# Bench array sizes
+ENTRY_LIMIT = 1 << 16
+EXPECTED_LIMIT = 1 << 16
+
+COMMAND_LINE = "python3 tb/gen_vectors.py"
+
+
+class Run:
+    def __init__(self, name, seed):
+        self.name = name
+        self.random = random.Random(seed)
+        self.numbers = np.random.default_rng(seed)
+        self.partition = itx.Partition()
+        self.entries = []
+        self.expected = []
+        self.blocks = 0
+
+    # Entries
+
+    def entry(self, operation, data):
+        self.entries.append((operation, data & (2 ** 64 - 1)))
+
+    def command(self, code, argument=0):
+        self.entry(COMMAND, (code << 56) | argument)
+
+    def push(self, word):
+        beats = self.partition.push(word)
+        if beats is not None:
+            self.expected += beats
+
+    def config(self, bit_depth=8, clip_on=1, bypass=0):
+        word = itx.encode_config(bit_depth, clip_on, bypass)
+        self.entry(BEAT, word)
+        self.push(word)
+
+    def block(self, header, coefficients, group=0):
+        assert not self.partition.error
+        word = itx.encode_header(header)
+        assert itx.leading_beat_error(word) is None
+        operation = HEADER | group
+        if (header.shape == 0 and header.intra_luma and header.direction
+                and not self.partition.configuration.bypass):
+            operation |= MEASURED
+        self.entry(operation, word)
+        before = len(self.expected)
+        self.push(word)
+        beats = itx.coefficient_beats(coefficients)
+        for index, beat in enumerate(beats):
+            self.entry(BEAT | (LAST_BEAT if index == len(beats) - 1 else 0), beat)
+            self.push(beat)
+        assert len(self.expected) - before == itx.SHAPES[header.shape].residual_beats
+        self.blocks += 1
+
+    def illegal(self, word):
+        assert itx.leading_beat_error(word) is not None
+        self.entry(ILLEGAL, word)
+        self.push(word)
+        assert self.partition.error
+
+    def garbage(self, count):
+        # Beats after an error, which the partition must discard
+        for _ in range(count):
+            choice = self.random.randrange(4)
+            if choice == 0:
+                word = itx.encode_header(self.random_header(self.random.randrange(11)))
+            elif choice == 1:
+                word = itx.encode_config(self.random.choice([8, 10]), 1, 0)
+            else:
+                word = self.random.getrandbits(64)
+            self.entry(BEAT, word)
+            self.push(word)
+
+    def arm_reset(self, delay, length, on_transfer=False):
+        # The bench counts the delay from here, and drops whatever it has not sent at the reset
+        self.command(ARM_RESET, (delay << 16) | (length << 8) | int(on_transfer))
+
+    def reset_point(self):
+        self.command(RESET_POINT)
+        self.partition.reset()
+
+    def idle_reset(self, length):
+        self.command(WAIT_IDLE)
+        self.arm_reset(0, length)
+        self.reset_point()
+
+    # Blocks
+
+    def random_header(self, shape, intra_luma=None, direction=None):
+        if intra_luma is None:
+            intra_luma = self.random.random() < 0.5
+        if intra_luma:
+            intra, luma = 1, 1
+            mode = self.random.randrange(33)
+            if direction is None:
+                direction = self.random.randrange(4)
+        else:
+            intra, luma = self.random.choice([(0, 0), (0, 1), (1, 0)])
+            mode = 0
+            direction = 0
+        return itx.Header(shape, intra, luma, mode, direction)
+
+    def coefficients(self, shape, pattern):
+        shape = itx.SHAPES[shape]
+        size = (shape.coefficient_height, shape.coefficient_width)
+        numbers = self.numbers
+        if pattern == "full":
+            return numbers.integers(-32768, 32768, size)
+        if pattern == "small":
+            values = numbers.integers(-256, 257, size)
+            return values * (numbers.random(size) < 0.3)
+        if pattern == "moderate":
+            values = numbers.integers(-2048, 2049, size)
+            return values * (numbers.random(size) < 0.6)
+        if pattern == "maximum":
+            return np.full(size, 32767)
+        if pattern == "minimum":
+            return np.full(size, -32768)
+        if pattern == "alternating":
+            rows, columns = np.indices(size)
+            return np.where((rows + columns) % 2 == 0, 32767, -32768)
+        if pattern == "extreme":
+            return numbers.choice([-32768, 32767], size)
+        if pattern == "dc":
+            values = np.zeros(size, dtype=np.int64)
+            values[0, 0] = numbers.integers(-32768, 32768)
+            return values
+        raise ValueError(pattern)
+
+    # Files
+
+    def write(self, directory):
+        self.command(END)
+        assert len(self.entries) <= ENTRY_LIMIT, self.name
+        assert len(self.expected) <= EXPECTED_LIMIT, self.name
+        stimulus = directory / f"{self.name}_in.hex"
+        with stimulus.open("w") as handle:
+            handle.write(f"// generated by {COMMAND_LINE}, run {self.name}\n")
+            for operation, data in self.entries:
+                handle.write(f"{operation:02x}{data:016x}\n")
+        expected = directory / f"{self.name}_out.hex"
+        with expected.open("w") as handle:
+            handle.write(f"// generated by {COMMAND_LINE}, run {self.name}\n")
+            for word in self.expected:
+                handle.write(f"{word:011x}\n")
+        print(f"{self.name}: {self.blocks} blocks, {len(self.entries)} entries, "
+              f"{len(self.expected)} residual beats")
+
+
+ALL_SHAPES = sorted(itx.SHAPES)
+LARGE_SHAPES = {3, 4}
+PATTERNS = ["full", "small", "maximum", "minimum", "alternating", "extreme"]
+
+
+def run_shapes():
+    run = Run("shapes", 11)
+    for depth in (8, 10):
+        run.config(depth, 1, 0)
+        for shape in ALL_SHAPES:
+            patterns = ["full", "small", "extreme"] if shape in LARGE_SHAPES else PATTERNS
+            for pattern in patterns:
+                header = run.random_header(shape, intra_luma=run.random.random() < 0.3, direction=0)
+                run.block(header, run.coefficients(shape, pattern))
+    run.command(WAIT_IDLE)
+    return run
+
+
+def run_secondary():
+    run = Run("secondary", 12)
+    for depth in (8, 10):
+        run.config(depth, 1, 0)
+
+        # Every code on 4x4, with inter and chroma blocks between
+        for direction in range(4):
+            for pattern in ["full", "small", "extreme", "dc"]:
+                header = run.random_header(0, intra_luma=True, direction=direction)
+                run.block(header, run.coefficients(0, pattern))
+            run.block(run.random_header(0, intra_luma=False), run.coefficients(0, "small"))
+
+        # Each direction on every other shape
+        for shape in ALL_SHAPES[1:]:
+            for direction in (1, 2, 3):
+                pattern = ["full", "small", "extreme"][(shape + direction) % 3]
+                if shape not in LARGE_SHAPES:
+                    run.block(run.random_header(shape, True, direction), run.coefficients(shape, "dc"))
+                run.block(run.random_header(shape, True, direction), run.coefficients(shape, pattern))
+    run.command(WAIT_IDLE)
+    return run
+
+
+def run_config():
+    run = Run("config", 13)
+
+    # Bypass on every shape
+    run.config(8, 1, 1)
+    for shape in ALL_SHAPES:
+        run.block(run.random_header(shape), run.coefficients(shape, "full"))
+        if shape not in LARGE_SHAPES:
+            run.block(run.random_header(shape), run.coefficients(shape, "small"))
+
+    # Clip off on every shape at both depths
+    for depth in (8, 10):
+        run.config(depth, 0, 0)
+        for shape in ALL_SHAPES:
+            patterns = ["extreme"] if shape in LARGE_SHAPES else ["extreme", "maximum", "full"]
+            for pattern in patterns:
+                run.block(run.random_header(shape), run.coefficients(shape, pattern))
+
+    # A new configuration before every block, with blocks in flight
+    for index in range(60):
+        depth = run.random.choice([8, 10])
+        clip_on = run.random.randrange(2)
+        bypass = int(run.random.random() < 0.3)
+        run.config(depth, clip_on, bypass)
+        if index % 7 == 0:
+            run.config(run.random.choice([8, 10]), run.random.randrange(2), run.random.randrange(2))
+            run.config(depth, clip_on, bypass)
+        shape = run.random.choice(ALL_SHAPES[:3] + ALL_SHAPES[5:9] if index % 10 else ALL_SHAPES)
+        pattern = run.random.choice(["full", "small", "extreme"])
+        run.block(run.random_header(shape), run.coefficients(shape, pattern))
+    run.command(WAIT_IDLE)
+    return run
+
+
+def illegal_beats(generator):
+    beats = []
+
+    # Unknown kinds
+    for kind in (0x0, 0xF, 0x3, 0x5, 0x9, 0xE):
+        beats.append((kind << 60) | generator.getrandbits(60))
+
+    # Configuration packets
+    beats.append(itx.encode_config(8, 1, 0) | 1 << generator.randrange(6, 60))
+    beats.append(itx.encode_config(10, 1, 0) | 1 << 59)
+    for depth in (0, 9, 12, 15):
+        beats.append(itx.encode_config(depth, 1, 0))
+
+    # Headers
+    header = itx.encode_header(itx.Header(2))
+    beats.append(header | 1 << generator.randrange(14, 60))
+    beats.append(header | 1 << 14)
+    for shape in (11, 15):
+        beats.append(itx.encode_header(itx.Header(shape)))
+    for mode in (33, 63):
+        beats.append(itx.encode_header(itx.Header(1, 1, 1, mode, 0)))
+    for intra, luma, shape in ((0, 1, 1), (1, 0, 0), (0, 0, 3)):
+        beats.append(itx.encode_header(itx.Header(shape, intra, luma, 0, generator.randrange(1, 4))))
+    return beats
+
+
+def run_errors():
+    run = Run("errors", 14)
+    small_shapes = [0, 1, 2, 5, 6, 7, 8]
+    for index, word in enumerate(illegal_beats(run.random)):
+        run.command(READY_MODE, (READY_RANDOM if index % 2 else READY_HIGH) | (128 << 8))
+
+        # Earlier blocks still in flight when the illegal beat arrives
+        run.config(run.random.choice([8, 10]), 1, int(index % 5 == 4))
+        shapes = [3 if index % 4 == 0 else run.random.choice(small_shapes),
+                  run.random.choice(small_shapes), 0]
+        for shape in shapes:
+            run.block(run.random_header(shape), run.coefficients(shape, "full"))
+        run.illegal(word)
+        run.garbage(40)
+        run.command(READY_MODE, READY_HIGH)
+        run.idle_reset(2 + index % 3)
+    run.config(10, 1, 0)
+    run.block(run.random_header(1), run.coefficients(1, "full"))
+    run.command(WAIT_IDLE)
+    return run
+
+
+def mixed_block(run, shapes, patterns):
+    shape = run.random.choice(shapes)
+    run.block(run.random_header(shape), run.coefficients(shape, run.random.choice(patterns)))
+
+
+def run_backpressure():
+    run = Run("backpressure", 15)
+    small = [0, 0, 0, 1, 1, 2, 5, 6, 7, 8]
+    every = small + [9, 10, 3, 4]
+    settings = [(128, 64, every), (26, 0, small), (230, 128, every), (128, 200, small + [9, 10])]
+    for ready_chance, gap_chance, shapes in settings:
+        run.command(READY_MODE, READY_RANDOM | (ready_chance << 8))
+        run.command(GAP_RATE, gap_chance << 8)
+        for index in range(14):
+            if index % 5 == 0:
+                run.config(run.random.choice([8, 10]), run.random.randrange(2), int(index == 10))
+            mixed_block(run, shapes, ["full", "small", "extreme"])
+    run.command(WAIT_IDLE)
+    return run
+
+
+def run_reset():
+    run = Run("reset", 16)
+
+    # Mid-traffic reset with the output stalled
+    run.config(10, 0, 0)
+    run.command(READY_MODE, READY_LOW)
+    run.arm_reset(700, 3)
+    for shape in (3, 1, 0, 2, 0, 8, 4):
+        run.block(run.random_header(shape, True), run.coefficients(shape, "full"))
+    run.reset_point()
+
+    # Beat in the first cycle after reset, at the reset configuration
+    run.command(READY_MODE, READY_HIGH)
+    for shape in (0, 1, 2, 9):
+        run.block(run.random_header(shape), run.coefficients(shape, "full"))
+    run.block(run.random_header(0, True, 2), run.coefficients(0, "full"))
+    run.command(WAIT_IDLE)
+
+    # Reset at an edge that transfers a coefficient beat
+    run.config(8, 1, 1)
+    run.command(READY_MODE, READY_RANDOM | (128 << 8))
+    run.arm_reset(150, 1, on_transfer=True)
+    for shape in (1, 2, 3, 0, 1):
+        run.block(run.random_header(shape), run.coefficients(shape, "full"))
+    run.reset_point()
+    run.command(READY_MODE, READY_HIGH)
+    for shape in (3, 0):
+        run.block(run.random_header(shape), run.coefficients(shape, "full"))
+    run.command(WAIT_IDLE)
+
+    # Reset while idle
+    run.config(10, 0, 0)
+    run.block(run.random_header(1), run.coefficients(1, "full"))
+    run.idle_reset(5)
+    for shape in (1, 0, 6):
+        run.block(run.random_header(shape), run.coefficients(shape, "full"))
+    run.command(WAIT_IDLE)
+
+    # Mid-traffic reset while the output runs, then a long reset
+    run.config(10, 1, 0)
+    run.arm_reset(400, 12)
+    for shape in (4, 2, 0):
+        run.block(run.random_header(shape), run.coefficients(shape, "full"))
+    run.reset_point()
+    run.block(run.random_header(10), run.coefficients(10, "full"))
+    run.block(run.random_header(0, True, 3), run.coefficients(0, "full"))
+    run.command(WAIT_IDLE)
+    return run
+
+
+def run_dr1():
+    run = Run("dr1", 17)
+    run.config(10, 1, 0)
+    for index in range(12):
+        shape = 3 if index % 2 == 0 else 4
+        run.block(run.random_header(shape), run.coefficients(shape, "moderate"))
+    run.command(WAIT_IDLE)
+    return run
+
+
+def run_dr2():
+    run = Run("dr2", 18)
+    run.command(LATENCY_LIMIT, 18)
+    sequences = [[3], [1], [4], [2, 0], [3, 0], [9, 5], [0], [7, 1]]
+    for index, ahead in enumerate(sequences):
+        run.config(run.random.choice([8, 10]), 1, int(index == 4))
+        for shape in ahead:
+            direction = 0 if shape == 0 else None
+            run.block(run.random_header(shape, direction=direction), run.coefficients(shape, "moderate"))
+        if index == 4:
+            run.config(8, 1, 0)
+        for _ in range(1 + index % 2):
+            run.block(run.random_header(0, True, run.random.randrange(1, 4)), run.coefficients(0, "full"))
+        run.command(WAIT_IDLE)
+    return run
+
+
+def run_workload():
+    run = Run("workload", 19)
+    run.config(10, 1, 0)
+
+    # Back-to-back 32x32 stream
+    for _ in range(10):
+        run.block(run.random_header(3), run.coefficients(3, "moderate"), GROUP_32X32)
+    run.command(WAIT_IDLE)
+
+    # Back-to-back 64x64 stream
+    for _ in range(8):
+        run.block(run.random_header(4), run.coefficients(4, "moderate"), GROUP_64X64)
+    run.command(WAIT_IDLE)
+
+    # Intra luma 4x4 blocks with a direction behind large and small blocks
+    for shape in (3, 4, 2, 1, 9, 10, 7, 8, 5, 6, 3, 0):
+        run.block(run.random_header(shape), run.coefficients(shape, "moderate"))
+        for _ in range(1 + shape % 2):
+            run.block(run.random_header(0, True, run.random.randrange(1, 4)), run.coefficients(0, "moderate"))
+    run.command(WAIT_IDLE)
+    run.command(REPORT_FIGURES)
+    return run
+
+
+RUNS = [run_shapes, run_secondary, run_config, run_errors, run_backpressure, run_reset,
+        run_dr1, run_dr2, run_workload]
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--out", default=str(pathlib.Path(__file__).resolve().parent / "vectors"))
+    arguments = parser.parse_args()
+    directory = pathlib.Path(arguments.out)
+    directory.mkdir(parents=True, exist_ok=True)
+    for build in RUNS:
+        build().write(directory)
+    total = sum(path.stat().st_size for path in directory.glob("*.hex"))
+    print(f"total {total / 1e6:.2f} MB in {directory}")
+
+
+if __name__ == "__main__":
+    main()
