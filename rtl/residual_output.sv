@@ -1,0 +1,154 @@
+// Residual output
+
+module residual_output (
+  input  logic clk,
+  input  logic reset,
+  input  logic core_rst_n,
+
+  input  logic order_valid,
+  input  logic order_path,
+  output logic order_pop,
+
+  input  logic main_residual_valid,
+  output logic main_residual_ready,
+  input  logic [43:0] main_residual_data,
+  input  logic main_residual_last,
+
+  input  logic small_residual_valid,
+  output logic small_residual_ready,
+  input  logic [43:0] small_residual_data,
+  input  logic small_residual_last,
+
+  output logic residual_valid,
+  input  logic residual_ready,
+  output logic [43:0] residual_data,
+
+  output logic main_block_done,
+  output logic output_empty
+);
+
+  // Output FIFO
+  logic [43:0] fifo_data [16];
+  logic fifo_main_last [16];
+  logic [3:0] fifo_write;
+  logic [3:0] fifo_read;
+  logic [4:0] fifo_count;
+  logic fifo_room;
+  logic fifo_push;
+  logic fifo_pop;
+  logic [43:0] push_data;
+  logic push_main_last;
+
+  assign fifo_room = !fifo_count[4];
+
+  // Merge the two paths in header order
+  logic take_main;
+  logic take_small;
+
+  assign main_residual_ready = order_valid && !order_path && fifo_room;
+  assign small_residual_ready = order_valid && order_path && fifo_room;
+  assign take_main = main_residual_valid && main_residual_ready;
+  assign take_small = small_residual_valid && small_residual_ready;
+  assign fifo_push = take_main || take_small;
+  assign push_data = order_path ? small_residual_data : main_residual_data;
+  assign push_main_last = !order_path && main_residual_last;
+  assign order_pop = (take_main && main_residual_last) || (take_small && small_residual_last);
+
+  always_ff @(posedge clk) begin
+    if (fifo_push) begin
+      fifo_data[fifo_write] <= push_data;
+      fifo_main_last[fifo_write] <= push_main_last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      fifo_write <= 4'd0;
+      fifo_read <= 4'd0;
+      fifo_count <= 5'd0;
+    end else begin
+      if (fifo_push) begin
+        fifo_write <= fifo_write + 4'd1;
+      end
+      if (fifo_pop) begin
+        fifo_read <= fifo_read + 4'd1;
+      end
+      fifo_count <= fifo_count + {4'd0, fifo_push} - {4'd0, fifo_pop};
+    end
+  end
+
+  // Output pair
+  logic [43:0] pair_data [2];
+  logic [1:0] pair_main_last;
+  logic [1:0] pair_valid;
+  logic [1:0] pair_valid_next;
+  logic read_pointer;
+  logic read_pointer_next;
+  logic fill_pointer;
+  logic transfer;
+  logic [1:0] stale_last;
+
+  // Refill only from registered state, so that residual_ready reaches no FIFO logic
+  assign fifo_pop = !pair_valid[fill_pointer] && (fifo_count != 5'd0);
+  assign transfer = residual_valid && residual_ready;
+  assign read_pointer_next = read_pointer ^ transfer;
+
+  always_comb begin
+    for (int i = 0; i < 2; i++) begin
+      pair_valid_next[i] = (pair_valid[i] && !(transfer && (read_pointer == 1'(i))))
+                           || (fifo_pop && (fill_pointer == 1'(i)));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fifo_pop) begin
+      pair_data[fill_pointer] <= fifo_data[fifo_read];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      pair_valid <= 2'b00;
+      read_pointer <= 1'b0;
+      fill_pointer <= 1'b0;
+    end else begin
+      pair_valid <= pair_valid_next;
+      read_pointer <= read_pointer_next;
+      if (fifo_pop) begin
+        fill_pointer <= !fill_pointer;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    residual_valid <= core_rst_n && !reset && pair_valid_next[read_pointer_next];
+  end
+
+  assign residual_data = pair_data[read_pointer];
+
+  // Block done a cycle after its last beat has left the pair
+  always_comb begin
+    for (int i = 0; i < 2; i++) begin
+      stale_last[i] = !pair_valid[i] && pair_main_last[i];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      pair_main_last <= 2'b00;
+      main_block_done <= 1'b0;
+    end else begin
+      for (int i = 0; i < 2; i++) begin
+        if (fifo_pop && (fill_pointer == 1'(i))) begin
+          pair_main_last[i] <= fifo_main_last[fifo_read];
+        end else if (stale_last[i]) begin
+          pair_main_last[i] <= 1'b0;
+        end
+      end
+      main_block_done <= stale_last != 2'b00;
+    end
+  end
+
+  assign output_empty = (fifo_count == 5'd0) && (pair_valid == 2'b00);
+
+endmodule
