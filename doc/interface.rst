@@ -297,7 +297,7 @@ The hold of the intra luma 4x4 block with the secondary transform costs the send
 Status
 ------
 
-``status_idle`` is high when the partition holds no block anywhere, no coefficient beat of a block is outstanding, and no residual beat waits. ``status_error`` is described under `Errors`_.
+``status_idle`` is high when the partition holds no block and no beat anywhere, and no residual beat waits. It falls after every edge that transfers a beat on the coefficient port, including a configuration packet, and rises again at most a few cycles after the last residual beat of the last block has been transferred. ``status_error`` is described under `Errors`_.
 
 Reset
 -----
