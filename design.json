@@ -8,6 +8,7 @@
     "rtl/line_buffer.sv",
     "rtl/secondary_transform.sv",
     "rtl/butterfly_8.sv",
+    "rtl/mac_adder.sv",
     "rtl/mac_lane.sv",
     "rtl/pass_engine.sv",
     "rtl/sram_1r1w.sv",

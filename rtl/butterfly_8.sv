@@ -3,58 +3,254 @@
 module butterfly_8
   import transform_pkg::*;
 #(
-  parameter int RESULT_BITS = 24
+  parameter int PART_BITS = 23
 ) (
   input  logic clk,
+  input  logic reset,
 
-  input  logic [8*COEFF_BITS-1:0] sample,
-  input  logic [11:0] rounding,
+  // Sample load from the held line
+  input  logic [MAX_POINTS*COEFF_BITS-1:0] line_data,
+  input  logic [3:0] line_size_hot,
+  input  logic [11:0] line_rounding,
+  input  logic load_wanted_next,
+  output logic load,
 
-  output logic [8*RESULT_BITS-1:0] result
+  // Staged even and odd parts, entry n of the eight-point transform
+  output logic [4*PART_BITS-1:0] staged_even,
+  output logic [4*PART_BITS-1:0] staged_odd,
+  output logic staged_full_next,
+  input  logic staged_take,
+  input  logic staged_take_next,
+  output logic staged_done,
+  output logic staged_wait,
+  output logic load_wait,
+
+  output logic active
 );
 
-  localparam int PART_BITS = 23;
+  // The even half of a line is the next smaller transform of its even
+  // positions ("Design of Unified Inverse Transformer for HEVC and VP9",
+  // Section II). Every length therefore feeds this eight-point unit with
+  // the positions 0, N/8, 2N/8 and so on. A four-point line sits on the
+  // even inputs, and its odd inputs read positions that the source clears.
 
-  logic signed [COEFF_BITS-1:0] y [8];
-  logic signed [PART_BITS-1:0] even_even [2];
-  logic signed [PART_BITS-1:0] even_odd [2];
-  logic signed [PART_BITS-1:0] odd [4];
-  logic signed [RESULT_BITS-1:0] transform [8];
+  // Samples: y0, y4, the pair (y2, y6) and the odd ring (y1, y3, y5, y7)
+  logic signed [COEFF_BITS-1:0] sample_zero;
+  logic signed [COEFF_BITS-1:0] sample_four;
+  logic signed [COEFF_BITS-1:0] pair [2];
+  logic signed [COEFF_BITS-1:0] ring [4];
+  logic [11:0] rounding;
+  logic sample_full;
+  logic staged_full;
 
-  always_comb begin
-    for (int i = 0; i < 8; i++)
-      y[i] = signed'(sample[COEFF_BITS*i +: COEFF_BITS]);
-  end
+  // Phase of the unit, in the order of entries 0, 1, 3, 2
+  logic [1:0] phase;
+  logic phase_last;
+  logic advance;
 
-  // Form the four-point even and odd parts and the eight-point odd part.
-  // The rounding offset of the pass rides on the DC terms, so that every
-  // output carries it exactly once.
-  always_ff @(posedge clk) begin
-    even_even[0] <= (PART_BITS'(y[0]) + PART_BITS'(y[4])) * 32 + PART_BITS'(rounding);
-    even_even[1] <= (PART_BITS'(y[0]) - PART_BITS'(y[4])) * 32 + PART_BITS'(rounding);
-    even_odd[0] <= PART_BITS'(y[2]) * 42 + PART_BITS'(y[6]) * 17;
-    even_odd[1] <= PART_BITS'(y[2]) * 17 - PART_BITS'(y[6]) * 42;
-    odd[0] <= PART_BITS'(y[1]) * 44 + PART_BITS'(y[3]) * 38 + PART_BITS'(y[5]) * 25 + PART_BITS'(y[7]) * 9;
-    odd[1] <= PART_BITS'(y[1]) * 38 - PART_BITS'(y[3]) * 9 - PART_BITS'(y[5]) * 44 - PART_BITS'(y[7]) * 25;
-    odd[2] <= PART_BITS'(y[1]) * 25 - PART_BITS'(y[3]) * 44 + PART_BITS'(y[5]) * 9 + PART_BITS'(y[7]) * 38;
-    odd[3] <= PART_BITS'(y[1]) * 9 - PART_BITS'(y[3]) * 25 + PART_BITS'(y[5]) * 38 - PART_BITS'(y[7]) * 44;
-  end
+  assign phase_last = phase == 2'd3;
 
-  // Combine into the eight outputs
-  always_ff @(posedge clk) begin
-    transform[0] <= RESULT_BITS'(even_even[0]) + RESULT_BITS'(even_odd[0]) + RESULT_BITS'(odd[0]);
-    transform[7] <= RESULT_BITS'(even_even[0]) + RESULT_BITS'(even_odd[0]) - RESULT_BITS'(odd[0]);
-    transform[1] <= RESULT_BITS'(even_even[1]) + RESULT_BITS'(even_odd[1]) + RESULT_BITS'(odd[1]);
-    transform[6] <= RESULT_BITS'(even_even[1]) + RESULT_BITS'(even_odd[1]) - RESULT_BITS'(odd[1]);
-    transform[2] <= RESULT_BITS'(even_even[1]) - RESULT_BITS'(even_odd[1]) + RESULT_BITS'(odd[2]);
-    transform[5] <= RESULT_BITS'(even_even[1]) - RESULT_BITS'(even_odd[1]) - RESULT_BITS'(odd[2]);
-    transform[3] <= RESULT_BITS'(even_even[0]) - RESULT_BITS'(even_odd[0]) + RESULT_BITS'(odd[3]);
-    transform[4] <= RESULT_BITS'(even_even[0]) - RESULT_BITS'(even_odd[0]) - RESULT_BITS'(odd[3]);
-  end
+  // Select the sample positions for the line length
+  function automatic logic signed [COEFF_BITS-1:0] position(
+    input logic [MAX_POINTS*COEFF_BITS-1:0] data,
+    input int index
+  );
+    position = signed'(data[COEFF_BITS*index +: COEFF_BITS]);
+  endfunction
+
+  logic signed [COEFF_BITS-1:0] even_input [4];
+  logic signed [COEFF_BITS-1:0] odd_input [4];
 
   always_comb begin
-    for (int i = 0; i < 8; i++)
-      result[RESULT_BITS*i +: RESULT_BITS] = transform[i];
+    for (int i = 1; i < 4; i++) begin
+      even_input[i] = (position(line_data, i) & {COEFF_BITS{line_size_hot[0]}})
+                    | (position(line_data, 2 * i) & {COEFF_BITS{line_size_hot[1]}})
+                    | (position(line_data, 4 * i) & {COEFF_BITS{line_size_hot[2]}})
+                    | (position(line_data, 8 * i) & {COEFF_BITS{line_size_hot[3]}});
+    end
+    even_input[0] = position(line_data, 0);
+
+    for (int i = 0; i < 4; i++) begin
+      odd_input[i] = (position(line_data, 2 * i + 1) & {COEFF_BITS{line_size_hot[1]}})
+                   | (position(line_data, 4 * i + 2) & {COEFF_BITS{line_size_hot[2]}})
+                   | (position(line_data, 8 * i + 4) & {COEFF_BITS{line_size_hot[0] || line_size_hot[3]}});
+    end
+  end
+
+  // Load the samples, then turn the pair and the ring once per phase.
+  // The selects are registered one-hot, one per source.
+  logic turn;
+  logic stay;
+
+  always_ff @(posedge clk) begin
+    sample_zero <= (even_input[0] & {COEFF_BITS{load}}) | (sample_zero & {COEFF_BITS{stay || turn}});
+    sample_four <= (even_input[2] & {COEFF_BITS{load}}) | (sample_four & {COEFF_BITS{stay || turn}});
+    pair[0] <= (even_input[1] & {COEFF_BITS{load}}) | (pair[1] & {COEFF_BITS{turn}}) | (pair[0] & {COEFF_BITS{stay}});
+    pair[1] <= (even_input[3] & {COEFF_BITS{load}}) | (pair[0] & {COEFF_BITS{turn}}) | (pair[1] & {COEFF_BITS{stay}});
+    ring[0] <= (odd_input[0] & {COEFF_BITS{load}}) | (ring[2] & {COEFF_BITS{turn}}) | (ring[0] & {COEFF_BITS{stay}});
+    ring[1] <= (odd_input[1] & {COEFF_BITS{load}}) | (ring[0] & {COEFF_BITS{turn}}) | (ring[1] & {COEFF_BITS{stay}});
+    ring[2] <= (odd_input[2] & {COEFF_BITS{load}}) | (ring[3] & {COEFF_BITS{turn}}) | (ring[2] & {COEFF_BITS{stay}});
+    ring[3] <= (odd_input[3] & {COEFF_BITS{load}}) | (ring[1] & {COEFF_BITS{turn}}) | (ring[3] & {COEFF_BITS{stay}});
+    rounding <= (line_rounding & {12{load}}) | (rounding & {12{stay || turn}});
+  end
+
+  // Signs of each phase, with the constant that completes the negations.
+  // A negated input is inverted bitwise, and the constant adds back the
+  // weight of the missing one.
+  logic [3:0] odd_negate;
+  logic [6:0] odd_correction;
+  logic [2:0] even_negate;
+  logic [6:0] even_correction;
+  logic [1:0] sign_phase;
+
+  // Decode the signs of the coming phase a cycle early
+  always_ff @(posedge clk) begin
+    case (sign_phase)
+      2'd0: begin
+        odd_negate <= 4'b0000;
+        odd_correction <= 7'd0;
+        even_negate <= 3'b000;
+        even_correction <= 7'd0;
+      end
+      2'd1: begin
+        odd_negate <= 4'b1101;
+        odd_correction <= 7'd78;
+        even_negate <= 3'b011;
+        even_correction <= 7'd74;
+      end
+      2'd2: begin
+        odd_negate <= 4'b0101;
+        odd_correction <= 7'd69;
+        even_negate <= 3'b110;
+        even_correction <= 7'd59;
+      end
+      default: begin
+        odd_negate <= 4'b0001;
+        odd_correction <= 7'd44;
+        even_negate <= 3'b101;
+        even_correction <= 7'd49;
+      end
+    endcase
+  end
+
+  // Odd part: 44 a + 38 b + 25 c + 9 d on the ring, in two halves that
+  // are added in the next cycle. The constants are written out as shifts,
+  // because a multiplier operator would be mapped as a Booth array.
+  logic signed [PART_BITS-1:0] odd_term [4];
+  logic signed [PART_BITS-1:0] odd_major;
+  logic signed [PART_BITS-1:0] odd_minor;
+  logic signed [PART_BITS-1:0] odd_part;
+
+  always_comb begin
+    for (int i = 0; i < 4; i++)
+      odd_term[i] = PART_BITS'(signed'(ring[i] ^ {COEFF_BITS{odd_negate[i]}}));
+  end
+
+  always_ff @(posedge clk) begin
+    odd_major <= (odd_term[0] <<< 5) + (odd_term[0] <<< 3) + (odd_term[0] <<< 2)
+               + (odd_term[1] <<< 5) + (odd_term[1] <<< 2) + (odd_term[1] <<< 1);
+    odd_minor <= (odd_term[2] <<< 4) + (odd_term[2] <<< 3) + odd_term[2]
+               + (odd_term[3] <<< 3) + odd_term[3] + PART_BITS'(odd_correction);
+  end
+
+  assign odd_part = odd_major + odd_minor;
+
+  // Even part: 32 y0 + 32 y4 + 42 u + 17 v plus the rounding offset, in
+  // two halves as well
+  logic signed [PART_BITS-1:0] four_term;
+  logic signed [PART_BITS-1:0] major_term;
+  logic signed [PART_BITS-1:0] minor_term;
+  logic signed [PART_BITS-1:0] even_major;
+  logic signed [PART_BITS-1:0] even_minor;
+  logic signed [PART_BITS-1:0] even_part;
+
+  always_comb begin
+    four_term = PART_BITS'(signed'(sample_four ^ {COEFF_BITS{even_negate[0]}}));
+    major_term = PART_BITS'(signed'(pair[0] ^ {COEFF_BITS{even_negate[1]}}));
+    minor_term = PART_BITS'(signed'(pair[1] ^ {COEFF_BITS{even_negate[2]}}));
+  end
+
+  always_ff @(posedge clk) begin
+    even_major <= ((PART_BITS'(sample_zero) + four_term) <<< 5) + PART_BITS'(rounding + 12'(even_correction));
+    even_minor <= (major_term <<< 5) + (major_term <<< 3) + (major_term <<< 1) + (minor_term <<< 4) + minor_term;
+  end
+
+  assign even_part = even_major + even_minor;
+
+  // Stage one entry per phase
+  logic signed [PART_BITS-1:0] staged_even_entry [4];
+  logic signed [PART_BITS-1:0] staged_odd_entry [4];
+
+  logic [3:0] write_entry;
+  logic [3:0] keep_entry;
+  logic [3:0] write_stage;
+  logic [3:0] keep_stage;
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 4; i++) begin
+      staged_even_entry[i] <= (even_part & {PART_BITS{write_stage[i]}}) | (staged_even_entry[i] & {PART_BITS{keep_stage[i]}});
+      staged_odd_entry[i] <= (odd_part & {PART_BITS{write_stage[i]}}) | (staged_odd_entry[i] & {PART_BITS{keep_stage[i]}});
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      staged_even[PART_BITS*i +: PART_BITS] = staged_even_entry[i];
+      staged_odd[PART_BITS*i +: PART_BITS] = staged_odd_entry[i];
+    end
+  end
+
+  // Advance a phase, holding at the first until the staging will be free
+  // when its entry is written a cycle later. Only the first phase waits,
+  // so the release of the samples is known a cycle ahead. Every control
+  // of the sample and staging registers is decided a cycle ahead, so that
+  // each register sees a registered select.
+  logic sample_full_next;
+  logic [1:0] phase_next;
+  logic advance_next;
+  logic load_next;
+  logic staging_free;
+
+  assign active = sample_full || staged_full || (write_stage != 4'b0000);
+  assign staged_done = write_entry[2];
+  assign staged_wait = keep_entry[2];
+  assign load_wait = stay || turn;
+  assign sample_full_next = load || (sample_full && !(advance && phase_last));
+  assign phase_next = advance ? phase + 2'd1 : phase;
+  assign sign_phase = phase_next;
+  assign staged_full_next = write_stage[2] || (staged_full && !staged_take);
+  assign staging_free = !write_entry[2] && !(staged_full_next && !staged_take_next);
+  assign advance_next = sample_full_next && (phase_next != 2'd0 || staging_free);
+  assign load_next = load_wanted_next && (!sample_full_next || (advance_next && phase_next == 2'd3));
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      sample_full <= 1'b0;
+      phase <= 2'd0;
+      staged_full <= 1'b0;
+      advance <= 1'b0;
+      load <= 1'b0;
+      turn <= 1'b0;
+      stay <= 1'b1;
+      write_entry <= 4'b0000;
+      keep_entry <= 4'b1111;
+      write_stage <= 4'b0000;
+      keep_stage <= 4'b1111;
+    end else begin
+      sample_full <= sample_full_next;
+      phase <= phase_next;
+      staged_full <= staged_full_next;
+      advance <= advance_next;
+      load <= load_next;
+      turn <= advance_next && !load_next;
+      stay <= !advance_next && !load_next;
+      for (int i = 0; i < 4; i++) begin
+        write_entry[i] <= advance_next && {phase_next[1], phase_next[1] ^ phase_next[0]} == 2'(i);
+        keep_entry[i] <= !(advance_next && {phase_next[1], phase_next[1] ^ phase_next[0]} == 2'(i));
+      end
+      write_stage <= write_entry;
+      keep_stage <= keep_entry;
+    end
   end
 
 endmodule

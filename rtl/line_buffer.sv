@@ -29,33 +29,13 @@ module line_buffer
   output logic line_last
 );
 
-  typedef enum logic [1:0] {
-    HOLD_FREE,
-    HOLD_SEND,
-    HOLD_WAIT,
-    HOLD_TURNED
-  } hold_state_t;
-
-  // Corner hold and column buffers
-  logic [15:0] hold [16];
-  block_desc_t hold_desc;
-  hold_state_t hold_state;
-  hold_state_t hold_state_next;
-
-  logic [15:0] buffer [2][32];
-  logic [1:0] buffer_full;
-  logic [1:0] buffer_full_next;
-
-  // Input position
+  // Track the input position
+  logic take_beat;
   logic input_corner;
   logic input_corner_next;
   logic [1:0] corner_count;
   logic [4:0] input_column;
   logic [2:0] input_segment;
-  logic write_pointer;
-  logic write_pointer_next;
-
-  logic take_beat;
   logic [2:0] input_height_log;
   logic [5:0] input_width;
   logic [3:0] input_segments;
@@ -69,113 +49,6 @@ module line_buffer
   assign last_segment = {1'b0, input_segment} == input_segments - 4'd1;
   assign last_column = {1'b0, input_column} == input_width - 6'd1;
 
-  // Output position
-  logic [4:0] output_column;
-  logic read_pointer;
-  block_desc_t tail_desc;
-  block_desc_t output_desc;
-  logic corner_column;
-  logic [1:0] output_height_log;
-  logic [5:0] output_width;
-  logic uses_buffer;
-  logic take_line;
-
-  assign corner_column = output_column < 5'd4;
-  assign output_desc = corner_column ? hold_desc : tail_desc;
-  assign output_height_log = array_height_log(output_desc.shape);
-  assign output_width = 6'd4 << array_width_log(output_desc.shape);
-  assign uses_buffer = !corner_column || (output_height_log != 2'd0);
-  assign take_line = line_valid && line_ready;
-
-  // Store corner beats
-  always_ff @(posedge clk) begin
-    if (take_beat && input_corner) begin
-      for (int row = 0; row < 4; row++) begin
-        hold[{corner_count, 2'(row)}] <= main_data[16*row +: 16];
-      end
-    end else if (turned_valid && turned_ready) begin
-      for (int index = 0; index < 16; index++) begin
-        hold[index] <= turned_data[16*index +: 16];
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (take_beat && main_first) begin
-      hold_desc <= main_desc;
-    end
-  end
-
-  // Store column beats
-  always_ff @(posedge clk) begin
-    if (take_beat && !input_corner) begin
-      for (int row = 0; row < 4; row++) begin
-        buffer[write_pointer][{input_segment, 2'(row)}] <= main_data[16*row +: 16];
-      end
-    end
-  end
-
-  // Hold state
-  always_comb begin
-    hold_state_next = hold_state;
-    case (hold_state)
-      HOLD_FREE: begin
-        if (take_beat && input_corner && (corner_count == 2'd3)) begin
-          hold_state_next = HOLD_SEND;
-        end
-      end
-      HOLD_SEND: begin
-        if (corner_ready) begin
-          hold_state_next = HOLD_WAIT;
-        end
-      end
-      HOLD_WAIT: begin
-        if (turned_valid) begin
-          hold_state_next = HOLD_TURNED;
-        end
-      end
-      default: begin
-        if (take_line && (output_column == 5'd3)) begin
-          hold_state_next = HOLD_FREE;
-        end
-      end
-    endcase
-  end
-
-  // Buffer flags
-  always_comb begin
-    buffer_full_next = buffer_full;
-    write_pointer_next = write_pointer;
-    if (take_line && uses_buffer) begin
-      buffer_full_next[read_pointer] = 1'b0;
-    end
-    if (take_beat && !input_corner && last_segment) begin
-      buffer_full_next[write_pointer] = 1'b1;
-      write_pointer_next = !write_pointer;
-    end
-  end
-
-  assign input_corner_next = take_beat ? (input_corner ? (corner_count != 2'd3) : (last_segment && last_column))
-                                       : input_corner;
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      hold_state <= HOLD_FREE;
-      buffer_full <= 2'b00;
-      write_pointer <= 1'b0;
-      input_corner <= 1'b1;
-      main_ready <= 1'b0;
-    end else begin
-      hold_state <= hold_state_next;
-      buffer_full <= buffer_full_next;
-      write_pointer <= write_pointer_next;
-      input_corner <= input_corner_next;
-      main_ready <= input_corner_next ? (hold_state_next == HOLD_FREE)
-                                      : !buffer_full_next[write_pointer_next];
-    end
-  end
-
-  // Advance input position
   always_ff @(posedge clk) begin
     if (reset) begin
       corner_count <= 2'd0;
@@ -200,59 +73,135 @@ module line_buffer
     end
   end
 
-  // Corner to the secondary transform
-  assign corner_valid = hold_state == HOLD_SEND;
-  assign turned_ready = hold_state == HOLD_WAIT;
+  assign input_corner_next = take_beat ? (input_corner ? (corner_count != 2'd3) : (last_segment && last_column))
+                                       : input_corner;
+
+  // Hold the corner for the secondary transform
+  logic [63:0] hold [4];
+  block_desc_t hold_desc;
+  logic hold_full;
+  logic hold_full_next;
+  logic take_corner;
+
+  assign take_corner = corner_valid && corner_ready;
+  assign hold_full_next = (hold_full && !take_corner) || (take_beat && input_corner && (corner_count == 2'd3));
+
+  always_ff @(posedge clk) begin
+    if (take_beat && input_corner) begin
+      hold[corner_count] <= main_data;
+    end
+    if (take_beat && main_first) begin
+      hold_desc <= main_desc;
+    end
+  end
+
+  assign corner_valid = hold_full;
   assign corner_direction = hold_desc.bypass ? DIRECTION_NONE : hold_desc.direction;
+  assign corner_data = {hold[3], hold[2], hold[1], hold[0]};
 
-  always_comb begin
-    for (int index = 0; index < 16; index++) begin
-      corner_data[16*index +: 16] = hold[index];
+  // The turned corner stays in the secondary transform until column 3 is loaded.
+  // It is released a cycle later from a register, so that line_ready never reaches turned_ready.
+  block_desc_t turned_desc;
+  logic turned_used;
+
+  always_ff @(posedge clk) begin
+    if (take_corner) begin
+      turned_desc <= hold_desc;
     end
   end
 
-  // Present columns
-  assign line_valid = corner_column ? ((hold_state == HOLD_TURNED) && (!uses_buffer || buffer_full[read_pointer]))
-                                    : buffer_full[read_pointer];
-  assign line_desc = output_desc;
-  assign line_first = output_column == 5'd0;
-  assign line_last = {1'b0, output_column} == output_width - 6'd1;
+  // Assemble the rest of one column.
+  // Segments that no beat writes stay zero, because the assembly clears while it holds nothing.
+  logic [63:0] assembly [8];
+  block_desc_t assembly_desc;
+  logic assembly_busy;
+  logic assembly_complete;
+  logic assembly_complete_next;
+  logic take_assembly;
 
-  // Zero beyond the column height
-  always_comb begin
-    for (int position = 0; position < 32; position++) begin
-      logic [15:0] element;
-      element = buffer[read_pointer][position];
-      if (corner_column && (position < 4)) begin
-        element = hold[{output_column[1:0], 2'(position)}];
+  always_ff @(posedge clk) begin
+    for (int segment = 0; segment < 8; segment++) begin
+      if (take_beat && !input_corner && (input_segment == 3'(segment))) begin
+        assembly[segment] <= main_data;
+      end else if (!assembly_busy) begin
+        assembly[segment] <= 64'd0;
       end
-      if ((position >> 2) >= (1 << output_height_log)) begin
-        element = 16'd0;
-      end
-      line_data[16*position +: 16] = element;
+    end
+    if (take_beat && !input_corner) begin
+      assembly_desc <= main_desc;
     end
   end
 
-  // Advance output position
+  assign assembly_complete_next = (assembly_complete && !take_assembly)
+                                  || (take_beat && !input_corner && last_segment);
+
+  // Load the output column
+  logic [4:0] output_column;
+  block_desc_t column_desc;
+  logic corner_column;
+  logic [1:0] column_height_log;
+  logic [5:0] column_width;
+  logic top_only;
+  logic column_ready;
+  logic load_column;
+  logic take_line;
+
+  assign corner_column = output_column < 5'd4;
+  assign column_desc = corner_column ? turned_desc : assembly_desc;
+  assign column_height_log = array_height_log(column_desc.shape);
+  assign column_width = 6'd4 << array_width_log(column_desc.shape);
+  assign top_only = corner_column && (column_height_log == 2'd0);
+  assign column_ready = corner_column ? (turned_valid && !turned_used && (top_only || assembly_complete)) : assembly_complete;
+  assign take_line = line_valid && line_ready;
+  assign load_column = column_ready && (!line_valid || take_line);
+  assign take_assembly = load_column && !top_only;
+  assign turned_ready = turned_used;
+
+  always_ff @(posedge clk) begin
+    if (load_column) begin
+      if (corner_column) begin
+        line_data[0 +: 64] <= turned_data[64*output_column[1:0] +: 64];
+      end else begin
+        line_data[0 +: 64] <= assembly[0];
+      end
+      for (int segment = 1; segment < 8; segment++) begin
+        line_data[64*segment +: 64] <= top_only ? 64'd0 : assembly[segment];
+      end
+      line_desc <= column_desc;
+      line_first <= output_column == 5'd0;
+      line_last <= {1'b0, output_column} == column_width - 6'd1;
+    end
+  end
+
+  // Advance the output column
   always_ff @(posedge clk) begin
     if (reset) begin
       output_column <= 5'd0;
-      read_pointer <= 1'b0;
-    end else if (take_line) begin
-      if (uses_buffer) begin
-        read_pointer <= !read_pointer;
+      line_valid <= 1'b0;
+    end else begin
+      if (load_column) begin
+        output_column <= ({1'b0, output_column} == column_width - 6'd1) ? 5'd0 : output_column + 5'd1;
       end
-      if (line_last) begin
-        output_column <= 5'd0;
-      end else begin
-        output_column <= output_column + 5'd1;
-      end
+      line_valid <= load_column || (line_valid && !take_line);
     end
   end
 
+  // Update flags and ready
   always_ff @(posedge clk) begin
-    if (take_line && (output_column == 5'd3)) begin
-      tail_desc <= hold_desc;
+    if (reset) begin
+      input_corner <= 1'b1;
+      hold_full <= 1'b0;
+      turned_used <= 1'b0;
+      assembly_complete <= 1'b0;
+      assembly_busy <= 1'b0;
+      main_ready <= 1'b0;
+    end else begin
+      input_corner <= input_corner_next;
+      hold_full <= hold_full_next;
+      turned_used <= (load_column && (output_column == 5'd3)) || (turned_used && !turned_valid);
+      assembly_complete <= assembly_complete_next;
+      assembly_busy <= assembly_complete_next || (take_beat && !input_corner) || (assembly_busy && !take_assembly);
+      main_ready <= input_corner_next ? !hold_full_next : !assembly_complete_next;
     end
   end
 

@@ -15,11 +15,16 @@ module mac_lane
   input  logic step_round,
   input  logic [3:0] step_index,
 
-  // Issued coefficients and controls
-  input  logic signed [COEFF_BITS-1:0] odd_coefficient,
+  // Coefficient of that step with its triple and fivefold, a cycle after
+  // the step
+  input  logic signed [COEFF_BITS-1:0] coefficient,
+  input  logic signed [COEFF_BITS+1:0] coefficient_triple,
+  input  logic signed [COEFF_BITS+2:0] coefficient_fivefold,
   input  logic signed [COEFF_BITS-1:0] quarter_coefficient,
-  input  logic issue_valid,
-  input  logic issue_first,
+  input  logic signed [COEFF_BITS+1:0] quarter_triple,
+  input  logic signed [COEFF_BITS+2:0] quarter_fivefold,
+  input  logic coefficient_valid,
+  input  logic coefficient_first,
 
   output logic signed [ACCUMULATOR_BITS-1:0] sum
 );
@@ -27,13 +32,13 @@ module mac_lane
   // Lane schedule
   localparam bit SPLIT = LANES < 16;
   localparam bit MERGED = LANES >= 24;
-  localparam int ODD16_BASE = SPLIT ? 16 - LANES : (MERGED ? 16 : 0);
-  localparam bit ODD16_ROUND = SPLIT;
-  localparam bit ODD32_ROUND = !MERGED && !SPLIT;
+  localparam bit SHARED_BUS = !SPLIT && !MERGED;
+  localparam int ODD16_BASE = SPLIT ? 16 - LANES : (MERGED ? 16 : 8);
+  localparam bit ODD16_ROUND = !MERGED;
   localparam bit ODD16_LANE = INDEX >= ODD16_BASE && INDEX < ODD16_BASE + 8;
   localparam int ODD16_COLUMN = ODD16_LANE ? INDEX - ODD16_BASE : 0;
 
-  // Odd rows of the 32-point matrix, row 2j+1 by column
+  // Odd rows of the 32-point matrix, row 2k+1 by column
   localparam int ODD32 [16][16] = '{
     '{45,  45,  44,  43,  41,  39,  36,  34,  30,  27,  23,  19,  15,  11,   7,   2},
     '{45,  41,  34,  23,  11,  -2, -15, -27, -36, -43, -45, -44, -39, -30, -19,  -7},
@@ -53,7 +58,7 @@ module mac_lane
     '{ 2,  -7,  11, -15,  19, -23,  27, -30,  34, -36,  39, -41,  43, -44,  45, -45}
   };
 
-  // Odd rows of the 16-point matrix, row 2j+1 by column
+  // Odd rows of the 16-point matrix, row 2k+1 by column
   localparam int ODD16 [8][8] = '{
     '{45,  43,  40,  35,  29,  21,  13,   4},
     '{43,  29,   4, -21, -40, -45, -35, -13},
@@ -65,22 +70,18 @@ module mac_lane
     '{ 4, -13,  21, -29,  35, -40,  43, -45}
   };
 
-  // Whether this lane works on the 16-point odd half in a round
+  // Whether this lane sums the 16-point odd half in a round
   function automatic logic on_odd16(input logic size32, input logic round);
     on_odd16 = ODD16_LANE && (!size32 || round == ODD16_ROUND);
   endfunction
 
-  // Output of the 32-point odd half that this lane accumulates in a round, or -1
+  // Output of the 32-point odd half that this lane sums in a round, or -1
   function automatic int odd32_output(input logic round);
     odd32_output = -1;
-    if (SPLIT) begin
-      if (round == 1'b0)
-        odd32_output = INDEX;
-      else if (INDEX < 16 - LANES)
-        odd32_output = INDEX + LANES;
-    end else if (round == ODD32_ROUND && INDEX < 16) begin
+    if (round == 1'b0 && INDEX < 16)
       odd32_output = INDEX;
-    end
+    else if (SPLIT && round == 1'b1 && INDEX < 16 - LANES)
+      odd32_output = INDEX + LANES;
   endfunction
 
   function automatic int lane_constant(input logic size32, input logic round, input logic [3:0] step);
@@ -95,89 +96,129 @@ module mac_lane
     end
   endfunction
 
-  // Radix-4 Booth digits of a constant, each as negate, double and single
-  function automatic logic [11:0] booth_digits(input logic [6:0] value);
-    logic [7:0] bits;
-    int digit;
-    booth_digits = '0;
-    bits = {value, 1'b0};
-    for (int i = 0; i < 4; i++) begin
-      if (i == 3)
-        digit = -2 * int'(bits[7]) + int'(bits[7]) + int'(bits[6]);
-      else
-        digit = -2 * int'(bits[2*i+2]) + int'(bits[2*i+1]) + int'(bits[2*i]);
-      booth_digits[3*i+2] = digit < 0;
-      booth_digits[3*i+1] = digit == 2 || digit == -2;
-      booth_digits[3*i] = digit == 1 || digit == -1;
-    end
+  function automatic logic lane_active(input logic size32, input logic round);
+    lane_active = on_odd16(size32, round) || (size32 && odd32_output(round) >= 0);
   endfunction
 
-  logic [11:0] digits_issued;
-  logic quarter_issued;
-  logic signed [PRODUCT_BITS-1:0] product;
-  logic signed [ACCUMULATOR_BITS-1:0] accumulator;
+  // Two radix-8 digits, the low one in -4..4 and the high one in -6..6, so
+  // that a constant up to 45 takes two rows. The triple and the fivefold
+  // come shared from the engine.
+  typedef struct packed {
+    logic low_negate;
+    logic [3:0] low_take;
+    logic high_negate;
+    logic [5:0] high_take;
+  } digits_t;
 
-  // Look up the constant of the next step
+  function automatic digits_t recode(input int constant);
+    int high;
+    int low;
+    high = constant >= 0 ? (constant + 4) / 8 : -((4 - constant) / 8);
+    low = constant - 8 * high;
+    recode.low_negate = low < 0;
+    recode.high_negate = high < 0;
+    for (int m = 1; m <= 4; m++)
+      recode.low_take[m-1] = low == m || low == -m;
+    for (int m = 1; m <= 6; m++)
+      recode.high_take[m-1] = high == m || high == -m;
+  endfunction
+
+  // Look up the digits of the step
+  digits_t digits;
+  logic active;
+  logic quarter_selected;
+
   always_ff @(posedge clk) begin
-    digits_issued <= booth_digits(7'(lane_constant(step_size32, step_round, step_index)));
-    quarter_issued <= step_size32 && on_odd16(step_size32, step_round);
+    digits <= recode(lane_constant(step_size32, step_round, step_index));
+    active <= lane_active(step_size32, step_round);
   end
 
-  // Multiply as four Booth rows
-  logic signed [COEFF_BITS-1:0] coefficient;
-  logic signed [PRODUCT_BITS-1:0] row [4];
-  logic [PRODUCT_BITS-1:0] negate_carry;
-
-  assign coefficient = quarter_issued ? quarter_coefficient : odd_coefficient;
-
-  always_comb begin
-    negate_carry = '0;
-    for (int i = 0; i < 4; i++) begin
-      logic signed [PRODUCT_BITS-1:0] magnitude;
-      if (digits_issued[3*i+1])
-        magnitude = PRODUCT_BITS'(coefficient) <<< 1;
-      else if (digits_issued[3*i])
-        magnitude = PRODUCT_BITS'(coefficient);
-      else
-        magnitude = '0;
-      if (digits_issued[3*i+2])
-        row[i] = ~magnitude <<< (2 * i);
-      else
-        row[i] = magnitude <<< (2 * i);
-      negate_carry[2*i] = digits_issued[3*i+2];
+  if (SHARED_BUS) begin : g_shared
+    assign quarter_selected = 1'b0;
+  end else begin : g_split
+    always_ff @(posedge clk) begin
+      quarter_selected <= on_odd16(step_size32, step_round);
     end
   end
 
+  logic signed [COEFF_BITS+2:0] single;
+  logic signed [COEFF_BITS+2:0] triple;
+  logic signed [COEFF_BITS+2:0] fivefold;
+
+  assign single = quarter_selected ? (COEFF_BITS+3)'(quarter_coefficient) : (COEFF_BITS+3)'(coefficient);
+  assign triple = quarter_selected ? (COEFF_BITS+3)'(quarter_triple) : (COEFF_BITS+3)'(coefficient_triple);
+  assign fivefold = quarter_selected ? quarter_fivefold : coefficient_fivefold;
+
+  // Partial product rows. Each row's sign bit is inverted in place and the
+  // sign extension is folded into one constant.
+  localparam int LOW_BITS = COEFF_BITS + 2;
+  localparam int HIGH_BITS = COEFF_BITS + 3;
+  localparam logic [PRODUCT_BITS-1:0] SIGN_FOLD = PRODUCT_BITS'(-(1 << (LOW_BITS - 1)) - (1 << (HIGH_BITS + 2)));
+
+  logic [LOW_BITS-1:0] low_row;
+  logic [HIGH_BITS-1:0] high_row;
+  logic signed [PRODUCT_BITS-1:0] product;
+
+  always_comb begin
+    logic [LOW_BITS-1:0] low_magnitude;
+    logic [HIGH_BITS-1:0] high_magnitude;
+    low_magnitude = ({LOW_BITS{digits.low_take[0]}} & LOW_BITS'(single))
+                  | ({LOW_BITS{digits.low_take[1]}} & (LOW_BITS'(single) << 1))
+                  | ({LOW_BITS{digits.low_take[2]}} & LOW_BITS'(triple))
+                  | ({LOW_BITS{digits.low_take[3]}} & (LOW_BITS'(single) << 2));
+    high_magnitude = ({HIGH_BITS{digits.high_take[0]}} & HIGH_BITS'(single))
+                   | ({HIGH_BITS{digits.high_take[1]}} & (HIGH_BITS'(single) << 1))
+                   | ({HIGH_BITS{digits.high_take[2]}} & HIGH_BITS'(triple))
+                   | ({HIGH_BITS{digits.high_take[3]}} & (HIGH_BITS'(single) << 2))
+                   | ({HIGH_BITS{digits.high_take[4]}} & HIGH_BITS'(fivefold))
+                   | ({HIGH_BITS{digits.high_take[5]}} & (HIGH_BITS'(triple) << 1));
+    low_row = low_magnitude ^ {LOW_BITS{digits.low_negate}};
+    low_row[LOW_BITS-1] = !low_row[LOW_BITS-1];
+    high_row = high_magnitude ^ {HIGH_BITS{digits.high_negate}};
+    high_row[HIGH_BITS-1] = !high_row[HIGH_BITS-1];
+  end
+
   always_ff @(posedge clk) begin
-    product <= row[0] + row[1] + row[2] + row[3] + negate_carry;
+    product <= PRODUCT_BITS'(low_row) + (PRODUCT_BITS'(high_row) << 3) + SIGN_FOLD
+             + PRODUCT_BITS'(digits.low_negate) + (PRODUCT_BITS'(digits.high_negate) << 3);
   end
 
   // Copy the hold and load controls into this lane alone, so that the
-  // accumulator loop never drives or waits on a shared fanout tree.
-  logic product_valid;
-  logic product_first;
+  // accumulator loop never waits on a shared fanout tree. Load, add and
+  // hold are separate flops, one-hot by construction, and select at the
+  // accumulator input.
+  (* keep *) logic product_load;
+  (* keep *) logic product_add;
+  (* keep *) logic product_hold;
 
-  (* keep *)
   always_ff @(posedge clk) begin
-    if (reset)
-      product_valid <= 1'b0;
-    else
-      product_valid <= issue_valid;
-  end
-
-  (* keep *)
-  always_ff @(posedge clk) begin
-    product_first <= issue_first;
-  end
-
-  // Accumulate
-  always_ff @(posedge clk) begin
-    if (product_valid) begin
-      if (product_first)
-        accumulator <= ACCUMULATOR_BITS'(product);
-      else
-        accumulator <= accumulator + ACCUMULATOR_BITS'(product);
+    if (reset) begin
+      product_load <= 1'b0;
+      product_add <= 1'b0;
+      product_hold <= 1'b1;
+    end else begin
+      product_load <= coefficient_valid && active && coefficient_first;
+      product_add <= coefficient_valid && active && !coefficient_first;
+      product_hold <= !(coefficient_valid && active);
     end
+  end
+
+  // Accumulate: load on the first term, add otherwise, hold on a bubble
+  logic [ACCUMULATOR_BITS-1:0] accumulator;
+  logic [ACCUMULATOR_BITS-1:0] total;
+
+  mac_adder #(
+    .WIDTH(ACCUMULATOR_BITS)
+  ) u_adder (
+    .augend(accumulator),
+    .addend(ACCUMULATOR_BITS'(product)),
+    .total(total)
+  );
+
+  always_ff @(posedge clk) begin
+    accumulator <= (ACCUMULATOR_BITS'(product) & {ACCUMULATOR_BITS{product_load}})
+                 | (total & {ACCUMULATOR_BITS{product_add}})
+                 | (accumulator & {ACCUMULATOR_BITS{product_hold}});
   end
 
   assign sum = accumulator;

@@ -29,208 +29,447 @@ module pass_engine
   // Datapath widths, from the largest column sums of the matrices
   localparam int PRODUCT_BITS = 22;
   localparam int ACCUMULATOR_BITS = 25;
-  localparam int EIGHT_BITS = 24;
-  localparam int SIXTEEN_BITS = 25;
+  localparam int ODD16_BITS = 24;
+  localparam int PART_BITS = 23;
   localparam int SUM_BITS = 26;
   localparam int BASE_SHIFT = FIRST ? 5 : 9;
-  localparam int STORE_BITS = SUM_BITS - BASE_SHIFT;
+  localparam int TOTAL_BITS = SUM_BITS - BASE_SHIFT;
 
-  // Lane schedule
+  // Lane schedule. Round 0 sums the 32-point odd half, round 1 the
+  // 16-point odd half and, with fewer than 16 lanes, the rest of the
+  // 32-point one. With 24 lanes both fit in round 0.
   localparam bit SPLIT = LANES < 16;
   localparam bit MERGED = LANES >= 24;
-  localparam int ODD16_BASE = SPLIT ? 16 - LANES : (MERGED ? 16 : 0);
-  localparam bit ODD16_ROUND = SPLIT;
-  localparam bit FINAL_ROUND = !MERGED;
+  localparam bit SHARED_BUS = !SPLIT && !MERGED;
+  localparam int ROUND0_OUTPUTS = SPLIT ? LANES : 16;
+  localparam int ODD16_BASE = SPLIT ? 16 - LANES : (MERGED ? 16 : 8);
+  localparam bit ODD16_ROUND = !MERGED;
 
+  // Lanes that round 1 reuses
+  function automatic bit reused(input int lane);
+    if (MERGED)
+      reused = 1'b0;
+    else if (SPLIT)
+      reused = lane <= 23 - LANES;
+    else
+      reused = lane >= 8 && lane < 16;
+  endfunction
+
+  // Capture set of each 32-point odd output: 0 kept in its lane over
+  // round 1, 1 overwritten by round 1, 2 summed in round 1
+  function automatic int odd32_set(input int index);
+    if (index >= ROUND0_OUTPUTS)
+      odd32_set = 2;
+    else if (reused(index))
+      odd32_set = 1;
+    else
+      odd32_set = 0;
+  endfunction
+
+  function automatic bit set_used(input int set);
+    set_used = 1'b0;
+    for (int j = 0; j < 16; j++)
+      if (odd32_set(j) == set)
+        set_used = 1'b1;
+  endfunction
+
+  localparam logic [2:0] SETS32 = {1'b1, set_used(1), set_used(0)};
+
+  function automatic int odd32_lane(input int index);
+    odd32_lane = index < ROUND0_OUTPUTS ? index : index - LANES;
+  endfunction
+
+  // Set 1 lies in groups 2 and 3 with 16 lanes, so the output lets go of
+  // it after beat 5
+  localparam logic [2:0] SET1_LAST_BEAT = SHARED_BUS ? 3'd5 : 3'd7;
+
+  // Descriptor decode
+  logic [1:0] desc_size;
+  logic desc_mac;
+
+  function automatic logic [1:0] line_size_of(input block_desc_t desc);
+    line_size_of = FIRST ? array_height_log(desc.shape) : array_width_log(desc.shape);
+  endfunction
+
+  // Extra shift of the second pass beyond 9, clip width minus 9, and the
+  // first sum bit of the saturation check minus 19
+  function automatic logic [1:0] extra_shift_of(input block_desc_t desc);
+    logic low_band;
+    low_band = is_low_band(desc.shape);
+    if (FIRST || desc.bypass)
+      extra_shift_of = 2'd0;
+    else if (desc.bit_depth_10)
+      extra_shift_of = low_band ? 2'd0 : 2'd1;
+    else
+      extra_shift_of = low_band ? 2'd2 : 2'd3;
+  endfunction
+
+  function automatic logic [1:0] width_of(input block_desc_t desc);
+    logic low_band;
+    low_band = is_low_band(desc.shape);
+    if (desc.bypass)
+      width_of = 2'd2;
+    else if (!desc.clip || desc.bit_depth_10)
+      width_of = low_band ? 2'd3 : 2'd2;
+    else
+      width_of = low_band ? 2'd1 : 2'd0;
+  endfunction
+
+  function automatic logic [1:0] check_of(input block_desc_t desc);
+    if (FIRST)
+      check_of = 2'd1;
+    else if (desc.bypass)
+      check_of = 2'd0;
+    else if (!desc.clip && !desc.bit_depth_10)
+      check_of = 2'd3;
+    else
+      check_of = 2'd1;
+  endfunction
+
+  always_comb begin
+    desc_size = line_size_of(line_desc);
+    desc_mac = !line_desc.bypass && desc_size[1];
+  end
+
+  // Line at the port
   logic take;
-  logic launch;
-  logic output_load;
+  logic opening;
+  logic opened;
+  logic [1:0] open_size;
+  logic [11:0] open_rounding;
+  block_desc_t open_desc;
+  logic open_first;
+  logic open_last;
+  logic samples_left;
+  logic lanes_left;
+  logic quarter_left;
+  logic bypass_left;
+  logic opened_next;
+  logic samples_left_next;
 
-  // Working line
-  logic signed [COEFF_BITS-1:0] work [MAX_POINTS];
-  block_desc_t work_desc;
-  logic work_first;
-  logic work_last;
-  logic [1:0] work_size;
-  logic work_mac;
-  logic [11:0] work_rounding;
-  logic [1:0] work_extra_shift;
-  logic [1:0] work_width;
+  // Held 16-point odd inputs
+  logic quarter_full;
+  logic quarter_full_next;
+  logic quarter_load;
+  logic quarter_load_next;
+  logic quarter_take32;
+  logic quarter_take16;
+  logic quarter_keep;
+  logic quarter_last_read;
+  logic quarter_last_read_next;
+  logic quarter_left_next;
+  logic [1:0] open_size_next;
 
-  logic work_valid;
-  logic [1:0] work_age;
-  logic mac_done;
+  assign take = line_valid && line_ready;
+  assign open_rounding = FIRST ? 12'd16 : 12'd256 << extra_shift_of(open_desc);
+  assign opening = line_valid && !opened;
+
+  always_ff @(posedge clk) begin
+    if (opening) begin
+      open_size <= desc_size;
+      open_desc <= line_desc;
+      open_first <= line_first;
+      open_last <= line_last;
+    end
+  end
 
   // Issue sequencer
-  logic issuing;
+  logic issue_valid;
   logic issue_round;
   logic [3:0] issue_step;
+  logic issue_size32;
+  logic issue_last;
+  logic issue_line_end;
+  logic [2:0] issue_sets;
+  logic round_waiting;
+  logic waiting_round;
 
-  // Issued stage
-  logic signed [COEFF_BITS-1:0] odd_coefficient;
-  logic signed [COEFF_BITS-1:0] quarter_coefficient;
-  logic issued_valid;
-  logic issued_first;
-  logic issued_odd16_end;
-  logic issued_round_end;
-  logic issued_line_end;
+  logic want_valid;
+  logic want_round;
+  logic want_size32;
+  logic start;
+  logic next_valid;
+  logic next_round;
+  logic [3:0] next_step;
+  logic next_size32;
 
-  // Product stage
-  logic product_odd16_end;
-  logic product_round_end;
-  logic product_line_end;
+  // Capture state of the three sets
+  logic [2:0] marker_held;
+  logic [2:0] marker_product;
+  logic [2:0] marker_sum;
+  logic [2:0] set_final;
+  logic [2:0] set_full;
+  logic [2:0] set_freeing;
+  logic [2:0] capture;
+  logic [2:0] outstanding;
 
-  // Summed stage
-  logic summed_odd16_end;
-  logic summed_round_end;
+  function automatic logic [3:0] last_step(input logic round, input logic size32);
+    if (round == 1'b0)
+      last_step = size32 ? 4'd15 : 4'd7;
+    else
+      last_step = (size32 && SPLIT) ? 4'd15 : 4'd7;
+  endfunction
 
-  logic signed [ACCUMULATOR_BITS-1:0] lane_sum [LANES];
-  logic signed [ACCUMULATOR_BITS-1:0] odd32_sum [16];
-  logic signed [EIGHT_BITS-1:0] eight [8];
-  logic signed [SIXTEEN_BITS-1:0] sixteen [16];
+  // With one shared bus, the 16-point odd inputs come from a register of
+  // their own, so that the line can leave after round 0. A source without
+  // a second line buffer then refills while round 1 runs.
+  function automatic logic reads_quarter(input logic round);
+    reads_quarter = SHARED_BUS && round;
+  endfunction
 
-  // Output line
-  logic signed [STORE_BITS-1:0] store [MAX_POINTS];
-  logic signed [STORE_BITS-1:0] launch_value [MAX_POINTS];
-  logic [3:0] store_count;
-  block_desc_t store_desc;
-  logic store_first;
-  logic store_last;
-  logic [1:0] store_extra_shift;
-  logic [1:0] store_width;
+  // Sets that a round fills, and sets whose lanes it overwrites
+  function automatic logic [2:0] fills(input logic round, input logic size32);
+    if (size32 && round == 1'b0)
+      fills = MERGED ? 3'b101 : SETS32 & 3'b011;
+    else
+      fills = 3'b100;
+  endfunction
 
-  // Result beat
-  logic signed [RESULT_BITS-1:0] beat [4];
-  logic busy_state;
+  function automatic logic [2:0] overwrites(input logic round, input logic size32);
+    overwrites = (size32 && round == 1'b0) ? 3'b111 : 3'b110;
+  endfunction
 
-  // Decode the incoming descriptor
-  logic [1:0] line_size;
-  logic line_low_band;
-  logic [11:0] line_rounding;
-  logic [1:0] line_extra_shift;
-  logic [1:0] line_width;
+  assign outstanding = (issue_valid ? issue_sets : 3'b000) | marker_held | marker_product | marker_sum | set_final;
+
+  // A line opened during the last round of the previous one waits with
+  // its first round until that round has issued
+  logic line_pending;
+  logic line_pending_next;
+  logic pending_size32;
+  logic want_continues;
+  logic want_pending;
 
   always_comb begin
-    line_low_band = is_low_band(line_desc.shape);
-    if (FIRST)
-      line_size = array_height_log(line_desc.shape);
-    else
-      line_size = array_width_log(line_desc.shape);
-
-    // Second pass: shift 20 - bit depth, one less on the low band
-    if (FIRST)
-      line_extra_shift = 2'd0;
-    else if (line_desc.bypass)
-      line_extra_shift = 2'd0;
-    else if (line_desc.bit_depth_10)
-      line_extra_shift = line_low_band ? 2'd0 : 2'd1;
-    else
-      line_extra_shift = line_low_band ? 2'd2 : 2'd3;
-
-    if (FIRST)
-      line_rounding = 12'd16;
-    else
-      line_rounding = 12'd256 << line_extra_shift;
-
-    // Second pass clip width, minus 9
-    if (line_desc.bypass)
-      line_width = 2'd2;
-    else if (!line_desc.clip)
-      line_width = line_low_band ? 2'd3 : 2'd2;
-    else if (line_desc.bit_depth_10)
-      line_width = line_low_band ? 2'd3 : 2'd2;
-    else
-      line_width = line_low_band ? 2'd1 : 2'd0;
-  end
-
-  // Take a line into the working register
-  always_ff @(posedge clk) begin
-    if (take) begin
-      for (int i = 0; i < MAX_POINTS; i++)
-        work[i] <= signed'(line_data[COEFF_BITS*i +: COEFF_BITS]);
-      work_desc <= line_desc;
-      work_first <= line_first;
-      work_last <= line_last;
-      work_size <= line_size;
-      work_mac <= !line_desc.bypass && line_size[1];
-      work_rounding <= line_rounding;
-      work_extra_shift <= line_extra_shift;
-      work_width <= line_width;
+    // The round that would start next cycle
+    want_valid = 1'b0;
+    want_round = 1'b0;
+    want_size32 = issue_size32;
+    want_continues = 1'b0;
+    want_pending = 1'b0;
+    if (issue_valid && issue_last && !issue_line_end) begin
+      want_valid = 1'b1;
+      want_round = 1'b1;
+      want_continues = 1'b1;
+    end else if (round_waiting) begin
+      want_valid = 1'b1;
+      want_round = waiting_round;
+      want_continues = 1'b1;
+    end else if (line_pending && !(issue_valid && !issue_last)) begin
+      want_valid = 1'b1;
+      want_size32 = pending_size32;
+      want_round = pending_size32 ? 1'b0 : ODD16_ROUND;
+      want_pending = 1'b1;
+    end else if (opening && desc_mac && !(issue_valid && !issue_last)) begin
+      want_valid = 1'b1;
+      want_size32 = desc_size == 2'd3;
+      want_round = want_size32 ? 1'b0 : ODD16_ROUND;
+      want_pending = 1'b1;
     end
-  end
 
-  // Sequence the multiply-accumulate steps
-  logic size32;
-  logic round_end;
-  logic line_end;
+    // A round may overwrite lanes whose results still wait for a capture
+    // only when that capture cannot be refused
+    start = want_valid && ((overwrites(want_round, want_size32) & outstanding & set_full) == 3'b000)
+            && (!reads_quarter(want_round) || (quarter_full && !quarter_last_read) || quarter_load);
 
-  always_comb begin
-    size32 = work_size == 2'd3;
-    if (!size32)
-      round_end = issue_step == 4'd7;
-    else if (!SPLIT && !MERGED && issue_round == 1'b0)
-      round_end = issue_step == 4'd7;
-    else
-      round_end = issue_step == 4'd15;
-    line_end = round_end && (!size32 || issue_round == FINAL_ROUND);
-  end
+    line_pending_next = (line_pending || (opening && desc_mac)) && !(want_pending && start);
 
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      issuing <= 1'b0;
-      issue_round <= 1'b0;
-      issue_step <= '0;
-    end else if (take) begin
-      issuing <= !line_desc.bypass && line_size[1];
-      issue_round <= 1'b0;
-      issue_step <= '0;
-    end else if (issuing) begin
-      if (line_end) begin
-        issuing <= 1'b0;
-      end else if (round_end) begin
-        issue_round <= 1'b1;
-        issue_step <= '0;
-      end else begin
-        issue_step <= issue_step + 4'd1;
-      end
-    end
-  end
-
-  // Broadcast the coefficients of the step
-  always_ff @(posedge clk) begin
-    odd_coefficient <= work[2*issue_step+1];
-    quarter_coefficient <= work[4*issue_step[2:0]+2];
-  end
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      issued_valid <= 1'b0;
-      issued_odd16_end <= 1'b0;
-      issued_round_end <= 1'b0;
-      issued_line_end <= 1'b0;
-      product_odd16_end <= 1'b0;
-      product_round_end <= 1'b0;
-      product_line_end <= 1'b0;
-      summed_odd16_end <= 1'b0;
-      summed_round_end <= 1'b0;
+    if (issue_valid && !issue_last) begin
+      next_valid = 1'b1;
+      next_round = issue_round;
+      next_step = issue_step + 4'd1;
+      next_size32 = issue_size32;
     end else begin
-      issued_valid <= issuing;
-      issued_odd16_end <= issuing && size32 && issue_round == ODD16_ROUND && issue_step == 4'd7;
-      issued_round_end <= issuing && SPLIT && size32 && issue_round == 1'b0 && round_end;
-      issued_line_end <= issuing && line_end;
-      product_odd16_end <= issued_odd16_end;
-      product_round_end <= issued_round_end;
-      product_line_end <= issued_line_end;
-      summed_odd16_end <= product_odd16_end;
-      summed_round_end <= product_round_end;
+      next_valid = start;
+      next_round = want_round;
+      next_step = 4'd0;
+      next_size32 = want_size32;
     end
   end
 
   always_ff @(posedge clk) begin
-    issued_first <= issue_step == 4'd0;
+    if (reset) begin
+      issue_valid <= 1'b0;
+      round_waiting <= 1'b0;
+      line_pending <= 1'b0;
+    end else begin
+      issue_valid <= next_valid;
+      round_waiting <= want_continues && !start;
+      line_pending <= line_pending_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    issue_round <= next_round;
+    issue_step <= next_step;
+    issue_size32 <= next_size32;
+    issue_last <= next_step == last_step(next_round, next_size32);
+    issue_line_end <= next_step == last_step(next_round, next_size32) && (!next_size32 || MERGED || next_round);
+    issue_sets <= fills(next_round, next_size32);
+    if (want_continues && !start)
+      waiting_round <= want_round;
+    if (opening)
+      pending_size32 <= desc_size == 2'd3;
+  end
+
+  // Step for the lane tables, a cycle behind the issue
+  logic [3:0] table_step;
+  logic table_round;
+  logic table_size32;
+
+  always_ff @(posedge clk) begin
+    table_step <= issue_step;
+    table_round <= issue_round;
+    table_size32 <= issue_size32;
+  end
+
+  // Bypass sequencer: one position a cycle in the order 0, 3, 1, 2 of
+  // each beat, straight from the held line into the output stage
+  logic bypass_mode;
+  logic bypass_read;
+  logic [2:0] bypass_beat;
+  logic bypass_half;
+  logic bypass_slot;
+  logic bypass_end;
+  logic engine_idle;
+  logic accept;
+
+  // Positions on the coefficient buses
+  function automatic logic [4:0] main_position(input logic round, input logic size32, input logic [3:0] step);
+    if (!size32 || round == 1'b0 || SPLIT)
+      main_position = {step, 1'b1};
+    else
+      main_position = {step[2:0], 2'b10};
+  endfunction
+
+  function automatic logic [4:0] quarter_position(input logic size32, input logic [3:0] step);
+    quarter_position = size32 ? {step[2:0], 2'b10} : {step, 1'b1};
+  endfunction
+
+  logic [4:0] position_next;
+  logic bypass_mode_next;
+  logic [2:0] bypass_beat_next;
+  logic bypass_half_next;
+  logic bypass_slot_next;
+
+  always_comb begin
+    if (bypass_mode_next)
+      position_next = {bypass_beat_next, bypass_slot_next, bypass_half_next ^ bypass_slot_next};
+    else
+      position_next = main_position(next_round, next_size32, next_step);
+  end
+
+  // One-hot positions, so that each read is a plain and-or of the line
+  logic [MAX_POINTS-1:0] position_hot;
+  logic [MAX_POINTS-1:0] quarter_hot;
+  logic [7:0] held_hot;
+
+  always_ff @(posedge clk) begin
+    for (int point = 0; point < MAX_POINTS; point++) begin
+      position_hot[point] <= (bypass_mode_next || !reads_quarter(next_round)) && position_next == 5'(point);
+      quarter_hot[point] <= quarter_position(next_size32, next_step) == 5'(point);
+    end
+    for (int k = 0; k < 8; k++)
+      held_hot[k] <= !bypass_mode_next && reads_quarter(next_round) && next_step[2:0] == 3'(k);
+  end
+
+  // Hold the 16-point odd inputs: positions 4k+2 of a 32-point line or
+  // 2k+1 of a 16-point one. The load is decided a cycle ahead.
+  logic signed [COEFF_BITS-1:0] quarter_input [8];
+
+  assign quarter_load = quarter_take32 || quarter_take16;
+  assign quarter_last_read = issue_valid && reads_quarter(issue_round) && issue_last;
+  assign quarter_last_read_next = next_valid && reads_quarter(next_round) && next_step == last_step(next_round, next_size32);
+  assign quarter_full_next = quarter_load || (quarter_full && !quarter_last_read);
+  assign quarter_load_next = SHARED_BUS && opened_next && quarter_left_next && (!quarter_full_next || quarter_last_read_next);
+  assign open_size_next = opening ? desc_size : open_size;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      quarter_full <= 1'b0;
+      quarter_take32 <= 1'b0;
+      quarter_take16 <= 1'b0;
+      quarter_keep <= 1'b1;
+    end else begin
+      quarter_full <= quarter_full_next;
+      quarter_take32 <= quarter_load_next && open_size_next == 2'd3;
+      quarter_take16 <= quarter_load_next && open_size_next == 2'd2;
+      quarter_keep <= !quarter_load_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 8; k++)
+      quarter_input[k] <= (line_data[COEFF_BITS*(4*k+2) +: COEFF_BITS] & {COEFF_BITS{quarter_take32}})
+                        | (line_data[COEFF_BITS*(2*k+1) +: COEFF_BITS] & {COEFF_BITS{quarter_take16}})
+                        | (quarter_input[k] & {COEFF_BITS{quarter_keep}});
+  end
+
+  // Read the held line and the held inputs on the buses
+  logic signed [COEFF_BITS-1:0] main_read;
+  logic signed [COEFF_BITS-1:0] quarter_read;
+
+  always_comb begin
+    main_read = '0;
+    quarter_read = '0;
+    for (int point = 0; point < MAX_POINTS; point++) begin
+      main_read |= line_data[COEFF_BITS*point +: COEFF_BITS] & {COEFF_BITS{position_hot[point]}};
+      quarter_read |= line_data[COEFF_BITS*point +: COEFF_BITS] & {COEFF_BITS{quarter_hot[point]}};
+    end
+    for (int k = 0; k < 8; k++)
+      main_read |= quarter_input[k] & {COEFF_BITS{held_hot[k]}};
+  end
+
+  // Register the read, then form the triple and the fivefold a cycle
+  // later, so that the line read and their adders do not share a cycle
+  logic signed [COEFF_BITS-1:0] main_held;
+  logic signed [COEFF_BITS-1:0] coefficient;
+  logic signed [COEFF_BITS+1:0] coefficient_triple;
+  logic signed [COEFF_BITS+2:0] coefficient_fivefold;
+  logic signed [COEFF_BITS-1:0] quarter_coefficient;
+  logic signed [COEFF_BITS+1:0] quarter_triple;
+  logic signed [COEFF_BITS+2:0] quarter_fivefold;
+  logic held_valid;
+  logic held_first;
+  logic coefficient_valid;
+  logic coefficient_first;
+
+  always_ff @(posedge clk) begin
+    main_held <= main_read;
+    held_first <= issue_step == 4'd0;
+    coefficient <= main_held;
+    coefficient_triple <= ((COEFF_BITS+2)'(main_held) <<< 1) + (COEFF_BITS+2)'(main_held);
+    coefficient_fivefold <= ((COEFF_BITS+3)'(main_held) <<< 2) + (COEFF_BITS+3)'(main_held);
+    coefficient_first <= held_first;
+  end
+
+  if (SHARED_BUS) begin : g_single_bus
+    assign quarter_coefficient = '0;
+    assign quarter_triple = '0;
+    assign quarter_fivefold = '0;
+  end else begin : g_second_bus
+    logic signed [COEFF_BITS-1:0] quarter_held;
+
+    always_ff @(posedge clk) begin
+      quarter_held <= quarter_read;
+      quarter_coefficient <= quarter_held;
+      quarter_triple <= ((COEFF_BITS+2)'(quarter_held) <<< 1) + (COEFF_BITS+2)'(quarter_held);
+      quarter_fivefold <= ((COEFF_BITS+3)'(quarter_held) <<< 2) + (COEFF_BITS+3)'(quarter_held);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      held_valid <= 1'b0;
+      coefficient_valid <= 1'b0;
+    end else begin
+      held_valid <= issue_valid;
+      coefficient_valid <= held_valid;
+    end
   end
 
   // Multiply-accumulate lanes
+  logic signed [ACCUMULATOR_BITS-1:0] lane_sum [LANES];
+
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     mac_lane #(
       .INDEX(lane),
@@ -239,242 +478,590 @@ module pass_engine
     ) u_lane (
       .clk(clk),
       .reset(reset),
-      .step_size32(size32),
-      .step_round(issue_round),
-      .step_index(issue_step),
-      .odd_coefficient(odd_coefficient),
+      .step_size32(table_size32),
+      .step_round(table_round),
+      .step_index(table_step),
+      .coefficient(coefficient),
+      .coefficient_triple(coefficient_triple),
+      .coefficient_fivefold(coefficient_fivefold),
       .quarter_coefficient(quarter_coefficient),
-      .issue_valid(issued_valid),
-      .issue_first(issued_first),
+      .quarter_triple(quarter_triple),
+      .quarter_fivefold(quarter_fivefold),
+      .coefficient_valid(coefficient_valid),
+      .coefficient_first(coefficient_first),
       .sum(lane_sum[lane])
     );
   end
 
-  // Even part of the line on the shared butterfly.
-  // The even half of an N-point line is the N/2-point transform of its even
-  // positions ("Design of Unified Inverse Transformer for HEVC and VP9",
-  // Section II), so every length feeds the same eight-point network.
-  logic [8*COEFF_BITS-1:0] butterfly_sample;
-  logic [8*EIGHT_BITS-1:0] butterfly_result;
+  // Follow the last step of a round to its final sum, and capture a final
+  // set once the output has let go of the previous one. The capture is
+  // decided a cycle ahead, so the held sums see registered selects.
+  logic [2:0] set_final_next;
+  logic [2:0] set_full_next;
+  logic [2:0] capture_keep;
 
-  // Pick the even positions as the line is taken, to keep the select fanout
-  // out of the first butterfly stage
+  assign set_final_next = marker_sum | (set_final & ~capture);
+  assign set_full_next = capture | (set_full & ~set_freeing);
+
   always_ff @(posedge clk) begin
-    if (take) begin
-      for (int i = 0; i < 8; i++) begin
-        case (line_size)
-          2'd3: butterfly_sample[COEFF_BITS*i +: COEFF_BITS] <= line_data[COEFF_BITS*4*i +: COEFF_BITS];
-          2'd2: butterfly_sample[COEFF_BITS*i +: COEFF_BITS] <= line_data[COEFF_BITS*2*i +: COEFF_BITS];
-          2'd1: butterfly_sample[COEFF_BITS*i +: COEFF_BITS] <= line_data[COEFF_BITS*i +: COEFF_BITS];
-          default: butterfly_sample[COEFF_BITS*i +: COEFF_BITS] <= (i % 2 == 0) ? line_data[COEFF_BITS*(i/2) +: COEFF_BITS] : '0;
-        endcase
-      end
+    if (reset) begin
+      marker_held <= '0;
+      marker_product <= '0;
+      marker_sum <= '0;
+      set_final <= '0;
+      set_full <= '0;
+      capture <= '0;
+      capture_keep <= '1;
+    end else begin
+      marker_held <= (issue_valid && issue_last) ? issue_sets : 3'b000;
+      marker_product <= marker_held;
+      marker_sum <= marker_product;
+      set_final <= set_final_next;
+      set_full <= set_full_next;
+      capture <= set_final_next & ~set_full_next;
+      capture_keep <= ~(set_final_next & ~set_full_next);
+    end
+  end
+
+  // Held odd sums
+  logic signed [ACCUMULATOR_BITS-1:0] odd32 [16];
+  logic signed [ODD16_BITS-1:0] odd16 [8];
+
+  for (genvar j = 0; j < 16; j++) begin : g_odd32
+    localparam int SET = odd32_set(j);
+    always_ff @(posedge clk) begin
+      odd32[j] <= (lane_sum[odd32_lane(j)] & {ACCUMULATOR_BITS{capture[SET]}})
+                | (odd32[j] & {ACCUMULATOR_BITS{capture_keep[SET]}});
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 8; i++)
+      odd16[i] <= (ODD16_BITS'(lane_sum[ODD16_BASE+i]) & {ODD16_BITS{capture[2]}})
+                | (odd16[i] & {ODD16_BITS{capture_keep[2]}});
+  end
+
+  // Even part on the eight-point butterfly
+  logic sample_load;
+  logic [4*PART_BITS-1:0] staged_even;
+  logic [4*PART_BITS-1:0] staged_odd;
+  logic staged_take;
+  logic staged_done;
+  logic staged_wait;
+  logic load_wait;
+  logic butterfly_active;
+
+  logic [3:0] sample_size_hot;
+  logic take_keep;
+  logic staged_take_next;
+  logic bank_full_next;
+  logic staged_full_next;
+
+  always_ff @(posedge clk) begin
+    if (opening) begin
+      for (int size = 0; size < 4; size++)
+        sample_size_hot[size] <= desc_size == 2'(size);
     end
   end
 
   butterfly_8 #(
-    .RESULT_BITS(EIGHT_BITS)
+    .PART_BITS(PART_BITS)
   ) u_butterfly (
     .clk(clk),
-    .sample(butterfly_sample),
-    .rounding(work_rounding),
-    .result(butterfly_result)
+    .reset(reset),
+    .line_data(line_data),
+    .line_size_hot(sample_size_hot),
+    .line_rounding(open_rounding),
+    .load_wanted_next(opened_next && samples_left_next),
+    .load(sample_load),
+    .staged_even(staged_even),
+    .staged_odd(staged_odd),
+    .staged_full_next(staged_full_next),
+    .staged_take(staged_take),
+    .staged_take_next(staged_take_next),
+    .staged_done(staged_done),
+    .staged_wait(staged_wait),
+    .load_wait(load_wait),
+    .active(butterfly_active)
   );
 
-  always_comb begin
-    for (int i = 0; i < 8; i++)
-      eight[i] = signed'(butterfly_result[EIGHT_BITS*i +: EIGHT_BITS]);
-  end
+  // Line details beside the samples, the staging and the even bank
+  typedef struct packed {
+    block_desc_t desc;
+    logic first;
+    logic last;
+    logic [1:0] size;
+  } line_info_t;
 
-  // Hold the 16-point even part once its odd half is summed
-  always_ff @(posedge clk) begin
-    if (summed_odd16_end) begin
-      for (int n = 0; n < 8; n++) begin
-        sixteen[n] <= SIXTEEN_BITS'(eight[n]) + SIXTEEN_BITS'(lane_sum[ODD16_BASE+n]);
-        sixteen[15-n] <= SIXTEEN_BITS'(eight[n]) - SIXTEEN_BITS'(lane_sum[ODD16_BASE+n]);
-      end
-    end
-  end
+  line_info_t sample_info;
+  line_info_t staged_info;
+  line_info_t bank_info;
 
-  // Hold the first round of the 32-point odd half when the lanes are too few
-  for (genvar v = 0; v < 16; v++) begin : g_odd32
-    if (SPLIT && v < LANES) begin : g_held
-      logic signed [ACCUMULATOR_BITS-1:0] held;
+  line_info_t open_info;
 
-      always_ff @(posedge clk) begin
-        if (summed_round_end)
-          held <= lane_sum[v];
-      end
-
-      assign odd32_sum[v] = held;
-    end else if (SPLIT) begin : g_second
-      assign odd32_sum[v] = lane_sum[v-LANES];
-    end else begin : g_direct
-      assign odd32_sum[v] = lane_sum[v];
-    end
-  end
-
-  // Combine even and odd parts into the output line
-  for (genvar m = 0; m < MAX_POINTS; m++) begin : g_combine
-    localparam int LOW = m < 16 ? m : 31 - m;
-    localparam int MIRROR = m < 8 ? m : (m < 16 ? 15 - m : m % 8);
-
-    logic signed [SUM_BITS-1:0] even_operand;
-    logic signed [SUM_BITS-1:0] odd_operand;
-    logic subtract;
-    logic signed [SUM_BITS-1:0] total;
-
-    always_comb begin
-      if (work_size == 2'd3) begin
-        even_operand = SUM_BITS'(sixteen[LOW]);
-        odd_operand = SUM_BITS'(odd32_sum[LOW]);
-        subtract = m >= 16;
-      end else if (work_size == 2'd2) begin
-        even_operand = SUM_BITS'(eight[MIRROR]);
-        odd_operand = SUM_BITS'(lane_sum[ODD16_BASE + MIRROR]);
-        subtract = m >= 8;
-      end else begin
-        even_operand = SUM_BITS'(eight[m % 8]);
-        odd_operand = '0;
-        subtract = 1'b0;
-      end
-
-      if (subtract)
-        total = even_operand - odd_operand;
-      else
-        total = even_operand + odd_operand;
-
-      if (work_desc.bypass)
-        launch_value[m] = STORE_BITS'(work[m]);
-      else
-        launch_value[m] = STORE_BITS'(total >>> BASE_SHIFT);
-    end
-  end
-
-  // Load the output line at launch, shift it down a beat per result
-  always_ff @(posedge clk) begin
-    if (launch) begin
-      for (int m = 0; m < MAX_POINTS; m++)
-        store[m] <= launch_value[m];
-      store_desc <= work_desc;
-      store_first <= work_first;
-      store_last <= work_last;
-      store_extra_shift <= work_extra_shift;
-      store_width <= work_width;
-    end else if (output_load) begin
-      for (int m = 0; m < MAX_POINTS - 4; m++)
-        store[m] <= store[m+4];
-      store_first <= 1'b0;
-    end
-  end
-
-  // Round off and clip the leading beat
-  function automatic logic signed [RESULT_BITS-1:0] finish(
-    input logic signed [STORE_BITS-1:0] value,
-    input logic [1:0] extra_shift,
-    input logic [1:0] width
-  );
-    logic signed [STORE_BITS-1:0] shifted;
-    logic signed [STORE_BITS-1:0] high;
-    logic signed [STORE_BITS-1:0] low;
-    if (FIRST) begin
-      shifted = value;
-      high = STORE_BITS'(32767);
-    end else begin
-      shifted = value >>> extra_shift;
-      high = STORE_BITS'((32'd256 << width) - 32'd1);
-    end
-    low = -high - STORE_BITS'(1);
-    if (shifted > high)
-      finish = RESULT_BITS'(high);
-    else if (shifted < low)
-      finish = RESULT_BITS'(low);
-    else
-      finish = RESULT_BITS'(shifted);
-  endfunction
+  assign open_info = '{desc: open_desc, first: open_first, last: open_last, size: open_size};
 
   always_ff @(posedge clk) begin
-    if (output_load) begin
-      for (int e = 0; e < 4; e++)
-        beat[e] <= finish(store[e], store_extra_shift, store_width);
-      result_desc <= store_desc;
-      result_first <= store_first;
-      result_last <= store_last && store_count == 4'd1;
+    sample_info <= (open_info & {$bits(line_info_t){sample_load}}) | (sample_info & {$bits(line_info_t){load_wait}});
+    staged_info <= (sample_info & {$bits(line_info_t){staged_done}}) | (staged_info & {$bits(line_info_t){staged_wait}});
+    bank_info <= (staged_info & {$bits(line_info_t){staged_take}}) | (bank_info & {$bits(line_info_t){take_keep}});
+  end
+
+  // Even bank: the four even and four odd parts of the eight-point stage
+  logic signed [PART_BITS-1:0] bank_even [4];
+  logic signed [PART_BITS-1:0] bank_odd [4];
+  logic bank_full;
+  logic bank_freeing;
+
+  // Hand the staging over once the bank is empty, decided a cycle ahead
+  assign bank_full_next = staged_take || (bank_full && !bank_freeing);
+  assign staged_take_next = staged_full_next && !bank_full_next;
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 4; i++) begin
+      bank_even[i] <= (signed'(staged_even[PART_BITS*i +: PART_BITS]) & {PART_BITS{staged_take}})
+                    | (bank_even[i] & {PART_BITS{take_keep}});
+      bank_odd[i] <= (signed'(staged_odd[PART_BITS*i +: PART_BITS]) & {PART_BITS{staged_take}})
+                   | (bank_odd[i] & {PART_BITS{take_keep}});
     end
-  end
-
-  always_comb begin
-    for (int e = 0; e < 4; e++)
-      result_data[RESULT_BITS*e +: RESULT_BITS] = beat[e];
-  end
-
-  // Handshakes
-  assign take = line_valid && line_ready;
-  assign output_load = store_count != 4'd0 && (!result_valid || result_ready);
-
-  // Next state of the control, so that launch and ready come from flops
-  logic work_valid_next;
-  logic [1:0] work_age_next;
-  logic work_mac_next;
-  logic mac_done_next;
-  logic [3:0] store_count_next;
-  logic result_valid_next;
-  logic complete_next;
-  logic launch_next;
-
-  always_comb begin
-    work_valid_next = take || (work_valid && !launch);
-
-    if (take)
-      work_age_next = 2'd0;
-    else if (work_age == 2'd2)
-      work_age_next = 2'd2;
-    else
-      work_age_next = work_age + 2'd1;
-
-    if (take)
-      work_mac_next = !line_desc.bypass && line_size[1];
-    else
-      work_mac_next = work_mac;
-
-    mac_done_next = (mac_done && !launch) || product_line_end;
-
-    if (launch)
-      store_count_next = 4'd1 << work_size;
-    else if (output_load)
-      store_count_next = store_count - 4'd1;
-    else
-      store_count_next = store_count;
-
-    result_valid_next = output_load || (result_valid && !result_ready);
-
-    if (work_mac_next)
-      complete_next = work_valid_next && mac_done_next;
-    else
-      complete_next = work_valid_next && work_age_next == 2'd2;
-
-    launch_next = complete_next && store_count_next == 4'd0;
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      work_valid <= 1'b0;
-      work_age <= '0;
-      mac_done <= 1'b0;
-      store_count <= '0;
+      bank_full <= 1'b0;
+      staged_take <= 1'b0;
+      take_keep <= 1'b1;
+    end else begin
+      bank_full <= bank_full_next;
+      staged_take <= staged_take_next;
+      take_keep <= !staged_take_next;
+    end
+  end
+
+  // Output sequencer. Two results are made a cycle, in two halves a beat.
+  // Half 0 makes elements 0 and 3 and half 1 elements 1 and 2. A reversed
+  // beat swaps the two sums on their way into the total stage.
+  logic reading;
+  logic out_active;
+  logic read_now;
+  logic [2:0] read_beat;
+  logic read_half;
+  logic read_line_end;
+  logic read_set1_end;
+  logic [2:0] last_beat;
+  logic sets_ready;
+
+  always_comb begin
+    case (bank_info.size)
+      2'd0: last_beat = 3'd0;
+      2'd1: last_beat = 3'd1;
+      2'd2: last_beat = 3'd3;
+      default: last_beat = 3'd7;
+    endcase
+    case (bank_info.size)
+      2'd3: sets_ready = (set_full & SETS32) == SETS32;
+      2'd2: sets_ready = set_full[2];
+      default: sets_ready = 1'b1;
+    endcase
+  end
+
+  assign reading = out_active || (bank_full && sets_ready);
+  assign read_now = reading && accept && !bypass_mode;
+  assign read_line_end = read_beat == last_beat && read_half;
+  assign read_set1_end = read_beat == SET1_LAST_BEAT && read_half;
+  assign bank_freeing = read_now && read_line_end;
+
+  always_comb begin
+    set_freeing = 3'b000;
+    if (read_now && bank_info.size == 2'd3) begin
+      set_freeing[0] = read_line_end;
+      set_freeing[1] = read_set1_end;
+    end
+    if (read_now && bank_info.size[1])
+      set_freeing[2] = read_line_end;
+  end
+
+  // Position after this read, decoded ahead of the late read strobe
+  logic [2:0] beat_after;
+  logic half_after;
+
+  always_comb begin
+    half_after = !read_half;
+    if (read_line_end)
+      beat_after = 3'd0;
+    else if (read_half)
+      beat_after = read_beat + 3'd1;
+    else
+      beat_after = read_beat;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      out_active <= 1'b0;
+      read_beat <= 3'd0;
+      read_half <= 1'b0;
+    end else begin
+      out_active <= reading && !(read_now && read_line_end);
+      if (read_now) begin
+        read_beat <= beat_after;
+        read_half <= half_after;
+      end
+    end
+  end
+
+  // Decode the next read: group, reversal, signs and the entry of each slot
+  function automatic logic [1:0] group_of(input logic [1:0] size, input logic [2:0] beat);
+    case (size)
+      2'd3: group_of = beat[2] ? ~beat[1:0] : beat[1:0];
+      2'd2: group_of = beat[1] ? {1'b0, ~beat[0]} : {1'b0, beat[0]};
+      2'd1: group_of = {beat[0], 1'b0};
+      default: group_of = 2'd0;
+    endcase
+  endfunction
+
+  function automatic logic reversed_of(input logic [1:0] size, input logic [2:0] beat);
+    case (size)
+      2'd3: reversed_of = beat[2];
+      2'd2: reversed_of = beat[1];
+      2'd1: reversed_of = beat[0];
+      default: reversed_of = 1'b0;
+    endcase
+  endfunction
+
+  logic [1:0] next_group;
+  logic next_reversed;
+
+  assign next_group = group_of(bank_info.size, beat_after);
+  assign next_reversed = reversed_of(bank_info.size, beat_after);
+
+  logic [7:0] odd32_hot [2];
+  logic [7:0] odd16_hot [2];
+  logic [3:0] part_hot [2];
+  logic read_reversed;
+  logic odd_negate;
+  logic odd16_negate;
+  logic odd32_negate;
+
+  // Selects start at beat 0, where every length reads group 0 unreversed
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      odd32_hot[0] <= 8'b0000_0001;
+      odd32_hot[1] <= 8'b0000_0001;
+      odd16_hot[0] <= 8'b0000_0001;
+      odd16_hot[1] <= 8'b0000_1000;
+      part_hot[0] <= 4'b0001;
+      part_hot[1] <= 4'b1000;
+      read_reversed <= 1'b0;
+      odd_negate <= 1'b0;
+      odd16_negate <= 1'b0;
+      odd32_negate <= 1'b0;
+    end else if (read_now) begin
+      for (int slot = 0; slot < 2; slot++) begin
+        logic [1:0] element;
+        logic [2:0] odd16_entry;
+        logic [1:0] part_entry;
+        element = slot == 0 ? {1'b0, half_after} : {1'b1, !half_after};
+        if (next_group[1])
+          odd16_entry = {!next_group[0], 2'd3 - element};
+        else
+          odd16_entry = {next_group[0], element};
+        part_entry = next_group[0] ? 2'd3 - element : element;
+        for (int c = 0; c < 8; c++) begin
+          odd32_hot[slot][c] <= {next_group, half_after} == 3'(c);
+          odd16_hot[slot][c] <= odd16_entry == 3'(c);
+        end
+        for (int c = 0; c < 4; c++)
+          part_hot[slot][c] <= part_entry == 2'(c);
+      end
+      read_reversed <= next_reversed;
+      odd_negate <= next_group[0] ^ next_group[1];
+      if (bank_info.size == 2'd3)
+        odd16_negate <= next_group[1];
+      else
+        odd16_negate <= next_reversed;
+      odd32_negate <= next_reversed;
+    end
+  end
+
+  // Combine even, odd and held parts for the two slots. The length of the
+  // line in the bank gates the held parts, from registered copies, one per
+  // slot, to avoid a buffer tree ahead of the adders.
+  logic [1:0] bank_size_next;
+  (* keep *) logic odd16_on [2];
+  (* keep *) logic odd32_on [2];
+  logic signed [SUM_BITS-1:0] slot_sum [2];
+
+  assign bank_size_next = staged_take ? staged_info.size : bank_info.size;
+
+  always_ff @(posedge clk) begin
+    for (int slot = 0; slot < 2; slot++) begin
+      odd16_on[slot] <= bank_size_next[1];
+      odd32_on[slot] <= bank_size_next == 2'd3;
+    end
+  end
+
+  always_comb begin
+    for (int slot = 0; slot < 2; slot++) begin
+      logic [PART_BITS-1:0] even_term;
+      logic [PART_BITS-1:0] odd_term;
+      logic [ODD16_BITS-1:0] odd16_term;
+      logic [ACCUMULATOR_BITS-1:0] odd32_term;
+      logic odd16_carry;
+      logic odd32_carry;
+
+      even_term = '0;
+      odd_term = '0;
+      for (int c = 0; c < 4; c++) begin
+        even_term |= bank_even[c] & {PART_BITS{part_hot[slot][c]}};
+        odd_term |= bank_odd[c] & {PART_BITS{part_hot[slot][c]}};
+      end
+      odd_term = odd_term ^ {PART_BITS{odd_negate}};
+
+      odd16_term = '0;
+      for (int c = 0; c < 8; c++)
+        odd16_term |= odd16[c] & {ODD16_BITS{odd16_hot[slot][c] && odd16_on[slot]}};
+      odd16_carry = odd16_negate && odd16_on[slot];
+      odd16_term = odd16_term ^ {ODD16_BITS{odd16_carry}};
+
+      odd32_term = '0;
+      for (int c = 0; c < 8; c++) begin
+        logic [3:0] entry;
+        entry = slot == 0 ? 4'(4 * (c / 2) + c % 2) : 4'(4 * (c / 2) + 3 - c % 2);
+        odd32_term |= odd32[entry] & {ACCUMULATOR_BITS{odd32_hot[slot][c] && odd32_on[slot]}};
+      end
+      odd32_carry = odd32_negate && odd32_on[slot];
+      odd32_term = odd32_term ^ {ACCUMULATOR_BITS{odd32_carry}};
+
+      slot_sum[slot] = SUM_BITS'(signed'(even_term)) + SUM_BITS'(signed'(odd_term))
+                     + SUM_BITS'(signed'(odd16_term)) + SUM_BITS'(signed'(odd32_term))
+                     + SUM_BITS'(odd_negate) + SUM_BITS'(odd16_carry) + SUM_BITS'(odd32_carry);
+    end
+  end
+
+  // Total stage: the two sums above the base shift, or bypass samples
+  logic signed [TOTAL_BITS-1:0] total [2];
+  logic total_valid;
+  logic total_half;
+  logic load_front;
+  logic load_back;
+  logic back_keep;
+  block_desc_t total_desc;
+  logic total_first;
+  logic total_last;
+  logic [1:0] total_extra_shift;
+  logic [1:0] total_width;
+  logic [1:0] total_check;
+  logic consumed;
+  logic bypass_load;
+
+  assign accept = !total_valid || consumed;
+  assign bypass_load = bypass_read;
+
+  always_ff @(posedge clk) begin
+    if (read_now) begin
+      for (int slot = 0; slot < 2; slot++)
+        total[slot] <= read_reversed ? slot_sum[1-slot][SUM_BITS-1:BASE_SHIFT] : slot_sum[slot][SUM_BITS-1:BASE_SHIFT];
+      total_half <= read_half;
+      total_desc <= bank_info.desc;
+      total_first <= bank_info.first && read_beat == 3'd0;
+      total_last <= bank_info.last && read_beat == last_beat;
+      total_extra_shift <= extra_shift_of(bank_info.desc);
+      total_width <= width_of(bank_info.desc);
+      total_check <= check_of(bank_info.desc);
+    end else if (bypass_load) begin
+      total[bypass_slot] <= TOTAL_BITS'(main_read);
+      total_half <= bypass_half;
+      total_desc <= open_desc;
+      total_first <= open_first && bypass_beat == 3'd0;
+      total_last <= open_last && bypass_end;
+      total_extra_shift <= 2'd0;
+      total_width <= 2'd2;
+      total_check <= check_of(open_desc);
+    end
+  end
+
+  logic total_valid_next;
+  logic total_half_next;
+
+  assign total_valid_next = read_now || (bypass_load && bypass_slot) || (total_valid && !consumed);
+  assign total_half_next = read_now ? read_half : (bypass_load ? bypass_half : total_half);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      total_valid <= 1'b0;
+      load_back <= 1'b0;
+      back_keep <= 1'b1;
+    end else begin
+      total_valid <= total_valid_next;
+      load_back <= total_valid_next && total_half_next;
+      back_keep <= !(total_valid_next && total_half_next);
+    end
+  end
+
+  // Bypass lines wait until every earlier line has left the lanes and
+  // the butterfly, then pass position by position
+  logic [2:0] bypass_last_beat;
+
+  always_comb begin
+    case (open_size)
+      2'd0: bypass_last_beat = 3'd0;
+      2'd1: bypass_last_beat = 3'd1;
+      2'd2: bypass_last_beat = 3'd3;
+      default: bypass_last_beat = 3'd7;
+    endcase
+  end
+
+  assign engine_idle = !issue_valid && !round_waiting && !line_pending && !quarter_full && (outstanding == 3'b000) && (set_full == 3'b000)
+                     && !butterfly_active && !bank_full && !out_active;
+  assign bypass_end = bypass_beat == bypass_last_beat && bypass_half && bypass_slot;
+  assign bypass_read = bypass_mode && (bypass_slot || accept);
+
+  always_comb begin
+    bypass_mode_next = bypass_mode;
+    if (bypass_read && bypass_end)
+      bypass_mode_next = 1'b0;
+    else if (opened && bypass_left && !bypass_mode && engine_idle)
+      bypass_mode_next = 1'b1;
+
+    bypass_slot_next = bypass_slot;
+    bypass_half_next = bypass_half;
+    bypass_beat_next = bypass_beat;
+    if (bypass_read) begin
+      bypass_slot_next = !bypass_slot;
+      if (bypass_slot)
+        bypass_half_next = !bypass_half;
+      if (bypass_end)
+        bypass_beat_next = 3'd0;
+      else if (bypass_slot && bypass_half)
+        bypass_beat_next = bypass_beat + 3'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      bypass_mode <= 1'b0;
+      bypass_beat <= 3'd0;
+      bypass_half <= 1'b0;
+      bypass_slot <= 1'b0;
+    end else begin
+      bypass_mode <= bypass_mode_next;
+      bypass_beat <= bypass_beat_next;
+      bypass_half <= bypass_half_next;
+      bypass_slot <= bypass_slot_next;
+    end
+  end
+
+  // Round, shift and clip each slot
+  function automatic logic signed [RESULT_BITS-1:0] finish(
+    input logic signed [TOTAL_BITS-1:0] value,
+    input logic [1:0] extra_shift,
+    input logic [1:0] width,
+    input logic [1:0] check
+  );
+    logic signed [TOTAL_BITS-1:0] shifted;
+    logic [TOTAL_BITS-1:0] differs;
+    logic saturate;
+    logic signed [RESULT_BITS-1:0] high;
+    differs = value ^ {TOTAL_BITS{value[TOTAL_BITS-1]}};
+    if (FIRST) begin
+      shifted = value;
+      saturate = |differs[TOTAL_BITS-2:15];
+      high = RESULT_BITS'(32767);
+    end else begin
+      shifted = value >>> extra_shift;
+      case (check)
+        2'd0: saturate = |differs[TOTAL_BITS-2:10];
+        2'd3: saturate = |differs[TOTAL_BITS-2:13];
+        default: saturate = |differs[TOTAL_BITS-2:11];
+      endcase
+      high = RESULT_BITS'((32'd256 << width) - 32'd1);
+    end
+    if (saturate)
+      finish = value[TOTAL_BITS-1] ? ~high : high;
+    else
+      finish = RESULT_BITS'(shifted);
+  endfunction
+
+  logic signed [RESULT_BITS-1:0] finished [2];
+  logic signed [RESULT_BITS-1:0] element [4];
+
+  always_comb begin
+    for (int slot = 0; slot < 2; slot++)
+      finished[slot] = finish(total[slot], total_extra_shift, total_width, total_check);
+  end
+
+  // The back half never waits, so its load is known a cycle ahead
+
+  assign load_front = total_valid && !total_half && (!result_valid || result_ready);
+  assign consumed = load_front || load_back;
+
+  always_ff @(posedge clk) begin
+    if (load_front) begin
+      element[0] <= finished[0];
+      element[3] <= finished[1];
+    end
+    element[1] <= (finished[0] & {RESULT_BITS{load_back}}) | (element[1] & {RESULT_BITS{back_keep}});
+    element[2] <= (finished[1] & {RESULT_BITS{load_back}}) | (element[2] & {RESULT_BITS{back_keep}});
+    result_desc <= (total_desc & {$bits(block_desc_t){load_back}}) | (result_desc & {$bits(block_desc_t){back_keep}});
+    result_first <= (total_first && load_back) || (result_first && back_keep);
+    result_last <= (total_last && load_back) || (result_last && back_keep);
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset)
       result_valid <= 1'b0;
-      launch <= 1'b0;
+    else
+      result_valid <= load_back || (result_valid && !result_ready);
+  end
+
+  always_comb begin
+    for (int e = 0; e < 4; e++)
+      result_data[RESULT_BITS*e +: RESULT_BITS] = element[e];
+  end
+
+  // Port line tasks and release: the samples, the held inputs, the steps
+  // that read the line itself, or the bypass
+  logic lanes_left_next;
+  logic bypass_left_next;
+
+  always_comb begin
+    opened_next = take ? 1'b0 : (opened || line_valid);
+    if (opening) begin
+      samples_left_next = !line_desc.bypass;
+      lanes_left_next = desc_mac && (!SHARED_BUS || desc_size == 2'd3);
+      quarter_left_next = SHARED_BUS && desc_mac;
+      bypass_left_next = line_desc.bypass;
+    end else begin
+      samples_left_next = samples_left && !sample_load;
+      lanes_left_next = lanes_left && !(next_valid && !reads_quarter(next_round)
+                                        && next_step == last_step(next_round, next_size32)
+                                        && (SHARED_BUS || !next_size32 || MERGED || next_round));
+      quarter_left_next = quarter_left && !quarter_load;
+      bypass_left_next = bypass_left && !(bypass_read && bypass_end);
+    end
+  end
+
+  logic busy_state;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      opened <= 1'b0;
+      samples_left <= 1'b0;
+      lanes_left <= 1'b0;
+      quarter_left <= 1'b0;
+      bypass_left <= 1'b0;
       line_ready <= 1'b0;
       busy_state <= 1'b0;
     end else begin
-      work_valid <= work_valid_next;
-      work_age <= work_age_next;
-      mac_done <= mac_done_next;
-      store_count <= store_count_next;
-      result_valid <= result_valid_next;
-      launch <= launch_next;
-      line_ready <= !work_valid_next || launch_next;
-      busy_state <= work_valid_next || store_count_next != 4'd0 || result_valid_next;
+      opened <= opened_next;
+      samples_left <= samples_left_next;
+      lanes_left <= lanes_left_next;
+      quarter_left <= quarter_left_next;
+      bypass_left <= bypass_left_next;
+      line_ready <= opened_next && !samples_left_next && !lanes_left_next && !quarter_left_next && !bypass_left_next
+                    && !line_pending_next;
+      busy_state <= opened || issue_valid || round_waiting || line_pending || quarter_full || (outstanding != 3'b000) || (set_full != 3'b000)
+                  || butterfly_active || bank_full || out_active || bypass_mode || total_valid || result_valid;
     end
   end
 

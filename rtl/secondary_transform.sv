@@ -16,168 +16,187 @@ module secondary_transform
   output logic [255:0] turned_data
 );
 
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
     STATE_IDLE,
+    STATE_TO_ROWS,
     STATE_HORIZONTAL,
+    STATE_TO_COLUMNS,
     STATE_VERTICAL,
     STATE_DONE
   } state_t;
 
-  // Magnitudes of S[k][j] * x[k], index 4*k + j
-  function automatic logic [16*24-1:0] multiples(input logic signed [15:0] x0,
-                                                 input logic signed [15:0] x1,
-                                                 input logic signed [15:0] x2,
-                                                 input logic signed [15:0] x3);
-    logic signed [23:0] x [4];
-    logic signed [23:0] term [16];
-    logic signed [23:0] x0_3;
-    logic signed [23:0] x0_5;
-    logic signed [23:0] x2_5;
-    logic signed [23:0] x2_7;
-    logic signed [23:0] x3_3;
-    x[0] = 24'(x0);
-    x[1] = 24'(x1);
-    x[2] = 24'(x2);
-    x[3] = 24'(x3);
-
-    // Shared partial terms
-    x0_3 = (x[0] <<< 1) + x[0];
-    x0_5 = (x[0] <<< 2) + x[0];
-    x2_5 = (x[2] <<< 2) + x[2];
-    x2_7 = (x[2] <<< 3) - x[2];
-    x3_3 = (x[3] <<< 1) + x[3];
-
-    // Row 0: 123 35 8 3
-    term[0] = (x[0] <<< 7) - x0_5;
-    term[1] = (x[0] <<< 5) + x0_3;
-    term[2] = x[0] <<< 3;
-    term[3] = x0_3;
-
-    // Row 1: 32 120 30 10
-    term[4] = x[1] <<< 5;
-    term[5] = (x[1] <<< 7) - (x[1] <<< 3);
-    term[6] = (x[1] <<< 5) - (x[1] <<< 1);
-    term[7] = (x[1] <<< 3) + (x[1] <<< 1);
-
-    // Row 2: 14 25 123 22
-    term[8] = x2_7 <<< 1;
-    term[9] = (x2_5 <<< 2) + x2_5;
-    term[10] = (x[2] <<< 7) - x2_5;
-    term[11] = (x2_7 <<< 1) + (x[2] <<< 3);
-
-    // Row 3: 8 13 19 126
-    term[12] = x[3] <<< 3;
-    term[13] = (x[3] <<< 4) - x3_3;
-    term[14] = (x[3] <<< 4) + x3_3;
-    term[15] = (x[3] <<< 7) - (x[3] <<< 1);
-
-    for (int index = 0; index < 16; index++) begin
-      multiples[24*index +: 24] = term[index];
+  // Terms of output j of S applied to one vector: S[k][j] * v[k] split into signed shifts of v[k].
+  // A negative term is inverted here, and its +1 is added with the rounding constant 64.
+  function automatic logic [12*24-1:0] terms(input logic [63:0] vector, input logic [1:0] j);
+    logic [23:0] v [4];
+    logic [23:0] term [12];
+    for (int k = 0; k < 4; k++) begin
+      v[k] = 24'(signed'(vector[16*k +: 16]));
+    end
+    for (int index = 0; index < 12; index++) begin
+      term[index] = 24'd0;
+    end
+    case (j)
+      // 123 -32 14 8
+      2'd0: begin
+        term[0] = v[0] << 7;
+        term[1] = ~(v[0] << 2);
+        term[2] = ~v[0];
+        term[3] = ~(v[1] << 5);
+        term[5] = v[2] << 4;
+        term[6] = ~(v[2] << 1);
+        term[8] = v[3] << 3;
+        term[11] = 24'd68;
+      end
+      // -35 -120 25 13
+      2'd1: begin
+        term[0] = ~(v[0] << 5);
+        term[1] = ~(v[0] << 1);
+        term[2] = ~v[0];
+        term[3] = ~(v[1] << 7);
+        term[4] = v[1] << 3;
+        term[5] = v[2] << 5;
+        term[6] = ~(v[2] << 3);
+        term[7] = v[2];
+        term[8] = v[3] << 4;
+        term[9] = ~(v[3] << 2);
+        term[10] = v[3];
+        term[11] = 24'd70;
+      end
+      // -8 30 123 19
+      2'd2: begin
+        term[0] = ~(v[0] << 3);
+        term[3] = v[1] << 5;
+        term[4] = ~(v[1] << 1);
+        term[5] = v[2] << 7;
+        term[6] = ~(v[2] << 2);
+        term[7] = ~v[2];
+        term[8] = v[3] << 4;
+        term[9] = v[3] << 1;
+        term[10] = v[3];
+        term[11] = 24'd68;
+      end
+      // -3 10 -22 126
+      default: begin
+        term[0] = ~(v[0] << 1);
+        term[2] = ~v[0];
+        term[3] = v[1] << 3;
+        term[4] = v[1] << 1;
+        term[5] = ~(v[2] << 4);
+        term[6] = ~(v[2] << 2);
+        term[7] = ~(v[2] << 1);
+        term[8] = v[3] << 7;
+        term[9] = ~(v[3] << 1);
+        term[11] = 24'd70;
+      end
+    endcase
+    for (int index = 0; index < 12; index++) begin
+      terms[24*index +: 24] = term[index];
     end
   endfunction
 
-  // Negative entries of S, bit k of column j
-  function automatic logic [3:0] negative(input int j);
-    case (j)
-      0: negative = 4'b0010;
-      1: negative = 4'b0011;
-      2: negative = 4'b0001;
-      default: negative = 4'b0101;
-    endcase
+  // Compress three rows into a sum row and a carry row
+  function automatic logic [47:0] compress(input logic [23:0] a, input logic [23:0] b, input logic [23:0] c);
+    logic [23:0] carry;
+    carry = ((a & b) | (a & c) | (b & c)) << 1;
+    compress = {carry, a ^ b ^ c};
+  endfunction
+
+  // Reduce twelve terms to a sum row and a carry row in five levels
+  function automatic logic [47:0] reduce(input logic [12*24-1:0] packed_terms);
+    logic [23:0] t [12];
+    logic [23:0] s [10];
+    logic [23:0] c [10];
+    for (int index = 0; index < 12; index++) begin
+      t[index] = packed_terms[24*index +: 24];
+    end
+    {c[0], s[0]} = compress(t[0], t[1], t[2]);
+    {c[1], s[1]} = compress(t[3], t[4], t[5]);
+    {c[2], s[2]} = compress(t[6], t[7], t[8]);
+    {c[3], s[3]} = compress(t[9], t[10], t[11]);
+    {c[4], s[4]} = compress(s[0], c[0], s[1]);
+    {c[5], s[5]} = compress(c[1], s[2], c[2]);
+    {c[6], s[6]} = compress(s[4], c[4], s[5]);
+    {c[7], s[7]} = compress(c[5], s[3], c[3]);
+    {c[8], s[8]} = compress(s[6], c[6], s[7]);
+    {c[9], s[9]} = compress(s[8], c[8], c[7]);
+    reduce = {c[9], s[9]};
   endfunction
 
   state_t state;
   logic vertical_wanted;
-  logic [2:0] step;
-  logic signed [15:0] work [16];
+  logic [4:0] step;
+  logic [15:0] word [16];
+  logic [63:0] operand;
+  logic [63:0] vector;
+  logic [1:0] output_index;
 
-  // Product stage
-  logic [16*24-1:0] product;
-  logic product_valid;
-  logic product_vertical;
-  logic [1:0] product_index;
+  // Reduce one output a cycle to a sum row and a carry row
+  logic [23:0] partial_sum;
+  logic [23:0] partial_carry;
 
-  // Pick the row or column to multiply
-  logic signed [15:0] vector [4];
-  logic issue;
-
-  assign issue = ((state == STATE_HORIZONTAL) || (state == STATE_VERTICAL)) && !step[2];
-
-  always_comb begin
-    for (int k = 0; k < 4; k++) begin
-      if (state == STATE_VERTICAL) begin
-        vector[k] = work[{step[1:0], 2'(k)}];
-      end else begin
-        vector[k] = work[{2'(k), step[1:0]}];
-      end
-    end
-  end
+  assign output_index = step[1:0];
+  assign vector = (output_index == 2'd0) ? {word[3], word[2], word[1], word[0]} : operand;
 
   always_ff @(posedge clk) begin
-    product <= multiples(vector[0], vector[1], vector[2], vector[3]);
-    product_vertical <= state == STATE_VERTICAL;
-    product_index <= step[1:0];
+    if (output_index == 2'd0) begin
+      operand <= vector;
+    end
+    {partial_carry, partial_sum} <= reduce(terms(vector, output_index));
   end
 
-  // Sum, round and clip
-  logic signed [15:0] result [4];
+  // Round, shift by 7 and clip to 16 bits
+  logic [16:0] shifted;
+  logic [15:0] result;
+
+  assign shifted = 17'((partial_sum + partial_carry) >> 7);
 
   always_comb begin
-    for (int j = 0; j < 4; j++) begin
-      logic signed [25:0] sum;
-      logic signed [18:0] shifted;
-      sum = 26'sd64;
-      for (int k = 0; k < 4; k++) begin
-        if (negative(j)[k]) begin
-          sum = sum - 26'(signed'(product[24*(4*k + j) +: 24]));
-        end else begin
-          sum = sum + 26'(signed'(product[24*(4*k + j) +: 24]));
-        end
-      end
-      shifted = 19'(sum >>> 7);
-      if (shifted > 19'sd32767) begin
-        result[j] = 16'sd32767;
-      end else if (shifted < -19'sd32768) begin
-        result[j] = -16'sd32768;
-      end else begin
-        result[j] = 16'(shifted);
-      end
+    if (shifted[16:15] == 2'b01) begin
+      result = 16'h7fff;
+    end else if (shifted[16:15] == 2'b10) begin
+      result = 16'h8000;
+    end else begin
+      result = shifted[15:0];
     end
   end
 
-  // Work register
+  // Hold the corner column-major, and row-major during the horizontal pass.
+  // A pass shifts the words down by one every cycle and appends each result a cycle after its operands,
+  // so after 17 shifts the results sit in the order of their operands.
   always_ff @(posedge clk) begin
     if (corner_valid && corner_ready) begin
       for (int index = 0; index < 16; index++) begin
-        work[index] <= corner_data[16*index +: 16];
+        word[index] <= corner_data[16*index +: 16];
       end
-    end else if (product_valid) begin
-      for (int j = 0; j < 4; j++) begin
-        if (product_vertical) begin
-          work[{product_index, 2'(j)}] <= result[j];
-        end else begin
-          work[{2'(j), product_index}] <= result[j];
+    end else if ((state == STATE_TO_ROWS) || (state == STATE_TO_COLUMNS)) begin
+      for (int row = 0; row < 4; row++) begin
+        for (int column = 0; column < 4; column++) begin
+          word[4*row + column] <= word[4*column + row];
         end
       end
+    end else if ((state == STATE_HORIZONTAL) || (state == STATE_VERTICAL)) begin
+      for (int index = 0; index < 15; index++) begin
+        word[index] <= word[index + 1];
+      end
+      word[15] <= result;
     end
   end
 
-  // Sequence rows then columns
+  // Sequence the passes
   always_ff @(posedge clk) begin
     if (reset) begin
       state <= STATE_IDLE;
-      step <= 3'd0;
-      product_valid <= 1'b0;
+      step <= 5'd0;
       vertical_wanted <= 1'b0;
     end else begin
-      product_valid <= issue;
       case (state)
         STATE_IDLE: begin
-          step <= 3'd0;
+          step <= 5'd0;
           if (corner_valid) begin
             vertical_wanted <= corner_direction[0];
             if (corner_direction[1]) begin
-              state <= STATE_HORIZONTAL;
+              state <= STATE_TO_ROWS;
             end else if (corner_direction[0]) begin
               state <= STATE_VERTICAL;
             end else begin
@@ -185,20 +204,24 @@ module secondary_transform
             end
           end
         end
+        STATE_TO_ROWS: begin
+          state <= STATE_HORIZONTAL;
+        end
         STATE_HORIZONTAL: begin
-          if (step[2]) begin
-            step <= 3'd0;
-            state <= vertical_wanted ? STATE_VERTICAL : STATE_DONE;
-          end else begin
-            step <= step + 3'd1;
+          step <= step + 5'd1;
+          if (step == 5'd16) begin
+            step <= 5'd0;
+            state <= STATE_TO_COLUMNS;
           end
         end
+        STATE_TO_COLUMNS: begin
+          state <= vertical_wanted ? STATE_VERTICAL : STATE_DONE;
+        end
         STATE_VERTICAL: begin
-          if (step[2]) begin
-            step <= 3'd0;
+          step <= step + 5'd1;
+          if (step == 5'd16) begin
+            step <= 5'd0;
             state <= STATE_DONE;
-          end else begin
-            step <= step + 3'd1;
           end
         end
         default: begin
@@ -215,7 +238,7 @@ module secondary_transform
 
   always_comb begin
     for (int index = 0; index < 16; index++) begin
-      turned_data[16*index +: 16] = work[index];
+      turned_data[16*index +: 16] = word[index];
     end
   end
 

@@ -23,96 +23,7 @@ module transform_4x4
   output logic busy
 );
 
-  // Magnitudes of T[k][j] * x[k] (DCT) or K[k][j] * x[k], index 4*k + j.
-  // Both kernels share one sign pattern, applied when the terms are summed.
-  function automatic logic [16*24-1:0] multiples(input logic [63:0] vector, input logic secondary);
-    logic signed [23:0] x [4];
-    logic signed [23:0] term [16];
-    logic signed [23:0] x0_3;
-    logic signed [23:0] x0_9;
-    logic signed [23:0] x1_5;
-    logic signed [23:0] x2_3;
-    logic signed [23:0] x3_7;
-    logic signed [23:0] x3_9;
-    logic signed [23:0] k1_69;
-    logic signed [23:0] k1_77;
-    logic signed [23:0] k2_75;
-    logic signed [23:0] k3_84;
-    for (int k = 0; k < 4; k++) begin
-      x[k] = 24'(signed'(vector[16*k +: 16]));
-    end
-
-    // Shared partial terms
-    x0_3 = (x[0] <<< 1) + x[0];
-    x0_9 = (x[0] <<< 3) + x[0];
-    x1_5 = (x[1] <<< 2) + x[1];
-    x2_3 = (x[2] <<< 1) + x[2];
-    x3_7 = (x[3] <<< 3) - x[3];
-    x3_9 = (x[3] <<< 3) + x[3];
-    k1_69 = (x[1] <<< 6) + x1_5;
-    k1_77 = k1_69 + (x[1] <<< 3);
-    k2_75 = (x[2] <<< 6) + (x[2] <<< 3) + x2_3;
-    k3_84 = (x3_7 <<< 3) + (x3_7 <<< 2);
-
-    if (secondary) begin
-      term[0] = (x[0] <<< 5) + (x[0] <<< 1);
-      term[1] = (x[0] <<< 6) - (x0_3 <<< 1);
-      term[2] = x0_9 <<< 3;
-      term[3] = (x0_9 <<< 3) + x0_9;
-      term[4] = k1_77;
-      term[5] = k1_69;
-      term[6] = (x[1] <<< 3) - x[1];
-      term[7] = k1_77 - (x[1] <<< 1);
-      term[8] = k2_75 + (x[2] <<< 2);
-      term[9] = (x[2] <<< 5) + x[2];
-      term[10] = k2_75;
-      term[11] = (x[2] <<< 6) - (x2_3 <<< 1);
-      term[12] = (x[3] <<< 6) - x3_9;
-      term[13] = k3_84;
-      term[14] = (x[3] <<< 6) + x3_9;
-      term[15] = x3_7 <<< 2;
-    end else begin
-      for (int j = 0; j < 4; j++) begin
-        term[j] = x[0] <<< 5;
-        term[8 + j] = x[2] <<< 5;
-      end
-      term[4] = ((x[1] <<< 4) + x1_5) <<< 1;
-      term[5] = (x[1] <<< 4) + x[1];
-      term[6] = term[5];
-      term[7] = term[4];
-      term[12] = (x[3] <<< 4) + x[3];
-      term[13] = k3_84 >>> 1;
-      term[14] = term[13];
-      term[15] = term[12];
-    end
-
-    for (int index = 0; index < 16; index++) begin
-      multiples[24*index +: 24] = term[index];
-    end
-  endfunction
-
-  // Sum four terms with the shared sign pattern
-  function automatic logic signed [25:0] combine(input logic [16*24-1:0] term, input int j);
-    logic [3:0] negative;
-    logic signed [25:0] sum;
-    case (j)
-      0: negative = 4'b0000;
-      1: negative = 4'b1100;
-      2: negative = 4'b0110;
-      default: negative = 4'b1010;
-    endcase
-    sum = 26'(signed'(term[24*j +: 24]));
-    for (int k = 1; k < 4; k++) begin
-      if (negative[k]) begin
-        sum = sum - 26'(signed'(term[24*(4*k + j) +: 24]));
-      end else begin
-        sum = sum + 26'(signed'(term[24*(4*k + j) +: 24]));
-      end
-    end
-    combine = sum;
-  endfunction
-
-  // Block mode carried with each beat
+  // Block mode carried with the data
   typedef struct packed {
     logic bypass;
     logic secondary;
@@ -120,232 +31,368 @@ module transform_4x4
     logic clip;
   } mode_t;
 
+  // Products M[k][j] * x[k] of one vector, index 4*k + j, with M the DCT or the kernel K.
+  // Each product uses at most two adders in series to fit the cycle. A bypassed vector passes x[j] in slot j.
+  function automatic logic [16*23-1:0] products(input logic [63:0] vector, input logic secondary, input logic bypass);
+    logic signed [22:0] x [4];
+    logic signed [22:0] times_3 [4];
+    logic signed [22:0] times_5 [4];
+    logic signed [22:0] times_7 [4];
+    logic signed [22:0] times_17 [4];
+    logic signed [22:0] times_33 [4];
+    logic signed [22:0] x0_times_72;
+    logic signed [22:0] x3_times_21;
+    logic signed [22:0] kernel [16];
+    logic signed [22:0] dct [16];
+    logic signed [22:0] term;
+
+    // Form shared multiples
+    for (int k = 0; k < 4; k++) begin
+      x[k] = 23'(signed'(vector[16*k +: 16]));
+      times_3[k] = (x[k] <<< 1) + x[k];
+      times_5[k] = (x[k] <<< 2) + x[k];
+      times_7[k] = (x[k] <<< 3) - x[k];
+      times_17[k] = (x[k] <<< 4) + x[k];
+      times_33[k] = (x[k] <<< 5) + x[k];
+    end
+    x0_times_72 = (x[0] <<< 6) + (x[0] <<< 3);
+    x3_times_21 = (x[3] <<< 4) + times_5[3];
+
+    // Build kernel K: 34 58 72 81, 77 69 7 75, 79 33 75 58, 55 84 73 28
+    kernel[0] = times_17[0] <<< 1;
+    kernel[1] = (times_33[0] <<< 1) - (x[0] <<< 3);
+    kernel[2] = x0_times_72;
+    kernel[3] = (x[0] <<< 6) + times_17[0];
+    kernel[4] = (times_5[1] <<< 4) - times_3[1];
+    kernel[5] = (x[1] <<< 6) + times_5[1];
+    kernel[6] = times_7[1];
+    kernel[7] = (times_5[1] <<< 4) - times_5[1];
+    kernel[8] = (times_5[2] <<< 4) - x[2];
+    kernel[9] = times_33[2];
+    kernel[10] = (times_5[2] <<< 4) - times_5[2];
+    kernel[11] = (times_33[2] <<< 1) - (x[2] <<< 3);
+    kernel[12] = (times_7[3] <<< 3) - x[3];
+    kernel[13] = x3_times_21 <<< 2;
+    kernel[14] = (times_7[3] <<< 3) + times_17[3];
+    kernel[15] = times_7[3] <<< 2;
+
+    // Build the DCT: 32 32 32 32, 42 17 17 42, 32 32 32 32, 17 42 42 17
+    for (int j = 0; j < 4; j++) begin
+      dct[j] = x[0] <<< 5;
+      dct[8 + j] = x[2] <<< 5;
+    end
+    dct[4] = (x[1] <<< 5) + (times_5[1] <<< 1);
+    dct[5] = times_17[1];
+    dct[6] = times_17[1];
+    dct[7] = dct[4];
+    dct[12] = times_17[3];
+    dct[13] = x3_times_21 <<< 1;
+    dct[14] = x3_times_21 <<< 1;
+    dct[15] = times_17[3];
+
+    for (int index = 0; index < 16; index++) begin
+      term = secondary ? kernel[index] : dct[index];
+      if (bypass && (index < 4)) begin
+        term = x[index];
+      end
+      products[23*index +: 23] = term;
+    end
+  endfunction
+
+  // Sum output j with the sign pattern that both kernels share.
+  // Two carry-save rows take the four terms, and their free carry inputs add the +1 of each inverted term.
+  function automatic logic [23:0] combine(input logic [16*23-1:0] product, input int j);
+    logic [3:0] negative;
+    logic [23:0] term [4];
+    logic [23:0] sum_first;
+    logic [23:0] carry_first;
+    logic [23:0] sum_second;
+    logic [23:0] carry_second;
+    logic [1:0] ones;
+    case (j)
+      0: negative = 4'b0000;
+      1: negative = 4'b1100;
+      2: negative = 4'b0110;
+      default: negative = 4'b1010;
+    endcase
+    ones = (j == 0) ? 2'b00 : 2'b11;
+
+    for (int k = 0; k < 4; k++) begin
+      term[k] = 24'(signed'(product[23*(4*k + j) +: 23]));
+      if (negative[k]) begin
+        term[k] = ~term[k];
+      end
+    end
+
+    sum_first = term[0] ^ term[1] ^ term[2];
+    carry_first = {(term[0][22:0] & term[1][22:0]) | (term[0][22:0] & term[2][22:0]) | (term[1][22:0] & term[2][22:0]), ones[0]};
+    sum_second = sum_first ^ carry_first ^ term[3];
+    carry_second = {(sum_first[22:0] & carry_first[22:0]) | (sum_first[22:0] & term[3][22:0]) | (carry_first[22:0] & term[3][22:0]), ones[1]};
+    combine = sum_second + carry_second;
+  endfunction
+
   logic take;
   mode_t beat_mode;
+  logic [1:0] beat_column;
+  logic [1:0] column_count;
 
   assign take = small_valid && small_ready;
   assign beat_mode.bypass = small_desc.bypass;
   assign beat_mode.secondary = small_desc.direction != DIRECTION_NONE;
   assign beat_mode.bit_depth_10 = small_desc.bit_depth_10;
   assign beat_mode.clip = small_desc.clip;
+  assign beat_column = small_first ? 2'd0 : column_count;
 
-  // Column terms of the first pass
-  logic [16*24-1:0] first_terms;
-  logic [63:0] first_vector;
+  // Form first-pass products
+  logic [16*23-1:0] first_product;
   logic first_product_valid;
   logic [1:0] first_product_column;
   mode_t first_product_mode;
-  logic [1:0] beat_column;
-  logic [1:0] column_count;
-
-  assign beat_column = small_first ? 2'd0 : column_count;
 
   always_ff @(posedge clk) begin
-    first_terms <= multiples(small_data, beat_mode.secondary);
-    first_vector <= small_data;
+    first_product <= products(small_data, beat_mode.secondary, beat_mode.bypass);
     first_product_column <= beat_column;
     first_product_mode <= beat_mode;
   end
 
-  // Round and clip the first pass
-  logic signed [15:0] first_result [4];
+  // Sum the first pass from bit 4 up
+  logic signed [19:0] first_sum [4];
+  logic first_sum_valid;
+  logic [1:0] first_sum_column;
+  mode_t first_sum_mode;
+
+  always_ff @(posedge clk) begin
+    for (int j = 0; j < 4; j++) begin
+      if (first_product_mode.bypass) begin
+        first_sum[j] <= {first_product[23*j +: 19], 1'b0};
+      end else begin
+        first_sum[j] <= 20'(combine(first_product, j) >> 4);
+      end
+    end
+    first_sum_column <= first_product_column;
+    first_sum_mode <= first_product_mode;
+  end
+
+  // Round and clip the first pass to 16 bits
+  logic [63:0] column;
 
   always_comb begin
     for (int j = 0; j < 4; j++) begin
-      logic signed [25:0] shifted;
-      shifted = (combine(first_terms, j) + 26'sd16) >>> 5;
-      if (first_product_mode.bypass) begin
-        first_result[j] = first_vector[16*j +: 16];
-      end else if (shifted > 26'sd32767) begin
-        first_result[j] = 16'sd32767;
-      end else if (shifted < -26'sd32768) begin
-        first_result[j] = -16'sd32768;
+      logic signed [19:0] rounded;
+      rounded = (first_sum[j] >>> 1) + signed'(20'(first_sum[j][0]));
+      if (rounded > 20'sd32767) begin
+        column[16*j +: 16] = 16'h7fff;
+      end else if (rounded < -20'sd32768) begin
+        column[16*j +: 16] = 16'h8000;
       end else begin
-        first_result[j] = 16'(shifted);
+        column[16*j +: 16] = rounded[15:0];
       end
     end
   end
 
-  // Transpose columns, then copy the block out for the row pass
-  logic signed [15:0] columns [4][4];
-  logic signed [15:0] rows [4][4];
+  // Store columns and hold a waiting block
+  logic [63:0] columns [4];
+  mode_t waiting_mode;
+  logic waiting;
+  logic [63:0] rows [4];
   mode_t rows_mode;
-  logic load_rows;
+  logic [2:0] rows_left;
+  logic issue;
+  logic rows_free;
+  logic last_column;
+  logic load_direct;
+  logic load_waiting;
+  logic [63:0] fourth_column;
 
-  assign load_rows = first_product_valid && (first_product_column == 2'd3);
+  assign last_column = first_sum_valid && (first_sum_column == 2'd3);
+  assign rows_free = (rows_left == 3'd0) || ((rows_left == 3'd1) && issue);
+  assign load_direct = last_column && rows_free;
+  assign load_waiting = waiting && rows_free;
+  assign fourth_column = waiting ? columns[3] : column;
 
   always_ff @(posedge clk) begin
-    if (first_product_valid) begin
-      for (int n = 0; n < 4; n++) begin
-        columns[first_product_column][n] <= first_result[n];
-      end
+    if (first_sum_valid) begin
+      columns[first_sum_column] <= column;
+    end
+    if (last_column) begin
+      waiting_mode <= first_sum_mode;
     end
   end
 
+  // Load rows transposed and shift up at each issue
   always_ff @(posedge clk) begin
-    if (load_rows) begin
-      for (int n = 0; n < 4; n++) begin
+    if (load_direct || load_waiting) begin
+      for (int r = 0; r < 4; r++) begin
         for (int c = 0; c < 3; c++) begin
-          rows[n][c] <= columns[c][n];
+          rows[r][16*c +: 16] <= columns[c][16*r +: 16];
         end
-        rows[n][3] <= first_result[n];
+        rows[r][48 +: 16] <= fourth_column[16*r +: 16];
       end
-      rows_mode <= first_product_mode;
+      rows_mode <= waiting ? waiting_mode : first_sum_mode;
+    end else if (issue) begin
+      for (int r = 0; r < 3; r++) begin
+        rows[r] <= rows[r + 1];
+      end
     end
   end
 
-  // Row sequencer
-  logic row_active;
-  logic [1:0] row_index;
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      row_active <= 1'b0;
-      row_index <= 2'd0;
-    end else if (load_rows) begin
-      row_active <= 1'b1;
-      row_index <= 2'd0;
-    end else if (row_active) begin
-      row_active <= row_index != 2'd3;
-      row_index <= row_index + 2'd1;
-    end
-  end
-
-  // Row terms of the second pass
-  logic [16*24-1:0] second_terms;
-  logic [63:0] row_vector;
-  logic [63:0] second_vector;
+  // Form second-pass products
+  logic [16*23-1:0] second_product;
   logic second_product_valid;
   logic second_product_last;
   mode_t second_product_mode;
 
-  always_comb begin
-    for (int k = 0; k < 4; k++) begin
-      row_vector[16*k +: 16] = rows[row_index][k];
-    end
-  end
-
   always_ff @(posedge clk) begin
-    second_terms <= multiples(row_vector, rows_mode.secondary);
-    second_vector <= row_vector;
-    second_product_last <= row_index == 2'd3;
+    second_product <= products(rows[0], rows_mode.secondary, rows_mode.bypass);
+    second_product_last <= rows_left == 3'd1;
     second_product_mode <= rows_mode;
   end
 
-  // Round and clip the second pass
-  logic [43:0] second_result;
+  // Sum the second pass from bit 9 up
+  logic signed [15:0] second_sum [4];
+  logic second_sum_valid;
+  logic second_sum_last;
+  logic [2:0] second_sum_shift;
+  logic second_sum_narrow;
+
+  always_ff @(posedge clk) begin
+    for (int j = 0; j < 4; j++) begin
+      if (second_product_mode.bypass) begin
+        second_sum[j] <= second_product[23*j +: 16];
+      end else begin
+        second_sum[j] <= 16'(signed'(combine(second_product, j)) >>> 9);
+      end
+    end
+    second_sum_last <= second_product_last;
+
+    // Shift 20 - bit depth for the DCT, 22 - bit depth for K, counted from bit 9
+    case ({second_product_mode.bypass, second_product_mode.secondary, second_product_mode.bit_depth_10})
+      3'b001: second_sum_shift <= 3'd1;
+      3'b000: second_sum_shift <= 3'd3;
+      3'b011: second_sum_shift <= 3'd3;
+      3'b010: second_sum_shift <= 3'd5;
+      default: second_sum_shift <= 3'd0;
+    endcase
+    second_sum_narrow <= second_product_mode.clip && !second_product_mode.bit_depth_10 && !second_product_mode.bypass;
+  end
+
+  // Round, shift and clip the second pass to bit depth + 1 or to the port width
+  logic [43:0] residual;
 
   always_comb begin
     for (int j = 0; j < 4; j++) begin
-      logic signed [25:0] sum;
-      logic signed [25:0] offset;
-      logic signed [25:0] total;
-      logic signed [25:0] shifted;
+      logic signed [15:0] shifted;
+      logic round;
+      logic signed [15:0] value;
       logic signed [10:0] limit;
-      logic signed [10:0] sample;
-
-      // Bypass passes the row through, saturated below
-      if (second_product_mode.bypass) begin
-        sum = 26'(signed'(second_vector[16*j +: 16]));
+      shifted = second_sum[j] >>> second_sum_shift;
+      round = (second_sum_shift == 3'd0) ? 1'b0 : second_sum[j][4'(second_sum_shift) - 4'd1];
+      value = shifted + signed'(16'(round));
+      limit = second_sum_narrow ? 11'sd255 : 11'sd1023;
+      if (value > 16'(limit)) begin
+        residual[11*j +: 11] = limit;
+      end else if (value < -16'(limit) - 16'sd1) begin
+        residual[11*j +: 11] = -limit - 11'sd1;
       end else begin
-        sum = combine(second_terms, j);
+        residual[11*j +: 11] = value[10:0];
       end
-
-      // Shift 20 - bit depth for the DCT, 22 - bit depth for the kernel K
-      case ({second_product_mode.bypass, second_product_mode.secondary, second_product_mode.bit_depth_10})
-        3'b001: offset = 26'sd512;
-        3'b000: offset = 26'sd2048;
-        3'b011: offset = 26'sd2048;
-        3'b010: offset = 26'sd8192;
-        default: offset = 26'sd0;
-      endcase
-      total = sum + offset;
-      case ({second_product_mode.bypass, second_product_mode.secondary, second_product_mode.bit_depth_10})
-        3'b001: shifted = total >>> 10;
-        3'b000: shifted = total >>> 12;
-        3'b011: shifted = total >>> 12;
-        3'b010: shifted = total >>> 14;
-        default: shifted = total;
-      endcase
-
-      // Clip to bit depth + 1, or to the port width
-      if (second_product_mode.bypass || !second_product_mode.clip || second_product_mode.bit_depth_10) begin
-        limit = 11'sd1023;
-      end else begin
-        limit = 11'sd255;
-      end
-      if (shifted > 26'(limit)) begin
-        sample = limit;
-      end else if (shifted < -26'(limit) - 26'sd1) begin
-        sample = -limit - 11'sd1;
-      end else begin
-        sample = 11'(shifted);
-      end
-      second_result[11*j +: 11] = sample;
     end
   end
 
-  // Result buffer of two blocks
-  logic [43:0] result_data [8];
-  logic result_last [8];
-  logic [2:0] result_write;
-  logic [2:0] result_read;
-  logic [3:0] result_count;
+  // Buffer results.
+  // A row holds its entry for three cycles from issue to transfer, so three entries let rows issue every cycle.
+  logic [43:0] result_data [3];
+  logic result_last [3];
+  logic [1:0] result_write;
+  logic [1:0] result_read;
+  logic [1:0] result_count;
+  logic [1:0] rows_held;
   logic result_take;
 
   assign result_take = small_residual_valid && small_residual_ready;
-  assign small_residual_valid = result_count != 4'd0;
+  assign small_residual_valid = result_count != 2'd0;
   assign small_residual_data = result_data[result_read];
   assign small_residual_last = result_last[result_read];
+  assign issue = (rows_left != 3'd0) && ((rows_held != 2'd3) || result_take);
 
   always_ff @(posedge clk) begin
-    if (second_product_valid) begin
-      result_data[result_write] <= second_result;
-      result_last[result_write] <= second_product_last;
+    if (second_sum_valid) begin
+      result_data[result_write] <= residual;
+      result_last[result_write] <= second_sum_last;
     end
   end
+
+  // Advance pointers and counts
+  logic waiting_next;
+  logic [2:0] rows_left_next;
+  logic [1:0] column_count_next;
+  logic column_in_flight;
+  logic accept_block;
+
+  assign waiting_next = (waiting && !rows_free) || (last_column && !rows_free);
+  assign column_count_next = take ? beat_column + 2'd1 : column_count;
+
+  always_comb begin
+    rows_left_next = rows_left;
+    if (load_direct || load_waiting) begin
+      rows_left_next = 3'd4;
+    end else if (issue) begin
+      rows_left_next = rows_left - 3'd1;
+    end
+  end
+
+  // Take a new block only when its columns cannot meet a waiting block in the column store.
+  // A fourth column still in the pipeline may have to wait unless the rows are empty by then.
+  assign column_in_flight = (take && (beat_column == 2'd3))
+                            || (first_product_valid && (first_product_column == 2'd3));
+  assign accept_block = !waiting_next && (!column_in_flight || (rows_left_next == 3'd0));
 
   always_ff @(posedge clk) begin
     if (reset) begin
       first_product_valid <= 1'b0;
+      first_sum_valid <= 1'b0;
+      waiting <= 1'b0;
+      rows_left <= 3'd0;
       second_product_valid <= 1'b0;
-      result_write <= 3'd0;
-      result_read <= 3'd0;
-      result_count <= 4'd0;
+      second_sum_valid <= 1'b0;
+      rows_held <= 2'd0;
+      result_write <= 2'd0;
+      result_read <= 2'd0;
+      result_count <= 2'd0;
     end else begin
       first_product_valid <= take;
-      second_product_valid <= row_active;
-      if (second_product_valid) begin
-        result_write <= result_write + 3'd1;
+      first_sum_valid <= first_product_valid;
+      waiting <= waiting_next;
+      rows_left <= rows_left_next;
+      second_product_valid <= issue;
+      second_sum_valid <= second_product_valid;
+      rows_held <= rows_held + {1'b0, issue} - {1'b0, result_take};
+      if (second_sum_valid) begin
+        result_write <= (result_write == 2'd2) ? 2'd0 : result_write + 2'd1;
       end
       if (result_take) begin
-        result_read <= result_read + 3'd1;
+        result_read <= (result_read == 2'd2) ? 2'd0 : result_read + 2'd1;
       end
-      result_count <= result_count + {3'd0, second_product_valid} - {3'd0, result_take};
+      result_count <= result_count + {1'b0, second_sum_valid} - {1'b0, result_take};
     end
   end
-
-  // Reserve buffer room for a whole block at its first beat
-  logic [1:0] reserved;
-  logic [1:0] reserved_next;
-  logic [1:0] column_count_next;
-
-  assign reserved_next = reserved + {1'b0, take && small_first}
-                         - {1'b0, result_take && small_residual_last};
-  assign column_count_next = take ? beat_column + 2'd1 : column_count;
 
   // Ready leaves reset high because the clock gate closes once reset ends.
   always_ff @(posedge clk) begin
     if (reset) begin
-      reserved <= 2'd0;
       column_count <= 2'd0;
       small_ready <= 1'b1;
       busy <= 1'b0;
     end else begin
-      reserved <= reserved_next;
       column_count <= column_count_next;
-      small_ready <= (column_count_next != 2'd0) || (reserved_next != 2'd2);
-      busy <= reserved_next != 2'd0;
+      small_ready <= (column_count_next != 2'd0) || accept_block;
+      busy <= (column_count_next != 2'd0)
+              || take
+              || first_product_valid
+              || first_sum_valid
+              || waiting_next
+              || (rows_left_next != 3'd0)
+              || (rows_held + {1'b0, issue} - {1'b0, result_take} != 2'd0);
     end
   end
 

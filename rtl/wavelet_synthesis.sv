@@ -302,8 +302,8 @@ module wavelet_synthesis
   end
 
   // Window of the row pair
-  // Beat pairs use samples 0-2 and 2-4 of a group; sample 4 is the next group's first,
-  // or the repeated last sample at the end of the row.
+  // The two beats of a group use its samples 0 to 2 and 2 to 4. Sample 4 is the first of the next group,
+  // or the last sample repeated at the end of the row.
   logic signed [RESIDUAL_BITS-1:0] upper_window [5];
   logic signed [RESIDUAL_BITS-1:0] lower_window [5];
   logic signed [RESIDUAL_BITS-1:0] upper_pick [3];

@@ -125,6 +125,7 @@ module avs2_inverse_transform_tb;
   logic [43:0] previous_residual_data = '0;
   bit previous_status_error = 1'b0;
   bit previous_outstanding = 1'b0;
+  bit previous_coefficient_transfer = 1'b0;
   bit error_expected = 1'b0;
   int errors = 0;
   int stall_cycles = 0;
@@ -511,6 +512,9 @@ module avs2_inverse_transform_tb;
       if (previous_outstanding && status_idle) begin
         fail($sformatf("status_idle high while %0d blocks are outstanding", queue_count));
       end
+      if (previous_coefficient_transfer && status_idle) begin
+        fail("status_idle high after an edge that transferred a coefficient beat");
+      end
       if (previous_residual_valid && !previous_residual_ready
           && (!residual_valid || residual_data !== previous_residual_data)) begin
         fail($sformatf("residual beat changed before transfer: valid %0b, %s, was %s", residual_valid,
@@ -554,6 +558,7 @@ module avs2_inverse_transform_tb;
     previous_residual_ready = residual_ready;
     previous_residual_data = residual_data;
     previous_status_error = status_error;
+    previous_coefficient_transfer = coefficient_transfer;
 
     if (arm_timer > 0) begin
       arm_timer--;

@@ -277,7 +277,7 @@ def illegal_beats(generator):
     header = itx.encode_header(itx.Header(2))
     beats.append(header | 1 << generator.randrange(14, 60))
     beats.append(header | 1 << 14)
-    for shape in (11, 15):
+    for shape in range(11, 16):
         beats.append(itx.encode_header(itx.Header(shape)))
     for mode in (33, 63):
         beats.append(itx.encode_header(itx.Header(1, 1, 1, mode, 0)))
@@ -325,6 +325,13 @@ def run_backpressure():
             if index % 5 == 0:
                 run.config(run.random.choice([8, 10]), run.random.randrange(2), int(index == 10))
             mixed_block(run, shapes, ["full", "small", "extreme"])
+
+    # Small blocks against an almost stopped output
+    run.command(READY_MODE, READY_RANDOM | (8 << 8))
+    run.command(GAP_RATE, 0)
+    for _ in range(40):
+        shape = run.random.choice([0, 0, 1, 5, 6])
+        run.block(run.random_header(shape, intra_luma=False), run.coefficients(shape, "small"))
     run.command(WAIT_IDLE)
     return run
 
