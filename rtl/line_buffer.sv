@@ -96,7 +96,7 @@ module line_buffer
   end
 
   assign corner_valid = hold_full;
-  assign corner_direction = hold_desc.bypass ? DIRECTION_NONE : hold_desc.direction;
+  assign corner_direction = direction_t'(hold_desc.bypass ? DIRECTION_NONE : hold_desc.direction);
   assign corner_data = {hold[3], hold[2], hold[1], hold[0]};
 
   // The turned corner stays in the secondary transform until column 3 is loaded.

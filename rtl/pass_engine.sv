@@ -599,7 +599,7 @@ module pass_engine
 
   line_info_t open_info;
 
-  assign open_info = '{desc: open_desc, first: open_first, last: open_last, size: open_size};
+  assign open_info = {open_desc, open_first, open_last, open_size};
 
   always_ff @(posedge clk) begin
     sample_info <= (open_info & {$bits(line_info_t){sample_load}}) | (sample_info & {$bits(line_info_t){load_wait}});

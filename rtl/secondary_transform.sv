@@ -215,7 +215,7 @@ module secondary_transform
           end
         end
         STATE_TO_COLUMNS: begin
-          state <= vertical_wanted ? STATE_VERTICAL : STATE_DONE;
+          state <= state_t'(vertical_wanted ? STATE_VERTICAL : STATE_DONE);
         end
         STATE_VERTICAL: begin
           step <= step + 5'd1;
