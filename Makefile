@@ -20,7 +20,7 @@ SETUP := flow/config.tcl flow/setup.tcl
 # Show the flow's own progress lines and every error, and keep the whole log
 PROGRESS := awk '/^[a-z_]+: |ERROR|Error/ {print; fflush()}'
 
-.PHONY: synth floorplan scan pdn global place ci ci-signoff ci-flow check-floorplan ci-early check-bad-inputs clean-flow FORCE
+.PHONY: synth floorplan scan pdn global place ci model-test four-state ci-signoff ci-flow check-floorplan ci-early check-bad-inputs clean-flow FORCE
 
 synth: $(BUILD)/synth/netlist.v
 floorplan: $(BUILD)/floorplan/floorplan.odb
@@ -75,10 +75,16 @@ $(BUILD)/place/placed.odb: $(BUILD)/place/placed.sha
 	$(RUN) $(OPENROAD) -log $(@D)/log.txt flow/place.tcl | $(PROGRESS)
 
 # Continuous integration
-ci: ci-signoff ci-flow check-floorplan ci-early
+ci: model-test ci-signoff four-state ci-flow check-floorplan ci-early
+
+model-test:
+	python3 -m pytest -q model
 
 ci-signoff:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench --out $(BUILD)/signoff_ci
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants --out $(BUILD)/signoff_ci
+
+four-state:
+	tests/four_state/run.sh --build $(BUILD)/four_state
 
 ci-flow: $(BUILD)/place/global.odb
 	$(RUN) $(OPENROAD) -log $(BUILD)/place/checks_log.txt flow/checks.tcl | $(PROGRESS)

@@ -1,0 +1,86 @@
+Design review findings
+======================
+
+The plan was reviewed before design work by readers who had only the requirements and the plan, and again later from the same two documents. Each finding below has the case that failed, its severity, the change made to the plan or the reason for none, and the test or run that covers it. A later review repeats this for any change of the architecture.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR1
+     - Back-to-back 32x32 blocks with both engines at 1,024 cycles a block: the second pass frees a half about 7 cycles after the last write, so the first pass waits and a block takes about 1,028 cycles (rate 0.996, and 3.98 for 64x64).
+     - high
+     - A 32-point line takes at most 30 cycles at 16 lanes (960 a block). The first pass starts its next block at once and stalls only at its first write into a half still being read.
+     - bench runs ``workload`` (rates 1.28 and 4.0) and ``dr1`` (32x32 and 64x64 back to back), both passing
+   * - DR2
+     - An 8x8 or 32x32 block followed by an intra luma 4x4 block with the secondary transform: blocks leave in order, so the 4x4 block's last residual leaves 60 to over 1,000 cycles after its last coefficient.
+     - high
+     - The intake holds such a block's coefficient beats until every earlier main-path block has left. The latency goal is the worst over every such block of a mixed workload.
+     - bench runs ``workload`` (mixed stream, worst latency 13 cycles) and ``dr2``, both passing; the bench fails if a coefficient beat of such a block is taken before the main path has drained
+   * - DR3
+     - An intra luma block larger than 8x8 with a secondary direction: the standard applies the directional kernel to every intra luma block other than 4x4, and a two-column buffer would wait for columns 1 to 3.
+     - high
+     - Directions are legal on every intra luma block. The first four beats carry the top-left 4x4, which is held in a 16-coefficient register.
+     - model self-test and bench run ``secondary``, passing
+   * - DR4
+     - A first engine that runs along the rows: the standard's first pass runs down the columns (shift 5, 16-bit clip), so a 32x8 block is not bit-exact.
+     - medium
+     - The first pass runs down the columns, beats carry columns, and the second pass emits rows in raster order.
+     - bench run ``shapes`` on every shape against the direct-matrix model, passing
+   * - DR5
+     - A reset in mid-traffic with ``residual_ready`` low: ready and valid cleared through the reset pipeline stay high for its depth, beats are lost, and the next coefficient beat is parsed as a header.
+     - high
+     - ``coeff_ready`` and ``residual_valid`` are cleared by the first edge that samples the reset, straight from the pin, and rise only after the pipeline. Kind codes 0000 and 1111 are unused.
+     - bench run ``reset``, passing
+   * - DR6
+     - A clock gate closed while the reset is asserted: its registers never see the reset, so the first block after power-up ends short.
+     - high
+     - Every gate enable is ORed with the reset.
+     - sign-off ``gatesim`` from random and all-ones starts, not run yet because the layout is not finished; bench run ``reset`` with the engines idle, passing
+   * - DR7
+     - ``cells = 100000`` lets synthesis reach 150,000 cells, three times the estimate.
+     - medium
+     - None. The limit stays a ceiling of twice the estimate, and the estimate is tracked by the project's own cell count and the choice of ``LANES``.
+     - cell count in every run record (69,000 cells synthesized in run 3)
+   * - DR8
+     - One gate for all SRAM write clocks and one for all read clocks: each SRAM counts 3 to 8 mW on top of the 2.0 mW added by sign-off, and static IR reaches about 4%.
+     - high
+     - Each SRAM clock pin has its own gate, opened by that bank's strobe.
+     - power and IR in the first full sign-off run, not run yet
+   * - DR9
+     - An ICGx1 driving four SRAM clock pins (100 fF) is over its 46 fF limit, and even one pin gives a 357 ps slew against 227 ps.
+     - high
+     - Each SRAM clock pin has its own gate, sized or buffered for 25 fF and 227 ps and balanced to the register tree's mean.
+     - electrical and clocks checks of the first full sign-off run, not run yet
+   * - DR10
+     - ``residual_ready`` has 330 ps inside, which leaves 177 to 224 ps for logic once uncertainty, setup, the driver, the port-register offset and OCV are counted.
+     - medium
+     - It loads only the read pointer and valid bits of a two-entry output register pair.
+     - placed timing at the slow corner (run 3)
+   * - DR11
+     - An outline sized from synthesis before scan: the swap to SDFH adds about 11% of area, so placement starts at 58 to 60%.
+     - medium
+     - Utilization is measured after the scan swap at the start of placement. About 7,000 cells are budgeted for repair and hold.
+     - the project's floorplan check in CI (run 3)
+   * - DR12
+     - A 10-bit stream is reset in mid-traffic and the sender restarts at a header without a configuration packet: with no stated reset values, one side assumes 10 bits and the other 8.
+     - high
+     - The configuration resets to 8 bits, clip on and bypass off, and a sender must resend any other setting after a reset.
+     - bench run ``reset``, passing
+   * - DR13
+     - A bypassed 64x64 block: 256 coefficient beats in, the receiver counts 1,024 out, and the order and the 16-to-11-bit conversion are open.
+     - high
+     - A bypassed block leaves with its shape's full beat count in raster order, saturated to 11 bits, with zeros outside the low band.
+     - bench run ``config``, passing
+   * - DR14
+     - An intra luma 4x4 block with the direction vertical: the code could select the kernel in one pass, both, or be illegal.
+     - medium
+     - Every direction other than none selects the secondary kernel in both passes of a 4x4 block, and the sender sends none exactly when the standard applies the DCT.
+     - bench run ``secondary`` (all four codes), passing
+
+The accumulator loop meets its budget of about 410 ps at the slow corner only with the product registered ahead of it, and the plan requires that.

@@ -1,0 +1,184 @@
+Inverse transform partition plan
+================================
+
+The partition ``avs2_inverse_transform`` turns dequantized AVS2 coefficients into residual samples for the intra reconstruction of a 4K set-top decoder. It is one flat block on ASAP7, clocked by ``core_clk`` at 1.06 GHz (943 ps), with a synchronous active-low reset ``core_rst_n``. It holds about 50,000 placed cells and four ``fakeregfile_128x64`` SRAMs (1R1W, 128 words of 64 bits). What is seen at the ports is specified in the interface page. This page is the specification of everything behind them: units, rates, timing structure, clocks, reset, test, floorplan, power and the budgets with their derivations.
+
+Data flow
+---------
+
+A block enters on the west edge and leaves on the east edge. The stages of the main path, in order, are the intake, the line buffer, the secondary transform, the first pass, the transpose memory, the second pass, the wavelet synthesis and the output. A 4x4 block leaves the intake for the 4x4 path, which joins the main path again at the output.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module and instance
+     - Contents
+   * - Intake
+     - ``coefficient_intake`` (``u_intake``)
+     - two-entry input skid register, beat parser, configuration registers, header check, block descriptors, order queue of 16 entries
+   * - Line buffer
+     - ``line_buffer`` (``u_line_buffer``)
+     - the top-left 16-coefficient hold and two 32-coefficient columns in ping-pong
+   * - Secondary transform
+     - ``secondary_transform`` (``u_secondary``)
+     - the standard's 4x4 directional kernel, horizontal step then vertical step, shift 7, 16-bit clip
+   * - First pass
+     - ``pass_engine`` (``u_first_pass``)
+     - 4- to 32-point inverse DCT down the columns of the coefficient array
+   * - Transpose
+     - ``transpose_memory`` (``u_transpose``)
+     - four ``sram_1r1w`` wrappers (``u_bank0`` to ``u_bank3``), tile addressing, ping-pong halves, one assembled row with the next row's last tile read ahead
+   * - Second pass
+     - ``pass_engine`` (``u_second_pass``)
+     - 4- to 32-point inverse DCT along the rows
+   * - Wavelet
+     - ``wavelet_synthesis`` (``u_wavelet``)
+     - one-level synthesis of 64x64, 64x16 and 16x64 blocks from their low band
+   * - 4x4 path
+     - ``transform_4x4`` (``u_transform_4x4``)
+     - both passes of a 4x4 block with the DCT or the secondary kernel, flop transpose, result buffer of two blocks
+   * - Output
+     - ``residual_output`` (``u_output``)
+     - in-order merge, output FIFO of 16 beats, two-entry output register pair
+   * - Support
+     - ``clock_gate``, ``reset_pipeline``, ``transform_pkg``
+     - ICG wrapper, reset distribution, shapes, descriptors and the ``LANES`` parameter
+
+The customer's requirements call the two engines the column and row pass engines. The standard's first pass runs down the columns, so the engines are named by their order here.
+
+Units are joined by valid/ready streams. A receiving unit drives its ready from registered state only, so that every stall which reaches an engine comes from a registered level one cycle ahead, and no ready path crosses a unit.
+
+Pass engines
+~~~~~~~~~~~~
+
+A pass engine takes one line at a time (a column in the first pass, a row in the second), splits it into its even and odd halves, and returns the results four at a time. The even half of an N-point line is the N/2-point transform of the even positions, as "Design of Unified Inverse Transformer for HEVC and VP9", Section II, shows for the same matrix structure. The 4- and 8-point transforms, which also form the even-even part of the 16- and 32-point lines, are shift-add butterflies shared by every size. The odd halves of the 16-point transform (8 outputs from 8 inputs) and of the 32-point transform (16 outputs from 16 inputs) run on ``LANES`` multiply-accumulate lanes.
+
+A lane multiplies one coefficient a cycle by a constant from its own small table, registers the product, and adds it into its accumulator. The accumulator loop is one cycle. It loads the product on the first term of a vector, adds it otherwise, and holds on a stall, back into its own register, with no partial sum carried into any other cycle. The hold enable is a registered signal, copied once for each lane, to avoid a fanout tree inside the loop. A 32-point line uses 16 lanes for 16 cycles on the 32-point odd half and then 8 lanes for 8 cycles on the 16-point odd half, while the next line is loaded and the previous one drains.
+
+Transpose memory
+~~~~~~~~~~~~~~~~
+
+First-pass results are stored as 4x4 tiles. Column ``j`` of the first-pass result goes to bank ``j mod 4``, one 64-bit word for four results, at address ``{half, j[4:2], s}`` for the four rows ``4s`` to ``4s+3``. One read of all four banks at ``{half, t, i[4:2]}`` returns the tile that holds columns ``4t`` to ``4t+3`` of row ``i``, one column from each bank, so the four coefficients that the second pass needs in a cycle come from four banks in one cycle. Each half (64 words of each bank) holds one block of up to 32x32 coefficients. The first pass writes one half while the second pass reads the other. The first pass starts its next block at once and stalls only at its first write into a half that is still being read, so that the hand-over costs no cycle at the output. SRAM read data is registered before any logic.
+
+The read side assembles one row at a time, four coefficients a read, and presents it whole to the second pass. While the row waits to be taken, the last tile of the next row is already read and waits in the read-data register, so the next row is complete a few cycles after the engine takes the current one. A single row register is enough, because the engine needs at least 27 cycles for a 32-point row and the assembly takes 8. Rows of 4 or 8 coefficients take about 5 cycles each, below one beat a cycle, which no stated rate needs.
+
+Wavelet and output
+~~~~~~~~~~~~~~~~~~
+
+The wavelet keeps one low-band row in a shift register and streams the next one through a two-beat queue. It writes the two full-resolution rows that each low-band row completes, four samples a cycle. The even row needs only the stored row, and the odd row averages it with the streaming one, so the stored row rotates on even rows and refills from the queue on odd rows. Other shapes pass through it unchanged. The output merge takes blocks in the order that the intake recorded, from the main path or the 4x4 path, into a 16-beat FIFO. The FIFO refills a pair of output registers from registered state. ``residual_ready`` loads only the pair's read pointer and its two valid bits, and ``residual_data`` is a 2:1 selection of the pair, so the port sustains one beat a cycle while the receiver's late ready reaches only a few flops.
+
+Rates and latency
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Requirement
+     - How it is met
+   * - 32x32 sustained
+     - 1 residual sample a cycle
+     - a 32-point line every 30 cycles at most at 16 lanes, so each engine passes a 32x32 block in at most 960 cycles, and the hand-over between halves is hidden
+   * - 64x64 sustained
+     - 4 residual samples a cycle
+     - 1,024 output beats a block against at most 960 cycles in each engine, so the output port is busy every cycle
+   * - Intra 4x4 with secondary transform
+     - last residual beat at most 18 cycles after the last coefficient beat
+     - the 4x4 path, and the intake's hold of such a block until the main path has drained
+
+The rates are taken over the steady state of a back-to-back stream without the pipeline fill, so a single bubble at a block boundary shows (a 64x64 stream with one lost cycle a block reads 3.996). Throughput of a 32x32 stream scales with ``LANES / 16`` below 16 lanes, because the 32-point odd half then takes a second round. ``LANES`` therefore stays at 16 or more.
+
+Blocks leave in order, so an intra luma 4x4 block behind a large block could not meet 18 cycles. The intake takes the header of a 4x4 block that selects the secondary kernel and then holds its coefficient beats until every earlier main-path block has left the residual port. Blocks ahead of it in the 4x4 path do not hold it, because that path keeps pace with the port. The latency goal is the worst case over every such block of the workload, mixed streams included.
+
+Timing structure
+----------------
+
+Every input port goes straight into a register, and every output except ``residual_data`` comes straight from a register. The port budgets leave these times inside the block at the slow corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Budget outside
+     - Left inside
+     - Spent inside
+   * - coefficient port to the skid register
+     - 425 ps
+     - 518 ps
+     - driver, wire and setup of one flop
+   * - ``coeff_ready`` from its register
+     - 425 ps
+     - 518 ps
+     - clock-to-output and the output buffer
+   * - ``residual_ready`` to the output pair
+     - 613 ps
+     - 330 ps
+     - read pointer and two valid bits
+   * - ``residual_valid``, ``residual_data`` from the pair
+     - 613 ps
+     - 330 ps
+     - clock-to-output, a 2:1 selection and the output buffer
+   * - status outputs
+     - 470 ps
+     - 473 ps
+     - clock-to-output and the output buffer
+
+Of the 330 ps left to ``residual_ready``, 30 ps go to setup uncertainty, about 31 ps to flop setup, about 30 ps to the specified ``BUFx4`` driver into the input buffer, up to 47 ps to the offset of a port register from the mean clock arrival, and about 15 ps to clock OCV. That leaves 177 to 224 ps for the read pointer logic, so nothing else may load that input.
+
+The accumulator loop needs about 410 ps at the slow corner for a 27-bit adder, its select and the flop, which fits because the product is registered ahead of it. The butterflies, the rounding and the clip are pipelined freely, because only the accumulator loop is fixed by the requirements.
+
+Clocks, reset and test
+----------------------
+
+There is one clock tree from ``core_clk``. An ICG behind ``clock_gate`` gates each pass engine, the 4x4 path and the wavelet, with its test enable on ``scan_enable``. Each SRAM clock pin (``wclk`` and ``rclk``, 25 fF each) has its own gate, opened by that bank's write or read strobe, so a bank's clock runs only when the bank is accessed. Those gates drive one pin each, which keeps them under the pin's 227 ps transition limit, and the SRAM clock arrival is balanced to the register tree's mean. Every gate enable is ORed with the unit's reset, so that a synchronous reset reaches registers behind a closed gate.
+
+The reset is synchronous. ``reset_pipeline`` samples ``core_rst_n`` and distributes registered active-high copies to the units, so that the partition comes out of reset at a fixed edge (the interface page gives the exact cycle in which ``coeff_ready`` rises). ``coeff_ready``, ``residual_valid`` and the status outputs are also cleared straight from the port pin, so that no port takes or offers a transfer while the logic behind it is still in reset. Only control state is reset: valid bits, counters, pointers, state machines and the configuration. Datapath registers are not.
+
+Scan is full, in 16 balanced chains from ``scan_in`` to ``scan_out`` on the south edge. Every flop is swapped to ``SDFH`` after the floorplan by an odb script, and the chains are stitched by location after global placement. ``SDFH`` has only an inverted output, so each chain inverts at every stage and the scan-shift simulation checks that. The scan ports stand in the RTL with ``scan_out`` tied low, and the flow rewires them.
+
+In the ``func`` mode ``scan_enable`` is held at 0. In the ``shift`` mode ``core_clk`` runs at 100 MHz with ``scan_enable`` at 1, and every port has 4.0 ns in and out.
+
+Floorplan
+---------
+
+The outline is a rectangle of 1.6:1, its long side from west to east, sized for 54% utilization at the start of placement. Utilization counts standard cells, after the scan flops are swapped in, and the macros, over the core area. Data flows from west to east. The intake, line buffer, secondary transform and first pass sit in the west half, the four SRAMs in the middle band, the second pass east of them, and the wavelet and output against the east edge.
+
+Each SRAM is 8.36 um wide and 33.6 um tall, with every pin on its west edge in M4. Two SRAMs stand against the north core edge and two against the south edge, all in the same orientation so that their pins face the first pass, with halos for pin access. The 4x4 path routes through the channel between the north and south pairs with one register stage.
+
+Signals route on M1 to M7. The power grid has M1 and M2 rails, straps on M5 to M7, and the chip's M8 and M9 mesh over the block. Power and static IR are judged at the slow corner, with the chip's bumps as sources. The bumps stand on a 50 um grid for each rail, VDD and VSS offset by half a pitch, and each bump feeds the M9 strap points under its 16 um pad. Each SRAM is counted at 2.0 mW, which is added to the power that its Liberty view states, so the figure is conservative.
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Estimate
+     - Limit
+   * - Placed cells
+     - 50,000 (engines 30,000, the rest 13,000, repair and hold 7,000)
+     - 100,000 as a ceiling
+   * - Registers
+     - about 8,000
+     -
+   * - Core
+     - about 15,400 um2 at 54% after the scan swap (157 by 98 um)
+     - 1.6:1 at the RTL freeze
+   * - Power at the slow corner
+     - 30 to 45 mW, of which the SRAMs about 12 mW
+     -
+   * - Static IR
+     - about 2%
+     - 3% for each rail
+   * - SLVT share
+     - under 20% of cells
+     - 25% of cells
+
+The cell limit is twice the estimate, because synthesis settings alone move the count by about half. The project tracks the estimate with its own cell count in every run record, and chooses ``LANES`` from the first synthesis.
+
+Measured by the project
+-----------------------
+
+The sign-off command does not measure utilization, the outline's ratio, the SLVT share, pin sides, macro orientation, chain count and balance, clock skew or insertion delay at the port registers, and the rate and latency goals need the testbench's figures. The project's own short scripts measure each of these. The 50 worst accumulator register-to-itself paths at the slow corner with OCV are recorded in the run records with their slack and Vt mix.
