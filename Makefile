@@ -6,6 +6,7 @@ THREADS ?= 8
 CPUS ?= 0-7
 GPL_TIMING ?= 1
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+PYTHON_EXE ?= python3
 export THREADS PLATFORM_DIR GPL_TIMING
 
 SHELL := /bin/bash
@@ -20,7 +21,7 @@ SETUP := flow/config.tcl flow/setup.tcl
 # Show the flow's own progress lines and every error, and keep the whole log
 PROGRESS := awk '/^[a-z_]+: |ERROR|Error/ {print; fflush()}'
 
-.PHONY: synth floorplan scan pdn global place ci model-test four-state ci-signoff ci-flow check-floorplan ci-early check-bad-inputs clean-flow FORCE
+.PHONY: synth floorplan scan pdn global place report picture ci model-test four-state ci-signoff ci-flow check-floorplan ci-early check-bad-inputs clean-flow FORCE
 
 synth: $(BUILD)/synth/netlist.v
 floorplan: $(BUILD)/floorplan/floorplan.odb
@@ -73,6 +74,14 @@ $(BUILD)/place/placed.sha: $(BUILD)/place/global.odb $(SETUP) constraints/func.s
 
 $(BUILD)/place/placed.odb: $(BUILD)/place/placed.sha
 	$(RUN) $(OPENROAD) -log $(@D)/log.txt flow/place.tcl | $(PROGRESS)
+
+# Placed timing, accumulator loops and the layout picture
+report: $(BUILD)/place/placed.odb
+	REPORT_ODB=$< REPORT_DIR=$(BUILD)/place/report $(RUN) $(OPENROAD) flow/report_timing.tcl | $(PROGRESS)
+
+picture: $(BUILD)/place/placed.odb
+	PICTURE_ODB=$< PICTURE_BOXES=$(BUILD)/place/boxes.txt $(OPENROAD) flow/picture.tcl | $(PROGRESS)
+	$(PYTHON_EXE) flow/picture.py $(BUILD)/place/boxes.txt doc/placed.png
 
 # Continuous integration
 ci: model-test ci-signoff four-state ci-flow check-floorplan ci-early

@@ -215,6 +215,13 @@ def run_secondary():
                 run.block(header, run.coefficients(0, pattern))
             run.block(run.random_header(0, intra_luma=False), run.coefficients(0, "small"))
 
+        # Stress the 4x4 sums near their rounding points
+        # An error of a few units ahead of a 12- or 14-bit shift shows in about one result of a thousand,
+        # so many random blocks are needed to see a wrong carry in the 4x4 path.
+        for _ in range(600):
+            pattern = run.random.choice(["full", "moderate"])
+            run.block(run.random_header(0, intra_luma=run.random.random() < 0.7), run.coefficients(0, pattern))
+
         # Each direction on every other shape
         for shape in ALL_SHAPES[1:]:
             for direction in (1, 2, 3):
