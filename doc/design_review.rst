@@ -61,12 +61,12 @@ The plan was reviewed before design work by readers who had only the requirement
      - ``residual_ready`` has 330 ps inside, which leaves 177 to 224 ps for logic once uncertainty, setup, the driver, the port-register offset and OCV are counted.
      - medium
      - It loads only the read pointer and valid bits of a two-entry output register pair.
-     - placed timing at the slow corner (run 3)
+     - placed timing at the slow corner, not measured yet on this RTL (run 3 stopped before repair)
    * - DR11
      - An outline sized from synthesis before scan: the swap to SDFH adds about 11% of area, so placement starts at 58 to 60%.
      - medium
      - Utilization is measured after the scan swap at the start of placement. About 7,000 cells are budgeted for repair and hold.
-     - the project's floorplan check in CI (run 3)
+     - the project's floorplan check in CI, passing at 54.3% in the CI rehearsal
    * - DR12
      - A 10-bit stream is reset in mid-traffic and the sender restarts at a header without a configuration packet: with no stated reset values, one side assumes 10 bits and the other 8.
      - high
