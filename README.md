@@ -35,6 +35,8 @@ Open:
 - Placed timing misses the period (see the table), and the clock tree, routing, GDS and a whole sign-off run are not done.
 - The design is larger than the plan's 50,000 cells (run 1 and run 3 in [runs/](runs/)), and its core follows from the netlist, so the outline is not frozen yet.
 - The mutants check catches 25 of 30, one short of its bar. The five survivors change nothing at the ports, and `signoff/pending` gives the reason for each.
+- The flow frees `scan_enable` from its case analysis at every stage so that repair buffers its fanout, which also lets the flow's own timing reports count paths from it that are false in the functional mode. `make report` times the placement with it held at 0; the flow itself should hold it outside repair.
+- The transpose memory presents one assembled row instead of a ping-pong pair, and the wavelet keeps one low-band row and a two-beat queue. The stated rates hold; rows of 4 or 8 coefficients take about 5 cycles each.
 - The 32x32 and 64x64 rates are met, but an intra 8x8 luma stream with the secondary transform runs at 0.89 samples a cycle, because the secondary transform computes one result a cycle. No rate is specified for that case.
 
 ## Documents
