@@ -47,13 +47,13 @@ Every run at full size, with the stage it reached and its main figures. Timing i
      - 0%
    * - 3
      - ff30b71
-     - global placement (detailed placement did not finish in the session)
-     - 66,819
+     - detailed placement
+     - 69,791
      - 11,355
      - 185.3 x 115.8
-     - 54.3%
-     - see record
-     - see record
+     - 54.3% (56% after repair)
+     - -493.4
+     - -373
      - -9.7
      - -
      - -

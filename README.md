@@ -16,12 +16,13 @@ Each figure names the run or commit that produced it; the runs are recorded in [
 | 32x32 sustained rate | at least 1 sample a cycle | 1.28 | testbench workload, b249838 |
 | 64x64 sustained rate | at least 4 samples a cycle | 4.00 | testbench workload, b249838 |
 | Intra 4x4 latency with secondary transform | at most 18 cycles | 13 | testbench workload, b249838 |
-| `core_clk` setup at SS with OCV | 943 ps, slack at least 0 | not measured on this RTL: run 3 did not finish repair; run 2 on the earlier RTL read -909 ps | runs 2 and 3 |
+| `core_clk` setup at SS with OCV | 943 ps, slack at least 0 | -493.4 ps after placement, estimated parasitics, ideal clocks (-909 ps in run 2 on the earlier RTL) | run 3, RTL of ff30b71 |
 | Hold at FF | slack at least 0 | not run | |
-| Accumulator loops | one cycle | worst slack +562.9 ps, LVT only (estimate before repair) | run 3 |
-| Placed cells | about 50,000 | 68,973 from synthesis | run 3 |
+| Accumulator loops | one cycle | worst slack +561.1 ps of 800 loops, LVT only (estimate after placement) | run 3 |
+| Placed cells | about 50,000 | 69,791 after placement (68,973 from synthesis) | run 3 |
 | Outline | 1.6:1, 54% starting utilization | 185.3 by 115.8 um (1.600), 54.3% after the scan swap | run 3 |
 | SLVT share | at most 25% of cells | 0% | run 3 |
+| Hold at SS | slack at least 0 | -9.7 ps before hold repair | run 3 |
 | Scan | full scan, 16 chains | 16 chains of 709 or 710 flops | CI rehearsal, ec63b37 |
 | Signal layers | M1 to M7 | flow settings M2 to M7, checked | CI rehearsal, ec63b37 |
 | Static IR per rail | at most 3% | not run | |
