@@ -31,9 +31,12 @@ if {[info exists ::env(FLOW_CORNER)]} {
 set corner_tag(ss) SS
 set corner_tag(ff) FF
 
-# Floorplan targets
-set core_utilization 0.54
-set core_aspect 1.6
+# Outline, frozen with the RTL
+# The core was sized once for 54% utilization at 1.6:1, and the die adds 64 sites on each side and 8 rows at the top and bottom, so the die is 1.6:1 too.
+set die_size {196.992 123.12}
+set core_size {190.08 118.80}
+set die_aspect 1.6
+set core_utilization_range {0.50 0.58}
 set sram_orientation {north MX south R0}
 set sram_halo {2.0 1.0}
 

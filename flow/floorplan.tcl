@@ -36,19 +36,18 @@ set cell_area [expr {$cell_area / $dbu / $dbu}]
 set sram_area [expr {$sram_area / $dbu / $dbu}]
 puts [format "floorplan: %.1f um2 of cells and %.1f um2 of SRAM" $cell_area $sram_area]
 
-# Size the core
+# Lay out the outline frozen with the RTL
+# The die and the core are fixed figures, so a later netlist change shows as a change of utilization and not as a new outline.
 set site [$library findSite asap7sc7p5t]
-set site_width [expr {[$site getWidth] / double($dbu)}]
-set row_height [expr {[$site getHeight] / double($dbu)}]
-set core_area [expr {($cell_area + $sram_area) / $core_utilization}]
-set core_height [expr {ceil(sqrt($core_area / $core_aspect) / $row_height) * $row_height}]
-set core_width [expr {round($core_aspect * $core_height / $site_width) * $site_width}]
-set margin [expr {8 * $row_height}]
-set die_width [expr {$core_width + 2 * $margin}]
-set die_height [expr {$core_height + 2 * $margin}]
+lassign $die_size die_width die_height
+lassign $core_size core_width core_height
+set margin_x [expr {($die_width - $core_width) / 2.0}]
+set margin_y [expr {($die_height - $core_height) / 2.0}]
+puts [format "floorplan: die %.3f by %.3f um, core %.3f by %.3f um, %.1f%% of the core filled at the start" \
+  $die_width $die_height $core_width $core_height [expr {100.0 * ($cell_area + $sram_area) / ($core_width * $core_height)}]]
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+  -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
 source $platform_dir/openRoad/make_tracks.tcl
 set core [$block getCoreArea]
 puts [format "floorplan: core %.3f by %.3f um" [expr {[$core dx] / double($dbu)}] [expr {[$core dy] / double($dbu)}]]

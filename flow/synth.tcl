@@ -52,6 +52,8 @@ synth -top $design -flatten -noabc -booth -extra-map +/choices/kogge-stone.v
 opt_clean -purge
 
 # Name registers after their signals
+# Multi-bit signals are split first, so that each bit's register takes its own bit's name rather than an automatic one.
+splitnets
 yosys rename -wire t:\$_*DFF*
 
 # Map flops
@@ -66,6 +68,11 @@ puts $constraints "set_load 3.9"
 close $constraints
 abc -D $clock_period -constr $out/abc.constr {*}$lib_args {*}$dont_use_args
 splitnets
+opt_clean -purge
+
+# Drop the keep on wires once mapping is done
+# ABC emits every kept wire as an output of its own, and where its logic reads another node the wire gets a driver copy that loads nothing.
+setattr -unset keep w:*
 opt_clean -purge
 
 # Tie constants

@@ -92,3 +92,8 @@ min = 4.0
 [[goal]]
 figure = "bench_latency_4x4"
 max = 18
+
+# Outline frozen with the RTL: a 196.992 by 123.12 um die (1.6:1) around the core of 190.08 by 118.80 um sized for 54% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 24254
