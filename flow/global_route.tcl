@@ -22,7 +22,7 @@ set_global_routing_layer_adjustment M7 0.15
 # Route
 # Overflow stops the router with an error, which fails the stage.
 pin_access
-tee -file $out/congestion.txt {global_route -congestion_iterations 50 -congestion_report_file $out/congestion.rpt -verbose}
+tee -file $out/congestion.txt [list global_route -congestion_iterations 50 -congestion_report_file $out/congestion.rpt -verbose]
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 read_sdc constraints/func.sdc
