@@ -21,7 +21,7 @@ SETUP := flow/config.tcl flow/setup.tcl
 # Show the flow's own progress lines and every error, and keep the whole log
 PROGRESS := awk '/^[a-z_]+: |ERROR|Error/ {print; fflush()}'
 
-.PHONY: views synth floorplan scan pdn global place cts repair groute route final gds report picture power-sources clock-report signoff ci model-test four-state ci-signoff ci-flow check-floorplan ci-early check-bad-inputs clean-flow FORCE
+.PHONY: views synth floorplan scan pdn global place cts repair groute route final gds report picture power-sources clock-report signoff ci model-test four-state ci-signoff bench-bad-inputs ci-flow check-floorplan ci-early check-bad-inputs clean-flow FORCE
 
 synth: $(BUILD)/synth/netlist.v
 floorplan: $(BUILD)/floorplan/floorplan.odb
@@ -160,11 +160,16 @@ ci: model-test ci-signoff four-state ci-flow check-floorplan ci-early
 model-test:
 	python3 -m pytest -q model
 
+# The workload run fails when a rate or the 4x4 latency misses its target, so bench holds the goals without a layout
 ci-signoff:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_ci
 
 four-state:
 	tests/four_state/run.sh --build $(BUILD)/four_state
+
+# The workload run must miss every target with the receiver throttled
+bench-bad-inputs:
+	THREADS=$(THREADS) taskset -c $(CPUS) tests/bench/throttled.sh --build $(BUILD)/bench_throttled
 
 ci-flow: $(BUILD)/place/global.odb
 	$(RUN) $(OPENROAD) -log $(BUILD)/place/checks_log.txt flow/checks.tcl | $(PROGRESS)

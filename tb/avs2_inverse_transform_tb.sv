@@ -40,6 +40,11 @@ module avs2_inverse_transform_tb;
   localparam int ERROR_LIMIT = 20;
   localparam int INITIAL_RESET_EDGES = 8;
 
+  // Workload targets
+  localparam real RATE_32X32_MIN = 1.0;
+  localparam real RATE_64X64_MIN = 4.0;
+  localparam int LATENCY_4X4_MAX = 18;
+
   // Ports
   logic core_clk = 1'b0;
   logic core_rst_n = 1'b0;
@@ -105,6 +110,7 @@ module avs2_inverse_transform_tb;
   int gap_chance = 0;
   int ready_mode = READY_HIGH;
   int ready_chance = 256;
+  int ready_period = 1;
   bit first_after_reset = 1'b0;
 
   // Reset control
@@ -171,6 +177,11 @@ module avs2_inverse_transform_tb;
     shape_names = '{"4x4", "8x8", "16x16", "32x32", "64x64", "4x16", "16x4", "8x32", "32x8",
                     "64x16", "16x64", "?", "?", "?", "?", "?"};
     group_count = '{0, 0};
+
+    // Throttle the receiver when asked, to show that a slow run fails its targets
+    if ($value$plusargs("ready_period=%d", ready_period) && ready_period > 1) begin
+      $display("residual_ready held high in one cycle of every %0d", ready_period);
+    end
 
     if (!$value$plusargs("test=%s", test_name)) begin
       $display("BENCH FAIL: no +test");
@@ -429,7 +440,7 @@ module avs2_inverse_transform_tb;
   endtask
 
   // Rate of a back-to-back stream, without its first and last blocks
-  task automatic report_rate(input int group, input string name, input int samples_per_block);
+  task automatic report_rate(input int group, input string name, input int samples_per_block, input real minimum);
     real rate;
     int count;
     count = group_count[group] < GROUP_SIZE ? group_count[group] : GROUP_SIZE;
@@ -440,6 +451,9 @@ module avs2_inverse_transform_tb;
     rate = real'((count - 2) * samples_per_block)
          / real'(group_first_beat[group][count - 1] - group_first_beat[group][1]);
     $display("FIGURE %s %0.4f", name, rate);
+    if (rate < minimum) begin
+      fail($sformatf("%s: %0.4f samples a cycle, target at least %0.1f", name, rate, minimum));
+    end
   endtask
 
   task automatic finish_run();
@@ -451,12 +465,15 @@ module avs2_inverse_transform_tb;
     end
     $display("status_idle rose at most %0d cycles after the last residual beat", idle_lag_worst);
     if (report_figures) begin
-      report_rate(1, "rate_32x32", 1024);
-      report_rate(2, "rate_64x64", 4096);
+      report_rate(1, "rate_32x32", 1024, RATE_32X32_MIN);
+      report_rate(2, "rate_64x64", 4096, RATE_64X64_MIN);
       if (measured_blocks == 0) begin
         fail("no intra 4x4 block with a direction to measure");
       end else begin
         $display("FIGURE latency_4x4 %0d", latency_worst);
+        if (latency_worst > LATENCY_4X4_MAX) begin
+          fail($sformatf("latency_4x4: %0d cycles, target at most %0d", latency_worst, LATENCY_4X4_MAX));
+        end
       end
     end
     $display("test %s: %0d blocks, %0d residual beats checked in %0d cycles", test_name, blocks_checked,
@@ -621,7 +638,7 @@ module avs2_inverse_transform_tb;
 
     // Residual ready for the next cycle
     case (ready_mode)
-      READY_HIGH: residual_ready <= 1'b1;
+      READY_HIGH: residual_ready <= ready_period <= 1 || cycle % ready_period == 0;
       READY_LOW: residual_ready <= 1'b0;
       default: residual_ready <= $urandom_range(255) < ready_chance;
     endcase

@@ -54,7 +54,6 @@ Open:
 - An intra 8x8 luma stream with the secondary transform runs at 0.89 samples a cycle, because the secondary transform computes one result a cycle. No rate is specified for that case.
 - Repair warns of 261 one-pin nets in the multiply-accumulate lanes (`product_hold`, `product_load` and the adder's kept generate and propagate bits), which may be logic that serves no function. It has not been traced yet.
 - Margins are thin: +1.9 ps setup at SS in run 7, and 41.8 ps of flop skew at SS from the gated branches against the free-running tree, which was not tuned.
-- The bench prints the rate figures but does not fail on a low rate, so a change that only slows the block is caught by the goals check and not by the bench.
 
 ## Documents
 
@@ -74,7 +73,8 @@ The project needs the installed `signoff` command, which is its sign-off: only `
 | `make views` | the hand-off LEF, timing models at SS and FF, netlist, parasitics and constraints, into `build/flow/views` |
 | `make report` | placed timing with `scan_enable` held at 0, and the 50 worst accumulator loops |
 | `make picture` | the layout picture above |
-| `make ci` | the model's self-test, `signoff` lock, design, bench, coverage and mutants, the four-state reset check, the flow through global placement with its checks, the floorplan check, and `signoff run --early` |
+| `make bench-bad-inputs` | the workload run with `residual_ready` high in one cycle of eight, which must fail both rate targets and the 4x4 latency target |
+| `make ci` | the model's self-test, `signoff` lock, design, bench (whose workload run fails on a rate or latency below target), coverage and mutants, the four-state reset check, the flow through global placement with its checks, the floorplan check, and `signoff run --early` |
 | `bash .ci/run` | installs what the tests need and runs `make ci` |
 
 Each stage is redone when the content of its inputs changes. `build/` may be a link to a folder outside the checkout.
