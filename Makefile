@@ -21,7 +21,7 @@ SETUP := flow/config.tcl flow/setup.tcl
 # Show the flow's own progress lines and every error, and keep the whole log
 PROGRESS := awk '/^[a-z_]+: |ERROR|Error/ {print; fflush()}'
 
-.PHONY: views synth floorplan scan pdn global place cts repair groute route final gds report picture power-sources clock-report signoff ci model-test four-state ci-signoff bench-bad-inputs ci-flow check-floorplan ci-early check-bad-inputs clean-flow FORCE
+.PHONY: views synth floorplan scan pdn global place cts repair groute route final gds report picture power-sources clock-report signoff ci ci-steps model-test four-state ci-signoff bench-bad-inputs ci-flow check-floorplan ci-early check-bad-inputs clean-flow FORCE
 
 synth: $(BUILD)/synth/netlist.v
 floorplan: $(BUILD)/floorplan/floorplan.odb
@@ -155,17 +155,23 @@ picture: $(BUILD)/place/placed.odb
 	$(PYTHON_EXE) flow/picture.py $(BUILD)/place/boxes.txt doc/placed.png
 
 # Continuous integration
-ci: model-test ci-signoff four-state ci-flow check-floorplan ci-early
+# .ci/run reads the step list from ci-steps and runs each step alone, so that it can count them.
+CI_STEPS := model-test ci-signoff four-state ci-flow check-floorplan ci-early
+
+ci: $(CI_STEPS)
+
+ci-steps:
+	@echo $(CI_STEPS)
 
 model-test:
-	python3 -m pytest -q model
+	taskset -c $(CPUS) python3 -m pytest -q model
 
 # The workload run fails when a rate or the 4x4 latency misses its target, so bench holds the goals without a layout
 ci-signoff:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_ci
+	taskset -c $(CPUS) signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_ci -j $(THREADS)
 
 four-state:
-	tests/four_state/run.sh --build $(BUILD)/four_state
+	taskset -c $(CPUS) tests/four_state/run.sh --build $(BUILD)/four_state
 
 # The workload run must miss every target with the receiver throttled
 bench-bad-inputs:
@@ -178,7 +184,7 @@ check-floorplan: $(BUILD)/place/global.odb
 	$(RUN) $(OPENROAD) tests/floorplan/check_floorplan.tcl | $(PROGRESS)
 
 ci-early: $(BUILD)/place/global.odb
-	signoff run signoff/$(DESIGN).toml --early $(BUILD)/place/global.odb --out $(BUILD)/signoff_early -j $(THREADS)
+	taskset -c $(CPUS) signoff run signoff/$(DESIGN).toml --early $(BUILD)/place/global.odb --out $(BUILD)/signoff_early -j $(THREADS)
 
 # Each floorplan and flow check must fail on its own bad input
 check-bad-inputs: $(BUILD)/place/global.odb

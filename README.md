@@ -75,6 +75,6 @@ The project needs the installed `signoff` command, which is its sign-off: only `
 | `make picture` | the layout picture above |
 | `make bench-bad-inputs` | the workload run with `residual_ready` high in one cycle of eight, which must fail both rate targets and the 4x4 latency target |
 | `make ci` | the model's self-test, `signoff` lock, design, bench (whose workload run fails on a rate or latency below target), coverage and mutants, the four-state reset check, the flow through global placement with its checks, the floorplan check, and `signoff run --early` |
-| `bash .ci/run` | installs what the tests need and runs `make ci` |
+| `bash .ci/run` | installs the packages that the steps need, runs each step of `make ci` on its own (on past a failure), prints how many passed and failed, and exits with an error if any failed |
 
 Each stage is redone when the content of its inputs changes. `build/` may be a link to a folder outside the checkout.
