@@ -1,7 +1,7 @@
 Inverse transform partition plan
 ================================
 
-The partition ``avs2_inverse_transform`` turns dequantized AVS2 coefficients into residual samples for the intra reconstruction of a 4K set-top decoder. It is one flat block on ASAP7, clocked by ``core_clk`` at 1.06 GHz (943 ps), with a synchronous active-low reset ``core_rst_n``. It holds about 50,000 placed cells and four ``fakeregfile_128x64`` SRAMs (1R1W, 128 words of 64 bits). What is seen at the ports is specified in the interface page. This page is the specification of everything behind them: units, rates, timing structure, clocks, reset, test, floorplan, power and the budgets with their derivations.
+The partition ``avs2_inverse_transform`` turns dequantized AVS2 coefficients into residual samples for the intra reconstruction of a 4K set-top decoder. It is one flat block on ASAP7, clocked by ``core_clk`` at 1.06 GHz (943 ps), with a synchronous active-low reset ``core_rst_n``. It contains four ``fakeregfile_128x64`` SRAMs (1R1W, 128 words of 64 bits) and, in the synthesis of commit c91f75f, 73,955 cells with 11,724 flops. The placed count is that of the closing run, given in the README's table of targets and results. What is seen at the ports is specified in the interface page. This page is the specification of everything behind them: units, rates, timing structure, clocks, reset, test, floorplan, power and the budgets with their derivations.
 
 Data flow
 ---------
@@ -153,7 +153,33 @@ After the tree the constraints are read again, so that the port budgets count fr
 Floorplan
 ---------
 
-The outline is a rectangle of 1.6:1, its long side from west to east, sized for 54% utilization at the start of placement. Utilization counts standard cells, after the scan flops are swapped in, and the macros, over the core area. Data flows from west to east. The intake, line buffer, secondary transform and first pass sit in the west half, the four SRAMs in the middle band, the second pass east of them, and the wavelet and output against the east edge.
+The outline is a rectangle of 1.6:1, its long side from west to east, sized for 54% utilization at the start of placement and frozen with the RTL. Utilization counts standard cells, after the scan flops are swapped in, and the macros, over the core area. The die is 196.992 by 123.12 um (1.6:1), with margins of 64 sites at the west and east sides and 8 rows at the top and bottom around the core of 190.08 by 118.80 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Sites or rows
+     - Size
+   * - Core width
+     - 3,520 sites of 0.054 um
+     - 190.08 um
+   * - Core height
+     - 440 rows of 0.27 um
+     - 118.80 um
+   * - West and east margins
+     - 64 sites each
+     - 3.456 um each
+   * - North and south margins
+     - 8 rows each
+     - 2.16 um each
+   * - Die
+     - 3,648 sites by 456 rows
+     - 196.992 by 123.12 um
+
+Both the core and the die are 1.6:1, so the margins keep the ratio. The core holds 22,581.5 um2. Synthesis of commit c91f75f fills 53.7% of it at the start of placement (10,993.7 um2 of cells counted as their scan twins and 1,123.6 um2 of SRAM, from the floorplan log). A later netlist change moves the utilization and not the outline, and the floorplan check holds it between 50% and 58%.
+
+Data flows from west to east. The intake, line buffer, secondary transform and first pass sit in the west half, the four SRAMs in the middle band, the second pass east of them, and the wavelet and output against the east edge.
 
 Each SRAM is 8.36 um wide and 33.6 um tall, with every pin on its west edge in M4. Two SRAMs stand against the north core edge and two against the south edge, all in the same orientation so that their pins face the first pass, with halos for pin access. The 4x4 path routes through the channel between the north and south pairs with one register stage.
 
@@ -166,17 +192,20 @@ Budgets
    :header-rows: 1
 
    * - Item
-     - Estimate
+     - Figure
      - Limit
+   * - Synthesized cells
+     - 73,955 (synthesis of commit c91f75f)
+     - 150,000 (1.5 times the cell ceiling)
    * - Placed cells
-     - 50,000 (engines 30,000, the rest 13,000, repair and hold 7,000)
+     - from the closing run (placed count: see the README's table)
      - 100,000 as a ceiling
    * - Registers
-     - about 8,000
+     - 11,724 flops (synthesis of commit c91f75f)
      -
    * - Core
-     - about 15,400 um2 at 54% after the scan swap (157 by 98 um)
-     - 1.6:1 at the RTL freeze
+     - 22,581.5 um2 at 53.7% after the scan swap (190.08 by 118.80 um)
+     - 1.6:1, frozen with the RTL
    * - Power at the slow corner
      - 30 to 45 mW, of which the SRAMs about 12 mW
      -
@@ -187,14 +216,14 @@ Budgets
      - under 20% of cells
      - 25% of cells
 
-The cell limit is twice the estimate, because synthesis settings alone move the count by about half. The project tracks the estimate with its own cell count in every run record, and chooses ``LANES`` from the first synthesis.
+The cell ceiling is twice the first estimate of 50,000 cells, which was made before any synthesis, because synthesis settings alone move the count by about half. The measured netlist is about half again that estimate and stays well inside the ceiling. Every run record gives its own cell count, and ``LANES`` was chosen from the first synthesis.
 
 RTL freeze
 ----------
 
-The RTL is frozen at commit 1bbd8df with ``LANES`` = 16, the least value that keeps the 32x32 rate. It synthesizes to 74,554 cells with 11,724 flops, about half again the estimate, and run 7 placed 75,284 cells. The outline follows from that netlist: a core of 190.08 by 118.80 um (1.600:1), sized for 54% utilization after the scan swap (53.8% measured), inside a die of 194.40 by 123.12 um with a margin of eight rows. From the freeze on, an RTL change needs a reason from a report, a review or a failing test.
+The RTL is frozen at commit 1bbd8df with ``LANES`` = 16, the least value that keeps the 32x32 rate. With the flow of commit c91f75f it synthesizes to 73,955 cells with 11,724 flops (run 7's flow gave 74,554, before synthesis dropped the drivers of kept wires that load nothing). The placed count comes from the closing run and stands in the README's table of targets and results. The outline was sized from the netlist at the freeze and is now fixed: a core of 190.08 by 118.80 um inside a die of 196.992 by 123.12 um, as the floorplan section derives. From the freeze on, an RTL change needs a reason from a report, a review or a failing test.
 
 Measured by the project
 -----------------------
 
-The sign-off command does not measure utilization, the outline's ratio, the SLVT share, pin sides, macro orientation, chain count and balance, clock skew or insertion delay at the port registers, and the rate and latency goals need the testbench's figures. The project's own short scripts measure each of these. The 50 worst accumulator register-to-itself paths at the slow corner with OCV are recorded in the run records with their slack and Vt mix.
+The sign-off command does not measure utilization, the outline's ratio, the SLVT share, pin sides, macro orientation, chain count and balance, clock skew or insertion delay at the port registers, and the rate and latency goals need the testbench's figures. The project's own short scripts measure each of these. The floorplan check holds the die and core to their frozen sizes, the die to 1.6:1 and the starting utilization to 50% to 58%. The workload run of the testbench fails when a rate or the 4x4 latency misses its target, so the bench check in CI catches a slower block without a layout. The 50 worst accumulator register-to-itself paths at the slow corner with OCV are recorded in the run records with their slack and Vt mix.

@@ -35,7 +35,7 @@ Nothing is signed off yet. The last whole `signoff` run (run 7, `make signoff` i
 
 ## RTL freeze
 
-The RTL is frozen at commit 1bbd8df with `LANES` = 16. It synthesizes to 74,554 cells with 11,724 flops, and placement holds 75,284 cells (run 7). The outline that follows is a core of 190.08 by 118.80 um (1.600:1), sized for 54% utilization after the scan swap, inside a die of 194.40 by 123.12 um. From here an RTL change needs a reason from a report, a review or a failing test.
+The RTL is frozen at commit 1bbd8df with `LANES` = 16. It synthesizes to 74,554 cells with 11,724 flops, and placement holds 75,284 cells (run 7). The outline that follows is a core of 190.08 by 118.80 um (1.600:1), sized for 54% utilization after the scan swap, inside a die of 196.992 by 123.12 um (1.6:1) since commit c91f75f. From here an RTL change needs a reason from a report, a review or a failing test.
 
 ## Status
 
@@ -48,7 +48,7 @@ Open:
 - The `rtl` check fails: 2,750 registers of the final netlist find no partner by name in the RTL, and the next states of 3,132 differ. The final netlist is proved equal to the synthesis netlist, and every bench run passes on both, so the cause is taken to be in how flat synthesis names and merges registers, but it has not been found.
 - `runs/signoff.csv` does not exist yet, so the `record` check cannot pass.
 - `make views` has been run only on an unrouted database (LEF, timing model and netlist written); its parasitics step needs the routed one, and the views are not yet checked by `signoff`'s rebuilt check.
-- The design is larger than the plan's 50,000 cells (74,554 synthesized), well within the limits.
+- The design is larger than the first estimate of 50,000 cells (73,955 synthesized at commit c91f75f, 74,554 in run 7), well within the limits.
 - The 4x4 path is placed along the north edge instead of in the SRAM channel.
 - The transpose memory presents one assembled row instead of a ping-pong pair, and the wavelet keeps one low-band row and a two-beat queue. The stated rates hold; rows of 4 or 8 coefficients take about 5 cycles each.
 - An intra 8x8 luma stream with the secondary transform runs at 0.89 samples a cycle, because the secondary transform computes one result a cycle. No rate is specified for that case.
