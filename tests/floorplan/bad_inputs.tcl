@@ -85,11 +85,31 @@ set floorplan tests/floorplan/check_floorplan.tcl
 set db [open_copy $start_odb]
 set count 0
 foreach inst [[[$db getChip] getBlock] getInsts] {
-  if {![[$inst getMaster] isBlock] && [incr count] % 10 == 0} {
+  if {![[$inst getMaster] isBlock] && [incr count] % 5 == 0} {
     odb::dbInst_destroy $inst
   }
 }
 expect_failure sparse_core $floorplan [list START_ODB=[write_copy $db sparse_core]] utilization
+
+# Too many cells for the core
+# Enough extra scan flops are added to lift utilization two points above the range.
+set db [open_copy $start_odb]
+set block [[$db getChip] getBlock]
+set dbu [$block getDbUnitsPerMicron]
+set used 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set used [expr {$used + [$master getWidth] * double([$master getHeight])}]
+}
+set core [$block getCoreArea]
+set wanted [expr {([lindex $core_utilization_range 1] + 0.02) * [$core dx] * double([$core dy])}]
+set master [$db findMaster SDFHx1_ASAP7_75t_L]
+set extra [expr {int(ceil(($wanted - $used) / ([$master getWidth] * double([$master getHeight]))))}]
+for {set index 0} {$index < $extra} {incr index} {
+  odb::dbInst_create $block $master extra_flop_$index
+}
+puts "bad_inputs: added $extra scan flops"
+expect_failure dense_core $floorplan [list START_ODB=[write_copy $db dense_core]] utilization
 
 # A flop left without its scan twin
 set db [open_copy $start_odb]
@@ -97,12 +117,36 @@ set block [[$db getChip] getBlock]
 odb::dbInst_create $block [$db findMaster DFFHQNx1_ASAP7_75t_L] plain_flop
 expect_failure plain_flop $floorplan [list START_ODB=[write_copy $db plain_flop]] scan_swap
 
+# Die of the outline before the freeze
+set db [open_copy $placed_odb]
+set block [[$db getChip] getBlock]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+$block setDieArea [odb::new_Rect [$die xMin] [$die yMin] [expr {[$die xMin] + round(194.40 * $dbu)}] [$die yMax]]
+expect_failure old_die $floorplan [list PLACED_ODB=[write_copy $db old_die]] die_aspect
+
+# Die grown by 1% on both sides, at the right ratio
+set db [open_copy $placed_odb]
+set block [[$db getChip] getBlock]
+set die [$block getDieArea]
+$block setDieArea [odb::new_Rect [$die xMin] [$die yMin] [expr {[$die xMin] + round(1.01 * [$die dx])}] \
+  [expr {[$die yMin] + round(1.01 * [$die dy])}]]
+expect_failure grown_die $floorplan [list PLACED_ODB=[write_copy $db grown_die]] die_size
+
 # Core cut short at the top
 set db [open_copy $placed_odb]
 set block [[$db getChip] getBlock]
 set core [$block getCoreArea]
 $block setCoreArea [odb::new_Rect [$core xMin] [$core yMin] [$core xMax] [expr {[$core yMax] - 20000}]]
-expect_failure short_core $floorplan [list PLACED_ODB=[write_copy $db short_core]] aspect
+expect_failure short_core $floorplan [list PLACED_ODB=[write_copy $db short_core]] core_size
+
+# Core moved two rows north
+set db [open_copy $placed_odb]
+set block [[$db getChip] getBlock]
+set core [$block getCoreArea]
+set step [expr {2 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
+$block setCoreArea [odb::new_Rect [$core xMin] [expr {[$core yMin] + $step}] [$core xMax] [expr {[$core yMax] + $step}]]
+expect_failure shifted_core $floorplan [list PLACED_ODB=[write_copy $db shifted_core]] margins
 
 # Row inside an SRAM halo
 set db [open_copy $placed_odb]

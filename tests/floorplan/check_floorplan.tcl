@@ -35,8 +35,10 @@ foreach inst [$start_block getInsts] {
 set core [$start_block getCoreArea]
 set core_area [expr {[$core dx] * double([$core dy]) / $dbu / $dbu}]
 set utilization [expr {$used / $core_area}]
-result utilization [expr {abs($utilization - $core_utilization) <= 0.005}] \
-  [format "%.2f%% of %.0f um2 (target %.0f%%)" [expr {100 * $utilization}] $core_area [expr {100 * $core_utilization}]]
+lassign $core_utilization_range utilization_min utilization_max
+result utilization [expr {$utilization >= $utilization_min && $utilization <= $utilization_max}] \
+  [format "%.2f%% of %.1f um2 (range %.0f%% to %.0f%%)" [expr {100 * $utilization}] $core_area \
+  [expr {100 * $utilization_min}] [expr {100 * $utilization_max}]]
 result scan_swap [expr {$plain_flops == 0}] "$plain_flops flops without a scan twin at the start of placement"
 
 # Placed database
@@ -49,9 +51,25 @@ set core [$block getCoreArea]
 set die [$block getDieArea]
 
 # Outline
-set aspect [expr {[$core dx] / double([$core dy])}]
-result aspect [expr {abs($aspect - $core_aspect) <= 0.01}] [format "core %.2f by %.2f um, %.3f to 1" \
-  [expr {[$core dx] / double($dbu)}] [expr {[$core dy] / double($dbu)}] $aspect]
+# The die and core must match the frozen sizes to within one database unit, and the core must sit centred in the die.
+proc microns {length} {
+  global dbu
+  return [format %.3f [expr {$length / double($dbu)}]]
+}
+lassign $die_size die_width die_height
+lassign $core_size core_width core_height
+set die_ok [expr {abs([$die dx] - round($die_width * $dbu)) <= 1 && abs([$die dy] - round($die_height * $dbu)) <= 1}]
+result die_size $die_ok "die [microns [$die dx]] by [microns [$die dy]] um (frozen $die_width by $die_height)"
+set core_ok [expr {abs([$core dx] - round($core_width * $dbu)) <= 1 && abs([$core dy] - round($core_height * $dbu)) <= 1}]
+result core_size $core_ok "core [microns [$core dx]] by [microns [$core dy]] um (frozen $core_width by $core_height)"
+set aspect [expr {[$die dx] / double([$die dy])}]
+result die_aspect [expr {abs($aspect - $die_aspect) <= 0.002}] [format "die %.4f to 1 (wanted %s)" $aspect $die_aspect]
+set west [expr {[$core xMin] - [$die xMin]}]
+set east [expr {[$die xMax] - [$core xMax]}]
+set south [expr {[$core yMin] - [$die yMin]}]
+set north [expr {[$die yMax] - [$core yMax]}]
+result margins [expr {abs($west - $east) <= 1 && abs($south - $north) <= 1}] \
+  "west [microns $west], east [microns $east], south [microns $south], north [microns $north] um"
 
 # Legal placement
 # Cells stand on rows only after detailed placement, so cells inside a halo count only then.
