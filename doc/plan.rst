@@ -177,7 +177,7 @@ The outline is a rectangle of 1.6:1, its long side from west to east, sized for 
      - 3,648 sites by 456 rows
      - 196.992 by 123.12 um
 
-Both the core and the die are 1.6:1, so the margins keep the ratio. The core holds 22,581.5 um2. Synthesis of commit c91f75f fills 53.7% of it at the start of placement (10,993.7 um2 of cells counted as their scan twins and 1,123.6 um2 of SRAM, from the floorplan log). A later netlist change moves the utilization and not the outline, and the floorplan check holds it between 50% and 58%.
+Both the core and the die are 1.6:1, so the margins keep the ratio. The core holds 22,581.5 um2. The netlist of commit c91f75f fills 53.7% of it before the taps are inserted (10,993.7 um2 of cells counted as their scan twins and 1,123.6 um2 of SRAM, from the floorplan log), and 54.1% with the taps at the start of placement, as the floorplan check measures it on the power grid stage's database. A later netlist change moves the utilization and not the outline, and the floorplan check holds it between 50% and 58%.
 
 Data flows from west to east. The intake, line buffer, secondary transform and first pass sit in the west half, the four SRAMs in the middle band, the second pass east of them, and the wavelet and output against the east edge.
 
@@ -204,7 +204,7 @@ Budgets
      - 11,724 flops (synthesis of commit c91f75f)
      -
    * - Core
-     - 22,581.5 um2 at 53.7% after the scan swap (190.08 by 118.80 um)
+     - 22,581.5 um2 at 54.1% at the start of placement (190.08 by 118.80 um)
      - 1.6:1, frozen with the RTL
    * - Power at the slow corner
      - 30 to 45 mW, of which the SRAMs about 12 mW
