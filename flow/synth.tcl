@@ -40,6 +40,11 @@ puts "synth: reading [llength $::env(RTL_FILES)] files"
 read_slang --top $design --ignore-assertions {*}$::env(RTL_FILES)
 hierarchy -check -top $design
 
+# Map arrays to one register a word
+# Memory inference would otherwise merge write ports into wide words and move address and output registers into read ports, and those flops take names that no RTL register has.
+yosys proc
+memory -nordff -nowiden
+
 # Keep every register that drives a wire marked keep
 # The pass engines copy their hold enable once per lane, and opt_merge would fold the copies into one flop otherwise.
 setattr -set keep 1 w:* a:keep %i %ci1 t:\$dff* %i
@@ -48,7 +53,7 @@ puts "synth: [llength [split [string trim $kept] \n]] registers kept"
 
 # Generic synthesis
 # Adders take the Kogge-Stone map and no full-adder cells, and ABC runs once below on the mapped libraries.
-synth -top $design -flatten -noabc -booth -extra-map +/choices/kogge-stone.v
+synth -top $design -flatten -noabc -nofsm -nordff -booth -extra-map +/choices/kogge-stone.v
 opt_clean -purge
 
 # Name registers after their signals
