@@ -123,5 +123,18 @@ Every run at full size, with the stage it reached and its main figures. Setup ti
      - -
      - -
      - 0%
+   * - 9
+     - 1bbd8df (RTL freeze), flow of b18638d
+     - scan swap, ``rtl`` check only
+     - 74,015
+     - 11,686
+     - 190.1 x 118.8
+     - 53.6% at the floorplan
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 0%
 
-Runs 1 to 4 and the CI rehearsal give timing on estimated parasitics with ideal clocks. Runs 5 to 7 give it after the clock tree, and the figure marked extracted is the sign-off's. The records: `r01-first-synthesis.rst`, `r02-first-placement.rst`, `r03-reworked-rtl.rst`, `r04-rtl-paths.rst`, `r05-first-route.rst`, `r06-reworked-rtl-to-route.rst`, `r07-first-signoff.rst`.
+Runs 1 to 4 and the CI rehearsal give timing on estimated parasitics with ideal clocks. Runs 5 to 7 give it after the clock tree, and the figure marked extracted is the sign-off's. The records: `r01-first-synthesis.rst`, `r02-first-placement.rst`, `r03-reworked-rtl.rst`, `r04-rtl-paths.rst`, `r05-first-route.rst`, `r06-reworked-rtl-to-route.rst`, `r07-first-signoff.rst`, `r09-rtl-check.rst`.

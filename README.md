@@ -21,7 +21,7 @@ Nothing is signed off yet. The last whole `signoff` run (run 7, `make signoff` i
 | `core_clk` setup at SS with OCV, extracted | 943 ps, slack at least 0 | +1.9 ps | `signoff` slack, run 7 |
 | Hold at FF | slack at least 0 | -2.3 ps at one SRAM data input (pending) | `signoff` slack, run 7 |
 | Slew, capacitance, port buffers | Liberty's and the SDC's limits, a buffer at each port | 12 pins up to 331.6 ps against 320 ps at SS, 123 ports unbuffered (pending) | `signoff` electrical, run 7 |
-| Final netlist against the RTL | proved or simulated equal | 3,132 registers differ, 2,750 unmatched by name (pending); equal to the synthesis netlist | `signoff` rtl and equiv, run 7 |
+| Final netlist against the RTL | proved or simulated equal | 3,132 registers differ in run 7 (pending); the scan database of the fixed flow passes, with 21 of 36,197 points on random cycles | `signoff` rtl and equiv, runs 7 and 9 |
 | Clock | built tree, slew at most 60 ps, port registers within 30 ps of the mean | 278 ps mean arrival at SS, 40 ps skew, 27.8 ps slew | `signoff` clocks, run 7 |
 | Routing, DRC, LVS | clean | 0 router violations, 0 DRC violations, LVS clean | `signoff` routing, drc, lvs, run 7 |
 | Static IR per rail | at most 3% | 1.89% (11.9 mV), bumps as sources | `signoff` ir, run 7 |
@@ -45,7 +45,7 @@ Open:
 
 - One hold endpoint misses by 2.3 ps at FF, and 12 pins miss the slew limit by up to 11.6 ps at SS. The flow now repairs slew with 10% to spare after global route, which run 7 did not have, and a post-route ECO stage that repairs on extracted wires is still to be added.
 - 123 ports meet logic without a buffer. The flow now buffers every port but the clock ahead of the tree, which passed sign-off's electrical check on the older database of run 5 but has not been run on the frozen RTL.
-- The `rtl` check fails: 2,750 registers of the final netlist find no partner by name in the RTL, and the next states of 3,132 differ. The final netlist is proved equal to the synthesis netlist, and every bench run passes on both, so the cause is taken to be in how flat synthesis names and merges registers, but it has not been found.
+- The `rtl` check failed in run 7 with 3,132 registers and 12 SRAM inputs different, because synthesis merged array words into wide rows and moved registers into memory read ports, so that flops took other words' names or automatic ones. Synthesis now maps arrays to one register a word first, and the check passes on the scan database of that flow (run 9). A whole run has not confirmed it yet.
 - `runs/signoff.csv` does not exist yet, so the `record` check cannot pass.
 - `make views` has been run only on an unrouted database (LEF, timing model and netlist written); its parasitics step needs the routed one, and the views are not yet checked by `signoff`'s rebuilt check.
 - The design is larger than the plan's 50,000 cells (74,554 synthesized), well within the limits.
