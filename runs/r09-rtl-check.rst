@@ -34,7 +34,7 @@ The same widening hit ``odd16``, ``quarter_input``, the butterfly's ``pair`` and
 
    unmatched macros u_transpose.u_bank0.u_macro/raddr_in[3]
 
-Ten of the 14 automatic names were such copies (``read_half``, the output FIFO's ``fifo_read``, the 4x4 path's ``result_read``, the intake's ``skid_read`` and the wavelet's ``pair_read_pointer``). The same pass also moved the registers of shape codes behind the ROMs that decode them, so the netlist had flops named ``u_first_pass.desc_size`` and ``u_line_buffer.input_height_log``, signals that the RTL computes. FSM recoding renamed three state registers (``u_second_pass.total_width`` and ``total_check``, ``u_secondary.state``).
+Nine of the 14 automatic names were such copies (``read_half``, the output FIFO's ``fifo_read``, the 4x4 path's ``result_read``, the intake's ``skid_read`` and the wavelet's ``pair_read_pointer``). The same pass also moved the registers of shape codes behind the ROMs that decode them, so the netlist had flops named ``u_first_pass.desc_size`` and ``u_line_buffer.input_height_log``, signals that the RTL computes. FSM extraction recoded three state registers (``u_second_pass.total_width`` and ``total_check``, ``u_secondary.state``).
 
 A script evaluated ``raddr_in[5:3]`` of the synthesis netlist for every tile count, both halves' shape codes (all 16) and ``read_half``. It matched the RTL's ``read_count ^ read_tile_last`` in all 4,096 cases, so the read address holds no real difference and no unreachable-state optimization. No counterexample was needed.
 
