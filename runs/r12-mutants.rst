@@ -1,0 +1,101 @@
+Run 12: surviving mutants
+=========================
+
+The sign-off mutant check was run on commit a35d8ac, on three CPUs, with ``signoff run signoff/avs2_inverse_transform.toml --only bench,mutants -j 3``. The bench passed its nine runs, and the check passed both of its bars with seven survivors, the same seven as the run before it.
+
+.. code-block:: text
+
+   PASS  bench        12 of 12 items passed, 289 s
+   PASS  mutants      2 of 2 items passed, 1676 s
+   all      86.667 % (at least 85), 26 of 30 caught (3 others proved equivalent)
+   control  85 % (at least 70), 17 of 20 caught (0 others proved equivalent)
+
+Each survivor was traced through the RTL and held against the specification, and then checked by simulation as described under Method. None of the seven changes anything that the ports show, under any stimulus that the interface page allows, so no test can catch them. No test was added, and the bench, the RTL and the draw are unchanged.
+
+Survivors
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Place
+     - Change
+     - Why no port shows it
+   * - 3
+     - ``rtl/transform_pkg.sv:70``, wavelet mode decode
+     - bit 3 of the second pass's result shape stuck at 0 in the 64x64 compare
+     - only shape code 12 compares differently, and no accepted header carries it
+   * - 7
+     - ``rtl/transpose_memory.sv:318``
+     - group 6 (positions 24 to 27) of the presented row is never cleared
+     - only a 32-point row reads those positions, and it always writes them first
+   * - 15
+     - ``rtl/clock_gate.sv:10``, read gate of bank 0
+     - test enable inverted, so the read clock of bank 0 runs in every cycle
+     - the SRAM reads only with ``ren_in`` high, so only power changes
+   * - 16
+     - ``rtl/pass_engine.sv:1093``, second pass
+     - the engine's clock also runs while no lane set is outstanding
+     - the extra edges fall on an idle engine
+   * - 90
+     - ``rtl/pass_engine.sv:1093``, second pass
+     - six of the thirteen busy terms stuck at 0
+     - another busy term is high whenever one of the six is
+   * - 104
+     - ``rtl/pass_engine.sv:276``, first pass
+     - ``next_size32`` stuck at 1
+     - with 16 lanes, a 16-point line issues round 1 only, which does not depend on the size
+   * - 109
+     - ``rtl/pass_engine.sv:301``, first pass
+     - ``waiting_round`` stuck at 1
+     - the register is read only after it has been loaded with 1
+
+Mutant 3 makes the wavelet treat shape code 12 as 64x64. The descriptor that reaches the second pass's result register is always one that the intake took from a legal header, and the interface page (Interface of the inverse transform partition, Errors) rejects every shape code above 10. A descriptor register that holds a stray value after power-up is read only together with a valid bit, which reset clears.
+
+Mutant 7 leaves group 6 of the presented row at its last value when a shorter row is presented. The eight-point butterfly reads positions ``i`` and ``8i+4`` of a 4-point row, ``2i`` and ``2i+1`` of an 8-point row, and ``4i`` and ``4i+2`` of a 16-point row. The lanes and the held 16-point inputs read positions below 16 for a 16-point row, and a bypassed row is read up to its own length. Only a 32-point row reads positions 24 to 27, and its assembly writes group 6 from the tail tiles before the row is presented. The groups that a 4-point row does read beyond its length (positions 4, 12, 20 and 28) are cleared as before.
+
+Mutant 15 inverts the test enable of the read gate of bank 0. With ``scan_enable`` at 0 the gate then passes every clock edge to ``rclk``. The macro model updates ``rdata_out`` only on an edge with ``ren_in`` high, and ``ren_in`` is unchanged, so the data path is unchanged. With ``scan_enable`` at 1 the gate follows its enable, and the read clock still runs on every edge with ``ren_in`` high. The mutant breaks a promise of the plan (Inverse transform partition plan, Clocks, reset and test), which says that a bank's clock runs only when the bank is accessed. That promise is about a clock pin inside the partition, and the sign-off bench may not reach inside the design, so it cannot be checked by the bench. It shows only in the power of the workload run.
+
+Mutants 16 and 90 change the second pass's registered busy flag, which opens its clock gate. The six terms that mutant 90 removes are each covered by one of the others. ``opened`` and ``line_pending`` hold only while the transpose memory presents the line, and ``line_valid`` opens the gate by itself. ``issue_valid``, ``round_waiting``, ``quarter_full`` and an outstanding lane set occur only for 16- and 32-point lines, from the line's opening until its last lane set is captured. The line is not released before its samples have been loaded into the butterfly. From that load until the even bank is read out, ``butterfly_active`` or ``bank_full`` is high, and the bank of a 16- or 32-point line is not read before its lane sets are full. Mutant 90 therefore leaves the gate enable unchanged in every cycle. Mutant 16 replaces ``outstanding != 0`` by ``outstanding == 0``. By the same coverage the enable is unchanged while a set is outstanding, so the mutant only adds clock edges while the engine is idle. Those edges leave the engine in the same state at the ports, as the trace comparison below shows. This is shown by simulation and not proved.
+
+Mutants 104 and 109 sit in the first pass's issue sequencer. With 16 lanes, a 16-point line issues only round 1 (the 16-point odd half, read from the held inputs), and round 0 is issued only for 32-point lines, whose size bit is already 1. For round 1, ``last_step``, ``fills`` and ``overwrites`` give the same result for either size, the main bus position is masked because round 1 reads the held inputs, ``quarter_hot`` drives nothing with one shared bus, and each lane's constant and active flag in round 1 do not depend on the size. So mutant 104 changes no register that is read. ``waiting_round`` is loaded with ``want_round`` whenever ``round_waiting`` is set. That round is 1 when it continues a line and the held value when the wait goes on, so ``waiting_round`` is 1 whenever ``round_waiting`` is high, and mutant 109 changes nothing at any lane count. The argument for mutant 104 rests on ``LANES`` being 16. At 12 or 24 lanes the round schedule differs, and it would need to be made again.
+
+Method
+------
+
+Every check below was run from scratch files in the build folder, which are not kept in the repository.
+
+The mutant check writes one netlist that holds every drawn mutant, selected by a plusarg. A copy of the testbench that prints every port in every cycle was built against that netlist. It ran the nine bench runs and fourteen random mixes of every shape, configuration and bypass, with random receiver ready, sender gaps and idle waits. Eight of the mixes also apply resets at random points. Each run was repeated with each of the seven mutants and with none. All 23 port traces of every mutant match the unmutated trace cycle for cycle, over 1,418,932 cycles in each case. Two of the mixes with resets reached the testbench's 200,000-cycle limit, because their receiver takes a beat in about 4 cycles of 256, and were compared up to that limit.
+
+Monitors were bound into both pass engines and the wavelet of a scratch build of the unmodified RTL, and ran the same 23 runs. They counted the states that the arguments above exclude. Those are a busy term of mutant 90 with none of the other terms high, an outstanding set with no other term high, ``round_waiting`` with ``waiting_round`` at 0, an issued step of a 16-point line in round 0, ``opened`` without ``line_valid``, and a valid result in the second pass with a shape code above 10. Each count was 0 after reset, while the conditions that each guards occurred in thousands of cycles of every run (for example 25,376 cycles with a busy term of mutant 90 high in the first pass during the shapes run). The only hit was a shape code above 10 at time 0, before the first reset, from the random start values.
+
+Results
+-------
+
+.. list-table:: Mutants caught by the bench, sign-off mutant check
+   :header-rows: 1
+
+   * - Draw
+     - Bar
+     - Before
+     - After
+   * - all modules
+     - 85%
+     - 26 of 30 (86.7%)
+     - 26 of 30 (86.7%)
+   * - control logic
+     - 70%
+     - 17 of 20 (85%)
+     - 17 of 20 (85%)
+
+The before figure is the last recorded run and the after figure is this run on a35d8ac. The two are the same because neither the bench nor the RTL changed.
+
+Open points
+-----------
+
+The seven survivors stay. Mutants 3, 7, 104 and 109 are equivalent by the arguments above. Mutants 15 and 16 change only power, and mutant 90 changes nothing that the ports show. None of this was proved formally. The check's own proofs left empty logs for six of them, which it counts as undecided. For mutant 15 its proof ends SATISFIABLE, that is, it finds a difference, which is expected because the SRAM's read clock pin does change.
+
+The clock-gating promises of the plan (each SRAM clock runs only when its bank is accessed, and each engine's gate closes when the engine is idle) are not checked by any simulation. An assertion on the gated clocks would need to reach inside the design, which the sign-off bench does not allow. The power figure of the workload run is the only place where a gate that stays open would show.
+
+Coverage was not run again, because neither the bench nor the RTL changed.
