@@ -66,7 +66,7 @@ Method
 
 Every check below was run from scratch files in the build folder, which are not kept in the repository.
 
-The mutant check writes one netlist that holds every drawn mutant, selected by a plusarg. A copy of the testbench that prints every port in every cycle was built against that netlist. It ran the nine bench runs and fourteen random mixes of every shape, configuration and bypass, with random receiver ready, sender gaps and idle waits. Eight of the mixes also apply resets at random points. Each run was repeated with each of the seven mutants and with none. All 23 port traces of every mutant match the unmutated trace cycle for cycle, over 1,418,932 cycles in each case. Two of the mixes with resets reached the testbench's 200,000-cycle limit, because their receiver takes a beat in about 4 cycles of 256, and were compared up to that limit.
+The mutant check writes one netlist that holds every drawn mutant, selected by a plusarg. A copy of the testbench that prints every port in every cycle was built against that netlist. It ran the nine bench runs and fourteen random mixes of every shape, configuration and bypass, with random receiver ready, sender gaps and idle waits. Six of the mixes also apply resets at random points in the traffic, 15 in all. Each run was repeated with each of the seven mutants and with none. All 23 port traces of every mutant match the unmutated trace cycle for cycle, over 1,418,932 cycles in each case. Two of the mixes with resets reached the testbench's 200,000-cycle limit, because their receiver takes a beat in about 4 cycles of 256, and were compared up to that limit.
 
 Monitors were bound into both pass engines and the wavelet of a scratch build of the unmodified RTL, and ran the same 23 runs. They counted the states that the arguments above exclude. Those are a busy term of mutant 90 with none of the other terms high, an outstanding set with no other term high, ``round_waiting`` with ``waiting_round`` at 0, an issued step of a 16-point line in round 0, ``opened`` without ``line_valid``, and a valid result in the second pass with a shape code above 10. Each count was 0 after reset, while the conditions that each guards occurred in thousands of cycles of every run (for example 25,376 cycles with a busy term of mutant 90 high in the first pass during the shapes run). The only hit was a shape code above 10 at time 0, before the first reset, from the random start values.
 
@@ -89,7 +89,7 @@ Results
      - 17 of 20 (85%)
      - 17 of 20 (85%)
 
-The before figure is the last recorded run and the after figure is this run on a35d8ac. The two are the same because neither the bench nor the RTL changed.
+The before column gives the figures that run 4 recorded on 1bbd8df, and the after column this run on a35d8ac. They are the same because neither the bench nor the RTL has changed since.
 
 Open points
 -----------
