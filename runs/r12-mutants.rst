@@ -10,7 +10,7 @@ The sign-off mutant check was run on commit a35d8ac, on three CPUs, with ``signo
    all      86.667 % (at least 85), 26 of 30 caught (3 others proved equivalent)
    control  85 % (at least 70), 17 of 20 caught (0 others proved equivalent)
 
-Each survivor was traced through the RTL and held against the specification, and then checked by simulation as described under Method. None of the seven changes anything that the ports show, under any stimulus that the interface page allows, so no test can catch them. No test was added, and the bench, the RTL and the draw are unchanged.
+Each survivor was traced through the RTL and held against the specification, and then checked by simulation as described under Method. None of the seven changes anything that the ports show, under any stimulus that the interface allows, so no test can catch them. No test was added, and the bench, the RTL and the draw are unchanged.
 
 Survivors
 ---------
@@ -51,7 +51,7 @@ Survivors
      - ``waiting_round`` stuck at 1
      - the register is read only after it has been loaded with 1
 
-Mutant 3 makes the wavelet treat shape code 12 as 64x64. The descriptor that reaches the second pass's result register is always one that the intake took from a legal header, and the interface page (Interface of the inverse transform partition, Errors) rejects every shape code above 10. A descriptor register that holds a stray value after power-up is read only together with a valid bit, which reset clears.
+Mutant 3 makes the wavelet treat shape code 12 as 64x64. The descriptor that reaches the second pass's result register is always one that the intake took from a legal header, and the interface (Interface of the inverse transform partition, Errors) rejects every shape code above 10. A descriptor register that holds a stray value after power-up is read only together with a valid bit, which reset clears.
 
 Mutant 7 leaves group 6 of the presented row at its last value when a shorter row is presented. The eight-point butterfly reads positions ``i`` and ``8i+4`` of a 4-point row, ``2i`` and ``2i+1`` of an 8-point row, and ``4i`` and ``4i+2`` of a 16-point row. The lanes and the held 16-point inputs read positions below 16 for a 16-point row, and a bypassed row is read up to its own length. Only a 32-point row reads positions 24 to 27, and its assembly writes group 6 from the tail tiles before the row is presented. The groups that a 4-point row does read beyond its length (positions 4, 12, 20 and 28) are cleared as before.
 
@@ -68,7 +68,7 @@ Every check below was run from scratch files in the build folder, which are not 
 
 The mutant check writes one netlist that holds every drawn mutant, selected by a plusarg. A copy of the testbench that prints every port in every cycle was built against that netlist. It ran the nine bench runs and fourteen random mixes of every shape, configuration and bypass, with random receiver ready, sender gaps and idle waits. Six of the mixes also apply resets at random points in the traffic, 15 in all. Each run was repeated with each of the seven mutants and with none. All 23 port traces of every mutant match the unmutated trace cycle for cycle, over 1,418,932 cycles in each case. Two of the mixes with resets reached the testbench's 200,000-cycle limit, because their receiver takes a beat in about 4 cycles of 256, and were compared up to that limit.
 
-Monitors were bound into both pass engines and the wavelet of a scratch build of the unmodified RTL, and ran the same 23 runs. They counted the states that the arguments above exclude. Those are a busy term of mutant 90 with none of the other terms high, an outstanding set with no other term high, ``round_waiting`` with ``waiting_round`` at 0, an issued step of a 16-point line in round 0, ``opened`` without ``line_valid``, and a valid result in the second pass with a shape code above 10. Each count was 0 after reset, while the conditions that each guards occurred in thousands of cycles of every run (for example 25,376 cycles with a busy term of mutant 90 high in the first pass during the shapes run). The only hit was a shape code above 10 at time 0, before the first reset, from the random start values.
+Monitors were bound into both pass engines and the wavelet of a scratch build of the unmodified RTL, and ran the same 23 runs. They counted the states that the arguments above exclude. Those are a busy term of mutant 90 with none of the other terms high, an outstanding set with no other term high, ``round_waiting`` with ``waiting_round`` at 0, an issued step of a 16-point line in round 0, ``opened`` without ``line_valid``, and a valid result in the second pass with a shape code above 10. Each count was 0 after reset. In the shapes, backpressure and workload runs the monitors also counted how often the guarded conditions occur, and each occurred in 160 to 26,525 cycles of each of those runs (25,376 cycles with a busy term of mutant 90 high in the first pass during the shapes run, for example). The only hit was a shape code above 10 at time 0, before the first reset, from the random start values.
 
 Results
 -------
@@ -96,6 +96,6 @@ Open points
 
 The seven survivors stay. Mutants 3, 7, 104 and 109 are equivalent by the arguments above. Mutants 15 and 16 change only power, and mutant 90 changes nothing that the ports show. None of this was proved formally. The check's own proofs left empty logs for six of them, which it counts as undecided. For mutant 15 its proof ends SATISFIABLE, that is, it finds a difference, which is expected because the SRAM's read clock pin does change.
 
-The clock-gating promises of the plan (each SRAM clock runs only when its bank is accessed, and each engine's gate closes when the engine is idle) are not checked by any simulation. An assertion on the gated clocks would need to reach inside the design, which the sign-off bench does not allow. The power figure of the workload run is the only place where a gate that stays open would show.
+The clock-gating promises of the plan (each SRAM clock runs only when its bank is accessed, and each engine has a gate of its own) are not checked by any simulation. An assertion on the gated clocks would need to reach inside the design, which the sign-off bench does not allow. The power figure of the workload run is the only place where a gate that stays open would show.
 
 Coverage was not run again, because neither the bench nor the RTL changed.
