@@ -68,7 +68,7 @@ Every check below was run from scratch files in the build folder, which are not 
 
 The mutant check writes one netlist that holds every drawn mutant, selected by a plusarg. A copy of the testbench that prints every port in every cycle was built against that netlist. It ran the nine bench runs and fourteen random mixes of every shape, configuration and bypass, with random receiver ready, sender gaps and idle waits. Six of the mixes also apply resets at random points in the traffic, 15 in all. Each run was repeated with each of the seven mutants and with none. All 23 port traces of every mutant match the unmutated trace cycle for cycle, over 1,418,932 cycles in each case. Two of the mixes with resets reached the testbench's 200,000-cycle limit, because their receiver takes a beat in about 4 cycles of 256, and were compared up to that limit.
 
-Monitors were bound into both pass engines and the wavelet of a scratch build of the unmodified RTL, and ran the same 23 runs. They counted the states that the arguments above exclude. Those are a busy term of mutant 90 with none of the other terms high, an outstanding set with no other term high, ``round_waiting`` with ``waiting_round`` at 0, an issued step of a 16-point line in round 0, ``opened`` without ``line_valid``, and a valid result in the second pass with a shape code above 10. Each count was 0 after reset. In the shapes, backpressure and workload runs the monitors also counted how often the guarded conditions occur, and each occurred in 160 to 26,525 cycles of each of those runs (25,376 cycles with a busy term of mutant 90 high in the first pass during the shapes run, for example). The only hit was a shape code above 10 at time 0, before the first reset, from the random start values.
+Monitors were bound into both pass engines and the wavelet of a scratch build of the unmodified RTL, and ran the same 23 runs. They counted the states that the arguments above exclude. Those are a busy term of mutant 90 with none of the other terms high, an outstanding set with no other term high, ``round_waiting`` with ``waiting_round`` at 0, an issued step of a 16-point line in round 0, ``opened`` without ``line_valid``, and a valid result in the second pass with a shape code above 10. Each count was 0 after reset. In the shapes, backpressure and workload runs the monitors also counted the cycles with a busy term of mutant 90 high, with ``round_waiting`` high and with a step of a 16-point line issued. Each engine saw between 160 and 26,525 such cycles of each kind in each of those runs, so the monitored states were well exercised. The only hit was a shape code above 10 at time 0, before the first reset, from the random start values.
 
 Results
 -------
