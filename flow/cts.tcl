@@ -127,6 +127,45 @@ proc sram_pin {gate} {
   error "no SRAM clock pin behind [$gate getName]"
 }
 
+# Mean arrival of each unit gate's registers and of the free-running ones
+proc branch_means {gates} {
+  set owner {}
+  foreach gate $gates {
+    set queue [list [[$gate findITerm GCLK] getNet]]
+    while {[llength $queue]} {
+      set net [lindex $queue 0]
+      set queue [lrange $queue 1 end]
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[regexp {^(clkbuf|delaybuf)} [$inst getName]]} {
+          foreach out [$inst getITerms] {
+            if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+              lappend queue [$out getNet]
+            }
+          }
+        } else {
+          dict set owner [string map {\\ ""} [$inst getName]] [$gate getName]
+        }
+      }
+    }
+  }
+  set arrivals {}
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    set master [get_property $cell ref_name]
+    if {[string match ICG* $master] || [string match fakeregfile* $master]} continue
+    set name [string map {\\ ""} [get_full_name $cell]]
+    set key [expr {[dict exists $owner $name] ? [dict get $owner $name] : "free"}]
+    dict lappend arrivals $key [get_property $pin arrival_max_rise]
+  }
+  set means {}
+  dict for {key values} $arrivals {
+    dict set means $key [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  }
+  return $means
+}
+
 # Hang each SRAM gate on the free-running tree
 # Each gate first takes the nearest such net, which gives the delay from its clock pin to the SRAM pin.
 # It then moves to the net within reach whose arrival plus that delay comes nearest the registers' mean.
@@ -159,43 +198,91 @@ foreach gate $sram_gates {
 # The gate and its pin buffer add a delay that hardly depends on the net, and the wire to a net further away
 # costs about 0.2 ps a micron, to the gate and to that net's own sinks. A gate moves only when the estimate
 # beats what it measured where it stands, and a net takes at most the two gates of one bank.
-for {set round 1} {$round <= 3} {incr round} {
-  estimate_parasitics -placement
-  report_worst_slack -max > /dev/null
-  set taken {}
-  foreach gate $sram_gates {
-    dict incr taken [[[$gate findITerm CLK] getNet] getName]
-  }
-  foreach gate $sram_gates {
-    set clock_pin [$gate findITerm CLK]
-    set current [$clock_pin getNet]
-    set pin_arrival [arrival [sram_pin $gate]]
-    set through [expr {$pin_arrival - [arrival [$gate getName]/CLK]}]
-    set best [list [expr {abs($pin_arrival - $mean)}] $current]
-    foreach candidate [dict get $choices $gate] {
-      lassign $candidate distance net driver
-      if {$net eq $current || [dict exists $taken [$net getName]] && [dict get $taken [$net getName]] >= 2} {
-        continue
-      }
-      set start [expr {$driver eq "" ? 0.0 : [arrival $driver]}]
-      set cost [expr {abs($start + 0.2 * $distance / $dbu + $through - $mean)}]
-      if {$cost < [lindex $best 0]} {
-        set best [list $cost $net]
-      }
+proc refine_sram_gates {rounds} {
+  global sram_gates choices mean dbu
+  for {set round 1} {$round <= $rounds} {incr round} {
+    estimate_parasitics -placement
+    report_worst_slack -max > /dev/null
+    set taken {}
+    foreach gate $sram_gates {
+      dict incr taken [[[$gate findITerm CLK] getNet] getName]
     }
-    if {[lindex $best 1] ne $current} {
-      dict incr taken [$current getName] -1
-      dict incr taken [[lindex $best 1] getName]
-      $clock_pin disconnect
-      $clock_pin connect [lindex $best 1]
+    foreach gate $sram_gates {
+      set clock_pin [$gate findITerm CLK]
+      set current [$clock_pin getNet]
+      set pin_arrival [arrival [sram_pin $gate]]
+      set through [expr {$pin_arrival - [arrival [$gate getName]/CLK]}]
+      set best [list [expr {abs($pin_arrival - $mean)}] $current]
+      foreach candidate [dict get $choices $gate] {
+        lassign $candidate distance net driver
+        if {$net eq $current || [dict exists $taken [$net getName]] && [dict get $taken [$net getName]] >= 2} {
+          continue
+        }
+        set start [expr {$driver eq "" ? 0.0 : [arrival $driver]}]
+        set cost [expr {abs($start + 0.2 * $distance / $dbu + $through - $mean)}]
+        if {$cost < [lindex $best 0]} {
+          set best [list $cost $net]
+        }
+      }
+      if {[lindex $best 1] ne $current} {
+        dict incr taken [$current getName] -1
+        dict incr taken [[lindex $best 1] getName]
+        $clock_pin disconnect
+        $clock_pin connect [lindex $best 1]
+      }
     }
   }
 }
+
+refine_sram_gates 3
+
+# Balance each unit's gated branch against the free-running registers
+# Hanging the SRAM gates on the free-running trunk loads it, so its registers arrive about 20 ps after those
+# behind the unit gates at SS, and hold repair would then buffer every path from a gated branch into them.
+# A small buffer ahead of a unit gate delays its whole branch, and one goes in while the gap is above the threshold.
+set unit_gates {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]] && $inst ni $sram_gates} {
+    lappend unit_gates $inst
+  }
+}
+set balance_buffer BUFx2_ASAP7_75t_L
+set balance_threshold 8.0
+estimate_parasitics -placement
+report_worst_slack -max > /dev/null
+set means [branch_means $unit_gates]
+set balance 0
+foreach gate $unit_gates {
+  set name [$gate getName]
+  set before [dict get $means $name]
+  for {set step 0} {$step < 3} {incr step} {
+    if {[dict get $means free] - [dict get $means $name] < $balance_threshold} break
+    lassign [[$gate findITerm CLK] getAvgXY] found x y
+    insert_buffer -buffer_cell $balance_buffer -load_pins [get_pins $name/CLK] \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name clkbuf_balance_$balance -net_name clknet_balance_$balance
+    incr balance
+    estimate_parasitics -placement
+    report_worst_slack -max > /dev/null
+    set means [branch_means $unit_gates]
+  }
+  puts [format "cts: %s branch at %.1f ps, then %.1f ps, against %.1f ps free-running" \
+    $name $before [dict get $means $name] [dict get $means free]]
+}
+
+# Bring the SRAM pins to the new register mean
+set mean [register_mean]
+puts [format "cts: register mean arrival %.1f ps" $mean]
+refine_sram_gates 2
+
 estimate_parasitics -placement
 report_worst_slack -max > /dev/null
 foreach gate $sram_gates {
   puts [format "cts: %s on %s, SRAM pin at %.1f ps" \
     [$gate getName] [[[$gate findITerm CLK] getNet] getName] [arrival [sram_pin $gate]]]
+}
+dict for {branch value} [branch_means $unit_gates] {
+  puts [format "cts: %s registers at %.1f ps" $branch $value]
 }
 
 # Give the trunk a rule of double spacing
