@@ -21,7 +21,7 @@ SETUP := flow/config.tcl flow/setup.tcl
 # Show the flow's own progress lines and every error, and keep the whole log
 PROGRESS := awk '/^[a-z_]+: |ERROR|Error/ {print; fflush()}'
 
-.PHONY: views synth floorplan scan pdn global place cts repair groute route final gds report picture power-sources clock-report signoff ci model-test four-state ci-signoff ci-flow check-floorplan ci-early check-bad-inputs clean-flow FORCE
+.PHONY: views accumulator-paths workload-figures synth floorplan scan pdn global place cts repair groute route final gds report picture power-sources clock-report signoff ci model-test four-state ci-signoff ci-flow check-floorplan ci-early check-bad-inputs clean-flow FORCE
 
 synth: $(BUILD)/synth/netlist.v
 floorplan: $(BUILD)/floorplan/floorplan.odb
@@ -125,11 +125,39 @@ $(BUILD)/final/final.gds: $(BUILD)/final/final.odb flow/stream.py
 	  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(CELL_LEFS) --cells $(CELL_GDS) --empty fakeregfile
 
 # Hand-off views
-# Each corner's timing model is written in a session of its own.
-views: $(BUILD)/final/final.odb flow/views.tcl
-	mkdir -p $(BUILD)/views
-	FLOW_CORNER=ss $(RUN) $(OPENROAD) -log $(BUILD)/views/ss_log.txt flow/views.tcl | $(PROGRESS)
-	FLOW_CORNER=ff $(RUN) $(OPENROAD) -log $(BUILD)/views/ff_log.txt flow/views.tcl | $(PROGRESS)
+# Each corner's timing model is written in a session of its own. The SS session also writes the views that have no corner.
+# VIEWS_WIRES=placed estimates wires on an unrouted database, to try the scripts.
+VIEWS ?= $(BUILD)/views
+VIEWS_ODB ?= $(BUILD)/final/final.odb
+VIEWS_GDS ?= $(BUILD)/final/final.gds
+VIEWS_WIRES ?= extract
+VIEW_LIBS := $(VIEWS)/$(DESIGN)_SS.lib $(VIEWS)/$(DESIGN)_FF.lib
+VIEW_FILES := $(VIEW_LIBS) $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).gds \
+  $(VIEWS)/$(DESIGN)_func.sdc $(VIEWS)/$(DESIGN)_shift.sdc
+ifeq ($(VIEWS_WIRES),extract)
+VIEW_FILES += $(VIEWS)/$(DESIGN)_SS.spef $(VIEWS)/$(DESIGN)_FF.spef
+endif
+VIEW_INPUTS := $(VIEWS_ODB) $(SETUP) flow/views.tcl constraints/func.sdc constraints/shift.sdc
+
+views: $(VIEW_FILES)
+
+$(VIEWS)/$(DESIGN)_SS.lib: $(VIEW_INPUTS)
+	@mkdir -p $(@D)
+	FLOW_CORNER=ss VIEWS_ODB=$(VIEWS_ODB) VIEWS_OUT=$(VIEWS) VIEWS_WIRES=$(VIEWS_WIRES) \
+	  $(RUN) $(OPENROAD) -log $(VIEWS)/SS_log.txt flow/views.tcl | $(PROGRESS)
+
+$(VIEWS)/$(DESIGN)_FF.lib: $(VIEW_INPUTS)
+	@mkdir -p $(@D)
+	FLOW_CORNER=ff VIEWS_ODB=$(VIEWS_ODB) VIEWS_OUT=$(VIEWS) VIEWS_WIRES=$(VIEWS_WIRES) \
+	  $(RUN) $(OPENROAD) -log $(VIEWS)/FF_log.txt flow/views.tcl | $(PROGRESS)
+
+$(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN)_func.sdc $(VIEWS)/$(DESIGN)_shift.sdc \
+  $(VIEWS)/$(DESIGN)_SS.spef: $(VIEWS)/$(DESIGN)_SS.lib ;
+$(VIEWS)/$(DESIGN)_FF.spef: $(VIEWS)/$(DESIGN)_FF.lib ;
+
+$(VIEWS)/$(DESIGN).gds: $(VIEWS_GDS)
+	@mkdir -p $(@D)
+	cp $< $@
 
 # Write the chip's bumps over the block into the sign-off configuration as its power sources
 power-sources: $(BUILD)/final/final.odb
@@ -146,9 +174,23 @@ signoff: $(BUILD)/final/final.gds power-sources
 	$(MAKE) -k clock-report check-floorplan four-state scan-shift gate-reset || status=1; \
 	exit $$status
 
+# Workload rates and latency from the bench and gate-level runs of a sign-off run
+SIGNOFF_OUT ?= build/signoff/full
+workload-figures:
+	$(PYTHON_EXE) tests/workload/figures.py $(SIGNOFF_OUT)
+
 # Placed timing, accumulator loops and the layout picture
 report: $(BUILD)/place/placed.odb
 	REPORT_ODB=$< REPORT_DIR=$(BUILD)/place/report $(RUN) $(OPENROAD) flow/report_timing.tcl | $(PROGRESS)
+
+# The 50 worst accumulator loops at SS on the final layout
+# PATHS_SPEF=estimate times a placed database on estimated wires, to try the script.
+PATHS_ODB ?= $(BUILD)/final/final.odb
+PATHS_SPEF ?= $(BUILD)/final/final.spef
+PATHS_OUT ?= $(BUILD)/final/accumulator_paths
+accumulator-paths: $(PATHS_ODB) flow/accumulator_paths.tcl
+	FLOW_CORNER=ss PATHS_ODB=$(PATHS_ODB) PATHS_SPEF=$(PATHS_SPEF) PATHS_OUT=$(PATHS_OUT) \
+	  $(RUN) $(OPENROAD) -log $(PATHS_OUT)_log.txt flow/accumulator_paths.tcl | $(PROGRESS)
 
 picture: $(BUILD)/place/placed.odb
 	PICTURE_ODB=$< PICTURE_BOXES=$(BUILD)/place/boxes.txt $(OPENROAD) flow/picture.tcl | $(PROGRESS)
