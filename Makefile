@@ -21,7 +21,7 @@ SETUP := flow/config.tcl flow/setup.tcl
 # Show the flow's own progress lines and every error, and keep the whole log
 PROGRESS := awk '/^[a-z_]+: |ERROR|Error/ {print; fflush()}'
 
-.PHONY: views accumulator-paths workload-figures synth floorplan scan pdn global place cts repair groute route final gds report picture power-sources clock-report signoff ci model-test four-state ci-signoff ci-flow check-floorplan ci-early check-bad-inputs clean-flow FORCE
+.PHONY: views check-views check-views-bad-inputs copy-views accumulator-paths workload-figures synth floorplan scan pdn global place cts repair groute route final gds report picture power-sources clock-report signoff ci model-test four-state ci-signoff ci-flow check-floorplan ci-early check-bad-inputs clean-flow FORCE
 
 synth: $(BUILD)/synth/netlist.v
 floorplan: $(BUILD)/floorplan/floorplan.odb
@@ -159,6 +159,31 @@ $(VIEWS)/$(DESIGN).gds: $(VIEWS_GDS)
 	@mkdir -p $(@D)
 	cp $< $@
 
+# Read the views back in OpenROAD, Yosys and OpenSTA, and compare the models' port slack with sign-off's
+# write_timing_model drops the 5% derates, so a model reads better than sign-off by 5% of the port's inner path and of the
+# block's clock latency, about 25 ps at SS. A model from the wrong corner or with the clock counted twice is off by far more.
+PORT_TOLERANCE_PS ?= 30
+VIEW_CHECK = VIEWS_DIR=$(VIEWS) SIGNOFF_TIMING=$(SIGNOFF_OUT)/timing PORT_TOLERANCE_PS=$(PORT_TOLERANCE_PS)
+check-views: $(VIEW_FILES)
+	$(VIEW_CHECK) taskset -c $(CPUS) $(OPENROAD) tests/views/check_openroad.tcl | $(PROGRESS)
+	$(VIEW_CHECK) taskset -c $(CPUS) yosys -q -c tests/views/check_yosys.tcl
+	$(VIEW_CHECK) COMPARE_CORNER=SS taskset -c $(CPUS) sta -no_splash -exit tests/views/compare_ports.tcl | $(PROGRESS)
+	$(VIEW_CHECK) COMPARE_CORNER=FF taskset -c $(CPUS) sta -no_splash -exit tests/views/compare_ports.tcl | $(PROGRESS)
+
+# Each view check must fail on a damaged view
+check-views-bad-inputs: $(VIEW_FILES)
+	taskset -c $(CPUS) tests/views/bad_inputs.sh $(VIEWS) $(SIGNOFF_OUT)/timing
+
+# Copy the LEF and the timing models to views/, where sign-off's rebuilt check compares them with the next build
+# The built files already carry the header that names their generator.
+copy-views: $(VIEWS)/$(DESIGN).lef $(VIEW_LIBS)
+	mkdir -p views
+	for file in $^; do \
+	  head -1 $$file | grep -q "Written by flow/views.tcl" || { echo "views: $$file has no generator header"; exit 1; }; \
+	  cp $$file views/; \
+	done
+	@echo "views: copied $(notdir $^) to views/"
+
 # Write the chip's bumps over the block into the sign-off configuration as its power sources
 power-sources: $(BUILD)/final/final.odb
 	BUMP_ODB=$< BUMP_TOML=signoff/$(DESIGN).toml $(RUN) $(OPENROAD) flow/bumps.tcl | $(PROGRESS)
@@ -168,10 +193,10 @@ clock-report: $(BUILD)/final/final.odb
 	CLOCK_ODB=$< CLOCK_REPORT=$(BUILD)/final/clock_report.txt $(RUN) $(OPENROAD) flow/clock_report.tcl | $(PROGRESS)
 
 # Every stage to GDS, the sign-off run and the project's own checks
-signoff: $(BUILD)/final/final.gds power-sources
+signoff: $(BUILD)/final/final.gds power-sources views
 	status=0; \
 	taskset -c $(CPUS) signoff run signoff/$(DESIGN).toml --out build/signoff/full -j $(THREADS) || status=1; \
-	$(MAKE) -k clock-report check-floorplan four-state scan-shift gate-reset || status=1; \
+	$(MAKE) -k clock-report check-floorplan four-state scan-shift gate-reset check-views workload-figures accumulator-paths || status=1; \
 	exit $$status
 
 # Workload rates and latency from the bench and gate-level runs of a sign-off run

@@ -1,29 +1,51 @@
 # Hand-off views
 
 source flow/setup.tcl
-set out $build_dir/views
-file mkdir $out
+set odb $::env(VIEWS_ODB)
+set out $::env(VIEWS_OUT)
+set wires $::env(VIEWS_WIRES)
 set view_corner [lindex $corners 0]
+set corner_name $corner_tag($view_corner)
+file mkdir $out
+
+# Header of a generated view
+# The committed copies must equal the built files, so the header names the generator and never a date or a path outside the project.
+set generator "Written by flow/views.tcl (make views) from the final database of the flow"
 
 # Read the routed block
-read_db $build_dir/final/final.odb
-set_dont_use $dont_use
+puts "views: reading $odb at $corner_name"
+read_db $odb
 
 # Extract the wires
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $out/$design.spef
-read_spef $out/$design.spef
-puts "views: wrote $out/$design.spef"
+# The kit has one set of extraction rules, so the SS and FF files hold the same extraction.
+# PLACED estimates wires from the placement, which serves only to try the views on an unrouted database.
+if {$wires eq "extract"} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  set spef $out/${design}_$corner_name.spef
+  write_spef $spef
+  read_spef $spef
+  puts "views: wrote $spef"
+} elseif {$wires eq "placed"} {
+  source $platform_dir/setRC.tcl
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+  puts "views: wires estimated from the placement, no SPEF written"
+} else {
+  error "VIEWS_WIRES is extract or placed, not $wires"
+}
 
-# Read the constraints without the inputs' driving cell
-# A timing model counts the driving cell of the clock port into every arc, so the chip's own clock driver would be counted twice.
+# Drop the inputs' driving cell from the constraints
+# write_timing_model counts the clock port's driving cell into every arc, so the chip's own clock driver would be counted twice.
 set channel [open constraints/func.sdc]
 set text [read $channel]
 close $channel
+if {[regexp -line {^\s*set_driving_cell.*\\$} $text]} {
+  error "constraints/func.sdc continues a set_driving_cell line, which this filter cannot drop"
+}
 set channel [open $out/views.sdc w]
 foreach line [split $text \n] {
-  if {![string match "set_driving_cell *" $line]} {
+  if {![regexp {^\s*set_driving_cell\s} $line]} {
     puts $channel $line
   }
 }
@@ -31,16 +53,89 @@ close $channel
 set ::clock_tree_built 1
 read_sdc $out/views.sdc
 
+# Record the clock arrival that the port budgets count from
+# Sign-off counts each port delay from the register clock pin nearest the mean arrival, so comparing the model with sign-off needs this pin's arrival.
+report_worst_slack -max > /dev/null
+set reference ""
+foreach name [array names ::clock_arrival::chosen core_clk,*] {
+  set reference $::clock_arrival::chosen($name)
+}
+if {$reference eq ""} {
+  error "the constraints chose no reference pin for core_clk"
+}
+set channel [open $out/${design}_${corner_name}_clock.txt w]
+puts $channel "# $generator, at $corner_name"
+puts $channel "reference_pin [get_full_name $reference]"
+puts $channel [format "late_ps %.2f" [get_property $reference arrival_max_rise]]
+puts $channel [format "early_ps %.2f" [get_property $reference arrival_min_rise]]
+puts $channel [format "mean_ps %.2f" [mean_clock_arrival core_clk]]
+close $channel
+
 # Write the timing model of this corner
 # Each corner is written in a session of its own, because with several corners loaded the fast model takes the slow clock-to-output times.
-write_timing_model -library_name ${design}_$view_corner $out/${design}_$view_corner.lib
-puts "views: wrote $out/${design}_$view_corner.lib"
+set lib $out/${design}_$corner_name.lib
+write_timing_model -library_name ${design}_$corner_name $lib
+set channel [open $lib]
+set text [read $channel]
+close $channel
 
-# Write the corner-free views once
+# Make the supply pins supply pins
+# The writer gives VDD and VSS as signal inputs, which a chip netlist would then have to drive.
+if {![regexp {nom_voltage\s*:\s*([0-9.]+)\s*;} $text -> voltage]} {
+  error "$lib states no nominal voltage"
+}
+foreach {net type level} [list VDD primary_power $voltage VSS primary_ground 0] {
+  set pin_pattern "pin\\(\"$net\"\\) \\{\\s*direction : input;\\s*capacitance : \\S+;\\s*\\}"
+  set supply_pin "pg_pin(\"$net\") \{\n      voltage_name : $net;\n      pg_type : $type;\n    \}"
+  if {[regsub $pin_pattern $text $supply_pin text] != 1} {
+    error "$lib has no plain pin $net to turn into a supply pin"
+  }
+  set text [regsub {(\n  nom_voltage[^\n]*\n)} $text "\\1  voltage_map ($net, $level);\n"]
+}
+
+set channel [open $lib w]
+puts $channel "/* $generator, at $corner_name */"
+puts -nonewline $channel $text
+close $channel
+puts "views: wrote $lib"
+
+# Write the corner-free views once, in the SS session
 if {$view_corner eq "ss"} {
-  write_verilog $out/$design.v
-  write_abstract_lef -bloat_occupied_layers $out/$design.lef
-  file copy -force constraints/func.sdc $out/${design}_func.sdc
-  file copy -force constraints/shift.sdc $out/${design}_shift.sdc
-  puts "views: wrote the LEF, netlist and constraints to $out"
+  write_verilog -remove_cells {FILLER* TAPCELL*} $out/$design.v
+  puts "views: wrote $out/$design.v"
+  foreach mode {func shift} {
+    exec cp constraints/$mode.sdc $out/${design}_$mode.sdc
+  }
+  puts "views: wrote the constraints of both modes"
+
+  # Write the LEF abstract
+  # The abstract covers each signal layer with one obstruction. M8 and M9 carry the chip's mesh, whose straps are the block's supply pins, so they stay open.
+  # The implant layers that the writer also covers are dropped, since no router reads them.
+  set lef $out/$design.lef
+  write_abstract_lef -bloat_occupied_layers $lef
+  set channel [open $lef]
+  set text [read $channel]
+  close $channel
+  set obstructed {M1 M2 M3 M4 M5 M6 M7}
+  set kept {}
+  set layer ""
+  set in_obstruction 0
+  foreach line [split [string trimright $text \n] \n] {
+    if {[regexp {^\s*OBS\s*$} $line]} {
+      set in_obstruction 1
+    } elseif {$in_obstruction && [regexp {^\s*END\s*$} $line]} {
+      set in_obstruction 0
+      set layer ""
+    } elseif {$in_obstruction && [regexp {^\s*LAYER\s+(\S+)\s*;} $line -> layer]} {
+      if {$layer ni $obstructed} continue
+    } elseif {$in_obstruction && $layer ni $obstructed} {
+      continue
+    }
+    lappend kept $line
+  }
+  set channel [open $lef w]
+  puts $channel "# $generator"
+  puts $channel [join $kept \n]
+  close $channel
+  puts "views: wrote $lef"
 }

@@ -6,6 +6,19 @@ synth = "build/flow/synth/netlist.v"
 odb = "build/flow/final/final.odb"
 gds = "build/flow/final/final.gds"
 
+# Hand-off views, copied from the build by make copy-views
+[[rebuilt]]
+committed = "views/avs2_inverse_transform.lef"
+built = "build/flow/views/avs2_inverse_transform.lef"
+
+[[rebuilt]]
+committed = "views/avs2_inverse_transform_SS.lib"
+built = "build/flow/views/avs2_inverse_transform_SS.lib"
+
+[[rebuilt]]
+committed = "views/avs2_inverse_transform_FF.lib"
+built = "build/flow/views/avs2_inverse_transform_FF.lib"
+
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["macros/fakeregfile_128x64.sv"]

@@ -1,0 +1,35 @@
+# Ports of the top module
+
+# Read each port bit and its direction from the RTL's port list
+proc rtl_ports {file} {
+  set channel [open $file]
+  set text [read $channel]
+  close $channel
+  set ports {}
+  set pattern {^\s*(input|output)\s+logic\s*(?:\[(\d+):(\d+)\])?\s*(\w+)\s*,?\s*$}
+  foreach {line direction msb lsb name} [regexp -all -inline -line $pattern $text] {
+    if {$msb eq ""} {
+      dict set ports $name $direction
+    } else {
+      for {set bit $lsb} {$bit <= $msb} {incr bit} {
+        dict set ports "$name\[$bit\]" $direction
+      }
+    }
+  }
+  if {[dict size $ports] == 0} {
+    error "no port found in $file"
+  }
+  return $ports
+}
+
+# Inputs that the timing model leaves without a check
+# The functional constraints hold scan_enable at 0, so no path starts there.
+set unclocked_inputs {core_clk scan_enable}
+
+# Record a miss and go on
+set failures 0
+proc fail {tag message} {
+  global failures
+  puts "$tag: FAIL $message"
+  incr failures
+}

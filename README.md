@@ -47,7 +47,8 @@ Open:
 - 123 ports meet logic without a buffer. The flow now buffers every port but the clock ahead of the tree, which passed sign-off's electrical check on the older database of run 5 but has not been run on the frozen RTL.
 - The `rtl` check fails: 2,750 registers of the final netlist find no partner by name in the RTL, and the next states of 3,132 differ. The final netlist is proved equal to the synthesis netlist, and every bench run passes on both, so the cause is taken to be in how flat synthesis names and merges registers, but it has not been found.
 - `runs/signoff.csv` does not exist yet, so the `record` check cannot pass.
-- `make views` has been run only on an unrouted database (LEF, timing model and netlist written); its parasitics step needs the routed one, and the views are not yet checked by `signoff`'s rebuilt check.
+- The hand-off views have been built and read back only from an unrouted database, with wires estimated from the placement, so no SPEF was written and no port slack was compared with a routed sign-off run. The LEF and the two timing models are not yet in `views/`, so `signoff`'s rebuilt check stands in the pending list.
+- The timing models carry no on-chip variation, because `write_timing_model` leaves out the derates of the constraints (a small model written with 50% derates equalled one written without). The chip must apply its own derates to the block. The models also give only the late clock-to-output time (a small test with a short and a long path to one output gave only the long one), so hold at the outputs reads better from a model than from sign-off. `scan_enable` has no arc, because the functional constraints hold it at 0.
 - The design is larger than the plan's 50,000 cells (74,554 synthesized), well within the limits.
 - The 4x4 path is placed along the north edge instead of in the SRAM channel.
 - The transpose memory presents one assembled row instead of a ping-pong pair, and the wavelet keeps one low-band row and a two-beat queue. The stated rates hold; rows of 4 or 8 coefficients take about 5 cycles each.
@@ -70,8 +71,12 @@ The project needs the installed `signoff` command, which is its sign-off: only `
 |---|---|
 | `make place` | synthesis, floorplan, scan swap, power grid, global placement with chain stitching, and placement, into `build/flow/` |
 | `make gds` | the clock tree, repair, global and detailed routing, fill, the final database, DEF, netlist and GDS |
-| `make signoff` | every stage to GDS, the power sources, a whole `signoff` run into `build/signoff/full`, and the project's own clock, floorplan, four-state, scan shift and reset-gate checks |
-| `make views` | the hand-off LEF, timing models at SS and FF, netlist, parasitics and constraints, into `build/flow/views` |
+| `make signoff` | every stage to GDS, the power sources and the hand-off views, a whole `signoff` run into `build/signoff/full`, and the project's own clock, floorplan, four-state, scan shift, reset-gate and view checks, the workload figures and the accumulator loops |
+| `make views` | the hand-off GDS, LEF abstract, timing models at SS and FF, netlist, SPEF for each corner and the constraints of both modes, from the final database into `build/flow/views` |
+| `make check-views` | reads the LEF and both timing models back in OpenROAD, Yosys and OpenSTA, and compares the models' port slack with sign-off's |
+| `make copy-views` | copies the built LEF and timing models to `views/`, where sign-off's rebuilt check compares them with the next build |
+| `make accumulator-paths` | the 50 worst accumulator loops at SS on the final database with its SPEF, by lane, Vt mix and critical input |
+| `make workload-figures` | the sustained rates and the intra 4x4 latency of the workload run on the RTL and both netlists, from `build/signoff/full` |
 | `make report` | placed timing with `scan_enable` held at 0, and the 50 worst accumulator loops |
 | `make picture` | the layout picture above |
 | `make ci` | the model's self-test, `signoff` lock, design, bench, coverage and mutants, the four-state reset check, the flow through global placement with its checks, the floorplan check, and `signoff run --early` |
