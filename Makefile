@@ -160,9 +160,10 @@ $(VIEWS)/$(DESIGN).gds: $(VIEWS_GDS)
 	cp $< $@
 
 # Read the views back in OpenROAD, Yosys and OpenSTA, and compare the models' port slack with sign-off's
-# write_timing_model drops the 5% derates, so a model reads better than sign-off by 5% of the port's inner path and of the
-# block's clock latency, about 25 ps at SS. A model from the wrong corner or with the clock counted twice is off by far more.
-PORT_TOLERANCE_PS ?= 30
+# A model may read up to PORT_TOLERANCE_PS better than sign-off at a port, and at an input also 5% of the path's inner delay and
+# capture clock latency, because write_timing_model drops the derates. The 15 ps cover the ideal edge at core_clk that the
+# models are written with, which read about 10 ps better at the outputs of a placed database with a tree.
+PORT_TOLERANCE_PS ?= 15
 VIEW_CHECK = VIEWS_DIR=$(VIEWS) SIGNOFF_TIMING=$(SIGNOFF_OUT)/timing PORT_TOLERANCE_PS=$(PORT_TOLERANCE_PS)
 check-views: $(VIEW_FILES)
 	$(VIEW_CHECK) taskset -c $(CPUS) $(OPENROAD) tests/views/check_openroad.tcl | $(PROGRESS)

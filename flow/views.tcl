@@ -18,7 +18,7 @@ read_db $odb
 
 # Extract the wires
 # The kit has one set of extraction rules, so the SS and FF files hold the same extraction.
-# PLACED estimates wires from the placement, which serves only to try the views on an unrouted database.
+# VIEWS_WIRES=placed estimates wires from the placement, which serves only to try the views on an unrouted database.
 if {$wires eq "extract"} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
@@ -52,24 +52,6 @@ foreach line [split $text \n] {
 close $channel
 set ::clock_tree_built 1
 read_sdc $out/views.sdc
-
-# Record the clock arrival that the port budgets count from
-# Sign-off counts each port delay from the register clock pin nearest the mean arrival, so comparing the model with sign-off needs this pin's arrival.
-report_worst_slack -max > /dev/null
-set reference ""
-foreach name [array names ::clock_arrival::chosen core_clk,*] {
-  set reference $::clock_arrival::chosen($name)
-}
-if {$reference eq ""} {
-  error "the constraints chose no reference pin for core_clk"
-}
-set channel [open $out/${design}_${corner_name}_clock.txt w]
-puts $channel "# $generator, at $corner_name"
-puts $channel "reference_pin [get_full_name $reference]"
-puts $channel [format "late_ps %.2f" [get_property $reference arrival_max_rise]]
-puts $channel [format "early_ps %.2f" [get_property $reference arrival_min_rise]]
-puts $channel [format "mean_ps %.2f" [mean_clock_arrival core_clk]]
-close $channel
 
 # Write the timing model of this corner
 # Each corner is written in a session of its own, because with several corners loaded the fast model takes the slow clock-to-output times.

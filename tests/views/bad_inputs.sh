@@ -26,8 +26,7 @@ expect_failure() {
 fresh_copy() {
   rm -rf "$bad"
   mkdir -p "$bad"
-  cp "$views/$design.lef" "$views/${design}_SS.lib" "$views/${design}_FF.lib" \
-    "$views/${design}_SS_clock.txt" "$views/${design}_FF_clock.txt" "$bad/"
+  cp "$views/$design.lef" "$views/${design}_SS.lib" "$views/${design}_FF.lib" "$bad/"
 }
 
 # Cut the SS model in half

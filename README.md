@@ -59,7 +59,7 @@ Open:
 
 ## Documents
 
-The specification is in [doc/plan.rst](doc/plan.rst) (units, rates, timing structure, clocks, floorplan and budgets) and [doc/interface.rst](doc/interface.rst) (ports, beat formats, ordering, reset and the arithmetic). The review findings and their tests are in [doc/design_review.rst](doc/design_review.rst), and each run that decided something is recorded in [runs/](runs/).
+The specification is in [doc/plan.rst](doc/plan.rst) (units, rates, timing structure, clocks, floorplan and budgets) and [doc/interface.rst](doc/interface.rst) (ports, beat formats, ordering, reset and the arithmetic). The hand-off views, their limits and their checks are described in the integration notes, [doc/integration.rst](doc/integration.rst). The review findings and their tests are in [doc/design_review.rst](doc/design_review.rst), and each run that decided something is recorded in [runs/](runs/).
 
 ## Tools
 
