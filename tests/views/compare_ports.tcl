@@ -41,18 +41,24 @@ proc signoff_paths {folder side} {
         continue
       }
       if {$start eq ""} continue
+
+      # Take the path time, the last number ahead of the description
+      set time ""
+      if {[regexp {^\s*((?:-?[0-9.]+\s+)+)[^0-9\s-]} $line -> numbers]} {
+        set time [lindex $numbers end]
+      }
       if {[regexp {^\s*Endpoint:\s+(\S+)} $line -> end]} {
       } elseif {[regexp {^\s*Path Type:\s+(max|min)} $line -> type]} {
-      } elseif {[regexp {^\s*(-?[0-9.]+)\s+(-?[0-9.]+)\s+clock \S+ \((rise|fall) edge\)} $line -> delay time]} {
+      } elseif {[regexp {clock \S+ \((rise|fall) edge\)} $line] && $time ne ""} {
         lappend edges $time
-      } elseif {[regexp {^\s*(-?[0-9.]+)\s+(-?[0-9.]+)\s+[v^]?\s*(input|output) external delay} $line -> delay time]} {
+      } elseif {[regexp {(input|output) external delay} $line] && $time ne ""} {
         set external [expr {$time - [lindex $edges end]}]
         set external_time $time
-      } elseif {[regexp {^\s*(-?[0-9.]+)\s+data arrival time} $line -> time] && $arrival eq ""} {
+      } elseif {[regexp {data arrival time} $line] && $time ne "" && $arrival eq ""} {
         set arrival $time
-      } elseif {[regexp {^\s*(-?[0-9.]+)\s+(-?[0-9.]+)\s+clock uncertainty} $line] && [llength $edges] == 2} {
+      } elseif {[regexp {clock uncertainty} $line] && [llength $edges] == 2 && $previous ne ""} {
         set latency [expr {$previous - [lindex $edges end]}]
-      } elseif {[regexp {^\s*(-?[0-9.]+)\s+slack\s+\((MET|VIOLATED)\)} $line -> slack]} {
+      } elseif {[regexp {(-?[0-9.]+)\s+slack\s+\((MET|VIOLATED)\)} $line -> slack]} {
         if {$end eq "" || $type eq "" || [llength $edges] == 0} {
           error "$file: a path from $start without an endpoint, path type or clock edge"
         }
@@ -75,7 +81,7 @@ proc signoff_paths {folder side} {
         }
         set start ""
       }
-      if {[regexp {^\s*-?[0-9.]+\s+(-?[0-9.]+)\s} $line -> time]} {
+      if {$time ne ""} {
         set previous $time
       }
     }
