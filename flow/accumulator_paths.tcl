@@ -141,7 +141,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 set worst [lrange $loops 0 [expr {$count - 1}]]
 set text [open $out.txt w]
 set csv [open $out.csv w]
-puts $text "# Written by flow/accumulator_paths.tcl (make accumulator-paths) from [file normalize $odb]"
+puts $text "# Written by flow/accumulator_paths.tcl (make accumulator-paths) from $odb"
 puts $text "# Setup at SS with the functional constraints (5% derates, 30 ps uncertainty, propagated clock), $wires"
 puts $text "# Cells are those on the loop path, the accumulator flop included. Critical input is the lane's hold enable"
 puts $text "# (product_hold, product_load, product_add) or its product bus, whichever has the smaller slack into the same pin."
