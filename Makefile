@@ -161,8 +161,8 @@ $(VIEWS)/$(DESIGN).gds: $(VIEWS_GDS)
 
 # Read the views back in OpenROAD, Yosys and OpenSTA, and compare the models' port slack with sign-off's
 # A model may read up to PORT_TOLERANCE_PS better than sign-off at a port, and at an input also 5% of the path's inner delay and
-# capture clock latency, because write_timing_model drops the derates. The 15 ps cover the ideal edge at core_clk that the
-# models are written with, which read about 10 ps better at the outputs of a placed database with a tree.
+# clock latency, because write_timing_model drops the derates. At an output it may read no more than that worse either.
+# The 15 ps cover the model's table lookup and the ideal edge at core_clk that the models are written with.
 PORT_TOLERANCE_PS ?= 15
 VIEW_CHECK = VIEWS_DIR=$(VIEWS) SIGNOFF_TIMING=$(SIGNOFF_OUT)/timing PORT_TOLERANCE_PS=$(PORT_TOLERANCE_PS)
 check-views: $(VIEW_FILES)

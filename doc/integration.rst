@@ -45,15 +45,17 @@ You must take three limits of the models into account:
 Checks
 ------
 
-``make check-views`` reads the views back and fails on the first fault that it finds:
+``make check-views`` reads the views back in three steps, and fails if any of them finds a fault:
 
 - OpenROAD reads the LEF over the kit's technology LEF and checks the outline, that every RTL port has a pin on its planned edge and layer, that there is no other signal pin, that ``VDD`` and ``VSS`` reach M9, and that M1 to M7 are obstructed. It then reads both models and checks each port's direction and arcs.
 - Yosys reads both models and writes the cell back as a stub, whose ports must equal the RTL's.
-- OpenSTA times each model inside a wrapper and compares each port's slack with the worst path that sign-off reports there: setup at SS and hold at FF. Each port delay is taken from that sign-off path, so both count from the same register clock arrival. The tables go to ``port_comparison_SS.txt`` and ``port_comparison_FF.txt`` beside the views.
+- OpenSTA times each model inside a wrapper and compares each port's slack with the slack that sign-off gives there (its ``sta.tsv`` under ``timing/func/SS`` and ``timing/func/FF``): setup at SS, and hold and output setup at FF. Sign-off counts the port budgets from the register clock pin nearest the mean clock arrival. ``make views`` finds the same pin in each corner's session and records its late and early arrival, and the comparison fails if sign-off names another pin or gives it another mean arrival. The tables go to ``port_comparison_SS.txt`` and ``port_comparison_FF.txt`` beside the views.
 
-A model may read better than sign-off by at most 15 ps (``PORT_TOLERANCE_PS``), and at an input also by 5% of the path's delay inside the block and of its capture clock latency, which sign-off derates and the model does not. The 15 ps cover the ideal clock edge that the models are written with, which read about 10 ps better at the outputs on a placed database with its clock tree. Hold at the outputs is listed but not held to the bound, because the model gives the late clock-to-output time. A port that sign-off's reports do not name is listed as not reported, and the check fails if no port at all could be compared.
+A model may read better than sign-off by at most 15 ps (``PORT_TOLERANCE_PS``), and at an input also by 5% of the path's delay inside the block and of the clock latency, which sign-off derates and the model does not. The inner delay follows from sign-off's slack, the period, the uncertainty and the port budget. At an output, where no derate is missing, the model may read no more than 15 ps worse either, so that a fast model with the slow clock-to-output times fails its output setup at FF. Hold at the outputs is listed but not held to a bound, because the model gives only the late clock-to-output time.
 
-``make check-views-bad-inputs`` shows each check failing on a model cut in half, on a LEF without the ``coeff_valid`` pin, and on a tolerance that no model can meet.
+Sign-off lists the worst path of each endpoint, so an input counts only where it starts that path. An input that starts none is listed as not reported, and a reported input's figure can lie above its own worst slack, which can only make the model read worse. The check fails if no port at all could be compared.
+
+``make check-views-bad-inputs`` shows each check failing on a model cut in half, on a LEF without the ``coeff_valid`` pin, on an FF model that holds the SS model's times, and on a bound that no model can meet.
 
 Committed views
 ---------------

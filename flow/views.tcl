@@ -38,13 +38,13 @@ if {$wires eq "extract"} {
 # Drop the inputs' driving cell from the constraints
 # write_timing_model counts the clock port's driving cell into every arc, so the chip's own clock driver would be counted twice.
 set channel [open constraints/func.sdc]
-set text [read $channel]
+set sdc_text [read $channel]
 close $channel
-if {[regexp -line {^\s*set_driving_cell.*\\$} $text]} {
+if {[regexp -line {^\s*set_driving_cell.*\\$} $sdc_text]} {
   error "constraints/func.sdc continues a set_driving_cell line, which this filter cannot drop"
 }
 set channel [open $out/views.sdc w]
-foreach line [split $text \n] {
+foreach line [split $sdc_text \n] {
   if {![regexp {^\s*set_driving_cell\s} $line]} {
     puts $channel $line
   }
@@ -80,6 +80,28 @@ puts $channel "/* $generator, at $corner_name */"
 puts -nonewline $channel $text
 close $channel
 puts "views: wrote $lib"
+
+# Record the clock arrival that sign-off counts the port budgets from
+# Sign-off counts each port delay from the register clock pin nearest the mean arrival, chosen with the inputs' driving cells in place.
+# Applying those cells now, after the model, leads to the same pin, whose late and early arrivals the comparison with sign-off needs.
+foreach line [split $sdc_text \n] {
+  if {[regexp {^\s*set_driving_cell\s} $line]} {
+    eval $line
+  }
+}
+array unset ::clock_arrival::chosen
+at_mean_arrival core_clk
+set chosen [array names ::clock_arrival::chosen]
+if {[llength $chosen] != 1} {
+  error "expected one reference pin for core_clk, found [llength $chosen]"
+}
+set reference $::clock_arrival::chosen([lindex $chosen 0])
+set channel [open $out/${design}_${corner_name}_reference.txt w]
+puts $channel "pin [get_full_name $reference]"
+puts $channel [format "late_ps %.3f" [get_property $reference arrival_max_rise]]
+puts $channel [format "early_ps %.3f" [get_property $reference arrival_min_rise]]
+close $channel
+puts "views: reference clock pin [get_full_name $reference]"
 
 # Write the corner-free views once, in the SS session
 if {$view_corner eq "ss"} {

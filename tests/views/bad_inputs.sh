@@ -26,7 +26,8 @@ expect_failure() {
 fresh_copy() {
   rm -rf "$bad"
   mkdir -p "$bad"
-  cp "$views/$design.lef" "$views/${design}_SS.lib" "$views/${design}_FF.lib" "$bad/"
+  cp "$views/$design.lef" "$views/${design}_SS.lib" "$views/${design}_FF.lib" \
+    "$views/${design}_SS_reference.txt" "$views/${design}_FF_reference.txt" "$bad/"
 }
 
 # Cut the SS model in half
@@ -46,6 +47,12 @@ if cmp -s "$views/$design.lef" "$bad/$design.lef"; then
   status=1
 fi
 expect_failure missing_pin env VIEWS_DIR="$bad" openroad -no_init -no_splash -exit tests/views/check_openroad.tcl
+
+# Give the FF model the SS model's times, as a session with both corners loaded would
+fresh_copy
+sed "s/library (${design}_SS)/library (${design}_FF)/" "$views/${design}_SS.lib" > "$bad/${design}_FF.lib"
+expect_failure slow_model_at_ff env VIEWS_DIR="$bad" SIGNOFF_TIMING="$timing" COMPARE_CORNER=FF PORT_TOLERANCE_PS=15 \
+  sta -no_splash -exit tests/views/compare_ports.tcl
 
 # Demand that the model read 1000 ps worse than sign-off at every port
 fresh_copy

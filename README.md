@@ -47,8 +47,8 @@ Open:
 - 123 ports meet logic without a buffer. The flow now buffers every port but the clock ahead of the tree, which passed sign-off's electrical check on the older database of run 5 but has not been run on the frozen RTL.
 - The `rtl` check fails: 2,750 registers of the final netlist find no partner by name in the RTL, and the next states of 3,132 differ. The final netlist is proved equal to the synthesis netlist, and every bench run passes on both, so the cause is taken to be in how flat synthesis names and merges registers, but it has not been found.
 - `runs/signoff.csv` does not exist yet, so the `record` check cannot pass.
-- The hand-off views have been built and read back only from an unrouted database, with wires estimated from the placement, so no SPEF was written and no port slack was compared with a routed sign-off run. The LEF and the two timing models are not yet in `views/`, so `signoff`'s rebuilt check stands in the pending list.
-- The timing models carry no on-chip variation, because `write_timing_model` leaves out the derates of the constraints (a small model written with 50% derates equalled one written without). The chip must apply its own derates to the block. The models also give only the late clock-to-output time (a small test with a short and a long path to one output gave only the long one), so hold at the outputs reads better from a model than from sign-off. `scan_enable` has no arc, because the functional constraints hold it at 0.
+- The hand-off views were built from the routed final database of a `make signoff` run of commit a35d8ac and read back with `make check-views` against that run's sign-off. Every compared port is within its bound: setup at SS on 84 ports (the other 63 inputs start no endpoint's worst path in sign-off's list), and at FF hold on 83 inputs and setup on 64 outputs. The LEF and the two timing models are not yet in `views/`, because they must come from the closing run, so `signoff`'s rebuilt check stands in the pending list.
+- The timing models carry no on-chip variation, because `write_timing_model` leaves out the derates of the constraints (a small model written with 50% derates equalled one written without). The chip must apply its own derates to the block. The models also give only the late clock-to-output time (a small test with a short and a long path to one output gave only the long one), so hold at the outputs reads better from a model than from sign-off (by up to 96.9 ps at `residual_data[5]` on the FF model of the run of a35d8ac). `scan_enable` has no arc, because the functional constraints hold it at 0.
 - The design is larger than the plan's 50,000 cells (74,554 synthesized), well within the limits.
 - The 4x4 path is placed along the north edge instead of in the SRAM channel.
 - The transpose memory presents one assembled row instead of a ping-pong pair, and the wavelet keeps one low-band row and a two-beat queue. The stated rates hold; rows of 4 or 8 coefficients take about 5 cycles each.
