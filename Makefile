@@ -215,6 +215,7 @@ PATHS_ODB ?= $(BUILD)/final/final.odb
 PATHS_SPEF ?= $(BUILD)/final/final.spef
 PATHS_OUT ?= $(BUILD)/final/accumulator_paths
 accumulator-paths: $(PATHS_ODB) flow/accumulator_paths.tcl
+	@mkdir -p $(dir $(PATHS_OUT))
 	FLOW_CORNER=ss PATHS_ODB=$(PATHS_ODB) PATHS_SPEF=$(PATHS_SPEF) PATHS_OUT=$(PATHS_OUT) \
 	  $(RUN) $(OPENROAD) -log $(PATHS_OUT)_log.txt flow/accumulator_paths.tcl | $(PROGRESS)
 
