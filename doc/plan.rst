@@ -144,9 +144,11 @@ In the ``func`` mode ``scan_enable`` is held at 0. In the ``shift`` mode ``core_
 Clock tree
 ~~~~~~~~~~
 
-The tree is built after detailed placement from ``core_clk`` with ``BUFx12`` buffers and a ``BUFx24`` root, in clusters of at most 20 flops within 25 um, with its levels balanced. ``BUFx12`` has the input capacitance of ``BUFx8`` with half again its drive, so the tree needs few levels and keeps its edges sharp. Clock wires use M4 to M7, and the flow estimates them as M5, whose resistance is well below the kit's average over all layers. The trunk (every tree net that drives only tree buffers) is routed at double width and spacing.
+The tree is built after detailed placement from ``core_clk`` with ``BUFx12`` buffers and a ``BUFx24`` root, in clusters of at most 20 flops within 25 um. ``BUFx12`` has the input capacitance of ``BUFx8`` with half again its drive, so the tree needs few levels and keeps its edges sharp. Clock wires use M4 to M7, and the flow estimates them as M5, whose resistance is well below the kit's average over all layers. The trunk (every tree net that drives only tree buffers) is routed at double spacing. Its wires keep the default width, because a double-width wire met a via in an L-shape that the router could not mend.
 
 The tree builder gives macro clock pins a tree of their own, which would clock the SRAMs well before the registers. The eight SRAM gates are therefore taken off the clock before the tree is built. Each drives a ``BUFx4`` placed at its SRAM pin, because an ``ICGx1`` alone gives the 25 fF pin a transition above its 227 ps limit. After the tree, each gate is joined to the free-running tree net, within 80 um, whose arrival plus the delay through the gate comes nearest the registers' mean arrival.
+
+The SRAM gates load the free-running trunk, which delays its registers by about 22 ps against those behind the four unit gates (run 8: 325.7 ps against 298 to 307 ps at SS). The worst hold paths at FF then ran from gated branches into free-running registers. A ``BUFx2`` ahead of each unit gate whose branch arrives more than 8 ps early delays that branch by about 25 ps, and the SRAM gates are then moved again to the new mean. On run 8's placement this leaves the branch means between 317 and 329 ps, with the SRAM pins between 303 and 357 ps.
 
 After the tree the constraints are read again, so that the port budgets count from the mean arrival. Setup is then repaired at the slow corner with ``scan_enable`` held at 0, and hold at both corners with ``scan_enable`` free, so that the shift paths into the scan inputs get hold buffers too. Hold repair keeps a margin of 10 ps for the step from estimated to extracted wires. SLVT cells are allowed only in these repairs.
 
