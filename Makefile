@@ -21,7 +21,7 @@ SETUP := flow/config.tcl flow/setup.tcl
 # Show the flow's own progress lines and every error, and keep the whole log
 PROGRESS := awk '/^[a-z_]+: |ERROR|Error/ {print; fflush()}'
 
-.PHONY: views check-views check-views-bad-inputs copy-views accumulator-paths workload-figures synth floorplan scan pdn global place cts repair groute route final gds report picture power-sources clock-report signoff ci ci-steps model-test four-state ci-signoff bench-bad-inputs ci-flow check-floorplan ci-early check-bad-inputs clean-flow FORCE
+.PHONY: views check-views check-views-bad-inputs copy-views accumulator-paths workload-figures synth floorplan scan pdn global place cts repair groute route final gds report picture power-sources clock-report signoff signoff-run ci ci-steps model-test four-state ci-signoff bench-bad-inputs ci-flow check-floorplan ci-early check-bad-inputs clean-flow FORCE
 
 synth: $(BUILD)/synth/netlist.v
 floorplan: $(BUILD)/floorplan/floorplan.odb
@@ -194,11 +194,19 @@ clock-report: $(BUILD)/final/final.odb
 	CLOCK_ODB=$< CLOCK_REPORT=$(BUILD)/final/clock_report.txt $(RUN) $(OPENROAD) flow/clock_report.tcl | $(PROGRESS)
 
 # Every stage to GDS, the sign-off run and the project's own checks
-signoff: $(BUILD)/final/final.gds power-sources views
+# The sign-off run keeps its own recipe, because make runs a line that holds $(MAKE) even under -n.
+# RECORD=1 writes the run's figures into runs/signoff.csv.
+signoff-run: $(BUILD)/final/final.gds power-sources views
+	mkdir -p build/signoff
 	status=0; \
-	taskset -c $(CPUS) signoff run signoff/$(DESIGN).toml --out build/signoff/full -j $(THREADS) || status=1; \
-	$(MAKE) -k clock-report check-floorplan four-state scan-shift gate-reset check-views workload-figures accumulator-paths || status=1; \
-	exit $$status
+	taskset -c $(CPUS) signoff run signoff/$(DESIGN).toml --out build/signoff/full -j $(THREADS) $(if $(RECORD),--record) || status=$$?; \
+	echo $$status > build/signoff/full.status
+
+signoff: signoff-run
+	$(MAKE) -k clock-report check-floorplan four-state scan-shift gate-reset check-views workload-figures accumulator-paths; \
+	checks=$$?; run=$$(cat build/signoff/full.status); \
+	echo "signoff: sign-off run exit $$run, own checks exit $$checks"; \
+	test "$$run" = 0 && test "$$checks" = 0
 
 # Workload rates and latency from the bench and gate-level runs of a sign-off run
 SIGNOFF_OUT ?= build/signoff/full
