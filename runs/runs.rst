@@ -110,6 +110,19 @@ Every run at full size, with the stage it reached and its main figures. Setup ti
      - 0
      - 0 router, 0 DRC, LVS clean
      - 0.3%
+   * - 8
+     - 1bbd8df (RTL freeze), flow of a35d8ac
+     - whole sign-off run
+     - 74,897 placed
+     - 11,724
+     - 190.1 x 118.8
+     - 53.7% (57.3% after repair)
+     - -16.4 (extracted)
+     - -0.04
+     - +0.7 at FF
+     - 0
+     - 0 router, 0 DRC, LVS clean
+     - 0.3%
    * - CI rehearsal
      - ec63b37
      - global placement, wirelength only
@@ -137,4 +150,4 @@ Every run at full size, with the stage it reached and its main figures. Setup ti
      - -
      - 0%
 
-Runs 1 to 4 and the CI rehearsal give timing on estimated parasitics with ideal clocks. Runs 5 to 7 give it after the clock tree, and the figure marked extracted is the sign-off's. The records: `r01-first-synthesis.rst`, `r02-first-placement.rst`, `r03-reworked-rtl.rst`, `r04-rtl-paths.rst`, `r05-first-route.rst`, `r06-reworked-rtl-to-route.rst`, `r07-first-signoff.rst`, `r09-rtl-check.rst`.
+Runs 1 to 4 and the CI rehearsal give timing on estimated parasitics with ideal clocks. Runs 5 to 8 give it after the clock tree, and the figure marked extracted is the sign-off's. The records: `r01-first-synthesis.rst`, `r02-first-placement.rst`, `r03-reworked-rtl.rst`, `r04-rtl-paths.rst`, `r05-first-route.rst`, `r06-reworked-rtl-to-route.rst`, `r07-first-signoff.rst`, `r08-outline-and-buffers.rst`, `r09-rtl-check.rst`, `r12-mutants.rst`.
