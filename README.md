@@ -4,7 +4,7 @@
 
 ![Placed block](doc/placed.png)
 
-The picture shows the final database of run 7 from west (coefficient port) to east (residual port), with fill cells grey. The four SRAMs are black, and each unit's registers have a colour: intake teal, line buffer green, first pass red, secondary transform light pink, 4x4 path brown, transpose pale teal, second pass purple, wavelet dark pink and output yellow. Flat synthesis keeps the unit only in register names, so logic cells are grey too. The 4x4 path sits along the north edge rather than in the channel between the SRAM pairs that the plan gives it. `flow/picture.tcl` and `flow/picture.py` drew it.
+The picture shows the final database of run 8 from west (coefficient port) to east (residual port), with fill cells grey. The four SRAMs are black, and each unit's registers have a colour: intake teal, line buffer green, first pass red, secondary transform light pink, 4x4 path brown, transpose pale teal, second pass purple, wavelet dark pink and output yellow. Flat synthesis keeps the unit only in register names, so logic cells are grey too. The 4x4 path sits along the north edge rather than in the channel between the SRAM pairs that the plan gives it. `flow/picture.tcl` and `flow/picture.py` drew it.
 
 ## Targets and results
 
