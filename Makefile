@@ -21,7 +21,7 @@ SETUP := flow/config.tcl flow/setup.tcl
 # Show the flow's own progress lines and every error, and keep the whole log
 PROGRESS := awk '/^[a-z_]+: |ERROR|Error/ {print; fflush()}'
 
-.PHONY: views synth floorplan scan pdn global place cts repair groute route final gds report picture power-sources clock-report signoff ci model-test four-state ci-signoff ci-flow check-floorplan ci-early check-bad-inputs clean-flow FORCE
+.PHONY: views synth floorplan scan pdn global place cts repair groute route final gds report picture power-sources clock-report port-paths signoff ci model-test four-state ci-signoff ci-flow check-floorplan ci-early check-bad-inputs clean-flow FORCE
 
 synth: $(BUILD)/synth/netlist.v
 floorplan: $(BUILD)/floorplan/floorplan.odb
@@ -138,6 +138,13 @@ power-sources: $(BUILD)/final/final.odb
 # Clock arrival and the SRAM clock pins on the final layout
 clock-report: $(BUILD)/final/final.odb
 	CLOCK_ODB=$< CLOCK_REPORT=$(BUILD)/final/clock_report.txt $(RUN) $(OPENROAD) flow/clock_report.tcl | $(PROGRESS)
+
+# Setup at SS on the ready and valid ports, from the final layout and its SPEF
+# An empty PORT_SPEF times a placed database on estimated wires instead.
+PORT_ODB ?= $(BUILD)/final/final.odb
+PORT_SPEF ?= $(BUILD)/final/final.spef
+port-paths: $(PORT_ODB)
+	PORT_ODB=$< PORT_SPEF="$(PORT_SPEF)" PORT_REPORT=$(dir $<)port_paths.txt $(RUN) $(OPENROAD) flow/port_paths.tcl | $(PROGRESS)
 
 # Every stage to GDS, the sign-off run and the project's own checks
 signoff: $(BUILD)/final/final.gds power-sources
