@@ -21,7 +21,7 @@ SETUP := flow/config.tcl flow/setup.tcl
 # Show the flow's own progress lines and every error, and keep the whole log
 PROGRESS := awk '/^[a-z_]+: |ERROR|Error/ {print; fflush()}'
 
-.PHONY: views synth floorplan scan pdn global place cts repair groute route final gds report picture power-sources clock-report port-paths signoff ci model-test four-state ci-signoff ci-flow check-floorplan ci-early check-bad-inputs clean-flow FORCE
+.PHONY: views synth floorplan scan pdn global place cts repair groute route final gds report unit-report picture power-sources clock-report port-paths signoff ci model-test four-state ci-signoff ci-flow check-floorplan ci-early check-bad-inputs clean-flow FORCE
 
 synth: $(BUILD)/synth/netlist.v
 floorplan: $(BUILD)/floorplan/floorplan.odb
@@ -156,6 +156,11 @@ signoff: $(BUILD)/final/final.gds power-sources
 # Placed timing, accumulator loops and the layout picture
 report: $(BUILD)/place/placed.odb
 	REPORT_ODB=$< REPORT_DIR=$(BUILD)/place/report $(RUN) $(OPENROAD) flow/report_timing.tcl | $(PROGRESS)
+
+# Spread, nets and timing of one unit on the placed database
+UNIT ?= u_transform_4x4
+unit-report: $(BUILD)/place/placed.odb
+	UNIT_ODB=$< UNIT_NAME=$(UNIT) UNIT_REPORT=$(BUILD)/place/report/$(UNIT).txt $(RUN) $(OPENROAD) flow/unit_report.tcl | $(PROGRESS)
 
 picture: $(BUILD)/place/placed.odb
 	PICTURE_ODB=$< PICTURE_BOXES=$(BUILD)/place/boxes.txt $(OPENROAD) flow/picture.tcl | $(PROGRESS)

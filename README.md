@@ -73,6 +73,7 @@ The project needs the installed `signoff` command, which is its sign-off: only `
 | `make signoff` | every stage to GDS, the power sources, a whole `signoff` run into `build/signoff/full`, and the project's own clock, floorplan, four-state, scan shift and reset-gate checks |
 | `make views` | the hand-off LEF, timing models at SS and FF, netlist, parasitics and constraints, into `build/flow/views` |
 | `make report` | placed timing with `scan_enable` held at 0, and the 50 worst accumulator loops |
+| `make unit-report` | where one unit's cells lie on the placed database, its nets by neighbour, and setup at SS into and out of its registers (`UNIT`, default `u_transform_4x4`) |
 | `make port-paths` | setup at SS from `residual_ready` and into `coeff_ready` and `residual_valid`, on the final database and its SPEF (`PORT_ODB` and an empty `PORT_SPEF` time a placed database instead) |
 | `make picture` | the layout picture above |
 | `make ci` | the model's self-test, `signoff` lock, design, bench, coverage and mutants, the four-state reset check, the flow through global placement with its checks, the floorplan check, and `signoff run --early` |
