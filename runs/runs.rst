@@ -110,6 +110,19 @@ Every run at full size, with the stage it reached and its main figures. Setup ti
      - 0
      - 0 router, 0 DRC, LVS clean
      - 0.3%
+   * - 11
+     - a35d8ac (databases of run A)
+     - detailed placement and global route, without and with a fence on the 4x4 path
+     - 74,428 placed, 74,378 with the fence
+     - 11,724
+     - 190.1 x 118.8
+     - 55% after repair
+     - -125.8, -110.9 with the fence
+     - -10.8, -8.8
+     - -
+     - 0 (without a clock tree)
+     - -
+     - 0%
    * - CI rehearsal
      - ec63b37
      - global placement, wirelength only
@@ -124,4 +137,4 @@ Every run at full size, with the stage it reached and its main figures. Setup ti
      - -
      - 0%
 
-Runs 1 to 4 and the CI rehearsal give timing on estimated parasitics with ideal clocks. Runs 5 to 7 give it after the clock tree, and the figure marked extracted is the sign-off's. The records: `r01-first-synthesis.rst`, `r02-first-placement.rst`, `r03-reworked-rtl.rst`, `r04-rtl-paths.rst`, `r05-first-route.rst`, `r06-reworked-rtl-to-route.rst`, `r07-first-signoff.rst`.
+Runs 1 to 4, run 11 and the CI rehearsal give timing on estimated parasitics with ideal clocks. Runs 5 to 7 give it after the clock tree, and the figure marked extracted is the sign-off's. The records: `r01-first-synthesis.rst`, `r02-first-placement.rst`, `r03-reworked-rtl.rst`, `r04-rtl-paths.rst`, `r05-first-route.rst`, `r06-reworked-rtl-to-route.rst`, `r07-first-signoff.rst`, `r11-4x4-placement.rst`.

@@ -4,7 +4,7 @@
 
 ![Placed block](doc/placed.png)
 
-The picture shows the final database of run 7 from west (coefficient port) to east (residual port), with fill cells grey. The four SRAMs are black, and each unit's registers have a colour: intake teal, line buffer green, first pass red, secondary transform light pink, 4x4 path brown, transpose pale teal, second pass purple, wavelet dark pink and output yellow. Flat synthesis keeps the unit only in register names, so logic cells are grey too. The 4x4 path sits along the north edge rather than in the channel between the SRAM pairs that the plan gives it. `flow/picture.tcl` and `flow/picture.py` drew it.
+The picture shows the final database of run 7 from west (coefficient port) to east (residual port), with fill cells grey. The four SRAMs are black, and each unit's registers have a colour: intake teal, line buffer green, first pass red, secondary transform light pink, 4x4 path brown, transpose pale teal, second pass purple, wavelet dark pink and output yellow. Flat synthesis keeps the unit only in register names, so logic cells are grey too. The 4x4 path sits along the north edge between the intake and the output merge, where the plan places it since run 11. `flow/picture.tcl` and `flow/picture.py` drew it.
 
 ## Targets and results
 
@@ -49,7 +49,6 @@ Open:
 - `runs/signoff.csv` does not exist yet, so the `record` check cannot pass.
 - `make views` has been run only on an unrouted database (LEF, timing model and netlist written); its parasitics step needs the routed one, and the views are not yet checked by `signoff`'s rebuilt check.
 - The design is larger than the plan's 50,000 cells (74,554 synthesized), well within the limits.
-- The 4x4 path is placed along the north edge instead of in the SRAM channel.
 - The transpose memory presents one assembled row instead of a ping-pong pair, and the wavelet keeps one low-band row and a two-beat queue. The stated rates hold; rows of 4 or 8 coefficients take about 5 cycles each.
 - An intra 8x8 luma stream with the secondary transform runs at 0.89 samples a cycle, because the secondary transform computes one result a cycle. No rate is specified for that case.
 - Repair warns of 261 one-pin nets in the multiply-accumulate lanes (`product_hold`, `product_load` and the adder's kept generate and propagate bits), which may be logic that serves no function. It has not been traced yet.
