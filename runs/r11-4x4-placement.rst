@@ -3,7 +3,7 @@ Run 11: placement of the 4x4 path
 
 The 4x4 path (``u_transform_4x4`` with its clock gate) lies along the north edge in the placed layouts, while the floorplan put it in the channel between the north and south SRAM pairs. Run 11 measured why on the databases of run A (commit a35d8ac, the flow as on main) and tried a fence over the channel. Every figure comes from ``flow/unit_report.tcl`` (``UNIT_NAME=u_transform_4x4``), from the tools' own log lines, from ``report_checks`` at SS on the placed databases, or from a global route of each placed database with the flow's layer reserves. Run 11 ran on 2 threads on CPUs 12 and 13, beside other jobs.
 
-The unit report takes the unit's registers by name and adds every logic cell whose fanout reaches only those registers. At run A's placement that is 12,791 cells (1,829 um2), of which 1,672 are registers and the gate, and 44 more cells are shared with other units. The path is a pipe between two neighbours. Its 70 input nets come from 71 output registers of the intake, and its 216 output nets lead to the output merge, which 183 of the unit's registers feed. No port, status output or SRAM touches it. Its only other inputs are one reset copy and three ready registers of the output merge.
+The unit report takes the unit's registers by name and adds every logic cell whose fanout reaches only those registers. At run A's placement that is 12,791 cells (1,829 um2), of which 1,672 are registers and the gate, and 44 more cells are shared with other units. The path is a pipe between two neighbours. Its 70 input nets come from 71 output registers of the intake, and its 216 output nets lead to the output merge, which 183 of the unit's registers feed. No port, status output or SRAM touches it. Its only other inputs are one reset copy and three ready registers of the output merge. The secondary transform unit (``u_secondary``) belongs to the main path between the line buffer and the first pass, and its registers lie in the west half (centroid 26.2, 71.4 um) as planned. The 4x4 path holds its own copy of the secondary kernel, so the unit measured here is ``u_transform_4x4`` alone.
 
 Cause
 -----
