@@ -157,7 +157,7 @@ The outline is a rectangle of 1.6:1, its long side from west to east, sized for 
 
 Each SRAM is 8.36 um wide and 33.6 um tall, with every pin on its west edge in M4. Two SRAMs stand against the north core edge and two against the south edge, all in the same orientation so that their pins face the first pass, with halos for pin access. The channel between the north and south pairs holds cells of the first pass, the transpose, the second pass and the line buffer, about 58% of its area in the placement that run 11 measured.
 
-The 4x4 path is placed along the north edge, above the main path. It has about 12,800 cells (1,830 um2) at placement and connects only to the intake's output registers at the north-west and to the output merge at the north-east, so a wirelength-driven placement strings it between the two, with each pipeline stage between its neighbours. It does not fit the channel, which measures 1,172 um2 between the SRAMs. A fence of 2.6 times that area around the channel gave 15 ps more setup slack at placement in run 11, but 0.1 to 1.1% more wire, and it would hold only if every later stage put its new cells into the fence, so the flow sets no fence.
+The 4x4 path is placed along the north edge, above the main path. It connects only to the intake's output registers at the north-west and to the output merge at the north-east, so a wirelength-driven placement strings it between the two, with each pipeline stage between its neighbours. It does not fit the channel. In run 11 it had about 12,800 cells (1,830 um2) at placement, and the channel measures 1,172 um2 between the SRAMs. A fence of 2.6 times that area around the channel gave 15 ps more setup slack at placement in run 11, but 0.1 to 1.1% more wire, and it would hold only if every later stage put its new cells into the fence, so the flow sets no fence.
 
 Signals route on M1 to M7. The power grid has M1 and M2 rails, straps on M5 to M7, and the chip's M8 and M9 mesh over the block. Power and static IR are judged at the slow corner, with the chip's bumps as sources. The bumps stand on a 50 um grid for each rail, VDD and VSS offset by half a pitch, and each bump feeds the M9 strap points under its 16 um pad. Each SRAM is counted at 2.0 mW, which is added to the power that its Liberty view states, so the figure is conservative.
 
