@@ -54,6 +54,15 @@ foreach inst [$block getInsts] {
     lappend macros $inst
   } elseif {[$master isSequential]} {
     set owner($id) [register_unit [$inst getName]]
+
+    # Give a register that synthesis left unnamed to the unit whose clock gate drives it
+    set clock [$inst findITerm CLK]
+    if {$owner($id) eq "top" && $clock ne "NULL" && [$clock getNet] ne "NULL" && [[$clock getNet] getFirstOutput] ne "NULL"} {
+      set gate [[[$clock getNet] getFirstOutput] getInst]
+      if {[regexp {^(u_gate_[a-z0-9_]+)\.} [$gate getName] -> prefix] && [dict exists $gate_units $prefix]} {
+        set owner($id) [dict get $gate_units $prefix]
+      }
+    }
     dict lappend registers $owner($id) $inst
   }
 }
