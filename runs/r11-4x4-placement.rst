@@ -8,7 +8,7 @@ The unit report takes the unit's registers by name and adds every logic cell who
 Cause
 -----
 
-Run A's global placement is identical, byte for byte, to the one that run 11 repeated from run A's power-grid database. In both, every cell of the unit but one lies above y = 87.3 um, the bottom edge of the north SRAMs, and the unit spans x = 4 to 183 um:
+Run A's global placement is identical, byte for byte, to the one that run 11 repeated from run A's power-grid database. In run A's placed database every cell of the unit but one lies above y = 87.3 um, the bottom edge of the north SRAMs, and the unit spans x = 4 to 183 um:
 
 .. code-block:: text
 
@@ -31,7 +31,7 @@ The plan's channel cannot hold the unit. Between the SRAM edges it measures 22.8
 Fence experiment
 ----------------
 
-The fence was then widened about the channel to 62.0 by 49.5 um (3,074 um2), from x = 67.5 to 129.5 um between the SRAM pairs' halos, and given the 12,498 cells that the unit has after ``remove_buffers``. That count was taken before the report gave unnamed registers to their clock gate's unit, so two registers of the path and five cells of their logic stayed outside the fence. Global placement raised the target density inside it from 0.62 to 0.64 (``GPL-0302``). ``repair_design`` put 490 of its buffers inside the fence, and they were put into the fence's group ahead of legalization, so that the legalizer would treat them as members. The rest of the flow's placement scripts ran unchanged.
+The fence was then widened about the channel to 62.0 by 49.5 um (3,074 um2), from x = 67.5 to 129.5 um between the SRAM pairs' halos, and given the 12,498 cells that the unit has after ``remove_buffers``. That count was taken before the report gave unnamed registers to their clock gate's unit, so two registers of the path and five cells of their logic stayed outside the fence. Global placement raised the target density inside it from 0.62 to 0.64 (``GPL-0302``). ``repair_design`` put 490 of its buffers inside the fence, and they were put into the fence's group ahead of legalization, so that the legalizer would treat them as members. The fence and the group were set by one-off copies of the flow's global and detailed placement scripts, which are not kept, and the rest of those scripts ran unchanged.
 
 .. code-block:: text
 
