@@ -28,10 +28,6 @@ if {$spef ne ""} {
   set wires "wires estimated from the placement, ideal clock"
 }
 
-# Hold the scan enable as the functional mode does
-# open_stage leaves it held, but a database from repair may have been saved with it free.
-set_case_analysis 0 [get_ports scan_enable]
-
 # Find the worst setup path of each group at the slow corner
 # A group that has no path stops the report, since an empty group would read as met.
 proc worst {label args} {
