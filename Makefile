@@ -21,7 +21,7 @@ SETUP := flow/config.tcl flow/setup.tcl
 # Show the flow's own progress lines and every error, and keep the whole log
 PROGRESS := awk '/^[a-z_]+: |ERROR|Error/ {print; fflush()}'
 
-.PHONY: views check-views check-views-bad-inputs copy-views accumulator-paths workload-figures synth floorplan scan pdn global place cts repair groute route final gds report picture power-sources clock-report signoff signoff-run ci ci-steps model-test four-state ci-signoff bench-bad-inputs ci-flow check-floorplan ci-early check-bad-inputs clean-flow FORCE
+.PHONY: views check-views check-views-bad-inputs copy-views accumulator-paths workload-figures synth floorplan scan pdn global place cts repair groute route final gds report unit-report picture power-sources clock-report port-paths signoff signoff-run ci ci-steps model-test four-state ci-signoff bench-bad-inputs ci-flow check-floorplan ci-early check-bad-inputs clean-flow FORCE
 
 synth: $(BUILD)/synth/netlist.v
 floorplan: $(BUILD)/floorplan/floorplan.odb
@@ -193,6 +193,13 @@ power-sources: $(BUILD)/final/final.odb
 clock-report: $(BUILD)/final/final.odb
 	CLOCK_ODB=$< CLOCK_REPORT=$(BUILD)/final/clock_report.txt $(RUN) $(OPENROAD) flow/clock_report.tcl | $(PROGRESS)
 
+# Setup at SS on the ready and valid ports, from the final layout and its SPEF
+# An empty PORT_SPEF times a placed database on estimated wires instead.
+PORT_ODB ?= $(BUILD)/final/final.odb
+PORT_SPEF ?= $(BUILD)/final/final.spef
+port-paths: $(PORT_ODB)
+	PORT_ODB=$< PORT_SPEF="$(PORT_SPEF)" PORT_REPORT=$(dir $<)port_paths.txt $(RUN) $(OPENROAD) flow/port_paths.tcl | $(PROGRESS)
+
 # Every stage to GDS, the sign-off run and the project's own checks
 # The sign-off run keeps its own recipe, because make runs a line that holds $(MAKE) even under -n.
 # RECORD=1 writes the run's figures into runs/signoff.csv.
@@ -226,6 +233,11 @@ accumulator-paths: $(PATHS_ODB) flow/accumulator_paths.tcl
 	@mkdir -p $(dir $(PATHS_OUT))
 	FLOW_CORNER=ss PATHS_ODB=$(PATHS_ODB) PATHS_SPEF=$(PATHS_SPEF) PATHS_OUT=$(PATHS_OUT) \
 	  $(RUN) $(OPENROAD) -log $(PATHS_OUT)_log.txt flow/accumulator_paths.tcl | $(PROGRESS)
+
+# Spread, nets and timing of one unit on the placed database
+UNIT ?= u_transform_4x4
+unit-report: $(BUILD)/place/placed.odb
+	UNIT_ODB=$< UNIT_NAME=$(UNIT) UNIT_REPORT=$(BUILD)/place/report/$(UNIT).txt $(RUN) $(OPENROAD) flow/unit_report.tcl | $(PROGRESS)
 
 picture: $(BUILD)/place/placed.odb
 	PICTURE_ODB=$< PICTURE_BOXES=$(BUILD)/place/boxes.txt $(OPENROAD) flow/picture.tcl | $(PROGRESS)

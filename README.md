@@ -4,7 +4,7 @@
 
 ![Placed block](doc/placed.png)
 
-The picture shows the final database of run 8 from west (coefficient port) to east (residual port), with fill cells grey. The four SRAMs are black, and each unit's registers have a colour: intake teal, line buffer green, first pass red, secondary transform light pink, 4x4 path brown, transpose pale teal, second pass purple, wavelet dark pink and output yellow. Flat synthesis keeps the unit only in register names, so logic cells are grey too. The 4x4 path sits along the north edge rather than in the channel between the SRAM pairs that the plan gives it. `flow/picture.tcl` and `flow/picture.py` drew it.
+The picture shows the final database of run 8 from west (coefficient port) to east (residual port), with fill cells grey. The four SRAMs are black, and each unit's registers have a colour: intake teal, line buffer green, first pass red, secondary transform light pink, 4x4 path brown, transpose pale teal, second pass purple, wavelet dark pink and output yellow. Flat synthesis keeps the unit only in register names, so logic cells are grey too. The 4x4 path sits along the north edge between the intake and the output merge, where the plan places it since run 11. `flow/picture.tcl` and `flow/picture.py` drew it.
 
 ## Targets and results
 
@@ -50,7 +50,6 @@ Open:
 - The hand-off views were built from the routed final database of a `make signoff` run of commit a35d8ac and read back with `make check-views` against that run's sign-off. Every compared port is within its bound: setup at SS on 84 ports (the other 63 inputs start no endpoint's worst path in sign-off's list), and at FF hold on 83 inputs and setup on 64 outputs. The LEF and the two timing models are not yet in `views/`, because they must come from the closing run, so `signoff`'s rebuilt check stands in the pending list.
 - The timing models carry no on-chip variation, because `write_timing_model` leaves out the derates of the constraints (a small model written with 50% derates equalled one written without). The chip must apply its own derates to the block. The models also give only the late clock-to-output time (a small test with a short and a long path to one output gave only the long one), so hold at the outputs reads better from a model than from sign-off (by up to 96.9 ps at `residual_data[5]` on the FF model of the run of a35d8ac). `scan_enable` has no arc, because the functional constraints hold it at 0.
 - The design is larger than the first estimate of 50,000 cells (73,955 synthesized at commit c91f75f, 74,554 in run 7), well within the limits.
-- The 4x4 path is placed along the north edge instead of in the SRAM channel.
 - The transpose memory presents one assembled row instead of a ping-pong pair, and the wavelet keeps one low-band row and a two-beat queue. The stated rates hold; rows of 4 or 8 coefficients take about 5 cycles each.
 - An intra 8x8 luma stream with the secondary transform runs at 0.89 samples a cycle, because the secondary transform computes one result a cycle. No rate is specified for that case.
 - Repair warns of 261 one-pin nets in the multiply-accumulate lanes (`product_hold`, `product_load` and the adder's kept generate and propagate bits), which may be logic that serves no function. It has not been traced yet.
@@ -77,6 +76,8 @@ The project needs the installed `signoff` command, which is its sign-off: only `
 | `make accumulator-paths` | the 50 worst accumulator loops at SS on the final database with its SPEF, by lane, Vt mix and critical input |
 | `make workload-figures` | the sustained rates and the intra 4x4 latency of the workload run on the RTL and both netlists, from `build/signoff/full` |
 | `make report` | placed timing with `scan_enable` held at 0, and the 50 worst accumulator loops |
+| `make unit-report` | where one unit's cells lie on the placed database, its nets by neighbour, and setup at SS into and out of its registers (`UNIT`, default `u_transform_4x4`) |
+| `make port-paths` | setup at SS from `residual_ready` and into `coeff_ready` and `residual_valid`, on the final database and its SPEF (`PORT_ODB` and an empty `PORT_SPEF` time a placed database instead) |
 | `make picture` | the layout picture above |
 | `make bench-bad-inputs` | the workload run with `residual_ready` high in one cycle of eight, which must fail both rate targets and the 4x4 latency target |
 | `make ci` | the model's self-test, `signoff` lock, design, bench (whose workload run fails on a rate or latency below target), coverage and mutants, the four-state reset check, the flow through global placement with its checks, the floorplan check, and `signoff run --early` |
