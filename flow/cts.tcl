@@ -239,7 +239,8 @@ refine_sram_gates 3
 # Balance each unit's gated branch against the free-running registers
 # Hanging the SRAM gates on the free-running trunk loads it, so its registers arrive about 20 ps after those
 # behind the unit gates at SS, and hold repair would then buffer every path from a gated branch into them.
-# A small buffer ahead of a unit gate delays its whole branch, and one goes in while the gap is above the threshold.
+# A BUFx2 ahead of a unit gate delays its whole branch by about 25 ps, so one goes in while the gap is above half that.
+# The SRAM gates stay where they hang, because moving them again shifts the free-running registers by as much.
 set unit_gates {}
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]] && $inst ni $sram_gates} {
@@ -247,7 +248,7 @@ foreach inst [$block getInsts] {
   }
 }
 set balance_buffer BUFx2_ASAP7_75t_L
-set balance_threshold 8.0
+set balance_threshold 12.5
 estimate_parasitics -placement
 report_worst_slack -max > /dev/null
 set means [branch_means $unit_gates]
@@ -269,11 +270,7 @@ foreach gate $unit_gates {
   puts [format "cts: %s branch at %.1f ps, then %.1f ps, against %.1f ps free-running" \
     $name $before [dict get $means $name] [dict get $means free]]
 }
-
-# Bring the SRAM pins to the new register mean
-set mean [register_mean]
-puts [format "cts: register mean arrival %.1f ps" $mean]
-refine_sram_gates 2
+puts [format "cts: register mean arrival %.1f ps" [register_mean]]
 
 estimate_parasitics -placement
 report_worst_slack -max > /dev/null

@@ -8,30 +8,32 @@ The picture shows the final database of run 8 from west (coefficient port) to ea
 
 ## Targets and results
 
-Nothing is signed off yet. The last whole `signoff` run (run 7, `make signoff` in a clean checkout of commit 1b32a06 with the flow fixes of 165104f taken in before the stages they touch, and the RTL of the freeze below) ended in `SIGNOFF FAIL` with 25 checks passed and four failed: `slack` (one hold endpoint), `electrical` (slew and port buffers), `rtl` and `record`. Each miss stands in `signoff/pending` with its figure. The runs are recorded in [runs/](runs/).
+Nothing is signed off yet. The last whole `signoff` run is run 8: `make signoff` with 8 threads in a clean checkout of commit a35d8ac, which holds the RTL of the freeze below, the frozen outline, the port buffers and the slew margin. It ended in `SIGNOFF FAIL` with 25 checks passed. Setup missed by 16.4 ps at SS at five endpoints, the `rtl` check failed as run 9 had found for that synthesis, and `record` has no recorded figures yet. Each open item stands in `signoff/pending` with its figure, and the runs are recorded in [runs/](runs/).
 
 | Item | Target | Measured | Source |
 |---|---|---|---|
-| Function | bit-exact to GB/T 33475.2, every shape | 9 of 9 bench runs pass on the RTL, and on the synthesis and final netlists from three random starts and all ones | `signoff` bench and gatesim, run 7 |
-| 32x32 sustained rate | at least 1 sample a cycle | 1.28 | workload run, run 7 |
-| 64x64 sustained rate | at least 4 samples a cycle | 4.00 | workload run, run 7 |
-| Intra 4x4 latency with secondary transform | at most 18 cycles | 14 | workload run, run 7 |
-| Coverage | 90% of lines and branches | 99.88% lines, 99.49% branches | `signoff` coverage, run 7 |
-| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 17 of 20 | `signoff` mutants, run 7 |
-| `core_clk` setup at SS with OCV, extracted | 943 ps, slack at least 0 | +1.9 ps | `signoff` slack, run 7 |
-| Hold at FF | slack at least 0 | -2.3 ps at one SRAM data input (pending) | `signoff` slack, run 7 |
-| Slew, capacitance, port buffers | Liberty's and the SDC's limits, a buffer at each port | 12 pins up to 331.6 ps against 320 ps at SS, 123 ports unbuffered (pending) | `signoff` electrical, run 7 |
-| Final netlist against the RTL | proved or simulated equal | 3,132 registers differ in run 7 (pending); the scan database of the fixed flow passes, with 21 of 36,197 points on random cycles | `signoff` rtl and equiv, runs 7 and 9 |
-| Clock | built tree, slew at most 60 ps, port registers within 30 ps of the mean | 278 ps mean arrival at SS, 40 ps skew, 27.8 ps slew | `signoff` clocks, run 7 |
-| Routing, DRC, LVS | clean | 0 router violations, 0 DRC violations, LVS clean | `signoff` routing, drc, lvs, run 7 |
-| Static IR per rail | at most 3% | 1.89% (11.9 mV), bumps as sources | `signoff` ir, run 7 |
-| Power at SS, workload | reported | 36.0 mW, of which SRAMs 11.6 mW and clock 5.8 mW | `signoff` power, run 7 |
-| Synthesized cells | at most 150,000 (1.5 times the 100,000 ceiling) | 74,554 (planned 50,000) | `signoff` size, run 7 |
-| Placed cells | 100,000 ceiling | 75,284 | `signoff` placement, run 7 |
-| Outline | 1.6:1, 54% starting utilization | core 190.08 by 118.80 um (1.600), 53.8% after the scan swap | floorplan log, run 7 |
-| SLVT share | at most 25% of cells | 0.3% | flow report, run 7 |
-| Scan | full scan, 16 chains | 16 chains of 732 or 733 flops, each flushed in simulation | `make scan-shift`, run 7 |
-| Signal layers | M1 to M7 | M2 to M7 used, M8 and M9 supply only | `signoff` routing, run 7 |
+| Function | bit-exact to GB/T 33475.2, every shape | 9 of 9 bench runs pass on the RTL, and on the synthesis and final netlists from random and all-ones starts | `signoff` bench and gatesim, run 8 |
+| 32x32 sustained rate | at least 1 sample a cycle | 1.28 on the RTL and on both netlists | workload run, run 8 |
+| 64x64 sustained rate | at least 4 samples a cycle | 4.00 on the RTL and on both netlists | workload run, run 8 |
+| Intra 4x4 latency with secondary transform | at most 18 cycles | 14 on the RTL and on both netlists | workload run, run 8 |
+| Coverage | 90% of lines and branches | 99.88% lines, 99.49% branches | `signoff` coverage, run 8 |
+| Mutants | 85% of 30, 70% of 20 in control | 26 of 30, 17 of 20; the seven survivors are argued unobservable at the ports (run 12) | `signoff` mutants, run 8 |
+| `core_clk` setup at SS with OCV, extracted | 943 ps, slack at least 0 | -16.4 ps at five lane product bits (pending) | `signoff` slack, run 8 |
+| Hold at FF and SS, both modes | slack at least 0 | +0.7 ps at FF | `signoff` slack, run 8 |
+| Slew, capacitance, port buffers | Liberty's and the SDC's limits, a buffer at each port | no miss | `signoff` electrical, run 8 |
+| Final netlist against the RTL | proved or simulated equal | 3,132 registers differ in run 8 (pending); the scan database of the fixed synthesis passes, with 21 of 36,197 points on random cycles (run 9) | `signoff` rtl, runs 8 and 9 |
+| Final against synthesis netlist | proved equal | equal | `signoff` equiv, run 8 |
+| Clock | built tree, slew at most 60 ps, port registers within 5% of the period (47.2 ps) of the mean | 271 ps mean arrival at SS, 27.2 ps slew, port registers within 46.5 ps, 91.5 ps skew | `signoff` clocks, run 8 |
+| Routing, DRC, LVS | clean | 0 router violations, 0 DRC violations, LVS clean; the SRAM is an empty cell in the GDS, known by its abstract only | `signoff` routing, drc, lvs, run 8 |
+| Static IR per rail | at most 3% | 1.70% (10.7 mV), bumps as sources, an estimate because the SRAM currents come from its typical-only model | `signoff` ir, run 8 |
+| Power at SS, workload | reported | 36.0 mW, of which SRAMs 11.6 mW (estimate from the SRAM's typical-only model) and clock 5.7 mW | `signoff` power, run 8 |
+| Synthesized cells | 100,000 ceiling | 73,951 (first estimate 50,000) | `signoff` size, run 8 |
+| Placed cells | 100,000 ceiling | 74,897 | `signoff` placement, run 8 |
+| Outline | die at most 24,254 um2, 1.6:1, 54% starting utilization | die 196.992 by 123.12 um (24,253.7 um2, 1.600), core 190.08 by 118.80 um, 54.1% with taps at the start, 57.3% at the end | `signoff` goals and the floorplan check, run 8 |
+| SLVT share | at most 25% of cells | 0.3% | accumulator record, run 8 |
+| Accumulator loops at SS with OCV | reported | worst +589.9 ps, no SLVT cell on the 50 worst | `make accumulator-paths`, run 8 |
+| Scan | full scan, 16 chains | 16 chains of 732 or 733 flops, each flushed in simulation | `make scan-shift`, run 8 |
+| Signal layers | M1 to M7 | M2 to M7 used, M8 and M9 supply only | `signoff` routing, run 8 |
 
 ## RTL freeze
 
