@@ -93,6 +93,20 @@ Results
      - 2
      - 21, which 20,000 random cycles matched
 
+State machines
+--------------
+
+Run 9c asked whether ``-nofsm`` is needed, because FSM extraction recodes state registers for speed. It synthesized with ``-nofsm`` taken out and the rest of the fix kept, and ran the same check on the scan database. The check failed on the recoded ``u_second_pass.total_width``:
+
+.. code-block:: text
+
+   FAIL  rtl          5 of 6 items passed, 1380 s
+     fail registers: 50 of 11863 registers' next states differ from the RTL: second_result_data[0], second_result_data[11], ...
+     note: 3 registers of the RTL have no partner: u_second_pass.total_width[0], u_secondary.partial_sum[1], u_secondary.partial_sum[0]
+     note: 4 registers of the final netlist have no partner: _134745_, _134746_, u_second_pass.total_width[2], u_second_pass.total_width[3]
+
+So ``-nofsm`` stays. It costs placed timing: run 13, the first to place this netlist, read -251.2 ps at SS after placement against -125.8 ps in run 8, from the binary ``u_secondary.state`` decoding into the 512 ``turned_data`` enables through a buffer tree. Repair after the tree still closed it to +0.3 ps, as it did in run 8.
+
 Not checked
 -----------
 
