@@ -162,5 +162,18 @@ Every run at full size, with the stage it reached and its main figures. Setup ti
      - -
      - -
      - 0%
+   * - 13
+     - 1bbd8df (RTL freeze), flow of d1080af
+     - global route and repair
+     - 78,491 after repair
+     - 11,686
+     - 190.1 x 118.8
+     - 53.6% at the floorplan
+     - -14.0 (estimated)
+     - -0.19
+     - +4.8 at FF
+     - 0
+     - -
+     - 0.4%
 
-Runs 1 to 4, run 11 and the CI rehearsal give timing on estimated parasitics with ideal clocks. Runs 5 to 8 give it after the clock tree, and the figure marked extracted is the sign-off's. The records: `r01-first-synthesis.rst`, `r02-first-placement.rst`, `r03-reworked-rtl.rst`, `r04-rtl-paths.rst`, `r05-first-route.rst`, `r06-reworked-rtl-to-route.rst`, `r07-first-signoff.rst`, `r08-outline-and-buffers.rst`, `r09-rtl-check.rst`, `r11-4x4-placement.rst`, `r12-mutants.rst`.
+Runs 1 to 4, run 11 and the CI rehearsal give timing on estimated parasitics with ideal clocks. Runs 5 to 8 and 13 give it after the clock tree, and the figure marked extracted is the sign-off's. The records: `r01-first-synthesis.rst`, `r02-first-placement.rst`, `r03-reworked-rtl.rst`, `r04-rtl-paths.rst`, `r05-first-route.rst`, `r06-reworked-rtl-to-route.rst`, `r07-first-signoff.rst`, `r08-outline-and-buffers.rst`, `r09-rtl-check.rst`, `r11-4x4-placement.rst`, `r12-mutants.rst`, `r13-word-registers-to-route.rst`.

@@ -37,25 +37,26 @@ Nothing is signed off yet. The last whole `signoff` run is run 8: `make signoff`
 
 ## RTL freeze
 
-The RTL is frozen at commit 1bbd8df with `LANES` = 16. It synthesizes to 74,554 cells with 11,724 flops, and placement holds 75,284 cells (run 7). The outline that follows is a core of 190.08 by 118.80 um (1.600:1), sized for 54% utilization after the scan swap, inside a die of 196.992 by 123.12 um (1.6:1) since commit c91f75f. From here an RTL change needs a reason from a report, a review or a failing test.
+The RTL is frozen at commit 1bbd8df with `LANES` = 16. With the flow of commit a35d8ac it synthesizes to 73,951 cells with 11,724 flops, and placement holds 74,897 cells (run 8). Synthesis now maps arrays to one register a word and leaves state machines as written, which gives 74,015 cells with 11,686 flops (runs 9 and 13). The outline is frozen too: a core of 190.08 by 118.80 um (1.600:1) inside a die of 196.992 by 123.12 um (1.6:1), which the floorplan lays out from fixed figures, so a netlist change shows as a change of utilization. From here an RTL change needs a reason from a report, a review or a failing test.
 
 ## Status
 
-Closed in run 7: the bench, gate-level simulation of both netlists, coverage, mutants, synthesis size, equivalence of the final and synthesis netlists, structure, crossings, placement, macros, grid, routing, DRC, LVS, power, static IR, clocks, setup in both modes at every corner, the SDC and exception checks, and the goals. The project's own floorplan, scan shift and four-state checks pass.
+Closed in run 8: the bench, gate-level simulation of both netlists, coverage, mutants, synthesis size, equivalence of the final and synthesis netlists, structure, crossings, placement, macros, grid, routing, DRC, LVS, power, static IR, clocks, hold in both modes at every corner, slew, capacitance, fanout and port buffers, the SDC and exception checks, and the goals, the die area among them. The project's own clock report, scan shift, reset-gate and four-state checks passed on its final database, and the floorplan check passed on a copy of its global placement (its own run failed only because that checkout's script predates the frozen outline).
 
 Open:
 
-- One hold endpoint misses by 2.3 ps at FF, and 12 pins miss the slew limit by up to 11.6 ps at SS. The flow now repairs slew with 10% to spare after global route, which run 7 did not have, and a post-route ECO stage that repairs on extracted wires is still to be added.
-- 123 ports meet logic without a buffer. The flow now buffers every port but the clock ahead of the tree, which passed sign-off's electrical check on the older database of run 5 but has not been run on the frozen RTL.
-- The `rtl` check failed in run 7 with 3,132 registers and 12 SRAM inputs different, because synthesis merged array words into wide rows and moved registers into memory read ports, so that flops took other words' names or automatic ones. Synthesis now maps arrays to one register a word first, and the check passes on the scan database of that flow (run 9). A whole run has not confirmed it yet.
-- `runs/signoff.csv` does not exist yet, so the `record` check cannot pass.
-- The hand-off views were built from the routed final database of a `make signoff` run of commit a35d8ac and read back with `make check-views` against that run's sign-off. Every compared port is within its bound: setup at SS on 84 ports (the other 63 inputs start no endpoint's worst path in sign-off's list), and at FF hold on 83 inputs and setup on 64 outputs. The LEF and the two timing models are not yet in `views/`, because they must come from the closing run, so `signoff`'s rebuilt check stands in the pending list.
-- The timing models carry no on-chip variation, because `write_timing_model` leaves out the derates of the constraints (a small model written with 50% derates equalled one written without). The chip must apply its own derates to the block. The models also give only the late clock-to-output time (a small test with a short and a long path to one output gave only the long one), so hold at the outputs reads better from a model than from sign-off (by up to 96.9 ps at `residual_data[5]` on the FF model of the run of a35d8ac). `scan_enable` has no arc, because the functional constraints hold it at 0.
-- The design is larger than the first estimate of 50,000 cells (73,955 synthesized at commit c91f75f, 74,554 in run 7), well within the limits.
+- Setup misses by 16.4 ps at SS in run 8, at five product bits of first-pass lanes behind the coefficient broadcast to all 16 lanes. A post-route ECO stage that repairs on extracted wires is being written. On run 8's routed database its repair step reached +5.7 ps setup and +5.1 ps hold at FF on extracted wires, but its incremental routing has not finished a run, so the flow has no such stage yet.
+- The `rtl` check failed in runs 7 and 8 because synthesis merged array words into wide rows and moved registers into memory read ports. Synthesis now maps arrays to one register a word and keeps state machines as written, and the check passes on the scan database of that flow (run 9). With FSM extraction left on it fails on a recoded state register (run 9c). No whole run has confirmed it on a final database yet.
+- Run 13 takes that synthesis through global route: -14.0 ps at SS and +4.8 ps hold at FF after repair on estimated wires, close to run 8's -18.9 ps and +0.3 ps at the same point. It did not reach sign-off before this landing.
+- `runs/signoff.csv` does not exist yet, so the `record` check cannot pass. `make signoff RECORD=1` writes it.
+- The hand-off views were built from run 8's routed database and read back with `make check-views` against run 8's sign-off. Every compared port is within its bound: setup at SS on 84 ports (the other 63 inputs start no endpoint's worst path in sign-off's list), and at FF hold on 83 inputs and setup on 64 outputs. The LEF and the two timing models are not yet in `views/`, because they must come from the closing run, so `signoff`'s rebuilt check stands in the pending list.
+- The timing models carry no on-chip variation, because `write_timing_model` leaves out the derates of the constraints (a small model written with 50% derates equalled one written without). The chip must apply its own derates to the block. The models also give only the late clock-to-output time (a small test with a short and a long path to one output gave only the long one), so hold at the outputs reads better from a model than from sign-off (by up to 96.9 ps at `residual_data[5]` on run 8's FF model). `scan_enable` has no arc, because the functional constraints hold it at 0.
+- Clock skew at SS was 91.5 ps in run 8, and the port registers sat within 46.5 ps of the mean against a limit of 47.2 ps. Hanging the SRAM gates on the free-running trunk delays its registers by about 22 ps against the unit branches. The tree stage now puts a buffer ahead of a unit gate whose branch is more than 12.5 ps early. On run 13's placement that gives branch means of 307 to 331 ps, a spread of 24 ps against 28 ps without it, which has not yet been timed through routing.
+- Margins are thin: hold at FF was +0.7 ps in run 8.
+- The design is larger than the first estimate of 50,000 cells (about 74,000), well within the limits.
+- Seven mutants survive. Each is argued unobservable at the ports (run 12), but the argument for mutants 16 and 90 rests on simulation, and that for mutant 104 holds only at 16 lanes. The plan's promise that a bank's clock runs only when the bank is accessed is not checked by any simulation.
 - The transpose memory presents one assembled row instead of a ping-pong pair, and the wavelet keeps one low-band row and a two-beat queue. The stated rates hold; rows of 4 or 8 coefficients take about 5 cycles each.
 - An intra 8x8 luma stream with the secondary transform runs at 0.89 samples a cycle, because the secondary transform computes one result a cycle. No rate is specified for that case.
-- Repair warns of 261 one-pin nets in the multiply-accumulate lanes (`product_hold`, `product_load` and the adder's kept generate and propagate bits), which may be logic that serves no function. It has not been traced yet.
-- Margins are thin: +1.9 ps setup at SS in run 7, and 41.8 ps of flop skew at SS from the gated branches against the free-running tree, which was not tuned.
 
 ## Documents
 
