@@ -21,7 +21,7 @@ SETUP := flow/config.tcl flow/setup.tcl
 # Show the flow's own progress lines and every error, and keep the whole log
 PROGRESS := awk '/^[a-z_]+: |ERROR|Error/ {print; fflush()}'
 
-.PHONY: views synth floorplan scan pdn global place cts repair groute route final gds report picture power-sources clock-report signoff ci model-test four-state ci-signoff ci-flow check-floorplan ci-early check-bad-inputs clean-flow FORCE
+.PHONY: views synth floorplan scan pdn global place cts repair groute route eco final gds report picture power-sources clock-report signoff ci model-test four-state ci-signoff ci-flow check-floorplan ci-early check-bad-inputs clean-flow FORCE
 
 synth: $(BUILD)/synth/netlist.v
 floorplan: $(BUILD)/floorplan/floorplan.odb
@@ -33,6 +33,7 @@ cts: $(BUILD)/cts/cts.odb
 repair: $(BUILD)/cts/repaired.odb
 groute: $(BUILD)/route/global.odb
 route: $(BUILD)/route/routed.odb
+eco: $(BUILD)/eco/eco.odb
 final: $(BUILD)/final/final.odb
 gds: $(BUILD)/final/final.gds
 
@@ -105,7 +106,31 @@ $(BUILD)/route/routed.sha: $(BUILD)/route/global.odb $(SETUP) constraints/func.s
 $(BUILD)/route/routed.odb: $(BUILD)/route/routed.sha
 	$(RUN) $(OPENROAD) -log $(@D)/log.txt flow/detail_route.tcl | $(PROGRESS)
 
-$(BUILD)/final/final.sha: $(BUILD)/route/routed.odb $(SETUP) constraints/func.sdc flow/finish.tcl FORCE
+# Repair on extracted wires and route the changes
+# Extraction and the detailed route run in sessions of their own, because the router crashed after extraction in one session.
+# The route session exits with 3 when it has removed the wires of a net without pin access and wants a new session.
+$(BUILD)/eco/eco.sha: $(BUILD)/route/routed.odb $(SETUP) constraints/func.sdc constraints/shift.sdc flow/timing.tcl flow/extracted.tcl flow/extract.tcl flow/eco.tcl flow/eco_route.tcl FORCE
+	$(stamp)
+
+$(BUILD)/eco/eco.odb: $(BUILD)/eco/eco.sha
+	rm -f $(@D)/report.txt
+	for mode in func shift; do \
+	  EXTRACT_ODB=$(BUILD)/route/routed.odb EXTRACT_SPEF=$(@D)/routed.spef EXTRACT_MODE=$$mode \
+	    $(RUN) $(OPENROAD) -log $(@D)/routed_$${mode}_log.txt flow/extract.tcl | $(PROGRESS) || exit 1; \
+	done
+	$(RUN) $(OPENROAD) -log $(@D)/repair_log.txt flow/eco.tcl | $(PROGRESS)
+	for attempt in 1 2 3 4; do \
+	  $(RUN) $(OPENROAD) -log $(@D)/route_$${attempt}_log.txt flow/eco_route.tcl | $(PROGRESS); \
+	  status=$${PIPESTATUS[0]}; \
+	  if [ $$status -ne 3 ]; then break; fi; \
+	done; \
+	[ $$status -eq 0 ]
+	for mode in func shift; do \
+	  EXTRACT_ODB=$@ EXTRACT_SPEF=$(@D)/eco.spef EXTRACT_MODE=$$mode \
+	    $(RUN) $(OPENROAD) -log $(@D)/eco_$${mode}_log.txt flow/extract.tcl | $(PROGRESS) || exit 1; \
+	done
+
+$(BUILD)/final/final.sha: $(BUILD)/eco/eco.odb $(SETUP) constraints/func.sdc flow/finish.tcl FORCE
 	$(stamp)
 
 # The DEF and the netlist come with the database

@@ -2,7 +2,7 @@
 
 source flow/setup.tcl
 set ::clock_tree_built 1
-open_stage $build_dir/route/routed.odb
+open_stage $build_dir/eco/eco.odb
 set out $build_dir/final
 file mkdir $out
 
