@@ -45,7 +45,7 @@ Closed in run 8: the bench, gate-level simulation of both netlists, coverage, mu
 
 Open:
 
-- Setup misses by 16.4 ps at SS in run 8, at five product bits of first-pass lanes behind the coefficient broadcast to all 16 lanes. A post-route ECO stage that repairs on extracted wires is being written. On run 8's routed database its repair step reached +5.7 ps setup and +5.1 ps hold at FF on extracted wires, but its incremental routing has not finished a run, so the flow has no such stage yet.
+- Setup misses by 16.4 ps at SS in run 8, at five product bits of first-pass lanes behind the coefficient broadcast to all 16 lanes. The flow now has a post-route ECO stage (`make eco`, between detailed routing and the finish) that extracts the routed wires, repairs slew, setup at SS and hold in both modes on them, legalizes only the changed cells and routes them again. On a copy of run 8's routed database its repair step reached +5.7 ps setup at SS and +5.1 ps hold at FF on extracted wires, with four buffers added and six cells resized. Its routing step has not yet finished a run, so the stage as a whole is untried and no whole run has passed through it.
 - The `rtl` check failed in runs 7 and 8 because synthesis merged array words into wide rows and moved registers into memory read ports. Synthesis now maps arrays to one register a word and keeps state machines as written, and the check passes on the scan database of that flow (run 9). With FSM extraction left on it fails on a recoded state register (run 9c). No whole run has confirmed it on a final database yet.
 - Run 13 takes that synthesis through global route: -14.0 ps at SS and +4.8 ps hold at FF after repair on estimated wires, close to run 8's -18.9 ps and +0.3 ps at the same point. It did not reach sign-off before this landing.
 - `runs/signoff.csv` does not exist yet, so the `record` check cannot pass. `make signoff RECORD=1` writes it.
@@ -71,7 +71,7 @@ The project needs the installed `signoff` command, which is its sign-off: only `
 | Command | What it does |
 |---|---|
 | `make place` | synthesis, floorplan, scan swap, power grid, global placement with chain stitching, and placement, into `build/flow/` |
-| `make gds` | the clock tree, repair, global and detailed routing, fill, the final database, DEF, netlist and GDS |
+| `make gds` | the clock tree, repair, global and detailed routing, the post-route ECO stage, fill, the final database, DEF, netlist and GDS |
 | `make signoff` | every stage to GDS, the power sources and the hand-off views, a whole `signoff` run into `build/signoff/full`, and the project's own clock, floorplan, four-state, scan shift, reset-gate and view checks, the workload figures and the accumulator loops |
 | `make views` | the hand-off GDS, LEF abstract, timing models at SS and FF, netlist, SPEF for each corner and the constraints of both modes, from the final database into `build/flow/views` |
 | `make check-views` | reads the LEF and both timing models back in OpenROAD, Yosys and OpenSTA, and compares the models' port slack with sign-off's |
