@@ -110,6 +110,19 @@ Every run at full size, with the stage it reached and its main figures. Setup ti
      - 0
      - 0 router, 0 DRC, LVS clean
      - 0.3%
+   * - 10
+     - 1bbd8df (RTL freeze), flow of cf92e4f
+     - post-route ECO stage on a routed database, sign-off slack and electrical
+     - 78,241 in the database (4 added)
+     - 11,724
+     - 190.1 x 118.8
+     - -
+     - +5.8 (extracted)
+     - 0
+     - +5.1 at FF
+     - -
+     - 0 router violations (sign-off DRC not run)
+     - 0.3%
    * - CI rehearsal
      - ec63b37
      - global placement, wirelength only
@@ -124,4 +137,4 @@ Every run at full size, with the stage it reached and its main figures. Setup ti
      - -
      - 0%
 
-Runs 1 to 4 and the CI rehearsal give timing on estimated parasitics with ideal clocks. Runs 5 to 7 give it after the clock tree, and the figure marked extracted is the sign-off's. The records: `r01-first-synthesis.rst`, `r02-first-placement.rst`, `r03-reworked-rtl.rst`, `r04-rtl-paths.rst`, `r05-first-route.rst`, `r06-reworked-rtl-to-route.rst`, `r07-first-signoff.rst`.
+Runs 1 to 4 and the CI rehearsal give timing on estimated parasitics with ideal clocks. Runs 5 to 7 and 10 give it after the clock tree, and the figure marked extracted is the sign-off's. The records: `r01-first-synthesis.rst`, `r02-first-placement.rst`, `r03-reworked-rtl.rst`, `r04-rtl-paths.rst`, `r05-first-route.rst`, `r06-reworked-rtl-to-route.rst`, `r07-first-signoff.rst`, `r10-eco.rst`.

@@ -43,7 +43,7 @@ Closed in run 7: the bench, gate-level simulation of both netlists, coverage, mu
 
 Open:
 
-- One hold endpoint misses by 2.3 ps at FF, and 12 pins miss the slew limit by up to 11.6 ps at SS. The flow now repairs slew with 10% to spare after global route, which run 7 did not have, and a post-route ECO stage that repairs on extracted wires is still to be added.
+- One hold endpoint misses by 2.3 ps at FF, and 12 pins miss the slew limit by up to 11.6 ps at SS. The flow now repairs slew with 10% to spare after global route, which run 7 did not have, and a post-route ECO stage repairs slew, setup and hold on extracted wires. On a routed database of the frozen netlist (run 10) the stage took setup at SS from -16.4 to +5.8 ps and hold at FF from +0.7 to +5.1 ps, and sign-off's slack and electrical checks then passed every item. No whole sign-off run has been through the stage yet.
 - 123 ports meet logic without a buffer. The flow now buffers every port but the clock ahead of the tree, which passed sign-off's electrical check on the older database of run 5 but has not been run on the frozen RTL.
 - The `rtl` check fails: 2,750 registers of the final netlist find no partner by name in the RTL, and the next states of 3,132 differ. The final netlist is proved equal to the synthesis netlist, and every bench run passes on both, so the cause is taken to be in how flat synthesis names and merges registers, but it has not been found.
 - `runs/signoff.csv` does not exist yet, so the `record` check cannot pass.
