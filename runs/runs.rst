@@ -136,6 +136,19 @@ Every run at full size, with the stage it reached and its main figures. Setup ti
      - 0 (without a clock tree)
      - -
      - 0%
+   * - 10
+     - 1bbd8df (RTL freeze), flow of cf92e4f
+     - post-route ECO stage on a routed database, sign-off slack and electrical
+     - 78,241 in the database (4 added)
+     - 11,724
+     - 190.1 x 118.8
+     - -
+     - +5.8 (extracted)
+     - 0
+     - +5.1 at FF
+     - -
+     - 0 router violations (sign-off DRC not run)
+     - 0.3%
    * - CI rehearsal
      - ec63b37
      - global placement, wirelength only
@@ -176,4 +189,4 @@ Every run at full size, with the stage it reached and its main figures. Setup ti
      - -
      - 0.4%
 
-Runs 1 to 4, run 11 and the CI rehearsal give timing on estimated parasitics with ideal clocks. Runs 5 to 8 and 13 give it after the clock tree, and the figure marked extracted is the sign-off's. The records: `r01-first-synthesis.rst`, `r02-first-placement.rst`, `r03-reworked-rtl.rst`, `r04-rtl-paths.rst`, `r05-first-route.rst`, `r06-reworked-rtl-to-route.rst`, `r07-first-signoff.rst`, `r08-outline-and-buffers.rst`, `r09-rtl-check.rst`, `r11-4x4-placement.rst`, `r12-mutants.rst`, `r13-word-registers-to-route.rst`.
+Runs 1 to 4, run 11 and the CI rehearsal give timing on estimated parasitics with ideal clocks. Runs 5 to 8 and 13 give it after the clock tree, and the figure marked extracted is the sign-off's. The records: `r01-first-synthesis.rst`, `r02-first-placement.rst`, `r03-reworked-rtl.rst`, `r04-rtl-paths.rst`, `r05-first-route.rst`, `r06-reworked-rtl-to-route.rst`, `r07-first-signoff.rst`, `r08-outline-and-buffers.rst`, `r09-rtl-check.rst`, `r10-eco.rst`, `r11-4x4-placement.rst`, `r12-mutants.rst`, `r13-word-registers-to-route.rst`.
