@@ -245,7 +245,7 @@ SIGNOFF_OUT ?= build/signoff/full
 workload-figures:
 	$(PYTHON_EXE) tests/workload/figures.py $(SIGNOFF_OUT)
 
-# Placed timing, accumulator loops and the layout picture
+# Placed timing, accumulator loops and the layout picture of the final database
 report: $(BUILD)/place/placed.odb
 	REPORT_ODB=$< REPORT_DIR=$(BUILD)/place/report $(RUN) $(OPENROAD) flow/report_timing.tcl | $(PROGRESS)
 
@@ -264,9 +264,10 @@ UNIT ?= u_transform_4x4
 unit-report: $(BUILD)/place/placed.odb
 	UNIT_ODB=$< UNIT_NAME=$(UNIT) UNIT_REPORT=$(BUILD)/place/report/$(UNIT).txt $(RUN) $(OPENROAD) flow/unit_report.tcl | $(PROGRESS)
 
-picture: $(BUILD)/place/placed.odb
-	PICTURE_ODB=$< PICTURE_BOXES=$(BUILD)/place/boxes.txt $(OPENROAD) flow/picture.tcl | $(PROGRESS)
-	$(PYTHON_EXE) flow/picture.py $(BUILD)/place/boxes.txt doc/placed.png
+PICTURE_ODB ?= $(BUILD)/final/final.odb
+picture: $(PICTURE_ODB)
+	PICTURE_ODB=$< PICTURE_BOXES=$(dir $<)boxes.txt $(OPENROAD) flow/picture.tcl | $(PROGRESS)
+	$(PYTHON_EXE) flow/picture.py $(dir $<)boxes.txt doc/placed.png
 
 # Continuous integration
 # .ci/run reads the step list from ci-steps and runs each step alone, so that it can count them.
