@@ -21,7 +21,7 @@ SETUP := flow/config.tcl flow/setup.tcl
 # Show the flow's own progress lines and every error, and keep the whole log
 PROGRESS := awk '/^[a-z_]+: |ERROR|Error/ {print; fflush()}'
 
-.PHONY: views check-views check-views-bad-inputs copy-views accumulator-paths workload-figures synth floorplan scan pdn global place cts repair groute route eco final gds report unit-report picture power-sources clock-report port-paths signoff signoff-run ci ci-steps model-test four-state ci-signoff bench-bad-inputs ci-flow check-floorplan ci-early check-bad-inputs clean-flow FORCE
+.PHONY: views check-views check-views-bad-inputs copy-views accumulator-paths workload-figures synth floorplan scan pdn global place cts repair groute route eco final gds report unit-report picture power-sources clock-report port-paths signoff signoff-run ci ci-steps model-test four-state sram-clock sram-clock-bad-inputs ci-signoff bench-bad-inputs ci-flow check-floorplan ci-early check-bad-inputs clean-flow FORCE
 
 synth: $(BUILD)/synth/netlist.v
 floorplan: $(BUILD)/floorplan/floorplan.odb
@@ -286,6 +286,14 @@ ci-signoff:
 
 four-state:
 	taskset -c $(CPUS) tests/four_state/run.sh --build $(BUILD)/four_state
+
+# Every bench run with each SRAM clock pin checked against its strobe and the bank's reset
+sram-clock:
+	THREADS=$(THREADS) taskset -c $(CPUS) tests/sram_clock/run.sh --build $(BUILD)/sram_clock
+
+# The SRAM clock test must fail on each broken copy of the RTL
+sram-clock-bad-inputs:
+	THREADS=$(THREADS) taskset -c $(CPUS) tests/sram_clock/bad_inputs.sh --build $(BUILD)/sram_clock_bad
 
 # The workload run must miss every target with the receiver throttled
 bench-bad-inputs:

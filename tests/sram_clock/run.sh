@@ -1,0 +1,105 @@
+#!/usr/bin/env bash
+# SRAM clock gate simulation
+
+set -u -o pipefail
+
+here=$(cd "$(dirname "$0")" && pwd)
+project=$(cd "$here/../.." && pwd)
+threads=${THREADS:-1}
+
+passed=0
+failed=0
+
+finish() {
+  echo "sram-clock: $passed passed, $failed failed"
+  if [ "$failed" -eq 0 ] && [ "$passed" -gt 0 ]; then
+    exit 0
+  fi
+  exit 1
+}
+
+fail() {
+  echo "sram-clock: FAIL: $1"
+  failed=$((failed + 1))
+  finish
+}
+
+# RTL folder, build folder and bench runs, all overridable
+rtl_dir=$project/rtl
+build=$project/build/sram_clock
+runs=()
+while [ $# -gt 0 ]; do
+  case $1 in
+    --rtl) rtl_dir=$(cd "$2" && pwd) || fail "no folder $2"; shift 2 ;;
+    --build) build=$2; shift 2 ;;
+    --run) runs+=("$2"); shift 2 ;;
+    *) echo "usage: $0 [--rtl DIR] [--build DIR] [--run NAME]..." >&2; exit 2 ;;
+  esac
+done
+
+# Tools
+for tool in verilator python3; do
+  command -v "$tool" > /dev/null || fail "$tool not found"
+done
+
+# Sources, clock period and bench runs from design.json
+# The bench reads its vectors from tb/vectors, so every step runs from the project's root.
+cd "$project"
+period_ns=$(python3 -c "import json; print(json.load(open('design.json'))['clocks'][0]['period_ns'])") \
+  || fail "design.json could not be read"
+mapfile -t design_files < <(python3 -c "import json; print('\n'.join(json.load(open('design.json'))['files']))")
+mapfile -t bench_files < <(python3 -c "import json; print('\n'.join(json.load(open('design.json'))['bench']['files']))")
+if [ ${#runs[@]} -eq 0 ]; then
+  mapfile -t runs < <(python3 -c "import json; print('\n'.join(a.removeprefix('+test=') for a in json.load(open('design.json'))['bench']['plusargs']))")
+fi
+[ ${#design_files[@]} -gt 0 ] && [ ${#bench_files[@]} -gt 0 ] && [ ${#runs[@]} -gt 0 ] \
+  || fail "design.json lists no design files, bench files or runs"
+
+sources=("macros/fakeregfile_128x64.sv" "tests/four_state/icg_model.sv")
+for file in "${design_files[@]}"; do
+  case $file in
+    rtl/*) sources+=("$rtl_dir/${file#rtl/}") ;;
+    *) sources+=("$file") ;;
+  esac
+done
+sources+=("${bench_files[@]}" "$here/pin_check.sv" "$here/sram_clock_tb.sv")
+for file in "${sources[@]}"; do
+  [ -f "$file" ] || fail "missing source $file"
+done
+
+# Build
+mkdir -p "$build"
+echo "sram-clock: $(verilator --version)"
+echo "sram-clock: building sram_clock_tb from ${#sources[@]} files, RTL from $rtl_dir, into $build"
+if ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
+    --top-module sram_clock_tb --Mdir "$build/obj" -o bench -j "$threads" -O1 -I"$rtl_dir" "${sources[@]}" \
+    > "$build/build.log" 2>&1; then
+  tail -n 20 "$build/build.log"
+  fail "verilator could not build the bench, see $build/build.log"
+fi
+
+# Run each bench run with the pin checks
+for run in "${runs[@]}"; do
+  log=$build/$run.log
+  echo "sram-clock: run $run"
+  timeout 120 "$build/obj/bench" +test="$run" +period_ns="$period_ns" 2>&1 | tee "$log" \
+    | grep --line-buffered -E "^(sram-clock|SRAM-CLOCK|BENCH)|%Error"
+  status=${PIPESTATUS[0]}
+  verdict=$(grep -E "^SRAM-CLOCK " "$log" | tail -n 1)
+  if [ "$status" -eq 124 ]; then
+    echo "sram-clock: FAIL: run $run timed out after 120 s"
+    failed=$((failed + 1))
+  elif [ "$status" -ne 0 ] || grep -q "%Error" "$log"; then
+    echo "sram-clock: FAIL: run $run ended with status $status, see $log"
+    failed=$((failed + 1))
+  elif ! grep -q "^BENCH PASS" "$log" || grep -q "^BENCH FAIL" "$log"; then
+    echo "sram-clock: FAIL: run $run: the port-level bench did not pass, see $log"
+    failed=$((failed + 1))
+  elif [ "$verdict" != "SRAM-CLOCK PASS" ]; then
+    echo "sram-clock: FAIL: run $run: ${verdict:-no verdict}"
+    failed=$((failed + 1))
+  else
+    passed=$((passed + 1))
+  fi
+done
+finish
