@@ -235,7 +235,7 @@ signoff-run: $(BUILD)/final/final.gds power-sources views
 	echo $$status > build/signoff/full.status
 
 signoff: signoff-run
-	$(MAKE) -k clock-report check-floorplan four-state scan-shift gate-reset check-views workload-figures accumulator-paths; \
+	$(MAKE) -k clock-report check-floorplan four-state sram-clock scan-shift gate-reset check-views workload-figures accumulator-paths; \
 	checks=$$?; run=$$(cat build/signoff/full.status); \
 	echo "signoff: sign-off run exit $$run, own checks exit $$checks"; \
 	test "$$run" = 0 && test "$$checks" = 0
@@ -271,7 +271,7 @@ picture: $(PICTURE_ODB)
 
 # Continuous integration
 # .ci/run reads the step list from ci-steps and runs each step alone, so that it can count them.
-CI_STEPS := model-test ci-signoff four-state ci-flow check-floorplan ci-early
+CI_STEPS := model-test ci-signoff four-state sram-clock ci-flow check-floorplan ci-early
 
 ci: $(CI_STEPS)
 

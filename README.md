@@ -72,7 +72,7 @@ The project needs the installed `signoff` command, which is its sign-off: only `
 |---|---|
 | `make place` | synthesis, floorplan, scan swap, power grid, global placement with chain stitching, and placement, into `build/flow/` |
 | `make gds` | the clock tree, repair, global and detailed routing, the post-route ECO stage, fill, the final database, DEF, netlist and GDS |
-| `make signoff` | every stage to GDS, the power sources and the hand-off views, a whole `signoff` run into `build/signoff/full`, and the project's own clock, floorplan, four-state, scan shift, reset-gate and view checks, the workload figures and the accumulator loops |
+| `make signoff` | every stage to GDS, the power sources and the hand-off views, a whole `signoff` run into `build/signoff/full`, and the project's own clock, floorplan, four-state, SRAM clock, scan shift, reset-gate and view checks, the workload figures and the accumulator loops |
 | `make views` | the hand-off GDS, LEF abstract, timing models at SS and FF, netlist, SPEF for each corner and the constraints of both modes, from the final database into `build/flow/views` |
 | `make check-views` | reads the LEF and both timing models back in OpenROAD, Yosys and OpenSTA, and compares the models' port slack with sign-off's |
 | `make copy-views` | copies the built LEF and timing models to `views/`, where sign-off's rebuilt check compares them with the next build |
@@ -85,7 +85,7 @@ The project needs the installed `signoff` command, which is its sign-off: only `
 | `make bench-bad-inputs` | the workload run with `residual_ready` high in one cycle of eight, which must fail both rate targets and the 4x4 latency target |
 | `make sram-clock` | every bench run on the RTL, with the `wclk` and `rclk` pins of each SRAM bank checked in every cycle: one rising edge at the `core_clk` edge when the pin's strobe or the bank's reset is asserted, none otherwise, and at least 128 write and 128 read edges per bank in each run |
 | `make sram-clock-bad-inputs` | the SRAM clock test on five broken copies of the RTL in the build folder (a gate held open, a lost read, a write gate without its reset term, a read gate on the inverted clock, a bank never written), each of which must fail with its own violation |
-| `make ci` | the model's self-test, `signoff` lock, design, bench (whose workload run fails on a rate or latency below target), coverage and mutants, the four-state reset check, the flow through global placement with its checks, the floorplan check, and `signoff run --early` |
+| `make ci` | the model's self-test, `signoff` lock, design, bench (whose workload run fails on a rate or latency below target), coverage and mutants, the four-state reset check, the SRAM clock test, the flow through global placement with its checks, the floorplan check, and `signoff run --early` |
 | `bash .ci/run` | installs the packages that the steps need, runs each step of `make ci` on its own (on past a failure), prints how many passed and failed, and exits with an error if any failed |
 
 Each stage is redone when the content of its inputs changes. `build/` may be a link to a folder outside the checkout.
