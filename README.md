@@ -54,7 +54,8 @@ Open:
 - Clock skew at SS was 91.5 ps in run 8, and the port registers sat within 46.5 ps of the mean against a limit of 47.2 ps. Hanging the SRAM gates on the free-running trunk delays its registers by about 22 ps against the unit branches. The tree stage now puts a buffer ahead of a unit gate whose branch is more than 12.5 ps early. On run 13's placement that gives branch means of 307 to 331 ps, a spread of 24 ps against 28 ps without it, which has not yet been timed through routing.
 - Margins are thin: hold at FF was +0.7 ps in run 8.
 - The design is larger than the first estimate of 50,000 cells (about 74,000), well within the limits.
-- Seven mutants survive. Each is argued unobservable at the ports (run 12), but the argument for mutants 16 and 90 rests on simulation, and that for mutant 104 holds only at 16 lanes. The plan's promise that a bank's clock runs only when the bank is accessed is not checked by any simulation.
+- Seven mutants survive. Each is argued unobservable at the ports (run 12), but the argument for mutants 16 and 90 rests on simulation, and that for mutant 104 holds only at 16 lanes.
+- The plan's promise that a bank's clock runs only when the bank is accessed is checked by `make sram-clock` on the RTL only, in two-state simulation with `scan_enable` at 0. Every bench run keeps it at every bank and pin.
 - The transpose memory presents one assembled row instead of a ping-pong pair, and the wavelet keeps one low-band row and a two-beat queue. The stated rates hold; rows of 4 or 8 coefficients take about 5 cycles each.
 - An intra 8x8 luma stream with the secondary transform runs at 0.89 samples a cycle, because the secondary transform computes one result a cycle. No rate is specified for that case.
 
