@@ -46,107 +46,107 @@ reason = "step is reset to STEP_IDLE and every assignment loads one of its six n
 [power]
 workload = "test=workload"
 sources.VDD = [
-  ["M9", 31.860, 17.000],
-  ["M9", 31.860, 21.000],
-  ["M9", 31.860, 25.000],
-  ["M9", 31.860, 29.000],
-  ["M9", 31.860, 33.000],
-  ["M9", 21.060, 17.000],
-  ["M9", 21.060, 21.000],
-  ["M9", 21.060, 25.000],
-  ["M9", 21.060, 29.000],
-  ["M9", 21.060, 33.000],
-  ["M9", 31.860, 67.000],
-  ["M9", 31.860, 71.000],
-  ["M9", 31.860, 75.000],
-  ["M9", 31.860, 79.000],
-  ["M9", 31.860, 83.000],
-  ["M9", 21.060, 67.000],
-  ["M9", 21.060, 71.000],
-  ["M9", 21.060, 75.000],
-  ["M9", 21.060, 79.000],
-  ["M9", 21.060, 83.000],
-  ["M9", 75.060, 17.000],
-  ["M9", 75.060, 21.000],
-  ["M9", 75.060, 25.000],
-  ["M9", 75.060, 29.000],
-  ["M9", 75.060, 33.000],
-  ["M9", 75.060, 67.000],
-  ["M9", 75.060, 71.000],
-  ["M9", 75.060, 75.000],
-  ["M9", 75.060, 79.000],
-  ["M9", 75.060, 83.000],
-  ["M9", 129.060, 17.000],
-  ["M9", 129.060, 21.000],
-  ["M9", 129.060, 25.000],
-  ["M9", 129.060, 29.000],
-  ["M9", 129.060, 33.000],
-  ["M9", 118.260, 17.000],
-  ["M9", 118.260, 21.000],
-  ["M9", 118.260, 25.000],
-  ["M9", 118.260, 29.000],
-  ["M9", 118.260, 33.000],
-  ["M9", 129.060, 67.000],
-  ["M9", 129.060, 71.000],
-  ["M9", 129.060, 75.000],
-  ["M9", 129.060, 79.000],
-  ["M9", 129.060, 83.000],
-  ["M9", 118.260, 67.000],
-  ["M9", 118.260, 71.000],
-  ["M9", 118.260, 75.000],
-  ["M9", 118.260, 79.000],
-  ["M9", 118.260, 83.000],
-  ["M9", 172.260, 17.000],
-  ["M9", 172.260, 21.000],
-  ["M9", 172.260, 25.000],
-  ["M9", 172.260, 29.000],
-  ["M9", 172.260, 33.000],
-  ["M9", 172.260, 67.000],
-  ["M9", 172.260, 71.000],
-  ["M9", 172.260, 75.000],
-  ["M9", 172.260, 79.000],
-  ["M9", 172.260, 83.000],
+  ["M9", 22.356, 17.000],
+  ["M9", 22.356, 21.000],
+  ["M9", 22.356, 25.000],
+  ["M9", 22.356, 29.000],
+  ["M9", 22.356, 33.000],
+  ["M9", 22.356, 67.000],
+  ["M9", 22.356, 71.000],
+  ["M9", 22.356, 75.000],
+  ["M9", 22.356, 79.000],
+  ["M9", 22.356, 83.000],
+  ["M9", 76.356, 17.000],
+  ["M9", 76.356, 21.000],
+  ["M9", 76.356, 25.000],
+  ["M9", 76.356, 29.000],
+  ["M9", 76.356, 33.000],
+  ["M9", 76.356, 67.000],
+  ["M9", 76.356, 71.000],
+  ["M9", 76.356, 75.000],
+  ["M9", 76.356, 79.000],
+  ["M9", 76.356, 83.000],
+  ["M9", 130.356, 17.000],
+  ["M9", 130.356, 21.000],
+  ["M9", 130.356, 25.000],
+  ["M9", 130.356, 29.000],
+  ["M9", 130.356, 33.000],
+  ["M9", 119.556, 17.000],
+  ["M9", 119.556, 21.000],
+  ["M9", 119.556, 25.000],
+  ["M9", 119.556, 29.000],
+  ["M9", 119.556, 33.000],
+  ["M9", 130.356, 67.000],
+  ["M9", 130.356, 71.000],
+  ["M9", 130.356, 75.000],
+  ["M9", 130.356, 79.000],
+  ["M9", 130.356, 83.000],
+  ["M9", 119.556, 67.000],
+  ["M9", 119.556, 71.000],
+  ["M9", 119.556, 75.000],
+  ["M9", 119.556, 79.000],
+  ["M9", 119.556, 83.000],
+  ["M9", 173.556, 17.000],
+  ["M9", 173.556, 21.000],
+  ["M9", 173.556, 25.000],
+  ["M9", 173.556, 29.000],
+  ["M9", 173.556, 33.000],
+  ["M9", 173.556, 67.000],
+  ["M9", 173.556, 71.000],
+  ["M9", 173.556, 75.000],
+  ["M9", 173.556, 79.000],
+  ["M9", 173.556, 83.000],
 ]
 sources.VSS = [
-  ["M9", 48.060, 42.000],
-  ["M9", 48.060, 46.000],
-  ["M9", 48.060, 50.000],
-  ["M9", 48.060, 54.000],
-  ["M9", 48.060, 58.000],
-  ["M9", 48.060, 92.000],
-  ["M9", 48.060, 96.000],
-  ["M9", 48.060, 100.000],
-  ["M9", 48.060, 104.000],
-  ["M9", 48.060, 108.000],
-  ["M9", 102.060, 42.000],
-  ["M9", 102.060, 46.000],
-  ["M9", 102.060, 50.000],
-  ["M9", 102.060, 54.000],
-  ["M9", 102.060, 58.000],
-  ["M9", 102.060, 92.000],
-  ["M9", 102.060, 96.000],
-  ["M9", 102.060, 100.000],
-  ["M9", 102.060, 104.000],
-  ["M9", 102.060, 108.000],
-  ["M9", 156.060, 42.000],
-  ["M9", 156.060, 46.000],
-  ["M9", 156.060, 50.000],
-  ["M9", 156.060, 54.000],
-  ["M9", 156.060, 58.000],
-  ["M9", 145.260, 42.000],
-  ["M9", 145.260, 46.000],
-  ["M9", 145.260, 50.000],
-  ["M9", 145.260, 54.000],
-  ["M9", 145.260, 58.000],
-  ["M9", 156.060, 92.000],
-  ["M9", 156.060, 96.000],
-  ["M9", 156.060, 100.000],
-  ["M9", 156.060, 104.000],
-  ["M9", 156.060, 108.000],
-  ["M9", 145.260, 92.000],
-  ["M9", 145.260, 96.000],
-  ["M9", 145.260, 100.000],
-  ["M9", 145.260, 104.000],
-  ["M9", 145.260, 108.000],
+  ["M9", 49.356, 42.000],
+  ["M9", 49.356, 46.000],
+  ["M9", 49.356, 50.000],
+  ["M9", 49.356, 54.000],
+  ["M9", 49.356, 58.000],
+  ["M9", 49.356, 92.000],
+  ["M9", 49.356, 96.000],
+  ["M9", 49.356, 100.000],
+  ["M9", 49.356, 104.000],
+  ["M9", 49.356, 108.000],
+  ["M9", 103.356, 42.000],
+  ["M9", 103.356, 46.000],
+  ["M9", 103.356, 50.000],
+  ["M9", 103.356, 54.000],
+  ["M9", 103.356, 58.000],
+  ["M9", 92.556, 42.000],
+  ["M9", 92.556, 46.000],
+  ["M9", 92.556, 50.000],
+  ["M9", 92.556, 54.000],
+  ["M9", 92.556, 58.000],
+  ["M9", 103.356, 92.000],
+  ["M9", 103.356, 96.000],
+  ["M9", 103.356, 100.000],
+  ["M9", 103.356, 104.000],
+  ["M9", 103.356, 108.000],
+  ["M9", 92.556, 92.000],
+  ["M9", 92.556, 96.000],
+  ["M9", 92.556, 100.000],
+  ["M9", 92.556, 104.000],
+  ["M9", 92.556, 108.000],
+  ["M9", 157.356, 42.000],
+  ["M9", 157.356, 46.000],
+  ["M9", 157.356, 50.000],
+  ["M9", 157.356, 54.000],
+  ["M9", 157.356, 58.000],
+  ["M9", 146.556, 42.000],
+  ["M9", 146.556, 46.000],
+  ["M9", 146.556, 50.000],
+  ["M9", 146.556, 54.000],
+  ["M9", 146.556, 58.000],
+  ["M9", 157.356, 92.000],
+  ["M9", 157.356, 96.000],
+  ["M9", 157.356, 100.000],
+  ["M9", 157.356, 104.000],
+  ["M9", 157.356, 108.000],
+  ["M9", 146.556, 92.000],
+  ["M9", 146.556, 96.000],
+  ["M9", 146.556, 100.000],
+  ["M9", 146.556, 104.000],
+  ["M9", 146.556, 108.000],
 ]
 # End of the power sources
