@@ -26,10 +26,138 @@ Views
 
 The kit has one set of extraction rules, so both SPEF files hold the same extraction. The constraints source the sign-off's ``sdc.tcl``, because the port budgets count from the block's mean register clock arrival.
 
-Abstract
---------
+Outline, pins and layers
+------------------------
 
-The outline is the frozen die of 196.992 by 123.12 um. The coefficient port is on the west edge, the residual port on the east edge, the clock, reset and status pins on the north edge and the scan pins on the south edge, all on M4 and M5. One obstruction covers the whole outline on each of M1 to M7. M8 and M9 are left open, because the chip's supply mesh runs there, and the block's M8 and M9 straps are its ``VDD`` and ``VSS`` pins. Connect the mesh to them and route no signal over the block.
+The outline is the frozen die of 196.992 by 123.12 um (1.6:1, 24,253.7 um2), with the core of 190.08 by 118.80 um centred in it. Every pin is a 0.3 by 0.024 um rectangle on the die edge, on a track of its layer:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Layer
+     - Spread and pitch
+   * - west
+     - ``coeff_valid``, ``coeff_data[63:0]``, ``coeff_ready`` (66)
+     - M4
+     - from 12.3 to 110.8 um up the edge, 1.49 to 1.54 um apart
+   * - east
+     - ``residual_valid``, ``residual_data[43:0]``, ``residual_ready`` (46)
+     - M4
+     - from 24.6 to 98.5 um up the edge, 1.63 to 1.68 um apart
+   * - north
+     - ``core_clk``, ``core_rst_n``, ``status_idle``, ``status_error``
+     - M5
+     - from 92.6 to 104.4 um along the edge, 3.94 um apart
+   * - south
+     - ``scan_enable`` in the middle, and ``scan_in[k]`` beside ``scan_out[k]`` under the strip of chain k
+     - M5
+     - each pair 3.94 um apart, the pairs 12.3 um apart from 4.2 to 192.8 um
+
+The positions above are read from the floorplan database. The track pitch is 0.048 um on M4 and M5 and 0.064 um on M6 and M7.
+
+The block routes signals and its clock on M2 to M7, and its supply rails on M1 and M2. One obstruction covers the whole outline on each of M1 to M7, so route no chip signal over the block. M8 and M9 are left open in the LEF, because the chip's supply mesh runs there; the block's own M8 and M9 straps are its ``VDD`` and ``VSS`` pins.
+
+Power hook-up
+-------------
+
+The block's grid has rails on M1 and M2 along the rows, straps on M5 and M6 at a 4.32 um pitch and on M7 at 8.64 um, and straps 1.6 um wide on M8 (horizontal) and M9 (vertical) at a 10.8 um pitch, with ``VDD`` and ``VSS`` alternating, 5.4 um apart. The M8 and M9 straps run to the die edge and are the block's supply pins.
+
+The chip must provide its M8 and M9 mesh over the block and join it to these straps, or land its bumps on them. The static IR figure of the block assumes the chip's flip-chip bumps on a 50 um grid for each rail, with the ``VSS`` grid offset from the ``VDD`` grid by half a pitch in both directions, the first ``VDD`` bump half a pitch in from the block's lower left corner, and a 16 um pad on each bump. Each bump feeds the M9 straps under its pad, at points 4 um apart along them. ``flow/bumps.tcl`` writes these points into the sign-off's power sources; a different bump pattern over the block needs the IR analysis run again with it. The block's IR drop comes on top of the drop in the chip's mesh.
+
+Clock
+-----
+
+``core_clk`` enters on the north edge and drives one tree built by the flow: a trunk on M4 to M7 with double spacing, a branch behind each unit's clock gate, and the SRAM clock gates hung on the free-running trunk. Balance the chip's tree against the insertion delays below, measured from the ``core_clk`` pin with extracted wires and the 5% derates, by ``make clock-report`` on the final database of run 14:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Count
+     - Late at SS, min / mean / max (ps)
+     - Early at FF, min / mean / max (ps)
+   * - every flop
+     - 11,686
+     - 254.7 / 304.4 / 330.8
+     - 135.8 / 157.1 / 180.3
+   * - flops at the ports
+     - 193
+     - 254.7 / 304.7 / 325.7
+     - 135.8 / 157.2 / 167.5
+   * - SRAM clock pins
+     - 8
+     - 262.5 / 298.1 / 362.7
+     - 131.6 / 152.7 / 190.6
+
+The flops' skew is 76.1 ps at SS and 44.6 ps at FF. The earliest flop, ``status_idle``'s, hangs on an inner net of the tree, and two SRAM write clocks lie outside the flops' spread (bank 3's 58.4 ps late at SS, bank 2's 25.6 ps early at FF), which the clock report flags. Sign-off's own clock check, which holds the flops at the ports within 5% of the period of the mean, passed on the same database.
+
+Sign-off counts the port budgets from the register clock pin nearest the mean arrival, so the chip's tree should deliver ``core_clk`` to the pin with the same latency as to the neighbours' registers, and the block's mean arrival is the figure to balance.
+
+The scan shift mode runs ``core_clk`` at 100 MHz (10 ns), with every port budgeted at 4 ns against the clock.
+
+Reset
+-----
+
+``core_rst_n`` is synchronous and active low. The block takes it into a three-stage pipeline with one registered copy for each unit, which spreads its fanout but is no synchronizer: the chip must deliver it synchronous to ``core_clk``, within its input budget below. A pulse of one cycle resets the whole block. Count as edge 0 the first rising edge of ``core_clk`` that samples ``core_rst_n`` high after it was low. ``coeff_ready`` and ``status_idle`` rise after edge 4, so the first beat can be transferred at edge 5; ``residual_valid`` and ``status_error`` stay low until a block or an illegal beat raises them. Every output is low after each edge that samples the reset low.
+
+After a reset the configuration is ``bit_depth`` 8, ``clip`` 1 (the standard's clipping) and ``bypass`` 0. Send a configuration packet before the first header for other values.
+
+Port budgets
+------------
+
+Each budget is the delay outside the block, from the neighbour's register clock to the block's pin for an input and from the pin to the neighbour's register for an output. It counts from the block's mean register clock arrival, so the chip's tree decides where it stands. The minimum is 0 at every port. Every input goes straight into a register, and every output except ``residual_data`` comes straight from a register; ``residual_data`` is a 2:1 selection of the output pair.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Budget outside the block (ps)
+     - Left inside the block (ps)
+     - Spent inside
+   * - ``coeff_valid``, ``coeff_data[*]`` in
+     - 425
+     - 518
+     - driver, wire and setup of the skid register
+   * - ``coeff_ready`` out
+     - 425
+     - 518
+     - clock-to-output and the output buffer
+   * - ``residual_ready`` in, late
+     - 613
+     - 330
+     - the output pair's read pointer and its two valid bits, which are all that it loads
+   * - ``residual_valid``, ``residual_data[*]`` out
+     - 613
+     - 330
+     - clock-to-output, the 2:1 selection and the output buffer
+   * - ``status_idle``, ``status_error`` out
+     - 470
+     - 473
+     - clock-to-output and the output buffer
+   * - ``core_rst_n``, ``scan_in[*]`` in
+     - 425
+     - 518
+     - wire and setup of the first register
+   * - ``scan_out[*]`` out
+     - 470
+     - 473
+     - clock-to-output of the last flop of the chain
+
+Every input is assumed to be driven by a ``BUFx4_ASAP7_75t_R`` and every output to see 5 fF. The clock carries 30 ps of setup uncertainty and 8 ps of hold uncertainty. On the final database of run 14 (``make port-paths``), the worst setup slack at SS is +48.0 ps from ``residual_ready``, +313.6 ps into ``coeff_ready`` and +92.4 ps into ``residual_valid``.
+
+Scan
+----
+
+The block has 16 scan chains of 730 or 731 flops (11,686 in all), each climbing the west half of its vertical strip of the core and returning down the east half, between ``scan_in[k]`` and ``scan_out[k]`` on the south edge. The scan flop ``SDFHx1`` has only an inverted output, and every link goes from ``QN`` to the next ``SI``, so each flop inverts what it shifts on: a chain of an odd length delivers its ``scan_in`` pattern inverted at ``scan_out``. ``make scan-shift`` prints each chain's length and inversion as simulated on the final netlist (run 14: the six chains of 731 flops, 2, 5, 7, 10, 13 and 15, invert, and the ten of 730 do not).
+
+``scan_enable`` must stay at 0 in operation and at 1 during a shift. Sign-off holds it at those values by case analysis in the two modes, so no mode times a path from it. It drives every scan flop's ``SE`` pin and every clock gate's test enable, which also opens every gate, so every register shifts. Through its buffer tree it reaches the last of these pins 1,357 ps after the port, at SS on the final database of run 14 (``make port-paths``). No capture at speed is constrained: change ``scan_enable`` only between shift cycles, at least that long before the next ``core_clk`` edge.
+
+Figures that are estimates
+--------------------------
+
+The SRAM ``fakeregfile_128x64`` comes with a typical-only Liberty model and an abstract. Every figure that rests on them is an estimate: the SRAM's timing at SS and FF (its model's typical figures with twice the derate of the kit cells), the block's power (the SRAM's share comes from the typical model), and the static IR drop (the SRAM currents come from the same model). The SRAM cell in the GDS is empty, so DRC and LVS see only its abstract.
 
 Timing models
 -------------

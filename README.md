@@ -4,60 +4,72 @@
 
 ![Placed block](doc/placed.png)
 
-The picture shows the final database of run 8 from west (coefficient port) to east (residual port), with fill cells grey. The four SRAMs are black, and each unit's registers have a colour: intake teal, line buffer green, first pass red, secondary transform light pink, 4x4 path brown, transpose pale teal, second pass purple, wavelet dark pink and output yellow. Flat synthesis keeps the unit only in register names, so logic cells are grey too. The 4x4 path sits along the north edge between the intake and the output merge, where the plan places it since run 11. `flow/picture.tcl` and `flow/picture.py` drew it.
+The picture shows the final database of run 14 from west (coefficient port) to east (residual port), with fill cells grey. The four SRAMs are black, and each unit's registers have a colour: intake teal, line buffer green, first pass red, secondary transform light pink, 4x4 path brown, transpose pale teal, second pass purple, wavelet dark pink and output yellow. Flat synthesis keeps the unit only in register names, so logic cells are grey too. The 4x4 path sits along the north edge between the intake and the output merge, where the plan places it since run 11. `make picture` drew it with `flow/picture.tcl` and `flow/picture.py`.
 
 ## Targets and results
 
-Nothing is signed off yet. The last whole `signoff` run is run 8: `make signoff` with 8 threads in a clean checkout of commit a35d8ac, which holds the RTL of the freeze below, the frozen outline, the port buffers and the slew margin. It ended in `SIGNOFF FAIL` with 25 checks passed. Setup missed by 16.4 ps at SS at five endpoints, the `rtl` check failed as run 9 had found for that synthesis, and `record` has no recorded figures yet. Each open item stands in `signoff/pending` with its figure, and the runs are recorded in [runs/](runs/).
+`signoff` gave `SIGNOFF PASS` in run 14, with 29 checks passed and five not applicable. The flow ran as `make gds views` in a clean checkout of commit 1bdffce from an empty build folder. Its LEF and timing models were then committed to `views/` (b2b3f90), and `make signoff RECORD=1` judged the same build in that checkout, with the power sources that its power-source step wrote (commit ab3ed06). The recorded figures are commit 8d60b11. The project's own checks passed except the clock report, which finds two SRAM write clocks outside the flops' spread, so the block is not yet closed (see Status). Every figure below comes from run 14.
 
 | Item | Target | Measured | Source |
 |---|---|---|---|
-| Function | bit-exact to GB/T 33475.2, every shape | 9 of 9 bench runs pass on the RTL, and on the synthesis and final netlists from random and all-ones starts | `signoff` bench and gatesim, run 8 |
-| 32x32 sustained rate | at least 1 sample a cycle | 1.28 on the RTL and on both netlists | workload run, run 8 |
-| 64x64 sustained rate | at least 4 samples a cycle | 4.00 on the RTL and on both netlists | workload run, run 8 |
-| Intra 4x4 latency with secondary transform | at most 18 cycles | 14 on the RTL and on both netlists | workload run, run 8 |
-| Coverage | 90% of lines and branches | 99.88% lines, 99.49% branches | `signoff` coverage, run 8 |
-| Mutants | 85% of 30, 70% of 20 in control | 26 of 30, 17 of 20; the seven survivors are argued unobservable at the ports (run 12) | `signoff` mutants, run 8 |
-| `core_clk` setup at SS with OCV, extracted | 943 ps, slack at least 0 | -16.4 ps at five lane product bits (pending) | `signoff` slack, run 8 |
-| Hold at FF and SS, both modes | slack at least 0 | +0.7 ps at FF | `signoff` slack, run 8 |
-| Slew, capacitance, port buffers | Liberty's and the SDC's limits, a buffer at each port | no miss | `signoff` electrical, run 8 |
-| Final netlist against the RTL | proved or simulated equal | 3,132 registers differ in run 8 (pending); the scan database of the fixed synthesis passes, with 21 of 36,197 points on random cycles (run 9) | `signoff` rtl, runs 8 and 9 |
-| Final against synthesis netlist | proved equal | equal | `signoff` equiv, run 8 |
-| Clock | built tree, slew at most 60 ps, port registers within 5% of the period (47.2 ps) of the mean | 271 ps mean arrival at SS, 27.2 ps slew, port registers within 46.5 ps, 91.5 ps skew | `signoff` clocks, run 8 |
-| Routing, DRC, LVS | clean | 0 router violations, 0 DRC violations, LVS clean; the SRAM is an empty cell in the GDS, known by its abstract only | `signoff` routing, drc, lvs, run 8 |
-| Static IR per rail | at most 3% | 1.70% (10.7 mV), bumps as sources, an estimate because the SRAM currents come from its typical-only model | `signoff` ir, run 8 |
-| Power at SS, workload | reported | 36.0 mW, of which SRAMs 11.6 mW (estimate from the SRAM's typical-only model) and clock 5.7 mW | `signoff` power, run 8 |
-| Synthesized cells | 100,000 ceiling | 73,951 (first estimate 50,000) | `signoff` size, run 8 |
-| Placed cells | 100,000 ceiling | 74,897 | `signoff` placement, run 8 |
-| Outline | die at most 24,254 um2, 1.6:1, 54% starting utilization | die 196.992 by 123.12 um (24,253.7 um2, 1.600), core 190.08 by 118.80 um, 54.1% with taps at the start, 57.3% at the end | `signoff` goals and the floorplan check, run 8 |
-| SLVT share | at most 25% of cells | 0.3% | accumulator record, run 8 |
-| Accumulator loops at SS with OCV | reported | worst +589.9 ps, no SLVT cell on the 50 worst | `make accumulator-paths`, run 8 |
-| Scan | full scan, 16 chains | 16 chains of 732 or 733 flops, each flushed in simulation | `make scan-shift`, run 8 |
-| Signal layers | M1 to M7 | M2 to M7 used, M8 and M9 supply only | `signoff` routing, run 8 |
+| Function | bit-exact to GB/T 33475.2, every shape | 9 of 9 bench runs pass on the RTL, and on the synthesis and final netlists from random and all-ones starts | `signoff` bench and gatesim |
+| 32x32 sustained rate | at least 1 sample a cycle | 1.28 on the RTL and on both netlists | workload run, `make workload-figures` |
+| 64x64 sustained rate | at least 4 samples a cycle | 4.00 on the RTL and on both netlists | workload run, `make workload-figures` |
+| Intra 4x4 latency with secondary transform | at most 18 cycles | 14 on the RTL and on both netlists | workload run, `make workload-figures` |
+| Coverage | 90% of lines and branches | 99.88% lines, 99.49% branches | `signoff` coverage |
+| Mutants | 85% of 30, 70% of 20 in control | 26 of 30, 17 of 20; the seven survivors are argued unobservable at the ports (run 12) | `signoff` mutants |
+| `core_clk` setup at SS with OCV, extracted | 943 ps, slack at least 0 | +2.2 ps in the functional mode, +5,497 ps in shift | `signoff` slack |
+| Hold at FF and SS, both modes | slack at least 0 | +5.0 ps at FF, +13.3 ps at SS | `signoff` slack |
+| Slew, capacitance, port buffers | Liberty's and the SDC's limits, a buffer at each port | no miss | `signoff` electrical |
+| Final netlist against the RTL | proved or simulated equal | equal: 11,845 of 11,866 registers proved, the other 21 points equal in 64 random runs of 20,000 cycles | `signoff` rtl |
+| Final against synthesis netlist | proved equal | equal | `signoff` equiv |
+| Clock | built tree, slew at most 60 ps, port registers within 5% of the period (47.2 ps) of the mean | 281.6 ps mean arrival at SS, 44.1 ps slew, port registers within 43.6 ps, 69.3 ps skew | `signoff` clocks |
+| SRAM clock pins | within the flops' spread at SS and FF (the plan) | bank 3's write clock 31.9 ps after the last flop at SS and 10.3 ps after it at FF, bank 2's 4.2 ps before the first at FF | `make clock-report` |
+| Routing, DRC, LVS | clean | 0 router violations, 0 DRC violations, LVS clean; the SRAM is an empty cell in the GDS, known by its abstract only | `signoff` routing, drc, lvs |
+| Static IR per rail | at most 3% | 1.70% (10.7 mV), bumps as sources, an estimate because the SRAM currents come from its typical-only model | `signoff` ir |
+| Power at SS, workload | reported | 36.0 mW, of which SRAMs 11.6 mW (estimate from the SRAM's typical-only model) and clock 5.7 mW | `signoff` power |
+| Synthesized cells | 100,000 ceiling | 74,011 (first estimate 50,000) | `signoff` size |
+| Placed cells | 100,000 ceiling | 75,217 | `signoff` placement |
+| Outline | die at most 24,254 um2, 1.6:1, 54% starting utilization | die 196.992 by 123.12 um (24,253.7 um2, 1.600), core 190.08 by 118.80 um, 54.0% at the start of placement, 57.4% at the end | `signoff` goals and the floorplan check |
+| SLVT share | at most 25% of cells | 0.4% | accumulator record |
+| Accumulator loops at SS with OCV | reported | worst +591.3 ps, no SLVT cell on the 50 worst | `make accumulator-paths`, [runs/r14-accumulator-loops.txt](runs/r14-accumulator-loops.txt) |
+| Scan | full scan, 16 chains | 16 chains of 730 or 731 flops, each flushed in simulation | `make scan-shift` |
+| Signal layers | M1 to M7 | M2 to M7 used, M8 and M9 supply only | `signoff` routing |
 
 ## RTL freeze
 
-The RTL is frozen at commit 1bbd8df with `LANES` = 16. With the flow of commit a35d8ac it synthesizes to 73,951 cells with 11,724 flops, and placement holds 74,897 cells (run 8). Synthesis now maps arrays to one register a word and leaves state machines as written, which gives 74,015 cells with 11,686 flops (runs 9 and 13). The outline is frozen too: a core of 190.08 by 118.80 um (1.600:1) inside a die of 196.992 by 123.12 um (1.6:1), which the floorplan lays out from fixed figures, so a netlist change shows as a change of utilization. From here an RTL change needs a reason from a report, a review or a failing test.
+The RTL is frozen at commit 1bbd8df with `LANES` = 16. Synthesis maps arrays to one register a word and leaves state machines as written, which gives 74,011 cells with 11,686 flops (run 14). The outline is frozen too: a core of 190.08 by 118.80 um (1.600:1) inside a die of 196.992 by 123.12 um (1.6:1), which the floorplan lays out from fixed figures, so a netlist change shows as a change of utilization. From here an RTL change needs a reason from a report, a review or a failing test.
 
 ## Status
 
-Closed in run 8: the bench, gate-level simulation of both netlists, coverage, mutants, synthesis size, equivalence of the final and synthesis netlists, structure, crossings, placement, macros, grid, routing, DRC, LVS, power, static IR, clocks, hold in both modes at every corner, slew, capacitance, fanout and port buffers, the SDC and exception checks, and the goals, the die area among them. The project's own clock report, scan shift, reset-gate and four-state checks passed on its final database, and the floorplan check passed on a copy of its global placement (its own run failed only because that checkout's script predates the frozen outline).
+Closed in run 14: every `signoff` check, with `SIGNOFF PASS`, and the project's floorplan, four-state, SRAM clock, scan shift, reset-gate and view checks, the workload figures and the accumulator record. The hand-off views in `views/` are run 14's.
 
 Open:
 
-- Setup misses by 16.4 ps at SS in run 8, at five product bits of first-pass lanes behind the coefficient broadcast to all 16 lanes. The flow now has a post-route ECO stage (`make eco`, between detailed routing and the finish) that extracts the routed wires, repairs slew, setup at SS and hold in both modes on them, legalizes only the changed cells and routes them again. On a copy of run 8's routed database (run 10) it took setup at SS from -16.4 to +5.8 ps and hold at FF from +0.7 to +5.1 ps, with 0 router violations, and sign-off's slack and electrical checks passed every item on the result (+5.83 ps setup at SS). No whole `make signoff` has gone through the stage yet, and routing, DRC, LVS and clock checks have not run on its output.
-- The `rtl` check failed in runs 7 and 8 because synthesis merged array words into wide rows and moved registers into memory read ports. Synthesis now maps arrays to one register a word and keeps state machines as written, and the check passes on the scan database of that flow (run 9). With FSM extraction left on it fails on a recoded state register (run 9c). No whole run has confirmed it on a final database yet.
-- Run 13 takes that synthesis through global route: -14.0 ps at SS and +4.8 ps hold at FF after repair on estimated wires, close to run 8's -18.9 ps and +0.3 ps at the same point. It did not reach sign-off before this landing.
-- `runs/signoff.csv` does not exist yet, so the `record` check cannot pass. `make signoff RECORD=1` writes it.
-- The hand-off views were built from run 8's routed database and read back with `make check-views` against run 8's sign-off. Every compared port is within its bound: setup at SS on 84 ports (the other 63 inputs start no endpoint's worst path in sign-off's list), and at FF hold on 83 inputs and setup on 64 outputs. The LEF and the two timing models are not yet in `views/`, because they must come from the closing run, so `signoff`'s rebuilt check stands in the pending list.
-- The timing models carry no on-chip variation, because `write_timing_model` leaves out the derates of the constraints (a small model written with 50% derates equalled one written without). The chip must apply its own derates to the block. The models also give only the late clock-to-output time (a small test with a short and a long path to one output gave only the long one), so hold at the outputs reads better from a model than from sign-off (by up to 96.9 ps at `residual_data[5]` on run 8's FF model). `scan_enable` has no arc, because the functional constraints hold it at 0.
-- Clock skew at SS was 91.5 ps in run 8, and the port registers sat within 46.5 ps of the mean against a limit of 47.2 ps. Hanging the SRAM gates on the free-running trunk delays its registers by about 22 ps against the unit branches. The tree stage now puts a buffer ahead of a unit gate whose branch is more than 12.5 ps early. On run 13's placement that gives branch means of 307 to 331 ps, a spread of 24 ps against 28 ps without it, which has not yet been timed through routing.
-- Margins are thin: hold at FF was +0.7 ps in run 8.
-- The design is larger than the first estimate of 50,000 cells (about 74,000), well within the limits.
+- The clock report fails on run 14. Bank 3's write clock arrives at 362.7 ps at SS, past the last flop at 330.8 ps, and bank 2's at 131.6 ps at FF, before the first flop at 135.8 ps. The plan balances the SRAM clocks to the registers' mean. The earliest flop, `status_idle`'s, hangs on an inner net of the tree, 22 ps before any other. Sign-off's clock and slack checks pass on the same database. The tree stage now moves registers off inner tree nets and measures and pads the SRAM gates. On run 14's placement that gives SRAM pins from 308.9 to 326.4 ps against a register mean of about 322 ps. That change is run 15, which reached global routing and was stopped at this landing, so no routed or signed-off database has it yet, and a clean `make signoff` of this commit would build views that differ from those in `views/`.
+- Release 1.0 (`signoff run --release`) has not run.
+- Margins are thin: setup +2.2 ps at SS and hold +5.0 ps at FF in run 14.
+- The design is larger than the first estimate of 50,000 cells (about 75,000), well within the limits.
 - Seven mutants survive. Each is argued unobservable at the ports (run 12), but the argument for mutants 16 and 90 rests on simulation, and that for mutant 104 holds only at 16 lanes.
 - The plan's promise that a bank's clock runs only when the bank is accessed is checked by `make sram-clock` on the RTL only, in two-state simulation with `scan_enable` at 0. Every bench run keeps it at every bank and pin.
+- The timing models carry no on-chip variation, because `write_timing_model` leaves out the derates of the constraints. They also give only the late clock-to-output time, so hold at the outputs reads better from a model than from sign-off, and `scan_enable` has no arc. The integration notes say how to allow for this.
 - The transpose memory presents one assembled row instead of a ping-pong pair, and the wavelet keeps one low-band row and a two-beat queue. The stated rates hold; rows of 4 or 8 coefficients take about 5 cycles each.
 - An intra 8x8 luma stream with the secondary transform runs at 0.89 samples a cycle, because the secondary transform computes one result a cycle. No rate is specified for that case.
+
+## Hand-off views
+
+`make views` writes every view of the block from the final database into `build/flow/views`, each corner's timing model in an OpenROAD session of its own. The [integration notes](doc/integration.rst) describe each view, the pins, the power hook-up, the clock, reset, port budgets and scan, and the limits of the models.
+
+| View | File | Kept |
+|---|---|---|
+| Layout | `avs2_inverse_transform.gds` | build only; the SRAM cells are empty |
+| Abstract | `avs2_inverse_transform.lef` | also in `views/` |
+| Timing models at SS and FF | `avs2_inverse_transform_SS.lib`, `avs2_inverse_transform_FF.lib` | also in `views/` |
+| Netlist | `avs2_inverse_transform.v` | build only |
+| Parasitics | `avs2_inverse_transform_SS.spef`, `avs2_inverse_transform_FF.spef` | build only |
+| Constraints of both modes | `avs2_inverse_transform_func.sdc`, `avs2_inverse_transform_shift.sdc` | build only |
+
+The LEF and the timing models in `views/` are generated files, written by `flow/views.tcl` from run 14's final database and copied from the build by `make copy-views`. Sign-off's rebuilt check compares them with the ones that each `make signoff` builds. `make check-views` reads every view back and compares the models' port slack with sign-off's; on run 14 every compared port (84 at SS, 211 at FF) was within its bound.
 
 ## Documents
 
