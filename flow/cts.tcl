@@ -166,6 +166,76 @@ proc branch_means {gates} {
   return $means
 }
 
+# Move registers off inner tree nets
+# The tree builder can leave a register on a net that also drives tree buffers, where it arrives a level early:
+# status_idle came 50 ps before the mean at SS in run 14, past the bound on port registers. Each such register
+# joins the nearest leaf net behind the same gate, or of the free-running tree.
+proc tree_domains {} {
+  global clock_net
+  set leaves {}
+  set inner {}
+  set domains {}
+  set queue [list [list $clock_net free]]
+  while {[llength $queue]} {
+    lassign [lindex $queue 0] net domain
+    set queue [lrange $queue 1 end]
+    dict set domains [$net getName] $domain
+    set drives_tree 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set gate [expr {[string match ICG* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"}]
+      if {!$gate && ![regexp {^(clkbuf|delaybuf)} [$inst getName]]} continue
+      set drives_tree 1
+      foreach out [$inst getITerms] {
+        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+          lappend queue [list [$out getNet] [expr {$gate ? [$inst getName] : $domain}]]
+        }
+      }
+    }
+    if {$drives_tree} {
+      lappend inner $net
+    } else {
+      dict lappend leaves $domain $net
+    }
+  }
+  return [list $leaves $inner $domains]
+}
+
+lassign [tree_domains] leaves inner domains
+set strays {}
+foreach net $inner {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[regexp {^(clkbuf|delaybuf)} [$inst getName]] || [string match ICG* [[$inst getMaster] getName]]} continue
+    lappend strays [list $iterm $net]
+  }
+}
+foreach stray $strays {
+  lassign $stray iterm net
+  set domain [dict get $domains [$net getName]]
+  if {![dict exists $leaves $domain]} {
+    error "no leaf net for [[$iterm getInst] getName] on [$net getName]"
+  }
+  lassign [$iterm getAvgXY] found x y
+  set best ""
+  foreach leaf [dict get $leaves $domain] {
+    lassign [[$leaf getFirstOutput] getAvgXY] found leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  $iterm disconnect
+  $iterm connect $best
+  puts [format "cts: %s moved from %s to the leaf net %s, %.1f um away" \
+    [[$iterm getInst] getName] [$net getName] [$best getName] [expr {$best_distance / double($dbu)}]]
+}
+puts "cts: [llength $strays] registers moved off inner tree nets"
+estimate_parasitics -placement
+
 # Hang each SRAM gate on the free-running tree
 # Each gate first takes the nearest such net, which gives the delay from its clock pin to the SRAM pin.
 # It then moves to the net within reach whose arrival plus that delay comes nearest the registers' mean.
@@ -271,6 +341,59 @@ foreach gate $unit_gates {
     $name $before [dict get $means $name] [dict get $means free]]
 }
 puts [format "cts: register mean arrival %.1f ps" [register_mean]]
+
+# Correct the SRAM gates that the estimate left far off
+# The wire estimate above left SRAM pins up to 58 ps from the mean at SS in run 14, outside the flops' own spread.
+# A gate more than 15 ps off tries the eight free nets that the estimate ranks best and keeps the one measured nearest.
+# A net still takes at most two gates.
+set tolerance 15.0
+estimate_parasitics -placement
+report_worst_slack -max > /dev/null
+foreach gate $sram_gates {
+  set clock_pin [$gate findITerm CLK]
+  set mean [register_mean]
+  set pin_arrival [arrival [sram_pin $gate]]
+  set best_net [$clock_pin getNet]
+  set best_offset [expr {abs($pin_arrival - $mean)}]
+  set first_offset $best_offset
+  if {$best_offset <= $tolerance} continue
+  set through [expr {$pin_arrival - [arrival [$gate getName]/CLK]}]
+  set ranked {}
+  foreach candidate [dict get $choices $gate] {
+    lassign $candidate distance net driver
+    set start [expr {$driver eq "" ? 0.0 : [arrival $driver]}]
+    lappend ranked [list [expr {abs($start + 0.2 * $distance / $dbu + $through - $mean)}] $net]
+  }
+  set tried 0
+  foreach candidate [lsort -real -index 0 $ranked] {
+    if {$tried >= 8} break
+    set net [lindex $candidate 1]
+    if {$net eq $best_net} continue
+    set sharing 0
+    foreach other $sram_gates {
+      if {$other ne $gate && [[$other findITerm CLK] getNet] eq $net} {
+        incr sharing
+      }
+    }
+    if {$sharing >= 2} continue
+    $clock_pin disconnect
+    $clock_pin connect $net
+    estimate_parasitics -placement
+    report_worst_slack -max > /dev/null
+    set offset [expr {abs([arrival [sram_pin $gate]] - [register_mean])}]
+    incr tried
+    if {$offset < $best_offset} {
+      set best_offset $offset
+      set best_net $net
+    }
+  }
+  $clock_pin disconnect
+  $clock_pin connect $best_net
+  estimate_parasitics -placement
+  report_worst_slack -max > /dev/null
+  puts [format "cts: %s was %.1f ps off the mean, %.1f ps on %s after %d trials" \
+    [$gate getName] $first_offset $best_offset [$best_net getName] $tried]
+}
 
 estimate_parasitics -placement
 report_worst_slack -max > /dev/null
