@@ -169,7 +169,8 @@ proc branch_means {gates} {
 # Move registers off inner tree nets
 # The tree builder can leave a register on a net that also drives tree buffers, where it arrives a level early:
 # status_idle came 50 ps before the mean at SS in run 14, past the bound on port registers. Each such register
-# joins the nearest leaf net behind the same gate, or of the free-running tree.
+# joins the nearest leaf net behind the same gate, or of the free-running tree. The builder's own balancing
+# loads (clkload) stay where it put them.
 proc tree_domains {} {
   global clock_net
   set leaves {}
@@ -208,7 +209,7 @@ foreach net $inner {
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
     set inst [$iterm getInst]
-    if {[regexp {^(clkbuf|delaybuf)} [$inst getName]] || [string match ICG* [[$inst getMaster] getName]]} continue
+    if {![[$inst getMaster] isSequential] || [string match ICG* [[$inst getMaster] getName]]} continue
     lappend strays [list $iterm $net]
   }
 }
