@@ -345,25 +345,36 @@ puts [format "cts: register mean arrival %.1f ps" [register_mean]]
 
 # Correct the SRAM gates that the estimate left far off
 # The wire estimate above left SRAM pins up to 58 ps from the mean at SS in run 14, outside the flops' own spread.
-# A gate more than 15 ps off tries the eight free nets that the estimate ranks best and keeps the one measured nearest.
-# A net still takes at most two gates.
-set tolerance 15.0
+# A gate more than 12.5 ps off tries the eight free nets that the estimate ranks best and measures each. A pin
+# that arrives early can be delayed by up to three BUFx2 ahead of its gate, about 25 ps each, so each net is
+# judged by what is left after that padding. A net still takes at most two gates.
+set tolerance 12.5
+set pad_step 25.0
+proc padded_offset {offset} {
+  global pad_step
+  if {$offset >= 0} {
+    return $offset
+  }
+  set pads [expr {min(3, round(-$offset / $pad_step))}]
+  return [expr {abs($offset + $pads * $pad_step)}]
+}
 estimate_parasitics -placement
 report_worst_slack -max > /dev/null
+set padding 0
 foreach gate $sram_gates {
   set clock_pin [$gate findITerm CLK]
   set mean [register_mean]
   set pin_arrival [arrival [sram_pin $gate]]
+  set first_offset [expr {$pin_arrival - $mean}]
+  if {abs($first_offset) <= $tolerance} continue
   set best_net [$clock_pin getNet]
-  set best_offset [expr {abs($pin_arrival - $mean)}]
-  set first_offset $best_offset
-  if {$best_offset <= $tolerance} continue
+  set best_cost [padded_offset $first_offset]
   set through [expr {$pin_arrival - [arrival [$gate getName]/CLK]}]
   set ranked {}
   foreach candidate [dict get $choices $gate] {
     lassign $candidate distance net driver
     set start [expr {$driver eq "" ? 0.0 : [arrival $driver]}]
-    lappend ranked [list [expr {abs($start + 0.2 * $distance / $dbu + $through - $mean)}] $net]
+    lappend ranked [list [padded_offset [expr {$start + 0.2 * $distance / $dbu + $through - $mean}]] $net]
   }
   set tried 0
   foreach candidate [lsort -real -index 0 $ranked] {
@@ -381,10 +392,10 @@ foreach gate $sram_gates {
     $clock_pin connect $net
     estimate_parasitics -placement
     report_worst_slack -max > /dev/null
-    set offset [expr {abs([arrival [sram_pin $gate]] - [register_mean])}]
+    set cost [padded_offset [expr {[arrival [sram_pin $gate]] - [register_mean]}]]
     incr tried
-    if {$offset < $best_offset} {
-      set best_offset $offset
+    if {$cost < $best_cost} {
+      set best_cost $cost
       set best_net $net
     }
   }
@@ -392,9 +403,23 @@ foreach gate $sram_gates {
   $clock_pin connect $best_net
   estimate_parasitics -placement
   report_worst_slack -max > /dev/null
-  puts [format "cts: %s was %.1f ps off the mean, %.1f ps on %s after %d trials" \
-    [$gate getName] $first_offset $best_offset [$best_net getName] $tried]
+
+  # Pad an early pin
+  set name [$gate getName]
+  for {set step 0} {$step < 3} {incr step} {
+    if {[arrival [sram_pin $gate]] - [register_mean] >= -$tolerance} break
+    lassign [$clock_pin getAvgXY] found x y
+    insert_buffer -buffer_cell $balance_buffer -load_pins [get_pins $name/CLK] \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name clkbuf_sram_pad_$padding -net_name clknet_sram_pad_$padding
+    incr padding
+    estimate_parasitics -placement
+    report_worst_slack -max > /dev/null
+  }
+  puts [format "cts: %s was %+.1f ps off the mean, now %+.1f ps behind [[[$gate findITerm CLK] getNet] getName] after %d trials" \
+    $name $first_offset [expr {[arrival [sram_pin $gate]] - [register_mean]}] $tried]
 }
+puts "cts: $padding buffers ahead of SRAM gates"
 
 estimate_parasitics -placement
 report_worst_slack -max > /dev/null
