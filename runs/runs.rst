@@ -203,13 +203,13 @@ Every run at full size, with the stage it reached and its main figures. Setup ti
      - 0.4%
    * - 15
      - 1bbd8df (RTL freeze), flow of e23943e
-     - clock tree and repair on run 14's placement, then global route (stopped at this record)
-     - 77,706 after repair
+     - clock tree, repair and global route on run 14's placement, stopped in detailed routing
+     - 78,184 after global route
      - 11,686
      - 190.1 x 118.8
      - 54.0% at the start of placement
-     - +0.3 (after the tree)
-     - 0
+     - -31.1 (estimated)
+     - -0.19
      - -
      - -
      - -

@@ -46,7 +46,7 @@ Closed in run 14: every `signoff` check, with `SIGNOFF PASS`, and the project's 
 
 Open:
 
-- The clock report fails on run 14. Bank 3's write clock arrives at 362.7 ps at SS, past the last flop at 330.8 ps, and bank 2's at 131.6 ps at FF, before the first flop at 135.8 ps. The plan balances the SRAM clocks to the registers' mean. The earliest flop, `status_idle`'s, hangs on an inner net of the tree, 22 ps before any other. Sign-off's clock and slack checks pass on the same database. The tree stage now moves registers off inner tree nets and measures and pads the SRAM gates. On run 14's placement that gives SRAM pins from 308.9 to 326.4 ps against a register mean of about 322 ps. That change is run 15, which reached global routing and was stopped at this landing, so no routed or signed-off database has it yet, and a clean `make signoff` of this commit would build views that differ from those in `views/`.
+- The clock report fails on run 14. Bank 3's write clock arrives at 362.7 ps at SS, past the last flop at 330.8 ps, and bank 2's at 131.6 ps at FF, before the first flop at 135.8 ps. The plan balances the SRAM clocks to the registers' mean. The earliest flop, `status_idle`'s, hangs on an inner net of the tree, 22 ps before any other. Sign-off's clock and slack checks pass on the same database. The tree stage now moves registers off inner tree nets and measures and pads the SRAM gates. On run 14's placement that gives SRAM pins from 308.9 to 326.4 ps against a register mean of about 322 ps. That change is run 15, which passed global routing at -31.1 ps at SS on estimated wires (run 14: -15.9 ps, which the ECO stage closed from -45.8 ps after detailed routing) and was stopped in detailed routing at this landing. No routed or signed-off database has the change yet, and a clean `make signoff` of this commit would build views that differ from those in `views/`.
 - Release 1.0 (`signoff run --release`) has not run.
 - Margins are thin: setup +2.2 ps at SS and hold +5.0 ps at FF in run 14.
 - The design is larger than the first estimate of 50,000 cells (about 75,000), well within the limits.
