@@ -8,7 +8,7 @@ The picture shows the final database of run 14 from west (coefficient port) to e
 
 ## Targets and results
 
-`signoff` gave `SIGNOFF PASS` in run 14, with 29 checks passed and five not applicable. The flow ran as `make gds views` in a clean checkout of commit 1bdffce from an empty build folder. Its LEF and timing models were then committed to `views/` (b2b3f90), and `make signoff RECORD=1` judged the same build in that checkout, with the power sources that its power-source step wrote (commit ab3ed06). The recorded figures are commit 8d60b11. The project's own checks passed except the clock report, which finds two SRAM write clocks outside the flops' spread, so the block is not yet closed (see Status). Every figure below comes from run 14.
+`signoff` gave `SIGNOFF PASS` in run 14, with 29 checks passed and five not applicable. The flow ran as `make gds views` in a clean checkout of commit 1bdffce from an empty build folder. Its LEF and timing models were then committed to `views/` (b2b3f90), and `make signoff RECORD=1` judged the same build in that checkout, with the power sources that its power-source step wrote (commit ab3ed06). The recorded figures are commit 8d60b11. The project's own checks passed except the clock report, which finds two SRAM write clocks outside the flops' spread, so the block is not yet closed (see Status). Run 14's database is the signed-off one. The tree stage has changed since, and the flow of the current commit has not been signed off. Every figure below comes from run 14.
 
 | Item | Target | Measured | Source |
 |---|---|---|---|
