@@ -3,6 +3,7 @@
 source flow/setup.tcl
 source flow/timing.tcl
 source flow/extracted.tcl
+source flow/chains.tcl
 set ::clock_tree_built 1
 set out $build_dir/eco
 open_routed $build_dir/route/routed.odb
@@ -46,6 +47,23 @@ puts "eco: recorded [dict size $cells] cells and [dict size $pins] nets"
 global_route -start_incremental
 est::set_parasitics_src placement
 unset_dont_use [get_lib_cells *_SL]
+
+# Fold buffer chains on paths near the setup limit
+# Folding a chain takes buffers out of the far loads' paths, so a path that ran through one chain may then run through
+# another, which the next round folds. The margin is wider than the repair's, because run 15's sizing, judged on
+# estimated wires for the nets it changed, came out 42 ps worse once those nets were routed and extracted.
+set fold_margin 20
+for {set round 1} {$round <= 3} {incr round} {
+  set chains [buffer_chains $fold_margin]
+  if {[llength $chains] == 0} {
+    break
+  }
+  foreach chain $chains {
+    set nets [fold_chain $chain]
+    puts "eco: round $round folded a chain of [llength $chain] buffers, [lindex $chain 0] to [lindex $chain end], changing [llength $nets] nets"
+  }
+}
+report_extracted "after folding buffer chains"
 
 # Repair slew, capacitance and fanout
 # The routes of repaired nets will differ a little from their global routes, so 5% is kept in hand.
