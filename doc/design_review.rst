@@ -61,7 +61,7 @@ The plan was reviewed before design work by readers who had only the requirement
      - ``residual_ready`` has 330 ps inside, which leaves 177 to 224 ps for logic once uncertainty, setup, the driver, the port-register offset and OCV are counted.
      - medium
      - It loads only the read pointer and valid bits of a two-entry output register pair.
-     - ``make port-paths`` on the final database and SPEF of run 14, the closing run, at SS with a propagated clock: worst setup slack +48.0 ps on the paths from ``residual_ready`` (4 endpoints, the worst into the ``residual_valid`` register), +313.6 ps into ``coeff_ready`` and +92.4 ps into ``residual_valid``. Sign-off passed every slack item on the same database
+     - ``make port-paths`` on the final database and SPEF of run 15 at SS with a propagated clock: worst setup slack +45.8 ps on the paths from ``residual_ready`` (4 endpoints, the worst into the ``residual_valid`` register), +313.4 ps into ``coeff_ready`` and +97.3 ps into ``residual_valid`` (run 14: +48.0, +313.6 and +92.4 ps). Sign-off passed every slack item on the same database
    * - DR11
      - An outline sized from synthesis before scan: the swap to SDFH adds about 11% of area, so placement starts at 58 to 60%.
      - medium

@@ -69,7 +69,7 @@ The chip must provide its M8 and M9 mesh over the block and join it to these str
 Clock
 -----
 
-``core_clk`` enters on the north edge and drives one tree built by the flow: a trunk on M4 to M7 with double spacing, a branch behind each unit's clock gate, and the SRAM clock gates hung on the free-running trunk. Balance the chip's tree against the insertion delays below, measured from the ``core_clk`` pin with extracted wires and the 5% derates, by ``make clock-report`` on the final database of run 14:
+``core_clk`` enters on the north edge and drives one tree built by the flow: a trunk on M4 to M7 with double spacing, a branch behind each unit's clock gate, and the SRAM clock gates hung on the free-running trunk, each on the tree net that brings its SRAM pin nearest the register mean, with up to three buffers ahead of a gate that would be early. Balance the chip's tree against the insertion delays below, measured from the ``core_clk`` pin with extracted wires and the 5% derates, by ``make clock-report`` on the final database of run 15:
 
 .. list-table::
    :header-rows: 1
@@ -80,18 +80,18 @@ Clock
      - Early at FF, min / mean / max (ps)
    * - every flop
      - 11,686
-     - 254.7 / 304.4 / 330.8
-     - 135.8 / 157.1 / 180.3
+     - 273.9 / 303.3 / 323.4
+     - 142.1 / 156.5 / 170.1
    * - flops at the ports
      - 193
-     - 254.7 / 304.7 / 325.7
-     - 135.8 / 157.2 / 167.5
+     - 277.7 / 304.9 / 323.2
+     - 144.7 / 157.7 / 166.5
    * - SRAM clock pins
      - 8
-     - 262.5 / 298.1 / 362.7
-     - 131.6 / 152.7 / 190.6
+     - 293.6 / 303.0 / 312.1
+     - 150.2 / 153.8 / 157.3
 
-The flops' skew is 76.1 ps at SS and 44.6 ps at FF. The earliest flop, ``status_idle``'s, hangs on an inner net of the tree, and two SRAM write clocks lie outside the flops' spread (bank 3's 58.4 ps late at SS, bank 2's 25.6 ps early at FF), which the clock report flags. Sign-off's own clock check, which holds the flops at the ports within 5% of the period of the mean, passed on the same database.
+The flops' skew is 49.5 ps at SS and 28.1 ps at FF, and every SRAM clock pin lies within 9.6 ps of the flop mean at SS and 6.3 ps at FF, inside the flops' spread, which the clock report checks. Sign-off's own clock check, which holds the flops at the ports within 5% of the period of the mean, passed on the same database.
 
 Sign-off counts the port budgets from the register clock pin nearest the mean arrival, so the chip's tree should deliver ``core_clk`` to the pin with the same latency as to the neighbours' registers, and the block's mean arrival is the figure to balance.
 
@@ -145,14 +145,14 @@ Each budget is the delay outside the block, from the neighbour's register clock 
      - 473
      - clock-to-output of the last flop of the chain
 
-Every input is assumed to be driven by a ``BUFx4_ASAP7_75t_R`` and every output to see 5 fF. The clock carries 30 ps of setup uncertainty and 8 ps of hold uncertainty. On the final database of run 14 (``make port-paths``), the worst setup slack at SS is +48.0 ps from ``residual_ready``, +313.6 ps into ``coeff_ready`` and +92.4 ps into ``residual_valid``.
+Every input is assumed to be driven by a ``BUFx4_ASAP7_75t_R`` and every output to see 5 fF. The clock carries 30 ps of setup uncertainty and 8 ps of hold uncertainty. On the final database of run 15 (``make port-paths``), the worst setup slack at SS is +45.8 ps from ``residual_ready``, +313.4 ps into ``coeff_ready`` and +97.3 ps into ``residual_valid``.
 
 Scan
 ----
 
-The block has 16 scan chains of 730 or 731 flops (11,686 in all), each climbing the west half of its vertical strip of the core and returning down the east half, between ``scan_in[k]`` and ``scan_out[k]`` on the south edge. The scan flop ``SDFHx1`` has only an inverted output, and every link goes from ``QN`` to the next ``SI``, so each flop inverts what it shifts on: a chain of an odd length delivers its ``scan_in`` pattern inverted at ``scan_out``. ``make scan-shift`` prints each chain's length and inversion as simulated on the final netlist (run 14: the six chains of 731 flops, 2, 5, 7, 10, 13 and 15, invert, and the ten of 730 do not).
+The block has 16 scan chains of 730 or 731 flops (11,686 in all), each climbing the west half of its vertical strip of the core and returning down the east half, between ``scan_in[k]`` and ``scan_out[k]`` on the south edge. The scan flop ``SDFHx1`` has only an inverted output, and every link goes from ``QN`` to the next ``SI``, so each flop inverts what it shifts on: a chain of an odd length delivers its ``scan_in`` pattern inverted at ``scan_out``. ``make scan-shift`` prints each chain's length and inversion as simulated on the final netlist (run 15: the six chains of 731 flops, 2, 5, 7, 10, 13 and 15, invert, and the ten of 730 do not).
 
-``scan_enable`` must stay at 0 in operation and at 1 during a shift. Sign-off holds it at those values by case analysis in the two modes, so no mode times a path from it. It drives every scan flop's ``SE`` pin and every clock gate's test enable, which also opens every gate, so every register shifts. Through its buffer tree it reaches the last of these pins 1,357 ps after the port, at SS on the final database of run 14 (``make port-paths``). No capture at speed is constrained: change ``scan_enable`` only between shift cycles, at least that long before the next ``core_clk`` edge.
+``scan_enable`` must stay at 0 in operation and at 1 during a shift. Sign-off holds it at those values by case analysis in the two modes, so no mode times a path from it. It drives every scan flop's ``SE`` pin and every clock gate's test enable, which also opens every gate, so every register shifts. Through its buffer tree it reaches the last of these pins 1,353 ps after the port, at SS on the final database of run 15 (``make port-paths``). No capture at speed is constrained: change ``scan_enable`` only between shift cycles, at least that long before the next ``core_clk`` edge.
 
 Figures that are estimates
 --------------------------

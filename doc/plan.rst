@@ -148,11 +148,13 @@ The tree is built after detailed placement from ``core_clk`` with ``BUFx12`` buf
 
 The tree builder gives macro clock pins a tree of their own, which would clock the SRAMs well before the registers. The eight SRAM gates are therefore taken off the clock before the tree is built. Each drives a ``BUFx4`` placed at its SRAM pin, because an ``ICGx1`` alone gives the 25 fF pin a transition above its 227 ps limit. After the tree, each gate is joined to the free-running tree net, within 80 um, whose arrival plus the delay through the gate comes nearest the registers' mean arrival.
 
-The SRAM gates load the free-running trunk, which delays its registers by about 22 ps against those behind the four unit gates (run 8: 325.7 ps against 298 to 307 ps at SS). The worst hold paths at FF then ran from gated branches into free-running registers. Once the SRAM gates hang, a ``BUFx2`` goes ahead of each unit gate whose branch arrives more than 12.5 ps early, which is half the buffer's delay of about 25 ps. The SRAM gates are not moved again, because each move shifts the free-running registers by as much. On run 13's placement this leaves the unit branches between 307 and 331 ps against 319 ps free-running. In run 14 the estimate that chooses each SRAM gate's net left bank 3's write clock 58 ps after the mean and two others about 40 ps before it, outside the flops' spread. So each gate that lands more than 12.5 ps from the mean now tries the eight nets that the estimate ranks best, measured one by one, and an early pin gets up to three ``BUFx2`` ahead of its gate. On run 14's placement that puts the eight SRAM pins between 309 and 326 ps against a mean of about 322 ps.
+The SRAM gates load the free-running trunk, which delays its registers by about 22 ps against those behind the four unit gates (run 8: 325.7 ps against 298 to 307 ps at SS). The worst hold paths at FF then ran from gated branches into free-running registers. Once the SRAM gates hang, a ``BUFx2`` goes ahead of each unit gate whose branch arrives more than 12.5 ps early, which is half the buffer's delay of about 25 ps. The SRAM gates are not moved again, because each move shifts the free-running registers by as much. On run 13's placement this leaves the unit branches between 307 and 331 ps against 319 ps free-running. In run 14 the estimate that chooses each SRAM gate's net left bank 3's write clock 58 ps after the mean and two others about 40 ps before it, outside the flops' spread. So each gate that lands more than 12.5 ps from the mean now tries the eight nets that the estimate ranks best, measured one by one, and an early pin gets up to three ``BUFx2`` ahead of its gate. On run 14's placement that puts the eight SRAM pins between 309 and 326 ps against a mean of about 322 ps. On run 15's final database, with extracted wires, they lie within 9.6 ps of the flop mean at SS and 6.3 ps at FF.
 
 The tree builder can also leave a register on a net that drives tree buffers. ``status_idle``'s flop hung on such a net in run 14 and arrived 50 ps before the mean. Before the SRAM gates are hung, every register on an inner tree net moves to the nearest leaf net behind the same gate. The builder's own balancing loads stay where they are.
 
-After the tree the constraints are read again, so that the port budgets count from the mean arrival. Setup is then repaired at the slow corner with ``scan_enable`` held at 0, and hold at both corners with ``scan_enable`` free, so that the shift paths into the scan inputs get hold buffers too. Hold repair keeps a margin of 10 ps for the step from estimated to extracted wires. SLVT cells are allowed only in these repairs.
+After the tree the constraints are read again, so that the port budgets count from the mean arrival. Setup is then repaired at the slow corner with ``scan_enable`` held at 0, and hold at both corners with ``scan_enable`` free, so that the shift paths into the scan inputs get hold buffers too. Hold repair keeps a margin of 10 ps for the step from estimated to extracted wires. SLVT cells are allowed only in these repairs and in the post-route stage.
+
+After detailed routing, the post-route stage extracts the wires and repairs on them. The slew repair of the placement stage lays a long net with many loads as a chain of buffers, each driving a cluster of loads and the next buffer, and in run 15 such a chain of nine buffers held the select of the secondary transform's output word 48 ps past the limit, where no sizing could help. The stage therefore first folds every chain of four or more buffers on a path within 20 ps of the limit at SS: the buffers keep their places and loads, and each group of about the square root of the chain's length is fed from the head of the group before. Sizing, pin swaps and Vt swaps then repair setup, and hold buffers go in last.
 
 Floorplan
 ---------

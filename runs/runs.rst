@@ -202,17 +202,17 @@ Every run at full size, with the stage it reached and its main figures. Setup ti
      - 0 router, 0 DRC, LVS clean
      - 0.4%
    * - 15
-     - 1bbd8df (RTL freeze), flow of e23943e
-     - clock tree, repair and global route on run 14's placement, stopped in detailed routing
-     - 78,184 after global route
+     - 1bbd8df (RTL freeze), run 14's placement, flow of b5af531
+     - whole sign-off run, ``SIGNOFF PASS``
+     - 74,851 placed
      - 11,686
      - 190.1 x 118.8
-     - 54.0% at the start of placement
-     - -31.1 (estimated)
-     - -0.19
-     - -
-     - -
-     - -
-     - 0.2%
+     - 54.0% (57.3% after repair)
+     - +4.4 (extracted)
+     - 0
+     - +5.0 at FF
+     - 0
+     - 0 router, 0 DRC, LVS clean
+     - 0.4%
 
-Runs 1 to 4, run 11 and the CI rehearsal give timing on estimated parasitics with ideal clocks. Runs 5 to 8 and 13 to 15 give it after the clock tree, and the figure marked extracted is the sign-off's. The records: `r01-first-synthesis.rst`, `r02-first-placement.rst`, `r03-reworked-rtl.rst`, `r04-rtl-paths.rst`, `r05-first-route.rst`, `r06-reworked-rtl-to-route.rst`, `r07-first-signoff.rst`, `r08-outline-and-buffers.rst`, `r09-rtl-check.rst`, `r10-eco.rst`, `r11-4x4-placement.rst`, `r12-mutants.rst`, `r13-word-registers-to-route.rst`.
+Runs 1 to 4, run 11 and the CI rehearsal give timing on estimated parasitics with ideal clocks. Runs 5 to 8 and 13 to 15 give it after the clock tree, and the figure marked extracted is the sign-off's. Release 1.0 is no run of the flow: it is a ``--release`` sign-off run on run 14's build (``release-1.0.rst``). The records: `r01-first-synthesis.rst`, `r02-first-placement.rst`, `r03-reworked-rtl.rst`, `r04-rtl-paths.rst`, `r05-first-route.rst`, `r06-reworked-rtl-to-route.rst`, `r07-first-signoff.rst`, `r08-outline-and-buffers.rst`, `r09-rtl-check.rst`, `r10-eco.rst`, `r11-4x4-placement.rst`, `r12-mutants.rst`, `r13-word-registers-to-route.rst`, `r14-closing-run.rst`, `r15-tree-and-chains.rst`, `release-1.0.rst`.

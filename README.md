@@ -4,11 +4,11 @@
 
 ![Placed block](doc/placed.png)
 
-The picture shows the final database of run 14 from west (coefficient port) to east (residual port), with fill cells grey. The four SRAMs are black, and each unit's registers have a colour: intake teal, line buffer green, first pass red, secondary transform light pink, 4x4 path brown, transpose pale teal, second pass purple, wavelet dark pink and output yellow. Flat synthesis keeps the unit only in register names, so logic cells are grey too. The 4x4 path sits along the north edge between the intake and the output merge, where the plan places it since run 11. `make picture` drew it with `flow/picture.tcl` and `flow/picture.py`.
+The picture shows the final database of run 15 from west (coefficient port) to east (residual port), with fill cells grey. The four SRAMs are black, and each unit's registers have a colour: intake teal, line buffer green, first pass red, secondary transform light pink, 4x4 path brown, transpose pale teal, second pass purple, wavelet dark pink and output yellow. Flat synthesis keeps the unit only in register names, so logic cells are grey too. The 4x4 path sits along the north edge between the intake and the output merge, where the plan places it since run 11. `make picture` drew it with `flow/picture.tcl` and `flow/picture.py`.
 
 ## Targets and results
 
-`signoff` gave `SIGNOFF PASS` in run 14, with 29 checks passed and five not applicable. The flow ran as `make gds views` in a clean checkout of commit 1bdffce from an empty build folder. Its LEF and timing models were then committed to `views/` (b2b3f90), and `make signoff RECORD=1` judged the same build in that checkout, with the power sources that its power-source step wrote (commit ab3ed06). The recorded figures are commit 8d60b11. The project's own checks passed except the clock report, which finds two SRAM write clocks outside the flops' spread, so the block is not yet closed (see Status). Run 14's database is the signed-off one. The tree stage has changed since, and the flow of the current commit has not been signed off. Every figure below comes from run 14.
+`signoff` gave `SIGNOFF PASS` in run 15, with 29 checks passed and five not applicable. Run 15 took run 14's placement (its synthesis to placement stages, unchanged by content) through the tree stage that balances the SRAM clock gates to the register mean and the post-route stage that folds buffer chains, as `make gds views` in its own build folder at commit b5af531. Its LEF and timing models were committed to `views/` (769fed8), and `make signoff RECORD=1` judged the same build; the recorded figures are commit 4fbd801. The project's own checks all pass: the clock report, the floorplan, four-state, SRAM clock, scan shift, reset-gate and view checks, the workload figures and the accumulator record. Every figure below comes from run 15, whose database is the one signed off on this line. Release 1.0 is run 14's database (see Release 1.0).
 
 | Item | Target | Measured | Source |
 |---|---|---|---|
@@ -18,37 +18,43 @@ The picture shows the final database of run 14 from west (coefficient port) to e
 | Intra 4x4 latency with secondary transform | at most 18 cycles | 14 on the RTL and on both netlists | workload run, `make workload-figures` |
 | Coverage | 90% of lines and branches | 99.88% lines, 99.49% branches | `signoff` coverage |
 | Mutants | 85% of 30, 70% of 20 in control | 26 of 30, 17 of 20; the seven survivors are argued unobservable at the ports (run 12) | `signoff` mutants |
-| `core_clk` setup at SS with OCV, extracted | 943 ps, slack at least 0 | +2.2 ps in the functional mode, +5,497 ps in shift | `signoff` slack |
-| Hold at FF and SS, both modes | slack at least 0 | +5.0 ps at FF, +13.3 ps at SS | `signoff` slack |
+| `core_clk` setup at SS with OCV, extracted | 943 ps, slack at least 0 | +4.4 ps in the functional mode, +5,498 ps in shift | `signoff` slack |
+| Hold at FF and SS, both modes | slack at least 0 | +5.0 ps at FF, +14.4 ps at SS | `signoff` slack |
 | Slew, capacitance, port buffers | Liberty's and the SDC's limits, a buffer at each port | no miss | `signoff` electrical |
 | Final netlist against the RTL | proved or simulated equal | equal: 11,845 of 11,866 registers proved, the other 21 points equal in 64 random runs of 20,000 cycles | `signoff` rtl |
 | Final against synthesis netlist | proved equal | equal | `signoff` equiv |
-| Clock | built tree, slew at most 60 ps, port registers within 5% of the period (47.2 ps) of the mean | 281.6 ps mean arrival at SS, 44.1 ps slew, port registers within 43.6 ps, 69.3 ps skew | `signoff` clocks |
-| SRAM clock pins | within the flops' spread at SS and FF (the plan) | bank 3's write clock 31.9 ps after the last flop at SS and 10.3 ps after it at FF, bank 2's 4.2 ps before the first at FF | `make clock-report` |
+| Clock | built tree, slew at most 60 ps, port registers within 5% of the period (47.2 ps) of the mean | 280.6 ps mean arrival at SS, 47.8 ps slew, port registers within 24.9 ps, 42.7 ps skew | `signoff` clocks |
+| SRAM clock pins | within the flops' spread at SS and FF (the plan) | all 8 within 9.6 ps of the flop mean at SS (flops 273.9 to 323.4 ps) and 6.3 ps at FF (142.1 to 170.1 ps); run 14 had bank 3's write clock 31.9 ps after the last flop at SS | `make clock-report` |
 | Routing, DRC, LVS | clean | 0 router violations, 0 DRC violations, LVS clean; the SRAM is an empty cell in the GDS, known by its abstract only | `signoff` routing, drc, lvs |
 | Static IR per rail | at most 3% | 1.70% (10.7 mV), bumps as sources, an estimate because the SRAM currents come from its typical-only model | `signoff` ir |
-| Power at SS, workload | reported | 36.0 mW, of which SRAMs 11.6 mW (estimate from the SRAM's typical-only model) and clock 5.7 mW | `signoff` power |
+| Power at SS, workload | reported | 35.9 mW, of which SRAMs 11.6 mW (estimate from the SRAM's typical-only model) and clock 5.7 mW | `signoff` power |
 | Synthesized cells | 100,000 ceiling | 74,011 (first estimate 50,000) | `signoff` size |
-| Placed cells | 100,000 ceiling | 75,217 | `signoff` placement |
-| Outline | die at most 24,254 um2, 1.6:1, 54% starting utilization | die 196.992 by 123.12 um (24,253.7 um2, 1.600), core 190.08 by 118.80 um, 54.0% at the start of placement, 57.4% at the end | `signoff` goals and the floorplan check |
+| Placed cells | 100,000 ceiling | 74,851 | `signoff` placement |
+| Outline | die at most 24,254 um2, 1.6:1, 54% starting utilization | die 196.992 by 123.12 um (24,253.7 um2, 1.600), core 190.08 by 118.80 um, 54.0% at the start of placement, 57.3% at the end | `signoff` goals and the floorplan check |
 | SLVT share | at most 25% of cells | 0.4% | accumulator record |
-| Accumulator loops at SS with OCV | reported | worst +591.3 ps, no SLVT cell on the 50 worst | `make accumulator-paths`, [runs/r14-accumulator-loops.txt](runs/r14-accumulator-loops.txt) |
+| Accumulator loops at SS with OCV | reported | worst +591.6 ps, no SLVT cell on the 50 worst | `make accumulator-paths`, [runs/r15-accumulator-loops.txt](runs/r15-accumulator-loops.txt) |
 | Scan | full scan, 16 chains | 16 chains of 730 or 731 flops, each flushed in simulation | `make scan-shift` |
 | Signal layers | M1 to M7 | M2 to M7 used, M8 and M9 supply only | `signoff` routing |
 
 ## RTL freeze
 
-The RTL is frozen at commit 1bbd8df with `LANES` = 16. Synthesis maps arrays to one register a word and leaves state machines as written, which gives 74,011 cells with 11,686 flops (run 14). The outline is frozen too: a core of 190.08 by 118.80 um (1.600:1) inside a die of 196.992 by 123.12 um (1.6:1), which the floorplan lays out from fixed figures, so a netlist change shows as a change of utilization. From here an RTL change needs a reason from a report, a review or a failing test.
+The RTL is frozen at commit 1bbd8df with `LANES` = 16. Synthesis maps arrays to one register a word and leaves state machines as written, which gives 74,011 cells with 11,686 flops (runs 14 and 15). The outline is frozen too: a core of 190.08 by 118.80 um (1.600:1) inside a die of 196.992 by 123.12 um (1.6:1), which the floorplan lays out from fixed figures, so a netlist change shows as a change of utilization. From here an RTL change needs a reason from a report, a review or a failing test.
+
+## Release 1.0
+
+Release 1.0 is commit 997532a, tagged `v1.0`. It carries run 14's database and views, built by the flow of commit 1bdffce, whose stage inputs that commit keeps unchanged. `signoff run signoff/avs2_inverse_transform.toml --release` on it gave `SIGNOFF PASS` (30 checks passed, the record check among them, and four not applicable; [runs/release-1.0.rst](runs/release-1.0.rst)). In release 1.0 the block is not closed: the project's clock report fails there, with bank 3's SRAM write clock 31.9 ps after the last flop at SS and 10.3 ps after it at FF and bank 2's 4.2 ps before the first flop at FF, and it stands in that commit's pending list. Run 15 on this line closes it with the changed tree stage; it has not been released.
 
 ## Status
 
-Closed in run 14: every `signoff` check, with `SIGNOFF PASS`, and the project's floorplan, four-state, SRAM clock, scan shift, reset-gate and view checks, the workload figures and the accumulator record. The hand-off views in `views/` are run 14's.
+Closed in run 15 on this line: every `signoff` check, with `SIGNOFF PASS`, and every project check: the clock report, the floorplan, four-state, SRAM clock, scan shift, reset-gate and view checks, the workload figures and the accumulator record. The hand-off views in `views/` are run 15's.
 
 Open:
 
-- The clock report fails on run 14. Bank 3's write clock arrives at 362.7 ps at SS, past the last flop at 330.8 ps, and bank 2's at 131.6 ps at FF, before the first flop at 135.8 ps. The plan balances the SRAM clocks to the registers' mean. The earliest flop, `status_idle`'s, hangs on an inner net of the tree, 22 ps before any other. Sign-off's clock and slack checks pass on the same database. The tree stage now moves registers off inner tree nets and measures and pads the SRAM gates. On run 14's placement that gives SRAM pins from 308.9 to 326.4 ps against a register mean of about 322 ps. That change is run 15, which passed global routing at -31.1 ps at SS on estimated wires (run 14: -15.9 ps, which the ECO stage closed from -45.8 ps after detailed routing) and was stopped in detailed routing at this landing. No routed or signed-off database has the change yet, and a clean `make signoff` of this commit would build views that differ from those in `views/`.
-- Release 1.0 (`signoff run --release`) has not run.
-- Margins are thin: setup +2.2 ps at SS and hold +5.0 ps at FF in run 14.
+- Run 15 is not yet a release: release 1.0 is run 14's database (above).
+- Run 15 took its synthesis to placement stages from run 14's build folder, since their inputs are unchanged by content, and its tree stage and global route ran in the session before its detailed routing. No single run of the current flow has yet gone from an empty build folder to sign-off.
+- Margins are thin: setup +4.4 ps at SS and hold +5.0 ps at FF in run 15. The post-route stage judges its sizing on estimated wires for the nets it changes; in run 15 that estimate was 2.8 ps better than the extraction after routing, and on a pass without the chain folding 42 ps better.
+- The slew repair of the placement stage lays long nets with many loads as chains of buffers, which the post-route stage folds only on paths within 20 ps of the limit. A buffer tree at placement would serve those loads better; it changes every stage from placement on, and no run has tried it.
+- The chain search in `flow/chains.tcl` does not guard against a path that ends at an output port: a probe on run 15's final database showed that OpenSTA gives the port's buffer as the port's cell, so that buffer would appear twice in a run. By reading the code, the fold would then stop the stage with its 'not driven by' error rather than change the netlist; no run has shown it. No chain in run 15 ended at a port. Not yet mended, since any change to the stage's inputs reruns it.
 - The design is larger than the first estimate of 50,000 cells (about 75,000), well within the limits.
 - Seven mutants survive. Each is argued unobservable at the ports (run 12), but the argument for mutants 16 and 90 rests on simulation, and that for mutant 104 holds only at 16 lanes.
 - The plan's promise that a bank's clock runs only when the bank is accessed is checked by `make sram-clock` on the RTL only, in two-state simulation with `scan_enable` at 0. Every bench run keeps it at every bank and pin.
@@ -69,7 +75,7 @@ Open:
 | Parasitics | `avs2_inverse_transform_SS.spef`, `avs2_inverse_transform_FF.spef` | build only |
 | Constraints of both modes | `avs2_inverse_transform_func.sdc`, `avs2_inverse_transform_shift.sdc` | build only |
 
-The LEF and the timing models in `views/` are generated files, written by `flow/views.tcl` from run 14's final database and copied from the build by `make copy-views`. Sign-off's rebuilt check compares them with the ones that each `make signoff` builds. `make check-views` reads every view back and compares the models' port slack with sign-off's; on run 14 every compared port (84 at SS, 211 at FF) was within its bound.
+The LEF and the timing models in `views/` are generated files, written by `flow/views.tcl` from run 15's final database and copied from the build by `make copy-views`. Sign-off's rebuilt check compares them with the ones that each `make signoff` builds. `make check-views` reads every view back and compares the models' port slack with sign-off's; on run 15 every compared port (84 at SS, 211 at FF) was within its bound. Release 1.0's views are run 14's, in that commit's `views/`.
 
 ## Documents
 
