@@ -6,7 +6,7 @@ Run 15 took run 14's placement through the changed tree stage, routing and the p
 How it ran
 ----------
 
-Synthesis, floorplan, scan swap, power grid and placement were taken from run 14's build folder, since their inputs are unchanged by content (each stage's stamp hashes its inputs). From the tree stage on, the run used the flow of commit e23943e in its own build folder, as ``make gds views THREADS=8 CPUS=0-7`` (the tree stage and global routing on cores 7 to 14). Detailed routing was stopped at one landing and started again from the saved global route in the next session. Its first post-route ECO left setup at -34.8 ps at SS (below). The ECO stage then got the buffer chain folding of commit b5af531 and ran again from the routed database, followed by the finish and the views. The LEF abstract and the timing models were copied to ``views/`` and committed with an empty pending list (769fed8), and ``make signoff RECORD=1 THREADS=8 CPUS=0-7`` ran in the same checkout and build folder. Its power-source step left ``signoff/avs2_inverse_transform.toml`` unchanged, since the grid is run 14's.
+Synthesis, floorplan, scan swap, power grid and placement were taken from run 14's build folder, since their inputs are unchanged by content (each stage's stamp hashes its inputs). From the tree stage on, the run used the flow of commit e23943e in its own build folder, as ``make gds views THREADS=8 CPUS=0-7`` (the tree stage and global routing on cores 7 to 14). Detailed routing was stopped once and started again later from the saved global route. Its first post-route ECO left setup at -34.8 ps at SS (below). The ECO stage then got the buffer chain folding of commit b5af531 and ran again from the routed database, followed by the finish and the views. The LEF abstract and the timing models were copied to ``views/`` and committed with an empty pending list (769fed8), and ``make signoff RECORD=1 THREADS=8 CPUS=0-7`` ran in the same checkout and build folder. Its power-source step left ``signoff/avs2_inverse_transform.toml`` unchanged, since the grid is run 14's.
 
 .. list-table::
    :header-rows: 1

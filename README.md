@@ -51,7 +51,7 @@ Closed in run 15 on this line: every `signoff` check, with `SIGNOFF PASS`, and e
 Open:
 
 - Run 15 is not yet a release: release 1.0 is run 14's database (above).
-- Run 15 took its synthesis to placement stages from run 14's build folder, since their inputs are unchanged by content, and its tree stage and global route ran in the session before its detailed routing. No single run of the current flow has yet gone from an empty build folder to sign-off.
+- Run 15 took its synthesis to placement stages from run 14's build folder, since their inputs are unchanged by content, and its detailed routing was stopped once and started again from the saved global route. No single run of the current flow has yet gone from an empty build folder to sign-off.
 - Margins are thin: setup +4.4 ps at SS and hold +5.0 ps at FF in run 15. The post-route stage judges its sizing on estimated wires for the nets it changes; in run 15 that estimate was 2.8 ps better than the extraction after routing, and on a pass without the chain folding 42 ps better.
 - The slew repair of the placement stage lays long nets with many loads as chains of buffers, which the post-route stage folds only on paths within 20 ps of the limit. A buffer tree at placement would serve those loads better; it changes every stage from placement on, and no run has tried it.
 - The chain search in `flow/chains.tcl` does not guard against a path that ends at an output port: a probe on run 15's final database showed that OpenSTA gives the port's buffer as the port's cell, so that buffer would appear twice in a run. By reading the code, the fold would then stop the stage with its 'not driven by' error rather than change the netlist; no run has shown it. No chain in run 15 ended at a port. Not yet mended, since any change to the stage's inputs reruns it.
