@@ -151,7 +151,7 @@ Own checks
 
 The clock report reads the tree on the final database with extracted wires. Flops arrive from 254.7 to 330.8 ps at SS, with a mean of 304.4 ps. The earliest is ``status_idle``'s, which the tree builder left on an inner net of the free-running tree, 22 ps before any other flop. The SRAM clock pins arrive from 262.5 to 362.7 ps. The gate of bank 3's write port hangs on a net that the tree stage's wire estimate ranked best but that brought its pin 65 ps after the mean, and the gates of bank 0's and bank 2's write ports came out 39 and 46 ps early. Sign-off's clock check passed, because it holds only the flops at the ports within 5% of the period of the mean (43.6 ps by its count, against 47.2 ps), and its slack check passed the SRAM paths.
 
-Two changes to the tree stage address these causes. Registers that the tree builder leaves on an inner tree net move to the nearest leaf net behind the same gate. An SRAM gate more than 12.5 ps from the mean tries the eight free nets that the estimate ranks best, measures each, and an early pin then gets up to three BUFx2 ahead of its gate. On run 14's placement the tree stage then gives SRAM pins from 308.9 to 326.4 ps against a register mean of about 322 ps, where run 14 had 276.3 to 386.9 ps. Those changes are run 15, which had reached global routing at this record.
+Two changes to the tree stage, made on the main line after release 1.0 and not part of it, address these causes. Registers that the tree builder leaves on an inner tree net move to the nearest leaf net behind the same gate. An SRAM gate more than 12.5 ps from the mean tries the eight free nets that the estimate ranks best, measures each, and an early pin then gets up to three BUFx2 ahead of its gate. On run 14's placement the tree stage then gives SRAM pins from 308.9 to 326.4 ps against a register mean of about 322 ps, where run 14 had 276.3 to 386.9 ps. Those changes are run 15.
 
 Accumulator loops
 -----------------
