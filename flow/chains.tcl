@@ -20,13 +20,17 @@ proc buffer_chains {margin_ps} {
       set inst ""
       if {$point ne {}} {
         set pin [get_property $point pin]
-        if {[get_property $pin direction] ne "output"} {
+        # A top-level port is not a buffer's pin, though OpenSTA gives the buffer that drives it as its cell
+        if {[get_property $pin direction] ne "output" || [get_property $pin is_port]} {
           continue
         }
         set cell [get_cells -of_objects $pin]
         if {[regexp {^BUFx} [get_property $cell ref_name]] && ![dict exists $taken [get_full_name $cell]]} {
           set inst [get_full_name $cell]
         }
+      }
+      if {$inst ne "" && $inst eq [lindex $run end]} {
+        continue
       }
       if {$inst ne ""} {
         lappend run $inst
