@@ -54,7 +54,7 @@ Open:
 - Run 15 took its synthesis to placement stages from run 14's build folder, since their inputs are unchanged by content, and its detailed routing was stopped once and started again from the saved global route. No single run of the current flow has yet gone from an empty build folder to sign-off.
 - Margins are thin: setup +4.4 ps at SS and hold +5.0 ps at FF in run 15. The post-route stage judges its sizing on estimated wires for the nets it changes; in run 15 that estimate was 2.8 ps better than the extraction after routing, and on a pass without the chain folding 42 ps better.
 - The slew repair of the placement stage lays long nets with many loads as chains of buffers, which the post-route stage folds only on paths within 20 ps of the limit. A buffer tree at placement would serve those loads better; it changes every stage from placement on, and no run has tried it.
-- The chain search in `flow/chains.tcl` does not guard against a path that ends at an output port: a probe on run 15's final database showed that OpenSTA gives the port's buffer as the port's cell, so that buffer would appear twice in a run. By reading the code, the fold would then stop the stage with its 'not driven by' error rather than change the netlist; no run has shown it. No chain in run 15 ended at a port. Not yet mended, since any change to the stage's inputs reruns it.
+- A path that ends at an output port stopped the chain fold with its 'not driven by' error, because OpenSTA gives the port's buffer as the port's cell and the buffer then stood twice in a run. Commit 9c64973 skips top-level ports and never takes one buffer twice in a run; a five-buffer chain ending at an output port, in a scratch OpenROAD session, folds with the change and stops with that error without it. By reading, the change alters nothing where the old code ran without that error, as it did in run 15; no run of the stage has used it yet.
 - The design is larger than the first estimate of 50,000 cells (about 75,000), well within the limits.
 - Seven mutants survive. Each is argued unobservable at the ports (run 12), but the argument for mutants 16 and 90 rests on simulation, and that for mutant 104 holds only at 16 lanes.
 - The plan's promise that a bank's clock runs only when the bank is accessed is checked by `make sram-clock` on the RTL only, in two-state simulation with `scan_enable` at 0. Every bench run keeps it at every bank and pin.
