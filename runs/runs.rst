@@ -215,4 +215,4 @@ Every run at full size, with the stage it reached and its main figures. Setup ti
      - 0 router, 0 DRC, LVS clean
      - 0.4%
 
-Runs 1 to 4, run 11 and the CI rehearsal give timing on estimated parasitics with ideal clocks. Runs 5 to 8 and 13 to 15 give it after the clock tree, and the figure marked extracted is the sign-off's. Release 1.0 is no run of the flow: it is a ``--release`` sign-off run on run 14's build (``release-1.0.rst``). The records: `r01-first-synthesis.rst`, `r02-first-placement.rst`, `r03-reworked-rtl.rst`, `r04-rtl-paths.rst`, `r05-first-route.rst`, `r06-reworked-rtl-to-route.rst`, `r07-first-signoff.rst`, `r08-outline-and-buffers.rst`, `r09-rtl-check.rst`, `r10-eco.rst`, `r11-4x4-placement.rst`, `r12-mutants.rst`, `r13-word-registers-to-route.rst`, `r14-closing-run.rst`, `r15-tree-and-chains.rst`, `release-1.0.rst`.
+Runs 1 to 4, run 11 and the CI rehearsal give timing on estimated parasitics with ideal clocks. Runs 5 to 8 and 13 to 15 give it after the clock tree, and the figure marked extracted is the sign-off's. Releases 1.0 and 1.1 are no runs of the flow: each is a ``--release`` sign-off run, on run 14's and run 15's build (``release-1.0.rst``, ``release-1.1.rst``). The records: `r01-first-synthesis.rst`, `r02-first-placement.rst`, `r03-reworked-rtl.rst`, `r04-rtl-paths.rst`, `r05-first-route.rst`, `r06-reworked-rtl-to-route.rst`, `r07-first-signoff.rst`, `r08-outline-and-buffers.rst`, `r09-rtl-check.rst`, `r10-eco.rst`, `r11-4x4-placement.rst`, `r12-mutants.rst`, `r13-word-registers-to-route.rst`, `r14-closing-run.rst`, `r15-tree-and-chains.rst`, `release-1.0.rst`, `release-1.1.rst`.

@@ -8,7 +8,7 @@ The picture shows the final database of run 15 from west (coefficient port) to e
 
 ## Targets and results
 
-`signoff` gave `SIGNOFF PASS` in run 15, with 29 checks passed and five not applicable. Run 15 took run 14's placement (its synthesis to placement stages, unchanged by content) through the tree stage that balances the SRAM clock gates to the register mean and the post-route stage that folds buffer chains, as `make gds views` in its own build folder at commit b5af531. Its LEF and timing models were committed to `views/` (769fed8), and `make signoff RECORD=1` judged the same build; the recorded figures are commit 4fbd801. The project's own checks all pass: the clock report, the floorplan, four-state, SRAM clock, scan shift, reset-gate and view checks, the workload figures and the accumulator record. Every figure below comes from run 15, whose database is the one signed off on this line. Release 1.0 is run 14's database (see Release 1.0).
+`signoff` gave `SIGNOFF PASS` in run 15, with 29 checks passed and five not applicable. Run 15 took run 14's placement (its synthesis to placement stages, unchanged by content) through the tree stage that balances the SRAM clock gates to the register mean and the post-route stage that folds buffer chains, as `make gds views` in its own build folder at commit b5af531. Its LEF and timing models were committed to `views/` (769fed8), and `make signoff RECORD=1` judged the same build; the recorded figures are commit 4fbd801. The project's own checks all pass: the clock report, the floorplan, four-state, SRAM clock, scan shift, reset-gate and view checks, the workload figures and the accumulator record. Every figure below comes from run 15, whose database is release 1.1 (see Releases).
 
 | Item | Target | Measured | Source |
 |---|---|---|---|
@@ -40,9 +40,11 @@ The picture shows the final database of run 15 from west (coefficient port) to e
 
 The RTL is frozen at commit 1bbd8df with `LANES` = 16. Synthesis maps arrays to one register a word and leaves state machines as written, which gives 74,011 cells with 11,686 flops (runs 14 and 15). The outline is frozen too: a core of 190.08 by 118.80 um (1.600:1) inside a die of 196.992 by 123.12 um (1.6:1), which the floorplan lays out from fixed figures, so a netlist change shows as a change of utilization. From here an RTL change needs a reason from a report, a review or a failing test.
 
-## Release 1.0
+## Releases
 
-Release 1.0 is commit 997532a, tagged `v1.0`. It carries run 14's database and views, built by the flow of commit 1bdffce, whose stage inputs that commit keeps unchanged. `signoff run signoff/avs2_inverse_transform.toml --release` on it gave `SIGNOFF PASS` (30 checks passed, the record check among them, and four not applicable; [runs/release-1.0.rst](runs/release-1.0.rst)). In release 1.0 the block is not closed: the project's clock report fails there, with bank 3's SRAM write clock 31.9 ps after the last flop at SS and 10.3 ps after it at FF and bank 2's 4.2 ps before the first flop at FF, and it stands in that commit's pending list. Run 15 on this line closes it with the changed tree stage; it has not been released.
+Release 1.1 is commit e5f3ec1, tagged `v1.1`. It carries run 15's database and views. Its flow differs from the one that built run 15 (commit b5af531) only in the chain fold's port guard (9c64973), which by reading changes nothing where the old search ran without error, as it did in run 15. `signoff run signoff/avs2_inverse_transform.toml --release` on it, against run 15's build, gave `SIGNOFF PASS` with 30 checks passed, the record check among them, and four not applicable ([runs/release-1.1.rst](runs/release-1.1.rst)). Sign-off and every project check pass on run 15, so the block is closed in release 1.1.
+
+Release 1.0 is commit 997532a, tagged `v1.0`. It carries run 14's database and views, built by the flow of commit 1bdffce, whose stage inputs that commit keeps unchanged. `signoff run signoff/avs2_inverse_transform.toml --release` on it gave `SIGNOFF PASS` (30 checks passed, the record check among them, and four not applicable; [runs/release-1.0.rst](runs/release-1.0.rst)). In release 1.0 the block is not closed: the project's clock report fails there, with bank 3's SRAM write clock 31.9 ps after the last flop at SS and 10.3 ps after it at FF and bank 2's 4.2 ps before the first flop at FF, and it stands in that commit's pending list. Release 1.1 closes it.
 
 ## Status
 
@@ -50,7 +52,6 @@ Closed in run 15 on this line: every `signoff` check, with `SIGNOFF PASS`, and e
 
 Open:
 
-- Run 15 is not yet a release: release 1.0 is run 14's database (above).
 - Run 15 took its synthesis to placement stages from run 14's build folder, since their inputs are unchanged by content, and its detailed routing was stopped once and started again from the saved global route. No single run of the current flow has yet gone from an empty build folder to sign-off.
 - Margins are thin: setup +4.4 ps at SS and hold +5.0 ps at FF in run 15. The post-route stage judges its sizing on estimated wires for the nets it changes; in run 15 that estimate was 2.8 ps better than the extraction after routing, and on a pass without the chain folding 42 ps better.
 - The slew repair of the placement stage lays long nets with many loads as chains of buffers, which the post-route stage folds only on paths within 20 ps of the limit. A buffer tree at placement would serve those loads better; it changes every stage from placement on, and no run has tried it.
