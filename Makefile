@@ -21,7 +21,7 @@ SETUP := flow/config.tcl flow/setup.tcl
 # Show the flow's own progress lines and every error, and keep the whole log
 PROGRESS := awk '/^[a-z_]+: |ERROR|Error/ {print; fflush()}'
 
-.PHONY: views check-views check-views-bad-inputs copy-views accumulator-paths workload-figures synth floorplan scan pdn global place cts repair groute route eco final gds report unit-report picture power-sources clock-report port-paths signoff signoff-run ci ci-steps model-test four-state sram-clock sram-clock-bad-inputs ci-signoff bench-bad-inputs ci-flow check-floorplan ci-early check-bad-inputs clean-flow FORCE
+.PHONY: views check-views check-views-bad-inputs copy-views accumulator-paths workload-figures synth floorplan scan pdn global place cts repair groute route eco final gds report unit-report picture power-sources clock-report port-paths signoff signoff-run ci ci-steps model-test four-state sram-clock sram-clock-bad-inputs ci-signoff bench-bad-inputs mutant-proofs ci-flow check-floorplan ci-early check-bad-inputs clean-flow FORCE
 
 synth: $(BUILD)/synth/netlist.v
 floorplan: $(BUILD)/floorplan/floorplan.odb
@@ -299,6 +299,10 @@ sram-clock-bad-inputs:
 # The workload run must miss every target with the receiver throttled
 bench-bad-inputs:
 	THREADS=$(THREADS) taskset -c $(CPUS) tests/bench/throttled.sh --build $(BUILD)/bench_throttled
+
+# Proofs that surviving mutants change nothing, each with the bad inputs on which it must fail
+mutant-proofs:
+	taskset -c $(CPUS) tests/formal/run.sh --build $(BUILD)/formal
 
 ci-flow: $(BUILD)/place/global.odb
 	$(RUN) $(OPENROAD) -log $(BUILD)/place/checks_log.txt flow/checks.tcl | $(PROGRESS)

@@ -1,0 +1,42 @@
+// Resets of the transpose memory and the second pass
+
+module top_resets #(
+  parameter bit CLAIM_COPY = 1'b1
+) (
+  input logic core_clk,
+  input logic core_rst_n,
+  input logic coeff_valid,
+  input logic [63:0] coeff_data,
+  input logic residual_ready,
+  input logic scan_enable,
+  input logic [15:0] scan_in
+);
+
+  avs2_inverse_transform u_top (
+    .core_clk(core_clk),
+    .core_rst_n(core_rst_n),
+    .coeff_valid(coeff_valid),
+    .coeff_data(coeff_data),
+    .coeff_ready(),
+    .residual_valid(),
+    .residual_data(),
+    .residual_ready(residual_ready),
+    .status_idle(),
+    .status_error(),
+    .scan_enable(scan_enable),
+    .scan_in(scan_in),
+    .scan_out()
+  );
+
+  logic started = 1'b0;
+
+  always_ff @(posedge core_clk)
+    started <= 1'b1;
+
+  // The two units leave reset on the same edge
+  always_comb begin
+    if (started)
+      assert (u_top.u_transpose.reset == (CLAIM_COPY ? u_top.u_second_pass.reset : !core_rst_n));
+  end
+
+endmodule
