@@ -99,3 +99,98 @@ The seven survivors stay. Mutants 3, 7, 104 and 109 are equivalent by the argume
 The clock-gating promises of the plan (each SRAM clock runs only when its bank is accessed, and each engine has a gate of its own) are not checked by any simulation. An assertion on the gated clocks would need to reach inside the design, which the sign-off bench does not allow. The power figure of the workload run is the only place where a gate that stays open would show.
 
 Coverage was not run again, because neither the bench nor the RTL changed.
+
+Proofs
+------
+
+After run 12, the arguments for mutants 90 and 109 were proved with SymbiYosys (SBY 0.68, Yosys 0.69 with ``read_slang``, ABC and Yices 2.7.0), and so was the part of the argument for mutant 16 that concerns the gate enable. The RTL is the same as in run 12 (no file in ``rtl/`` has changed since a35d8ac). The proofs and their bad inputs are in ``tests/formal/``, and you can run them all with ``make mutant-proofs``, which prints each result and fails unless every proof ends PASS and every bad input ends FAIL. The run recorded here took 3 min 50 s on one CPU.
+
+Each pass engine runs on a clock of its own, which its gate passes only while ``busy``, ``line_valid`` or the unit reset is high, and its registers hold between two edges of that clock. Every proof on an engine therefore counts one step per edge of the engine's clock, with the inputs that the engine samples at that edge. With free inputs this covers every sequence that the gated engine can see in the partition. Mutants 90 and 16 change only the register that drives ``busy``, and ``busy`` drives only the gate (``avs2_inverse_transform.sv``, read). Where the enable of a mutant equals the original's in every reachable state, both engines take the same edges with the same inputs and stay in the same state, so the ports see no difference.
+
+The second pass was proved alone, with every input free, reset in the first step and free afterwards. The descriptors are free as well, so the proof also covers shape codes and orders of lines that the partition never presents. One assumption constrains the inputs: a line that is offered and not taken at an edge outside reset is still offered at the next edge. The gate is open while a line is offered, so the next edge is the next clock edge, and the assumption is the transpose memory's own behaviour. That was proved on the transpose memory alone, with free inputs and free SRAM read data (``line_port``), and the reset copies of the transpose memory and the second pass were proved to be the same on the whole partition, with the clock-gate cells and SRAM macros left as free outputs (``resets``).
+
+The data path drops out of the engine models, because no assertion reads it. The proof script removes the ``keep`` attributes that the RTL sets for synthesis before it cleans the design, since those would otherwise hold copies of registers and their data path in the model. The model of the second pass holds 147 register bits, those beside the engine included, which ABC reduces to 97 flip-flops.
+
+For mutant 90, a register beside the engine is loaded with the seven terms that the mutant keeps, under the same reset. The claim compares ``busy`` with and without the mutation, that is, ``kept_state || line_valid`` with ``busy_state || line_valid``, in every step after the first. For mutant 16, a second register is loaded with the twelve other terms and ``outstanding == 0``, and the claim is that its enable is high whenever the original's is. The two claims are not inductive on their own. Without help, PDR reached frame 26 in 30 minutes without a result, and k-induction failed on unreachable states. The claims were therefore proved together with 40 lemmas, which are assertions as well and assume nothing. Most of them tie registers of the engine to one another (the port flags to the line, the issue sequencer to its round, the markers to the sets, the butterfly phases to its writes). Some track each line from the port through the samples, the staging and the even bank, with flags that record whether its sets have been captured, and count the results of each set still on their way. The last three state the argument of this record: work of the six removed terms belongs to a line that is still offered, or to a line whose samples are in the butterfly or in an even bank that is not yet read.
+
+For mutant 109, the first pass was proved alone with free inputs. The claim is that ``waiting_round`` is 1 whenever ``round_waiting`` is high. ``waiting_round`` is read only when ``round_waiting`` is high, so the stuck-at-1 mutant computes the same next state in every reachable state.
+
+.. list-table:: Proofs, ``make mutant-proofs`` on bbc8c02
+   :header-rows: 1
+
+   * - Task
+     - Property
+     - Engine
+     - Result
+     - Time
+   * - ``line_port``
+     - transpose memory holds an offered line until it is taken
+     - ``abc pdr``
+     - PASS, frame 1
+     - 1 s
+   * - ``resets``
+     - the reset of the transpose memory equals that of the second pass
+     - ``abc pdr``
+     - PASS, frame 1
+     - 41 s
+   * - ``busy``
+     - mutant 90 enable equal, mutant 16 enable never lower, 40 lemmas
+     - ``smtbmc yices``, k-induction
+     - PASS, depth 6
+     - 27 s
+   * - ``busy_pdr``
+     - the same, as one assertion
+     - ``abc pdr``
+     - PASS, frame 17
+     - 41 s
+   * - ``round``
+     - first pass ``waiting_round`` is 1 while ``round_waiting``
+     - ``abc pdr``
+     - PASS, frame 2
+     - 15 s
+
+Most of the time of ``resets`` goes into reading the whole partition. The logs of ``busy`` and ``busy_pdr`` end as follows.
+
+.. code-block:: text
+
+   summary: engine_0 (smtbmc yices) returned pass for basecase
+   summary: engine_0 (smtbmc yices) returned pass for induction
+   summary: successful proof by k-induction.
+   Proved output 0 in frame 17.
+   Property proved.  Time =    25.05 sec
+
+Each property was also run on a bad input, which must end FAIL with a counterexample. The driver counts any other result as a failure.
+
+.. list-table:: Bad inputs
+   :header-rows: 1
+
+   * - Task
+     - Change
+     - Result
+   * - ``line_port_taken``
+     - the line must stay offered even after it is taken
+     - FAIL at step 6
+   * - ``resets_pin``
+     - the transpose memory's reset compared with the reset pin
+     - FAIL at step 1
+   * - ``busy_no_line_valid``
+     - ``line_valid`` left out of both enables
+     - FAIL at step 3
+   * - ``busy_no_butterfly``
+     - ``butterfly_active`` left out of the kept terms
+     - FAIL at step 4
+   * - ``busy_extra``
+     - mutant 16 must add no opening of the gate
+     - FAIL at step 2
+   * - ``round_unguarded``
+     - ``waiting_round`` must be 1 in every step
+     - FAIL at step 1
+
+In ``busy_no_line_valid`` a 4-point line is opened, and in the next cycle ``opened`` is the only term that is high. In ``busy_no_butterfly`` a 16-point line is taken while its round is issued, and the butterfly is the only kept term that is high. ``busy_extra`` shows that mutant 16 does open the gate of an idle engine, in the second cycle after reset.
+
+The following still rests on simulation or reading only.
+
+- Mutant 16 adds clock edges while all thirteen terms were low and no line is offered. That those edges change nothing at the ports rests on the trace comparison under Method. A miter of the engine with and without the mutation was not tried.
+- That each engine can be proved in the time of its own clock, and that ``busy`` drives only the gate, is argued above from the RTL and was not checked by a tool.
+- The lemmas of ``busy`` spell out the lane schedule of 16 lanes, and the proof stops with an error at any other ``LANES``. The proof of mutant 109 was run at 16 lanes only.
+- Mutants 3, 7, 15 and 104 rest on the arguments and simulations above, as before.
