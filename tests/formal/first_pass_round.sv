@@ -51,4 +51,10 @@ module first_pass_round
       assert (u_engine.waiting_round);
   end
 
+  // A round does wait, so the claim is not empty
+  always_comb begin
+    if (started)
+      cover (u_engine.round_waiting);
+  end
+
 endmodule

@@ -38,8 +38,8 @@ for tool in sby yosys yosys-abc yices-smt2; do
   command -v "$tool" > /dev/null || fail "$tool not found"
 done
 
-# Each task and the result that it must give. A proof must end PASS, and
-# each bad input must end FAIL with a counterexample.
+# Each task and the result that it must give. A proof must end PASS, a cover
+# must reach its state, and each bad input must end FAIL with a counterexample.
 tasks=(
   line_port:PASS
   line_port_taken:FAIL
@@ -50,8 +50,10 @@ tasks=(
   busy_no_line_valid:FAIL
   busy_no_butterfly:FAIL
   busy_extra:FAIL
+  busy_reached:PASS
   round:PASS
   round_unguarded:FAIL
+  round_reached:PASS
 )
 if [ ${#chosen[@]} -gt 0 ]; then
   selected=()
@@ -78,7 +80,7 @@ for entry in "${tasks[@]}"; do
   seconds=$(( $(date +%s) - start ))
   result=$(awk '{print $1; exit}' "$build/$name/status" 2> /dev/null)
   [ -n "$result" ] || result=ERROR
-  grep -E "summary: +(engine_|failed assertion|Elapsed clock)" "$build/$name.log" | sed 's/^.*summary: */  /'
+  grep -E "summary: +(engine_|failed assertion|reached cover|Elapsed clock)" "$build/$name.log" | sed 's/^.*summary: */  /'
   if [ "$result" = "$expected" ]; then
     echo "mutant-proofs: $name $result in $seconds s, as expected"
     passed=$((passed + 1))

@@ -299,6 +299,12 @@ module second_pass_busy
       assert (claims && (&lemma));
   end
 
+  // Work of a released line is left to the even bank alone
+  always_comb begin
+    if (started)
+      cover (work && !port_holds && !u_engine.butterfly_active);
+  end
+
   for (genvar index = 0; index < $bits(lemma); index++) begin : g_lemma
     always_comb begin
       if (started && SPLIT_LEMMAS)
