@@ -103,9 +103,9 @@ Coverage was not run again, because neither the bench nor the RTL changed.
 Proofs
 ------
 
-After run 12, the arguments for mutants 90 and 109 were proved with SymbiYosys (SBY 0.68, Yosys 0.69 with ``read_slang``, ABC and Yices 2.7.0), and so was the part of the argument for mutant 16 that concerns the gate enable. The RTL is the same as in run 12 (no file in ``rtl/`` has changed since a35d8ac). The proofs and their bad inputs are in ``tests/formal/``, and you can run them all with ``make mutant-proofs``, which prints each result and fails unless every proof ends PASS and every bad input ends FAIL. The run recorded here took 3 min 50 s on one CPU.
+After run 12, the arguments for mutants 90 and 109 were proved with SymbiYosys (SBY 0.68, Yosys 0.69 with ``read_slang``, ABC and Yices 2.7.0), and so was the part of the argument for mutant 16 that concerns the gate enable. The RTL is the same as in run 12 (no file in ``rtl/`` has changed since a35d8ac). The proofs and their bad inputs are in ``tests/formal/``, and you can run them all with ``make mutant-proofs``, which prints each result and fails unless every proof ends PASS, every cover reaches its state and every bad input ends FAIL. The run recorded here took 5 min 10 s on one CPU.
 
-Each pass engine runs on a clock of its own, which its gate passes only while ``busy``, ``line_valid`` or the unit reset is high, and its registers hold between two edges of that clock. Every proof on an engine therefore counts one step per edge of the engine's clock, with the inputs that the engine samples at that edge. With free inputs this covers every sequence that the gated engine can see in the partition. Mutants 90 and 16 change only the register that drives ``busy``, and ``busy`` drives only the gate (``avs2_inverse_transform.sv``, read). Where the enable of a mutant equals the original's in every reachable state, both engines take the same edges with the same inputs and stay in the same state, so the ports see no difference.
+Each pass engine runs on a clock of its own, which its gate passes only while ``busy``, ``line_valid`` or the unit reset is high, and its registers hold between two edges of that clock. Every proof on an engine therefore counts one step per edge of the engine's clock, with the inputs that the engine samples at that edge. With free inputs this covers every sequence that the gated engine can see in the partition. Mutants 90 and 16 change only the register that drives ``busy``, and ``busy`` drives only the gate (``avs2_inverse_transform.sv``, read). Where the enable of a mutant equals the original's in every reachable state, both engines take the same edges with the same inputs and stay in the same state, so the ports see no difference. With ``scan_enable`` high the gate passes every edge whatever its enable, so neither mutant changes anything in that mode.
 
 The second pass was proved alone, with every input free, reset in the first step and free afterwards. The descriptors are free as well, so the proof also covers shape codes and orders of lines that the partition never presents. One assumption constrains the inputs: a line that is offered and not taken at an edge outside reset is still offered at the next edge. The gate is open while a line is offered, so the next edge is the next clock edge, and the assumption is the transpose memory's own behaviour. That was proved on the transpose memory alone, with free inputs and free SRAM read data (``line_port``), and the reset copies of the transpose memory and the second pass were proved to be the same on the whole partition, with the clock-gate cells and SRAM macros left as free outputs (``resets``).
 
@@ -115,7 +115,7 @@ For mutant 90, a register beside the engine is loaded with the seven terms that 
 
 For mutant 109, the first pass was proved alone with free inputs. The claim is that ``waiting_round`` is 1 whenever ``round_waiting`` is high. ``waiting_round`` is read only when ``round_waiting`` is high, so the stuck-at-1 mutant computes the same next state in every reachable state.
 
-.. list-table:: Proofs, ``make mutant-proofs`` on bbc8c02
+.. list-table:: Proofs and covers, ``make mutant-proofs`` on 2914851
    :header-rows: 1
 
    * - Task
@@ -132,24 +132,34 @@ For mutant 109, the first pass was proved alone with free inputs. The claim is t
      - the reset of the transpose memory equals that of the second pass
      - ``abc pdr``
      - PASS, frame 1
-     - 41 s
+     - 45 s
    * - ``busy``
      - mutant 90 enable equal, mutant 16 enable never lower, 40 lemmas
      - ``smtbmc yices``, k-induction
      - PASS, depth 6
-     - 27 s
+     - 19 s
    * - ``busy_pdr``
      - the same, as one assertion
      - ``abc pdr``
      - PASS, frame 17
-     - 41 s
+     - 48 s
+   * - ``busy_reached``
+     - work of a released line while only the even bank holds it
+     - ``smtbmc yices``, cover
+     - reached at step 9
+     - 25 s
    * - ``round``
      - first pass ``waiting_round`` is 1 while ``round_waiting``
      - ``abc pdr``
      - PASS, frame 2
-     - 15 s
+     - 19 s
+   * - ``round_reached``
+     - first pass ``round_waiting`` high
+     - ``smtbmc yices``, cover
+     - reached at step 42
+     - 42 s
 
-Most of the time of ``resets`` goes into reading the whole partition. The logs of ``busy`` and ``busy_pdr`` end as follows.
+Most of the time of ``resets`` goes into reading the whole partition. The two covers show that the claims are not empty. In ``busy_reached`` a 16-point line is released while its round is still issued, and its samples reach the even bank before the round ends, so the bank is the only stage of the engine that still holds the line. The logs of ``busy`` and ``busy_pdr`` end as follows.
 
 .. code-block:: text
 
@@ -157,7 +167,7 @@ Most of the time of ``resets`` goes into reading the whole partition. The logs o
    summary: engine_0 (smtbmc yices) returned pass for induction
    summary: successful proof by k-induction.
    Proved output 0 in frame 17.
-   Property proved.  Time =    25.05 sec
+   Property proved.  Time =    29.89 sec
 
 Each property was also run on a bad input, which must end FAIL with a counterexample. The driver counts any other result as a failure.
 
