@@ -187,7 +187,7 @@ module second_pass_busy
   logic [2:0] ordered;
   logic [2:0] counted;
   logic [2:0] clean;
-  logic [39:0] lemma;
+  logic [45:0] lemma;
 
   assign work = u_engine.issue_valid || u_engine.round_waiting || u_engine.line_pending || u_engine.quarter_full
               || (u_engine.outstanding != 3'b000);
@@ -292,6 +292,14 @@ module second_pass_busy
   assign lemma[37] = !work || port_holds || |pending[2][2:0];
   assign lemma[38] = !u_engine.opened || u_engine.open_desc.bypass || u_engine.samples_left || line_held;
   assign lemma[39] = !work || port_holds || line_held;
+
+  // A closed gate holds an idle engine
+  assign lemma[40] = u_engine.busy_state || line_valid || !(other_terms || (u_engine.outstanding != 3'b000));
+  assign lemma[41] = !u_engine.u_butterfly.load || (u_engine.opened && u_engine.samples_left);
+  assign lemma[42] = u_engine.staged_take == (u_engine.u_butterfly.staged_full && !u_engine.bank_full);
+  assign lemma[43] = u_engine.load_back == (u_engine.total_valid && u_engine.total_half);
+  assign lemma[44] = !(u_engine.quarter_take16 || u_engine.quarter_take32) || (u_engine.opened && u_engine.quarter_left);
+  assign lemma[45] = u_engine.bypass_mode || (u_engine.bypass_beat == 3'd0 && !u_engine.bypass_half && !u_engine.bypass_slot);
 
   // One assertion, so that PDR strengthens the claims with the lemmas, and one per lemma to name a failing one
   always_comb begin
