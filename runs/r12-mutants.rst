@@ -103,7 +103,7 @@ Coverage was not run again, because neither the bench nor the RTL changed.
 Proofs
 ------
 
-After run 12, the arguments for mutants 90 and 109 were proved with SymbiYosys (SBY 0.68, Yosys 0.69 with ``read_slang``, ABC and Yices 2.7.0), and so was the part of the argument for mutant 16 that concerns the gate enable. The RTL is the same as in run 12 (no file in ``rtl/`` has changed since a35d8ac). The proofs and their bad inputs are in ``tests/formal/``, and you can run them all with ``make mutant-proofs``, which prints each result and fails unless every proof ends PASS, every cover reaches its state and every bad input ends FAIL. The run recorded here took 5 min 10 s on one CPU.
+After run 12, the arguments for mutants 90 and 109 were proved with SymbiYosys (SBY 0.68, Yosys 0.69 with ``read_slang``, ABC and Yices 2.7.0), and so was the part of the argument for mutant 16 that concerns the gate enable. The RTL is the same as in run 12 (no file in ``rtl/`` has changed since a35d8ac). The proofs and their bad inputs are in ``tests/formal/``, and you can run them all with ``make mutant-proofs``, which prints each result and fails unless every proof ends PASS, every cover reaches its state and every bad input ends FAIL. The run recorded here took 5 min 30 s on one CPU.
 
 Each pass engine runs on a clock of its own, which its gate passes only while ``busy``, ``line_valid`` or the unit reset is high, and its registers hold between two edges of that clock. Every proof on an engine therefore counts one step per edge of the engine's clock, with the inputs that the engine samples at that edge. With free inputs this covers every sequence that the gated engine can see in the partition. Mutants 90 and 16 change only the register that drives ``busy``, and ``busy`` drives only the gate (``avs2_inverse_transform.sv``, read). Where the enable of a mutant equals the original's in every reachable state, both engines take the same edges with the same inputs and stay in the same state, so the ports see no difference. With ``scan_enable`` high the gate passes every edge whatever its enable, so neither mutant changes anything in that mode.
 
@@ -111,11 +111,11 @@ The second pass was proved alone, with every input free, reset in the first step
 
 The data path drops out of the engine models, because no assertion reads it. The proof script removes the ``keep`` attributes that the RTL sets for synthesis before it cleans the design, since those would otherwise hold copies of registers and their data path in the model. The model of the second pass holds 147 register bits, those beside the engine included, which ABC reduces to 97 flip-flops.
 
-For mutant 90, a register beside the engine is loaded with the seven terms that the mutant keeps, under the same reset. The claim compares ``busy`` with and without the mutation, that is, ``kept_state || line_valid`` with ``busy_state || line_valid``, in every step after the first. For mutant 16, a second register is loaded with the twelve other terms and ``outstanding == 0``, and the claim is that its enable is high whenever the original's is. The two claims are not inductive on their own. Without help, PDR reached frame 26 in 30 minutes without a result, and k-induction failed on unreachable states. The claims were therefore proved together with 40 lemmas, which are assertions as well and assume nothing. Most of them tie registers of the engine to one another (the port flags to the line, the issue sequencer to its round, the markers to the sets, the butterfly phases to its writes). Some track each line from the port through the samples, the staging and the even bank, with flags that record whether its sets have been captured, and count the results of each set still on their way. The last three state the argument of this record: work of the six removed terms belongs to a line that is still offered, or to a line whose samples are in the butterfly or in an even bank that is not yet read.
+For mutant 90, a register beside the engine is loaded with the seven terms that the mutant keeps, under the same reset. The claim compares ``busy`` with and without the mutation, that is, ``kept_state || line_valid`` with ``busy_state || line_valid``, in every step after the first. For mutant 16, a second register is loaded with the twelve other terms and ``outstanding == 0``, and the claim is that its enable is high whenever the original's is. The two claims are not inductive on their own. Without help, PDR reached frame 26 in 30 minutes without a result, and k-induction failed on unreachable states. The claims were therefore proved together with 46 lemmas, which are assertions as well and assume nothing. Most of them tie registers of the engine to one another (the port flags to the line, the issue sequencer to its round, the markers to the sets, the butterfly phases to its writes). Some track each line from the port through the samples, the staging and the even bank, with flags that record whether its sets have been captured, and count the results of each set still on their way. Three of them state the argument of this record: work of the six removed terms belongs to a line that is still offered, or to a line whose samples are in the butterfly or in an even bank that is not yet read. Another states that an engine whose gate is closed has all thirteen terms low.
 
 For mutant 109, the first pass was proved alone with free inputs. The claim is that ``waiting_round`` is 1 whenever ``round_waiting`` is high. ``waiting_round`` is read only when ``round_waiting`` is high, so the stuck-at-1 mutant computes the same next state in every reachable state.
 
-.. list-table:: Proofs and covers, ``make mutant-proofs`` on 2914851
+.. list-table:: Proofs and covers, ``make mutant-proofs`` on a1cbbc9
    :header-rows: 1
 
    * - Task
@@ -132,22 +132,22 @@ For mutant 109, the first pass was proved alone with free inputs. The claim is t
      - the reset of the transpose memory equals that of the second pass
      - ``abc pdr``
      - PASS, frame 1
-     - 45 s
+     - 38 s
    * - ``busy``
-     - mutant 90 enable equal, mutant 16 enable never lower, 40 lemmas
+     - mutant 90 enable equal, mutant 16 enable never lower, 46 lemmas
      - ``smtbmc yices``, k-induction
      - PASS, depth 6
-     - 19 s
+     - 17 s
    * - ``busy_pdr``
      - the same, as one assertion
      - ``abc pdr``
      - PASS, frame 17
-     - 48 s
+     - 46 s
    * - ``busy_reached``
      - work of a released line while only the even bank holds it
      - ``smtbmc yices``, cover
      - reached at step 9
-     - 25 s
+     - 21 s
    * - ``round``
      - first pass ``waiting_round`` is 1 while ``round_waiting``
      - ``abc pdr``
@@ -157,7 +157,7 @@ For mutant 109, the first pass was proved alone with free inputs. The claim is t
      - first pass ``round_waiting`` high
      - ``smtbmc yices``, cover
      - reached at step 42
-     - 42 s
+     - 36 s
 
 Most of the time of ``resets`` goes into reading the whole partition. The two covers show that the claims are not empty. In ``busy_reached`` a 16-point line is released while its round is still issued, and its samples reach the even bank before the round ends, so the bank is the only stage of the engine that still holds the line. The logs of ``busy`` and ``busy_pdr`` end as follows.
 
@@ -167,7 +167,7 @@ Most of the time of ``resets`` goes into reading the whole partition. The two co
    summary: engine_0 (smtbmc yices) returned pass for induction
    summary: successful proof by k-induction.
    Proved output 0 in frame 17.
-   Property proved.  Time =    29.89 sec
+   Property proved.  Time =    28.15 sec
 
 Each property was also run on a bad input, which must end FAIL with a counterexample. The driver counts any other result as a failure.
 
@@ -200,7 +200,7 @@ In ``busy_no_line_valid`` a 4-point line is opened, and in the next cycle ``open
 
 The following still rests on simulation or reading only.
 
-- Mutant 16 adds clock edges while all thirteen terms were low and no line is offered. That those edges change nothing at the ports rests on the trace comparison under Method. A miter of the engine with and without the mutation was not tried.
+- Mutant 16 adds clock edges while all thirteen terms are low and no line is offered. A miter of the second pass with and without the mutation was proved from scratch files in the build folder, which are not kept in the repository. Each copy was given a clock enable, by making every ``always_ff`` block of scratch copies of ``pass_engine``, ``butterfly_8`` and ``mac_lane`` conditional on it, and each enable is driven as the copy's gate would be. The miter assumes the lemmas of ``busy`` for the original copy, which ``busy`` proves, and asserts in every cycle that ``line_ready`` and ``result_valid`` are equal, that ``result_desc``, ``result_first`` and ``result_last`` are equal while a result is valid, and that 64 control registers are equal wherever they are in use. Its input assumption follows the original copy's ``line_ready``, which equals the mutant's up to the first difference. K-induction proved it at depth 8 in 34 s. With the mutant replaced by a copy whose busy register drops ``result_valid``, the port comparison fails at step 10. ``result_data`` was not compared, to keep the data path out of the model, so that the extra edges leave the result data unchanged rests on the trace comparison under Method.
 - That each engine can be proved in the time of its own clock, and that ``busy`` drives only the gate, is argued above from the RTL and was not checked by a tool.
 - The lemmas of ``busy`` spell out the lane schedule of 16 lanes, and the proof stops with an error at any other ``LANES``. The proof of mutant 109 was run at 16 lanes only.
 - Mutants 3, 7, 15 and 104 rest on the arguments and simulations above, as before.
