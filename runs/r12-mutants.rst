@@ -94,7 +94,7 @@ The before column gives the figures that run 4 recorded on 1bbd8df, and the afte
 Open points
 -----------
 
-The seven survivors stay. Mutants 3, 7, 104 and 109 are equivalent by the arguments above. Mutants 15 and 16 change only power, and mutant 90 changes nothing that the ports show. None of this was proved formally. The check's own proofs left empty logs for six of them, which it counts as undecided. For mutant 15 its proof ends SATISFIABLE, that is, it finds a difference, which is expected because the SRAM's read clock pin does change.
+The seven survivors stay. Mutants 3, 7, 104 and 109 are equivalent by the arguments above. Mutants 15 and 16 change only power, and mutant 90 changes nothing that the ports show. None of this was proved formally in run 12 (see Proofs for what was proved later). The check's own proofs left empty logs for six of them, which it counts as undecided. For mutant 15 its proof ends SATISFIABLE, that is, it finds a difference, which is expected because the SRAM's read clock pin does change.
 
 The clock-gating promises of the plan (each SRAM clock runs only when its bank is accessed, and each engine has a gate of its own) are not checked by any simulation. An assertion on the gated clocks would need to reach inside the design, which the sign-off bench does not allow. The power figure of the workload run is the only place where a gate that stays open would show.
 
