@@ -54,6 +54,17 @@ tasks=(
   round:PASS
   round_unguarded:FAIL
   round_reached:PASS
+  miter:PASS
+  miter_data0:PASS
+  miter_data1:PASS
+  miter_data2:PASS
+  miter_data3:PASS
+  miter_data4:PASS
+  miter_data5:PASS
+  miter_data6:PASS
+  miter_data7:PASS
+  miter_select:FAIL
+  miter_reached:PASS
 )
 if [ ${#chosen[@]} -gt 0 ]; then
   selected=()
