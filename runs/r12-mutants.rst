@@ -103,7 +103,7 @@ Coverage was not run again, because neither the bench nor the RTL changed.
 Proofs
 ------
 
-After run 12, the arguments for mutants 90 and 109 were proved with SymbiYosys (SBY 0.68, Yosys 0.69 with ``read_slang``, ABC and Yices 2.7.0), and so was the part of the argument for mutant 16 that concerns the gate enable. The RTL is the same as in run 12 (no file in ``rtl/`` has changed since a35d8ac). The proofs and their bad inputs are in ``tests/formal/``, and you can run them all with ``make mutant-proofs``, which prints each result and fails unless every proof ends PASS, every cover reaches its state and every bad input ends FAIL. The run recorded here took 5 min 30 s on one CPU.
+After run 12, the arguments for mutants 90 and 109 were proved with SymbiYosys (SBY 0.68, Yosys 0.69 with ``read_slang``, ABC and Yices 2.7.0). Mutant 16 was proved in two steps, first that its gate enable is high wherever the original's is, and then that it shows the same ports as the original, ``result_data`` included. The RTL is the same as in run 12 (no file in ``rtl/`` has changed since a35d8ac). The proofs and their bad inputs are in ``tests/formal/``, and you can run them all with ``make mutant-proofs``, which prints each result and fails unless every proof ends PASS, every cover reaches its state and every bad input ends FAIL. The run recorded here, with ``make mutant-proofs CPUS=14``, took 22 min 40 s on one CPU, of which the mutant 16 miter took 18 min 13 s.
 
 Each pass engine runs on a clock of its own, which its gate passes only while ``busy``, ``line_valid`` or the unit reset is high, and its registers hold between two edges of that clock. Every proof on an engine therefore counts one step per edge of the engine's clock, with the inputs that the engine samples at that edge. With free inputs this covers every sequence that the gated engine can see in the partition. Mutants 90 and 16 change only the register that drives ``busy``, and ``busy`` drives only the gate (``avs2_inverse_transform.sv``, read). Where the enable of a mutant equals the original's in every reachable state, both engines take the same edges with the same inputs and stay in the same state, so the ports see no difference. With ``scan_enable`` high the gate passes every edge whatever its enable, so neither mutant changes anything in that mode.
 
@@ -115,7 +115,7 @@ For mutant 90, a register beside the engine is loaded with the seven terms that 
 
 For mutant 109, the first pass was proved alone with free inputs. The claim is that ``waiting_round`` is 1 whenever ``round_waiting`` is high. ``waiting_round`` is read only when ``round_waiting`` is high, so the stuck-at-1 mutant computes the same next state in every reachable state.
 
-.. list-table:: Proofs and covers, ``make mutant-proofs`` on a1cbbc9
+.. list-table:: Proofs and covers, ``make mutant-proofs`` on 94694b3
    :header-rows: 1
 
    * - Task
@@ -132,17 +132,17 @@ For mutant 109, the first pass was proved alone with free inputs. The claim is t
      - the reset of the transpose memory equals that of the second pass
      - ``abc pdr``
      - PASS, frame 1
-     - 38 s
+     - 34 s
    * - ``busy``
      - mutant 90 enable equal, mutant 16 enable never lower, 46 lemmas
      - ``smtbmc yices``, k-induction
      - PASS, depth 6
-     - 17 s
+     - 15 s
    * - ``busy_pdr``
      - the same, as one assertion
      - ``abc pdr``
      - PASS, frame 17
-     - 46 s
+     - 37 s
    * - ``busy_reached``
      - work of a released line while only the even bank holds it
      - ``smtbmc yices``, cover
@@ -152,12 +152,27 @@ For mutant 109, the first pass was proved alone with free inputs. The claim is t
      - first pass ``waiting_round`` is 1 while ``round_waiting``
      - ``abc pdr``
      - PASS, frame 2
-     - 19 s
+     - 18 s
    * - ``round_reached``
      - first pass ``round_waiting`` high
      - ``smtbmc yices``, cover
      - reached at step 42
      - 36 s
+   * - ``miter``
+     - mutant 16 miter, control: ports other than ``result_data``, control registers, idle pipelines, edges
+     - ``smtbmc yices``, k-induction
+     - PASS, depth 8
+     - 107 s
+   * - ``miter_data0`` to ``miter_data7``
+     - mutant 16 miter, data: each group of data words, given the control claim
+     - ``smtbmc yices``, k-induction
+     - PASS, depth 1
+     - 769 s (71 s to 148 s each)
+   * - ``miter_reached``
+     - the mutant takes an edge that the original does not
+     - ``smtbmc yices``, cover
+     - reached at step 10
+     - 68 s
 
 Most of the time of ``resets`` goes into reading the whole partition. The two covers show that the claims are not empty. In ``busy_reached`` a 16-point line is released while its round is still issued, and its samples reach the even bank before the round ends, so the bank is the only stage of the engine that still holds the line. The logs of ``busy`` and ``busy_pdr`` end as follows.
 
@@ -195,12 +210,55 @@ Each property was also run on a bad input, which must end FAIL with a counterexa
    * - ``round_unguarded``
      - ``waiting_round`` must be 1 in every step
      - FAIL at step 1
+   * - ``miter_select``
+     - mutant 16 that also loads the output selects on each edge of an idle engine
+     - FAIL at step 10
 
 In ``busy_no_line_valid`` a 4-point line is opened, and in the next cycle ``opened`` is the only term that is high. In ``busy_no_butterfly`` a 16-point line is taken while its round is issued, and the butterfly is the only kept term that is high. ``busy_extra`` shows that mutant 16 does open the gate of an idle engine, in the second cycle after reset.
 
+Mutant 16 was then proved to leave every port of the second pass unchanged, ``result_data`` included, in every state that the two engines reach from a common power-up state at 16 lanes (tasks ``miter`` and ``miter_data0`` to ``miter_data7``). The miter runs an engine with the RTL and an engine with mutant 16 side by side on the same inputs, and each takes an edge only in a cycle in which its own gate would pass the clock, that is, while its own ``busy`` or the reset is high. For this, ``tests/formal/stepped_copies.tcl`` writes copies of ``pass_engine``, ``butterfly_8`` and ``mac_lane`` in which every register block holds while an input ``step`` is low, and whose parameter ``MUTATION`` selects the busy register. SymbiYosys runs the script in the task's folder in the build tree, so the copies are made from ``rtl/`` again in every run and none is kept in the repository. Both engines power up in the same state, which is assumed for every register pair in the first step. The inputs follow the rule of ``busy``, with the line held until the original engine takes it, which the mutant sees as well while ``line_ready`` agrees. The lemmas of ``busy`` are assumed for the original engine in every cycle, and for no other purpose. ``busy`` proves them at every edge of the engine with free inputs, and between two edges the engine holds the state of its last edge with no line offered, a step that ``busy`` covers too. The lemmas now sit in ``second_pass_lemmas.svh``, which both models include.
+
+The claim has a control half and a data half, and the data half rests on the control half.
+
+- Control (``miter``). ``line_ready`` and ``result_valid`` are equal in every cycle, and ``result_desc``, ``result_first`` and ``result_last`` while a result is valid. So are 75 registers of the engine, 15 of the butterfly and the load, add and hold flags of each lane. The issue fields, the bus selects, and the step copies, table digits and first flags of the lanes are equal while they are read. Four new lemmas, proved here, state that an idle original engine has an empty coefficient pipeline and lanes that hold, and the mutant takes every edge that the original takes. No claim reads a data word, so the data path drops out of this model.
+- Data (``miter_data0`` to ``miter_data7``). The data words are equal while they are read, in eight groups along the data path: the held inputs with ``main_held`` and the coefficient pipeline, the lane products, the accumulators, the held odd sums, the butterfly samples with their partial sums, the staging with the even bank, the totals, and the result elements with ``result_data`` while ``result_valid`` is high. Each task assumes the control claim, which ``miter`` proves, and every group in the cycle before, through a register that holds the group flags for one cycle, and checks its own group in the next cycle. No task assumes a group in the cycle that it checks, so the eight tasks together are one induction step for all groups.
+
+The data tasks also assume one fact that no tool checked. Two copies of the slot sum of the output stage, the combinational path from the even bank, the held odd sums and the output selects to ``slot_sum``, give the same sum when every signal that the path reads is the same. This holds for any combinational logic, and the signals are listed from the ``always_comb`` block that forms the sum. Without it the totals group did not finish in 4 min.
+
+``miter_reached`` shows that the claims are not empty, because the mutant takes an edge that the original does not at step 10, after its first line. The bad input ``miter_select`` is mutant 16 with the output selects (``part_hot``, the hot selects of the held odd sums, ``read_reversed`` and the three negate flags) also loaded on each edge of an idle engine. The next line would then read the wrong elements in its first beat, which would change ``result_data`` alone. It fails at step 10, after the first line, because the hot selects of the two engines differ in the control claim. Those selects feed only ``result_data``, but no run shows this bad input at the ``result_data`` port itself.
+
+Before the claim was split, the whole miter was run as one k-induction with Yices on one CPU. Its base case took 5 min for step 1 and had not finished step 5 after 9 min, and the data claim as one task at depth 1 did not finish in 10 min. Both runs were stopped. The mutant 16 tasks of the run recorded here end as follows.
+
+.. code-block:: text
+
+   mutant-proofs: miter PASS in 107 s, as expected
+   mutant-proofs: miter_data0 PASS in 96 s, as expected
+   mutant-proofs: miter_data1 PASS in 148 s, as expected
+   mutant-proofs: miter_data2 PASS in 83 s, as expected
+   mutant-proofs: miter_data3 PASS in 79 s, as expected
+   mutant-proofs: miter_data4 PASS in 106 s, as expected
+   mutant-proofs: miter_data5 PASS in 71 s, as expected
+   mutant-proofs: miter_data6 PASS in 94 s, as expected
+   mutant-proofs: miter_data7 PASS in 92 s, as expected
+   mutant-proofs: miter_select, expecting FAIL
+     Elapsed clock time [H:MM:SS (secs)]: 0:02:29 (149)
+     engine_0 (smtbmc yices) returned FAIL
+     failed assertion second_pass_miter._witness_.check_44715 at second_pass_miter.sv:320.7-320.31 step 10
+     failed assertion second_pass_miter._witness_.check_44833 at second_pass_miter.sv:341.9-341.37 step 10
+     failed assertion second_pass_miter._witness_.check_44837 at second_pass_miter.sv:341.9-341.37 step 10
+     failed assertion second_pass_miter._witness_.check_44841 at second_pass_miter.sv:341.9-341.37 step 10
+     failed assertion second_pass_miter._witness_.check_44845 at second_pass_miter.sv:341.9-341.37 step 10
+   mutant-proofs: miter_select FAIL in 149 s, as expected
+   mutant-proofs: miter_reached, expecting PASS
+     Elapsed clock time [H:MM:SS (secs)]: 0:01:06 (66)
+     engine_0 (smtbmc yices) returned pass
+     reached cover statement second_pass_miter._witness_.check_44718 at second_pass_miter.sv:334.7-334.43 step 10
+   mutant-proofs: miter_reached PASS in 68 s, as expected
+   mutant-proofs: 24 passed, 0 failed
+
 The following still rests on simulation or reading only.
 
-- Mutant 16 adds clock edges while all thirteen terms are low and no line is offered. A miter of the second pass with and without the mutation was proved from scratch files in the build folder, which are not kept in the repository. Each copy was given a clock enable, by making every ``always_ff`` block of scratch copies of ``pass_engine``, ``butterfly_8`` and ``mac_lane`` conditional on it, and each enable is driven as the copy's gate would be. The miter assumes the lemmas of ``busy`` for the original copy, which ``busy`` proves, and asserts in every cycle that ``line_ready`` and ``result_valid`` are equal, that ``result_desc``, ``result_first`` and ``result_last`` are equal while a result is valid, and that 64 control registers are equal wherever they are in use. Its input assumption follows the original copy's ``line_ready``, which equals the mutant's up to the first difference. K-induction proved it at depth 8 in 34 s. With the mutant replaced by a copy whose busy register drops ``result_valid``, the port comparison fails at step 10. ``result_data`` was not compared, to keep the data path out of the model, so that the extra edges leave the result data unchanged rests on the trace comparison under Method.
+- The mutant 16 miter starts both engines from one power-up state, and its data half rests on the slot sum fact above.
 - That each engine can be proved in the time of its own clock, and that ``busy`` drives only the gate, is argued above from the RTL and was not checked by a tool.
-- The lemmas of ``busy`` spell out the lane schedule of 16 lanes, and the proof stops with an error at any other ``LANES``. The proof of mutant 109 was run at 16 lanes only.
+- The lemmas of ``busy`` spell out the lane schedule of 16 lanes, and the proof stops with an error at any other ``LANES``. The proof of mutant 109 and the mutant 16 miter were run at 16 lanes only.
 - Mutants 3, 7, 15 and 104 rest on the arguments and simulations above, as before.
