@@ -17,7 +17,7 @@ The picture shows the final database of run 15 from west (coefficient port) to e
 | 64x64 sustained rate | at least 4 samples a cycle | 4.00 on the RTL and on both netlists | workload run, `make workload-figures` |
 | Intra 4x4 latency with secondary transform | at most 18 cycles | 14 on the RTL and on both netlists | workload run, `make workload-figures` |
 | Coverage | 90% of lines and branches | 99.88% lines, 99.49% branches | `signoff` coverage |
-| Mutants | 85% of 30, 70% of 20 in control | 26 of 30, 17 of 20; the seven survivors are argued unobservable at the ports, and mutants 90 and 109 are proved so (run 12's record) | `signoff` mutants |
+| Mutants | 85% of 30, 70% of 20 in control | 26 of 30, 17 of 20; the seven survivors are argued unobservable at the ports, and mutants 16, 90 and 109 are proved so (run 12's record) | `signoff` mutants |
 | `core_clk` setup at SS with OCV, extracted | 943 ps, slack at least 0 | +4.4 ps in the functional mode, +5,498 ps in shift | `signoff` slack |
 | Hold at FF and SS, both modes | slack at least 0 | +5.0 ps at FF, +14.4 ps at SS | `signoff` slack |
 | Slew, capacitance, port buffers | Liberty's and the SDC's limits, a buffer at each port | no miss | `signoff` electrical |
@@ -57,7 +57,7 @@ Open:
 - The slew repair of the placement stage lays long nets with many loads as chains of buffers, which the post-route stage folds only on paths within 20 ps of the limit. A buffer tree at placement would serve those loads better; it changes every stage from placement on, and no run has tried it.
 - A path that ends at an output port stopped the chain fold with its 'not driven by' error, because OpenSTA gives the port's buffer as the port's cell and the buffer then stood twice in a run. Commit 9c64973 skips top-level ports and never takes one buffer twice in a run; a five-buffer chain ending at an output port, in a scratch OpenROAD session, folds with the change and stops with that error without it. By reading, the change alters nothing where the old code ran without that error, as it did in run 15; no run of the stage has used it yet.
 - The design is larger than the first estimate of 50,000 cells (about 75,000), well within the limits.
-- Seven mutants survive. Mutants 90 and 109 are proved to change nothing (`make mutant-proofs`, the Proofs section of run 12's record). For mutant 16 it is proved that its gate opens wherever the original's does, and a miter in scratch files, not kept, showed the control ports equal. That its extra clock edges on an idle engine leave the result data unchanged rests on simulation. Mutants 3, 7, 15 and 104 are argued by reading and simulation (run 12), and the argument for 104 holds only at 16 lanes. Each proof assumes that an engine can be judged in the time of its own gated clock, which is argued from the RTL.
+- Seven mutants survive. Mutants 90 and 109 are proved to change nothing (`make mutant-proofs`, the Proofs section of run 12's record). Mutant 16 is proved to leave every port of the second pass unchanged, `result_data` included while a result is valid, at 16 lanes. That proof assumes that both engines power up in the same state, and that two copies of the output stage's slot sum agree on equal inputs, which no tool checked. Its bad input fails on the output selects, not at `result_data` itself. Mutants 3, 7, 15 and 104 are argued by reading and simulation (run 12), and the argument for 104 holds only at 16 lanes. Each proof assumes that an engine can be judged in the time of its own gated clock, which is argued from the RTL.
 - The plan's promise that a bank's clock runs only when the bank is accessed is checked by `make sram-clock` on the RTL only, in two-state simulation with `scan_enable` at 0. Every bench run keeps it at every bank and pin.
 - The timing models carry no on-chip variation, because `write_timing_model` leaves out the derates of the constraints. They also give only the late clock-to-output time, so hold at the outputs reads better from a model than from sign-off, and `scan_enable` has no arc. The integration notes say how to allow for this.
 - The transpose memory presents one assembled row instead of a ping-pong pair, and the wavelet keeps one low-band row and a two-beat queue. The stated rates hold; rows of 4 or 8 coefficients take about 5 cycles each.
@@ -105,7 +105,7 @@ The project needs the installed `signoff` command, which is its sign-off: only `
 | `make bench-bad-inputs` | the workload run with `residual_ready` high in one cycle of eight, which must fail both rate targets and the 4x4 latency target |
 | `make sram-clock` | every bench run on the RTL, with the `wclk` and `rclk` pins of each SRAM bank checked in every cycle: one rising edge at the `core_clk` edge when the pin's strobe or the bank's reset is asserted, none otherwise, and at least 128 write and 128 read edges per bank in each run |
 | `make sram-clock-bad-inputs` | the SRAM clock test on five broken copies of the RTL in the build folder (a gate held open, a lost read, a write gate without its reset term, a read gate on the inverted clock, a bank never written), each of which must fail with its own violation |
-| `make mutant-proofs` | SymbiYosys proofs that surviving mutants 90 and 109 change nothing and that mutant 16's gate is open wherever the original's is, with two covers, and six bad inputs on each of which a proof must fail |
+| `make mutant-proofs` | SymbiYosys proofs that surviving mutants 90 and 109 change nothing, that mutant 16's gate is open wherever the original's is and that its ports equal the original's, with three covers, and seven bad inputs on each of which a proof must fail (about 23 minutes on one CPU) |
 | `make ci` | the model's self-test, `signoff` lock, design, bench (whose workload run fails on a rate or latency below target), coverage and mutants, the four-state reset check, the SRAM clock test, the flow through global placement with its checks, the floorplan check, and `signoff run --early` |
 | `bash .ci/run` | installs the packages that the steps need, runs each step of `make ci` on its own (on past a failure), prints how many passed and failed, and exits with an error if any failed |
 
