@@ -48,13 +48,13 @@ Release 1.0 is commit 997532a, tagged `v1.0`. It carries run 14's database and v
 
 ## Status
 
-Closed in run 15 on this line: every `signoff` check, with `SIGNOFF PASS`, and every project check: the clock report, the floorplan, four-state, SRAM clock, scan shift, reset-gate and view checks, the workload figures and the accumulator record. The hand-off views in `views/` are run 15's.
+Closed in run 15 on this line: every `signoff` check, with `SIGNOFF PASS`, and every project check: the clock report, the floorplan, four-state, SRAM clock, scan shift, reset-gate and view checks, the workload figures and the accumulator record. The hand-off views in `views/` are run 15's. `.ci/run` passed 7 of 7 steps with an empty home folder at commit fb05f58.
 
 Open:
 
-- Run 15 took its synthesis to placement stages from run 14's build folder, since their inputs are unchanged by content, and its detailed routing was stopped once and started again from the saved global route. No single run of the current flow has yet gone from an empty build folder to sign-off.
+- Run 15 took its synthesis to placement stages from run 14's build folder, since their inputs are unchanged by content, and its detailed routing was stopped once and started again from the saved global route. Run 16 runs the flow of commit 9c64973 from an empty build folder through sign-off. Every stage report up to the post-route stage gave run 15's figures, and its sign-off run had not ended at this commit.
 - Margins are thin: setup +4.4 ps at SS and hold +5.0 ps at FF in run 15. The post-route stage judges its sizing on estimated wires for the nets it changes; in run 15 that estimate was 2.8 ps better than the extraction after routing, and on a pass without the chain folding 42 ps better.
-- The slew repair of the placement stage lays long nets with many loads as chains of buffers, which the post-route stage folds only on paths within 20 ps of the limit. A buffer tree at placement would serve those loads better; it changes every stage from placement on, and no run has tried it.
+- The slew repair of the placement stage lays long nets with many loads as chains of buffers, which the post-route stage folds only on paths within 20 ps of the limit. Run 17 buffered the high-fanout nets by gain before placement instead ([runs/r17-gain-buffering.rst](runs/r17-gain-buffering.rst)). It was better at every stage up to routing, but ended at -7.3 ps after the post-route stage, with 15% more wire and 4,500 more cells, so the flow keeps the chains. A tree built on placed sinks has not been tried.
 - A path that ends at an output port stopped the chain fold with its 'not driven by' error, because OpenSTA gives the port's buffer as the port's cell and the buffer then stood twice in a run. Commit 9c64973 skips top-level ports and never takes one buffer twice in a run; a five-buffer chain ending at an output port, in a scratch OpenROAD session, folds with the change and stops with that error without it. By reading, the change alters nothing where the old code ran without that error, as it did in run 15; no run of the stage has used it yet.
 - The design is larger than the first estimate of 50,000 cells (about 75,000), well within the limits.
 - Seven mutants survive. Mutants 90 and 109 are proved to change nothing (`make mutant-proofs`, the Proofs section of run 12's record). Mutant 16 is proved to leave every port of the second pass unchanged, `result_data` included while a result is valid, at 16 lanes. That proof assumes that both engines power up in the same state, and that two copies of the output stage's slot sum agree on equal inputs, which no tool checked. Its bad input fails on the output selects, not at `result_data` itself. Mutants 3, 7, 15 and 104 are argued by reading and simulation (run 12), and the argument for 104 holds only at 16 lanes. Each proof assumes that an engine can be judged in the time of its own gated clock, which is argued from the RTL.
