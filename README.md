@@ -4,11 +4,11 @@
 
 ![Placed block](doc/placed.png)
 
-The picture shows the final database of run 15 from west (coefficient port) to east (residual port), with fill cells grey. The four SRAMs are black, and each unit's registers have a colour: intake teal, line buffer green, first pass red, secondary transform light pink, 4x4 path brown, transpose pale teal, second pass purple, wavelet dark pink and output yellow. Flat synthesis keeps the unit only in register names, so logic cells are grey too. The 4x4 path sits along the north edge between the intake and the output merge, where the plan places it since run 11. `make picture` drew it with `flow/picture.tcl` and `flow/picture.py`.
+The picture shows the final database of run 16 (the same bytes as run 15's picture) from west (coefficient port) to east (residual port), with fill cells grey. The four SRAMs are black, and each unit's registers have a colour: intake teal, line buffer green, first pass red, secondary transform light pink, 4x4 path brown, transpose pale teal, second pass purple, wavelet dark pink and output yellow. Flat synthesis keeps the unit only in register names, so logic cells are grey too. The 4x4 path sits along the north edge between the intake and the output merge, where the plan places it since run 11. `make picture` drew it with `flow/picture.tcl` and `flow/picture.py`.
 
 ## Targets and results
 
-`signoff` gave `SIGNOFF PASS` in run 15, with 29 checks passed and five not applicable. Run 15 took run 14's placement (its synthesis to placement stages, unchanged by content) through the tree stage that balances the SRAM clock gates to the register mean and the post-route stage that folds buffer chains, as `make gds views` in its own build folder at commit b5af531. Its LEF and timing models were committed to `views/` (769fed8), and `make signoff RECORD=1` judged the same build; the recorded figures are commit 4fbd801. The project's own checks all pass: the clock report, the floorplan, four-state, SRAM clock, scan shift, reset-gate and view checks, the workload figures and the accumulator record. Every figure below comes from run 15, whose database is release 1.1 (see Releases).
+`signoff` gave `SIGNOFF PASS` in run 16, with 29 checks passed and five not applicable. Run 16 was one `make signoff RECORD=1 THREADS=8 CPUS=0-7` in a clean checkout of commit 9c64973 with an empty build folder, so every stage, the views and the sign-off run came from committed files ([runs/r16-clean-run.rst](runs/r16-clean-run.rst)). The project's own checks all pass: the clock report, the floorplan, four-state, SRAM clock, scan shift, reset-gate and view checks, the workload figures and the accumulator record. Every figure of run 16 equals run 15's, whose database is release 1.1 (see Releases), and its recorded figures left `runs/signoff.csv` unchanged (last written at commit 4fbd801). The figures below come from run 16.
 
 | Item | Target | Measured | Source |
 |---|---|---|---|
@@ -48,14 +48,13 @@ Release 1.0 is commit 997532a, tagged `v1.0`. It carries run 14's database and v
 
 ## Status
 
-Closed in run 15 on this line: every `signoff` check, with `SIGNOFF PASS`, and every project check: the clock report, the floorplan, four-state, SRAM clock, scan shift, reset-gate and view checks, the workload figures and the accumulator record. The hand-off views in `views/` are run 15's. `.ci/run` passed 7 of 7 steps with an empty home folder at commit fb05f58.
+Closed in run 16 on this line, from an empty build folder: every `signoff` check, with `SIGNOFF PASS`, and every project check: the clock report, the floorplan, four-state, SRAM clock, scan shift, reset-gate and view checks, the workload figures and the accumulator record. The hand-off views in `views/` are run 15's, and sign-off's rebuilt check found run 16's equal to them. `.ci/run` passed 7 of 7 steps with an empty home folder at commit fb05f58.
 
 Open:
 
-- Run 15 took its synthesis to placement stages from run 14's build folder, since their inputs are unchanged by content, and its detailed routing was stopped once and started again from the saved global route. Run 16 runs the flow of commit 9c64973 from an empty build folder through sign-off. Every stage report up to the post-route stage gave run 15's figures, and its sign-off run had not ended at this commit.
-- Margins are thin: setup +4.4 ps at SS and hold +5.0 ps at FF in run 15. The post-route stage judges its sizing on estimated wires for the nets it changes; in run 15 that estimate was 2.8 ps better than the extraction after routing, and on a pass without the chain folding 42 ps better.
+- Margins are thin: setup +4.4 ps at SS and hold +5.0 ps at FF in runs 15 and 16. The post-route stage judges its sizing on estimated wires for the nets it changes; in run 15 that estimate was 2.8 ps better than the extraction after routing, and on a pass without the chain folding 42 ps better.
 - The slew repair of the placement stage lays long nets with many loads as chains of buffers, which the post-route stage folds only on paths within 20 ps of the limit. Run 17 buffered the high-fanout nets by gain before placement instead ([runs/r17-gain-buffering.rst](runs/r17-gain-buffering.rst)). It was better at every stage up to routing, but ended at -7.3 ps after the post-route stage, with 15% more wire and 4,500 more cells, so the flow keeps the chains. A tree built on placed sinks has not been tried.
-- A path that ends at an output port stopped the chain fold with its 'not driven by' error, because OpenSTA gives the port's buffer as the port's cell and the buffer then stood twice in a run. Commit 9c64973 skips top-level ports and never takes one buffer twice in a run; a five-buffer chain ending at an output port, in a scratch OpenROAD session, folds with the change and stops with that error without it. By reading, the change alters nothing where the old code ran without that error, as it did in run 15; no run of the stage has used it yet.
+- A path that ends at an output port stopped the chain fold with its 'not driven by' error, because OpenSTA gives the port's buffer as the port's cell and the buffer then stood twice in a run. Commit 9c64973 skips top-level ports and never takes one buffer twice in a run; a five-buffer chain ending at an output port, in a scratch OpenROAD session, folds with the change and stops with that error without it. Run 16 used it, with the same figures as run 15, so it changed nothing on this database. No full run has had a chain that ends at a port.
 - The design is larger than the first estimate of 50,000 cells (about 75,000), well within the limits.
 - Seven mutants survive. Mutants 90 and 109 are proved to change nothing (`make mutant-proofs`, the Proofs section of run 12's record). Mutant 16 is proved to leave every port of the second pass unchanged, `result_data` included while a result is valid, at 16 lanes. That proof assumes that both engines power up in the same state, and that two copies of the output stage's slot sum agree on equal inputs, which no tool checked. Its bad input fails on the output selects, not at `result_data` itself. Mutants 3, 7, 15 and 104 are argued by reading and simulation (run 12), and the argument for 104 holds only at 16 lanes. Each proof assumes that an engine can be judged in the time of its own gated clock, which is argued from the RTL.
 - The plan's promise that a bank's clock runs only when the bank is accessed is checked by `make sram-clock` on the RTL only, in two-state simulation with `scan_enable` at 0. Every bench run keeps it at every bank and pin.
