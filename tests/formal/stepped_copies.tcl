@@ -1,12 +1,6 @@
 # Clock-enable copies of the pass engine
-#
-# Writes pass_engine_stepped.sv, butterfly_8_stepped.sv and mac_lane_stepped.sv
-# into the current folder from the sources in it. Every register of a copy
-# takes an edge only while its input step is high, as behind a clock gate.
-# The engine copy's parameter MUTATION selects the busy register: 0 is the
-# RTL, 1 is mutant 16 and 2 is mutant 16 with the output selects also
-# loaded on each edge of an idle engine, which changes the result data.
 
+# Copy the engine, butterfly and lane so that every register holds while step is low
 set sources {pass_engine butterfly_8 mac_lane}
 
 # Replace every match of a pattern, and stop unless there are exactly as many as expected
@@ -43,7 +37,7 @@ foreach name $sources {
   set text [substitute $text {always_ff @\(posedge clk\)} {always_ff @(posedge clk) if (step)} $edges $name]
 
   if {$name eq "pass_engine"} {
-    # Select the busy register of the mutant
+    # Select the busy register: 0 is the RTL, 1 is mutant 16, 2 is mutant 16 that also reloads the output selects
     set text [substitute $text {\n  parameter bit FIRST = 1'b1,\n} "\n  parameter bit FIRST = 1'b1,\n  parameter int MUTATION = 0,\n" 1 $name]
     set text [substitute $text {(busy_state <= [^\n]*)\(outstanding != 3'b000\)} \
                 {\1((outstanding != 3'b000) ^ (MUTATION != 0))} 1 $name]
