@@ -63,7 +63,7 @@ Ports
      - out
      - 1
      - north
-     - an illegal leading beat was seen since reset
+     - an illegal leading beat was seen since reset (with ECO 1, since reset or the last recovery packet)
    * - ``scan_enable``
      - in
      - 1
@@ -115,7 +115,11 @@ A configuration packet is one beat. It sets the configuration of every block who
      - kind
      - ``0x1``
      -
-   * - 59:6
+   * - 59
+     - ``clear_error``
+     - 1 ends the error state (ECO 1, see `Errors`_). Reserved in release 1.1.
+     -
+   * - 58:6
      - reserved
      - 0
      -
@@ -259,7 +263,18 @@ For a 16x4 block (``h`` = 4) the second group is empty. A block has exactly ``w*
 Errors
 ~~~~~~
 
-A leading beat is illegal when its kind is unknown, a reserved bit is set, a configuration packet gives a bit depth other than 8 or 10, or a header gives a shape code above 10, an intra mode above 32, or a direction other than none on a block that is not intra luma. An illegal beat sets ``status_error``, which stays high until reset. From then on the partition takes every beat with ``coeff_ready`` high and discards it, so that the sender never hangs. Blocks accepted before the illegal beat still finish and leave.
+A leading beat is illegal when its kind is unknown, a reserved bit is set, a configuration packet gives a bit depth other than 8 or 10, or a header gives a shape code above 10, an intra mode above 32, or a direction other than none on a block that is not intra luma. The illegal beat and every beat transferred after it are taken with ``coeff_ready`` high and discarded, so that the sender never hangs. Blocks accepted before the illegal beat still finish and leave in order. In release 1.1 the discarding lasts until reset. ECO 1 ends it with a recovery packet, as described below.
+
+The error window is counted in beats at the port, not by the level of ``status_error``. Count as edge ``k`` the edge that transfers the illegal beat. ``status_error`` rises after the first edge after ``k`` that samples ``coeff_ready`` high. This is edge ``k+1`` exactly when no earlier beat waits in the partition's intake. An earlier beat waits there only while its path is stalled, and it then holds ``coeff_ready`` low, so the rise comes one edge after ``coeff_ready`` is high again. From the rise on, ``coeff_ready`` stays high until the window ends or a reset. Call the edge after which ``status_error`` is first high edge ``e``.
+
+Recovery (ECO 1)
+^^^^^^^^^^^^^^^^
+
+A recovery packet is a legal configuration packet with ``clear_error`` set. A beat is tested as a recovery packet only when it is transferred at edge ``e+2`` or later, that is, when both the edge that transfers it and the edge before sample ``status_error`` high. Beats transferred at edges ``k+1`` to ``e+1`` are discarded untested, whatever they hold, because a sender with registered logic offered them before it could see ``status_error``. The first beat that passes the test is the recovery packet. It is the last beat of the window, and it is discarded like the others except that its bit depth, ``clip`` and ``bypass`` apply to every block whose header follows. If the recovery packet is transferred at edge ``r``, ``status_error`` falls after edge ``r+1``. The beat after the recovery packet is a leading beat, and it can be transferred at edge ``r+1``. Every block accepted after the recovery leaves after every block accepted before the illegal beat.
+
+After you sample ``status_error`` high, offer no beat other than the recovery packet until ``status_error`` has fallen. A registered sender that samples ``status_error`` high at edge ``e+1`` can offer the recovery packet for edge ``e+2``. A sender that breaks this rule and goes on with a block's coefficient beats can have one of them taken as the recovery packet, because a coefficient beat with 6144 in row ``4s+3``, 0 in rows ``4s+1`` and ``4s+2``, and 8, 10, 24, 26, 40, 42, 56 or 58 in row ``4s`` has exactly a recovery packet's bits. The partition then reads the next beat as a leading beat.
+
+A configuration packet with ``clear_error`` set and no error in progress is an ordinary configuration packet. A reset in the error state ends it, and the configuration returns to its reset values. A reset wins over a recovery packet: a recovery packet transferred at the edge that first samples ``core_rst_n`` low is discarded with the reset, like any beat at that edge. Rates, latencies and the 18-cycle bound of the intra luma 4x4 block with the secondary transform are the same after a recovery as after a reset.
 
 Residual port
 -------------
@@ -291,6 +306,10 @@ Blocks never overtake each other. The cases where requests meet on one resource 
      - It is taken at once and waits inside the 4x4 path. When that path is full, ``coeff_ready`` falls until the main path has drained ahead of it.
    * - ``residual_ready`` stays low
      - The output fills, then the engines stall, then ``coeff_ready`` falls. Nothing is lost, and every engine resumes where it stopped.
+   * - An illegal beat is followed at once by a legal header
+     - The header is discarded, though ``status_error`` is still low at the edge that transfers it, because the error window is counted in beats. A model expects no residual beats for it.
+   * - An illegal beat is followed at once by a recovery packet (ECO 1)
+     - The packet is discarded untested, because it is transferred before edge ``e+2``, and ``status_error`` stays high. You must send the recovery packet again after you have sampled ``status_error`` high.
 
 The hold of the intra luma 4x4 block with the secondary transform costs the sender the time that the main path needs to drain. Behind a 32x32 block with ``residual_ready`` high, the header waits about one block time of the second pass plus the output pipeline, measured by the testbench's workload run.
 
