@@ -339,3 +339,42 @@ scan-shift-bad-inputs: $(BUILD)/final/final.v
 	done
 	taskset -c $(CPUS) python3 tests/scan_shift/break_netlist.py $< $(BUILD)/scan_shift/bad_gate.v --fault gate
 	! THREADS=$(THREADS) taskset -c $(CPUS) tests/scan_shift/run.sh $(BUILD)/scan_shift/bad_gate.v --check reset --build $(BUILD)/scan_shift/bad_gate
+
+# ECO 1: error recovery without reset
+# The frozen RTL, testbench and model stay as they are. make copies them into the ECO's build folder, applies the patches in
+# eco/ there, and writes the vectors again from the patched generator and model.
+ECO := build/eco1
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_COPIED := $(RTL) $(wildcard tb/*.sv tb/*.py model/*.py)
+
+.PHONY: eco-source eco-synth
+
+eco-source: $(ECO)/source/applied
+eco-synth: $(ECO)/synth/netlist.v
+
+$(ECO)/source/inputs.sha: $(ECO_PATCHES) $(ECO_COPIED) FORCE
+	$(stamp)
+
+# Fail on a patch that does not apply exactly
+$(ECO)/source/applied: $(ECO)/source/inputs.sha
+	rm -rf $(@D)/rtl $(@D)/tb $(@D)/model
+	mkdir -p $(@D)/rtl $(@D)/tb $(@D)/model
+	cp $(RTL) $(@D)/rtl/
+	cp tb/*.sv tb/*.py $(@D)/tb/
+	cp model/*.py $(@D)/model/
+	for patch in $(ECO_PATCHES); do \
+	  echo "eco: applying $$patch"; \
+	  patch -p1 --fuzz=0 --batch --no-backup-if-mismatch -d $(@D) -i $(CURDIR)/$$patch || { echo "eco: $$patch does not apply"; exit 1; }; \
+	done
+	python3 $(@D)/tb/gen_vectors.py --out $(@D)/tb/vectors
+	touch $@
+
+# Synthesize the patched RTL with the frozen synthesis script
+# The script writes under build/flow, so it runs in a folder of its own whose build/flow is the ECO's build folder.
+ECO_RTL = $(addprefix $(CURDIR)/$(ECO)/source/,$(RTL))
+$(ECO)/synth/netlist.v: $(ECO)/source/applied flow/config.tcl flow/synth.tcl
+	rm -rf $(ECO)/synth_root
+	mkdir -p $(ECO)/synth_root/build $(@D)
+	ln -s $(CURDIR)/flow $(ECO)/synth_root/flow
+	ln -s $(CURDIR)/$(ECO) $(ECO)/synth_root/build/flow
+	cd $(ECO)/synth_root && RTL_FILES="$(ECO_RTL)" $(RUN) yosys -q -l $(CURDIR)/$(@D)/log.txt -c flow/synth.tcl
