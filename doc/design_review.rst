@@ -82,5 +82,20 @@ The plan was reviewed before design work by readers who had only the requirement
      - medium
      - Every direction other than none selects the secondary kernel in both passes of a 4x4 block, and the sender sends none exactly when the standard applies the DCT.
      - bench run ``secondary`` (all four codes), passing
+   * - DR15
+     - ECO 1 starts from release 1.1's final database, where fill holds every free site. The first new gate fits only where a filler is removed, and the replaced cones remove gates, so a frozen check that no start cell moves or is removed fails, and a legalizer that locks every unchanged cell, fill included, finds no site.
+     - high
+     - Placement is not kept. The ECO script removes fill next to the intake, places the new cells, and refills with the finish stage's fillers. Own goals hold the cells moved at 0 and bound the cells removed and added, with fill counted apart. Pins, pin order, the outline and the clock tree (the new registers excepted) are kept.
+     - the ECO's sign-off run, frozen check and goals (not yet run)
+   * - DR16
+     - An illegal header is taken at edge k and beats follow back to back. The beats at k+1 and k+2 were offered before a registered sender could see ``status_error``. If the first is the coefficient beat {8, 0, 0, 6144} it reads as a recovery packet, and the second, {3, 0, 0, 8192}, as a legal 32x32 header, so the partition invents a block and emits 256 residual beats that the receiver does not expect.
+     - medium
+     - A beat is tested as a recovery packet only from the second edge after ``status_error`` rises, and earlier beats are discarded untested. The port side marks the recovery packet in the skid, so the parser takes the same beat. The new registers are scan flops with the synchronous reset.
+     - bench runs ``recovery_dr16`` and ``recovery_edge`` on the patched RTL (not yet run)
+   * - DR17
+     - The error window keyed to the level of ``status_error``, which lags the illegal beat: an illegal configuration packet at edge k and a legal 8x8 header at k+1 would be taken by that reading (``status_error`` still low), and a model would expect 16 residual beats that the intake never emits.
+     - medium
+     - The window is counted in beats. Every beat after the illegal one is discarded up to and including the recovery packet. The specification gives the edges at which ``status_error`` rises and falls, and the ordering table has rows for an illegal beat followed at once by a header and by a recovery packet.
+     - bench run ``recovery_dr17`` on the patched RTL (not yet run)
 
 The accumulator loop meets its budget of about 410 ps at the slow corner only with the product registered ahead of it, and the plan requires that.
