@@ -51,7 +51,10 @@
       "+test=reset",
       "+test=dr1",
       "+test=dr2",
-      "+test=workload"
+      "+test=workload",
+      "+test=recovery,recovery_clear,recovery_again",
+      "+test=recovery_edge,recovery_dr16,recovery_dr17",
+      "+test=recovery_flight,recovery_reset,recovery_latency"
     ]
   },
   "spec": "doc/interface.rst",
