@@ -667,7 +667,7 @@
      for depth in (0, 9, 12, 15):
          beats.append(itx.encode_config(depth, 1, 0))
  
-@@ -444,8 +508,381 @@
+@@ -444,8 +508,391 @@
      return run
  
  
@@ -1024,6 +1024,15 @@
 +def run_recovery_latency():
 +    run = Run("recovery_latency", 28)
 +    run.command(LATENCY_LIMIT, 18)
++
++    # Back-to-back streams that start right after a recovery packet, for the rates
++    for shape, group, count in ((3, GROUP_32X32, 10), (4, GROUP_64X64, 8)):
++        run.config(8, 0, 1)
++        run.illegal(run.random.choice(illegal_beats(run.random)), rise="next")
++        run.recover(10, 1, 0, not_before=2)
++        for _ in range(count):
++            run.block(run.random_header(shape), run.coefficients(shape, "moderate"), group)
++        run.command(WAIT_IDLE)
 +    sequences = [[3], [1], [4], [2, 0], [9, 5], [], [7, 1], [3, 3]]
 +    for index, ahead in enumerate(sequences):
 +        run.config(run.random.choice([8, 10]), 1, int(index % 3 == 1))
@@ -1040,6 +1049,7 @@
 +        for _ in range(1 + index % 2):
 +            run.block(run.random_header(0, True, run.random.randrange(1, 4)), run.coefficients(0, "full"))
 +        run.command(WAIT_IDLE)
++    run.command(REPORT_FIGURES)
 +    return run
 +
 +
