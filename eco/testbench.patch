@@ -406,8 +406,8 @@
 -      if (previous_status_error && !status_error) begin
 -        fail("status_error fell without a reset");
 +      if (status_error !== error_level) begin
-+        fail($sformatf("status_error %0b after the edge at cycle %0d, expected %0b (%s)", status_error, cycle - 1, error_level,
-+                       window_open ? window_text() : recovery_cycle != 0 ?
++        fail($sformatf("status_error %0b after the edge at cycle %0d, expected %0b (%s)", status_error, cycle - 1,
++                       error_level, window_open ? window_text() : recovery_cycle != 0 ?
 +                       $sformatf("last recovery packet at cycle %0d", recovery_cycle) : "no error window"));
        end
        if (status_error && !coeff_ready) begin
@@ -430,7 +430,7 @@
 +          late_rises++;
 +        end
 +        if (rise_late && cycle == illegal_cycle + 1) begin
-+          fail($sformatf("coeff_ready high at edge k+1 after the illegal beat at cycle %0d, a stalled beat expected ahead",
++          fail($sformatf("coeff_ready high at edge k+1 after the illegal beat at cycle %0d, expected a stalled beat ahead",
 +                         illegal_cycle));
 +        end
 +        $display("cycle %0d: edge e = k+%0d, status_error must rise after it", cycle, cycle - illegal_cycle);
