@@ -91,11 +91,11 @@ The plan was reviewed before design work by readers who had only the requirement
      - An illegal header is taken at edge k and beats follow back to back. The beats at k+1 and k+2 were offered before a registered sender could see ``status_error``. If the first is the coefficient beat {8, 0, 0, 6144} it reads as a recovery packet, and the second, {3, 0, 0, 8192}, as a legal 32x32 header, so the partition invents a block and emits 256 residual beats that the receiver does not expect.
      - medium
      - A beat is tested as a recovery packet only from the second edge after ``status_error`` rises, and earlier beats are discarded untested. The port side marks the recovery packet in the skid, so the parser takes the same beat. The new registers are scan flops with the synchronous reset.
-     - bench runs ``recovery_dr16`` and ``recovery_edge`` on the patched RTL (not yet run)
+     - bench tests ``recovery_dr16`` and ``recovery_edge`` on the patched RTL, passing (ECO 1 bench record); gate level not yet run
    * - DR17
      - The error window keyed to the level of ``status_error``, which lags the illegal beat: an illegal configuration packet at edge k and a legal 8x8 header at k+1 would be taken by that reading (``status_error`` still low), and a model would expect 16 residual beats that the intake never emits.
      - medium
      - The window is counted in beats. Every beat after the illegal one is discarded up to and including the recovery packet. The specification gives the edges at which ``status_error`` rises and falls, and the ordering table has rows for an illegal beat followed at once by a header and by a recovery packet.
-     - bench run ``recovery_dr17`` on the patched RTL (not yet run)
+     - bench test ``recovery_dr17`` on the patched RTL, passing (ECO 1 bench record); gate level not yet run
 
 The accumulator loop meets its budget of about 410 ps at the slow corner only with the product registered ahead of it, and the plan requires that.
