@@ -23,14 +23,16 @@ fail() {
   finish
 }
 
-# Source root and build folder, both overridable
+# Source root, design file and build folder, all overridable
 source_root=$project
+design=design.json
 build=$project/build/four_state
 while [ $# -gt 0 ]; do
   case $1 in
     --root) source_root=$(cd "$2" && pwd) || fail "no folder $2"; shift 2 ;;
+    --design) design=$2; shift 2 ;;
     --build) build=$2; shift 2 ;;
-    *) echo "usage: $0 [--root DIR] [--build DIR]" >&2; exit 2 ;;
+    *) echo "usage: $0 [--root DIR] [--design FILE] [--build DIR]" >&2; exit 2 ;;
   esac
 done
 
@@ -39,9 +41,9 @@ for tool in iverilog vvp python3; do
   command -v "$tool" > /dev/null || fail "$tool not found"
 done
 
-# Sources from design.json, then the macro and cell models
-rtl=$(cd "$source_root" && python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))") \
-  || fail "design.json could not be read"
+# Sources from the design file, then the macro and cell models
+rtl=$(cd "$source_root" && python3 -c "import json, sys; print(' '.join(json.load(open(sys.argv[1]))['files']))" "$design") \
+  || fail "$design could not be read"
 sources=()
 for file in $rtl; do
   sources+=("$source_root/$file")
@@ -54,8 +56,8 @@ done
 # Compile
 mkdir -p "$build"
 echo "four-state: $(iverilog -V 2>&1 | head -n 1)"
-echo "four-state: compiling ${#sources[@]} files from $source_root into $build"
-# Modules that design.json does not list are looked up in rtl/, as the sign-off bench build does.
+echo "four-state: compiling ${#sources[@]} files of $design from $source_root into $build"
+# Modules that the design file does not list are looked up in rtl/, as the sign-off bench build does.
 if ! iverilog -g2012 -o "$build/four_state.vvp" -s four_state_tb -y "$source_root/rtl" -Y .sv "${sources[@]}" \
     > "$build/compile.log" 2>&1; then
   grep -v "sorry: constant selects" "$build/compile.log" | head -40
