@@ -59,6 +59,16 @@ fresh_copy
 expect_failure tight_tolerance env VIEWS_DIR="$bad" SIGNOFF_TIMING="$timing" COMPARE_CORNER=SS PORT_TOLERANCE_PS=-1000 \
   sta -no_splash -exit tests/views/compare_ports.tcl
 
+# Read the ports from a copy of the top RTL with one more output
+fresh_copy
+top=${VIEWS_RTL:-rtl/$design.sv}
+sed 's/^  output logic status_error,$/&\n  output logic status_spare,/' "$top" > "$bad/$design.sv"
+if cmp -s "$top" "$bad/$design.sv"; then
+  echo "bad_inputs: FAIL no status_error port in $top to add a port after"
+  status=1
+fi
+expect_failure extra_rtl_port env VIEWS_DIR="$bad" VIEWS_RTL="$bad/$design.sv" openroad -no_init -no_splash -exit tests/views/check_openroad.tcl
+
 if [ $status -ne 0 ]; then
   echo "bad_inputs: FAIL some damaged view passed"
   exit 1

@@ -3,8 +3,8 @@
 source flow/config.tcl
 source tests/views/ports.tcl
 set views $::env(VIEWS_DIR)
-set ports [rtl_ports rtl/$design.sv]
-puts "views: [dict size $ports] port bits in rtl/$design.sv"
+set ports [rtl_ports $top_rtl]
+puts "views: [dict size $ports] port bits in $top_rtl"
 
 # Read the abstract over the kit's technology
 read_lef $tech_lef

@@ -3,7 +3,7 @@
 source flow/config.tcl
 source tests/views/ports.tcl
 set views $::env(VIEWS_DIR)
-set ports [rtl_ports rtl/$design.sv]
+set ports [rtl_ports $top_rtl]
 
 foreach corner {SS FF} {
   set lib $views/${design}_$corner.lib

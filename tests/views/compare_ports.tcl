@@ -7,7 +7,7 @@ set timing $::env(SIGNOFF_TIMING)
 set tolerance $::env(PORT_TOLERANCE_PS)
 set corner $::env(COMPARE_CORNER)
 set table_file $views/port_comparison_$corner.txt
-set ports [rtl_ports rtl/$design.sv]
+set ports [rtl_ports $top_rtl]
 
 # Read sign-off's timing facts of the corner
 # Sign-off lists each endpoint's worst path, so an input counts only where it starts that path, and its
