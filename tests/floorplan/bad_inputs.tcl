@@ -1,10 +1,11 @@
 # Bad inputs for the floorplan and flow checks
 
 source flow/config.tcl
-set cases $build_dir/bad_inputs
+set cases [expr {[info exists ::env(BAD_INPUTS_DIR)] ? $::env(BAD_INPUTS_DIR) : "$build_dir/bad_inputs"}]
 file mkdir $cases
-set start_odb $build_dir/pdn/pdn.odb
-set placed_odb $build_dir/place/global.odb
+set start_odb [expr {[info exists ::env(START_ODB)] ? $::env(START_ODB) : "$build_dir/pdn/pdn.odb"}]
+set placed_odb [expr {[info exists ::env(PLACED_ODB)] ? $::env(PLACED_ODB) : "$build_dir/place/global.odb"}]
+puts "bad_inputs: breaking copies of $start_odb and $placed_odb into $cases"
 set misses 0
 
 # Open a copy of a database
@@ -236,6 +237,24 @@ set bpin [lindex [[$block findBTerm status_idle] getBPins] 0]
 set box [lindex [$bpin getBoxes] 0]
 odb::dbBox_create $bpin [[$db getTech] findLayer M8] [$box xMin] [$box yMin] [expr {[$box xMin] + 200}] [$box yMax]
 expect_failure high_pin $floorplan [list PLACED_ODB=[write_copy $db high_pin]] signals
+
+# A signal wire on M8
+# The net's own wire, routed or not, is replaced by one M8 segment.
+set db [open_copy $placed_odb]
+set block [[$db getChip] getBlock]
+set net [[$block findBTerm status_idle] getNet]
+set wire [$net getWire]
+if {$wire eq "NULL"} {
+  set wire [odb::dbWire_create $net]
+}
+set core [$block getCoreArea]
+set encoder [odb::dbWireEncoder]
+$encoder begin $wire
+$encoder newPath [[$db getTech] findLayer M8] ROUTED
+$encoder addPoint [expr {[$core xMin] + 10000}] [expr {[$core yMin] + 10000}]
+$encoder addPoint [expr {[$core xMin] + 20000}] [expr {[$core yMin] + 10000}]
+$encoder end
+expect_failure high_wire $floorplan [list PLACED_ODB=[write_copy $db high_wire]] signals
 
 # Supplies stopping short of the top layer
 expect_failure low_supply $floorplan [list FLOW_CONFIG=[write_config low_supply supply_layers {M7 M8}]] supplies

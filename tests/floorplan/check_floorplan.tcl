@@ -279,6 +279,20 @@ foreach layer [concat $signal_layers $clock_layers $pin_layers] {
   }
 }
 result layers [expr {[llength $high] == 0}] "settings use [lsort -unique [concat $signal_layers $clock_layers $pin_layers]], top $top_layer"
+
+# Find the highest routing level of a routed wire
+# dbWire has no shape list in Tcl, so the wire is decoded, and each point takes the layer of the path that it is on.
+proc wire_level {wire} {
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set level 0
+  while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$opcode in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT $odb::dbWireDecoder_RECT]} {
+      set level [expr {max($level, [[$decoder getLayer] getRoutingLevel])}]
+    }
+  }
+  return $level
+}
 set high {}
 foreach net [$block getNets] {
   if {[$net isSpecial]} {
@@ -294,12 +308,8 @@ foreach net [$block getNets] {
     }
   }
   set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    foreach shape [$wire getShapes] {
-      if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $top_level} {
-        lappend high [$net getName]
-      }
-    }
+  if {$wire ne "NULL" && [wire_level $wire] > $top_level} {
+    lappend high [$net getName]
   }
 }
 result signals [expr {[llength $high] == 0}] "[llength $high] signal pins or wires above $top_layer"
