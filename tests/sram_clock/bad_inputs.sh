@@ -7,24 +7,31 @@ here=$(cd "$(dirname "$0")" && pwd)
 project=$(cd "$here/../.." && pwd)
 build=$project/build/sram_clock_bad
 run=dr1
+design=design.json
 
 while [ $# -gt 0 ]; do
   case $1 in
     --build) build=$2; shift 2 ;;
     --run) run=$2; shift 2 ;;
-    *) echo "usage: $0 [--build DIR] [--run NAME]" >&2; exit 2 ;;
+    --design) design=$2; shift 2 ;;
+    *) echo "usage: $0 [--build DIR] [--run NAME] [--design FILE]" >&2; exit 2 ;;
   esac
 done
 
+# Find the RTL folder of the design file
+rtl=$(cd "$project" && python3 -c "import json, os, sys; print(os.path.dirname(json.load(open(sys.argv[1]))['files'][0]))" "$design") \
+  || { echo "bad_inputs: FAIL $design could not be read"; exit 1; }
+echo "bad_inputs: breaking copies of $rtl for $design"
+
 status=0
 
-# Copy rtl/ and replace one piece of text in one file
+# Copy the RTL folder and replace one piece of text in one file
 # The copy is refused unless the text occurs exactly once, so that a changed source cannot leave the copy intact.
 break_copy() {
   local label=$1 file=$2 old=$3 new=$4
   rm -rf "${build:?}/$label"
   mkdir -p "$build/$label"
-  cp -r "$project/rtl" "$build/$label/rtl"
+  cp -r "$project/$rtl" "$build/$label/rtl"
   python3 - "$build/$label/rtl/$file" "$old" "$new" <<'EOF'
 import sys
 
@@ -40,7 +47,7 @@ EOF
 expect_failure() {
   local label=$1 pattern=$2
   echo "bad_inputs: $label"
-  if THREADS=${THREADS:-1} "$here/run.sh" --rtl "$build/$label/rtl" --build "$build/$label" --run "$run" \
+  if THREADS=${THREADS:-1} "$here/run.sh" --design "$design" --rtl "$build/$label/rtl" --build "$build/$label" --run "$run" \
       > "$build/$label/run.log" 2>&1; then
     echo "bad_inputs: FAIL the test passed on $label (log in $build/$label/run.log)"
     status=1

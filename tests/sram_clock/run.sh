@@ -24,16 +24,18 @@ fail() {
   finish
 }
 
-# RTL folder, build folder and bench runs, all overridable
-rtl_dir=$project/rtl
+# Design file, RTL folder, build folder and bench runs, all overridable
+design=design.json
+rtl_dir=
 build=$project/build/sram_clock
 runs=()
 while [ $# -gt 0 ]; do
   case $1 in
+    --design) design=$2; shift 2 ;;
     --rtl) rtl_dir=$(cd "$2" && pwd) || fail "no folder $2"; shift 2 ;;
     --build) build=$2; shift 2 ;;
     --run) runs+=("$2"); shift 2 ;;
-    *) echo "usage: $0 [--rtl DIR] [--build DIR] [--run NAME]..." >&2; exit 2 ;;
+    *) echo "usage: $0 [--design FILE] [--rtl DIR] [--build DIR] [--run NAME]..." >&2; exit 2 ;;
   esac
 done
 
@@ -42,25 +44,25 @@ for tool in verilator python3; do
   command -v "$tool" > /dev/null || fail "$tool not found"
 done
 
-# Sources, clock period and bench runs from design.json
-# The bench reads its vectors from tb/vectors, so every step runs from the project's root.
+# Sources, clock period and bench runs from the design file
+# The bench reads its vectors from tb/vectors, so every step runs from the project's root, as sign-off's bench runs do.
 cd "$project"
-period_ns=$(python3 -c "import json; print(json.load(open('design.json'))['clocks'][0]['period_ns'])") \
-  || fail "design.json could not be read"
-mapfile -t design_files < <(python3 -c "import json; print('\n'.join(json.load(open('design.json'))['files']))")
-mapfile -t bench_files < <(python3 -c "import json; print('\n'.join(json.load(open('design.json'))['bench']['files']))")
+[ -f "$design" ] || fail "no design file $design"
+period_ns=$(python3 -c "import json, sys; print(json.load(open(sys.argv[1]))['clocks'][0]['period_ns'])" "$design") \
+  || fail "$design could not be read"
+mapfile -t design_files < <(python3 -c "import json, sys; print('\n'.join(json.load(open(sys.argv[1]))['files']))" "$design")
+mapfile -t bench_files < <(python3 -c "import json, sys; print('\n'.join(json.load(open(sys.argv[1]))['bench']['files']))" "$design")
 if [ ${#runs[@]} -eq 0 ]; then
-  mapfile -t runs < <(python3 -c "import json; print('\n'.join(a.removeprefix('+test=') for a in json.load(open('design.json'))['bench']['plusargs']))")
+  mapfile -t runs < <(python3 -c "import json, sys; print('\n'.join(a.removeprefix('+test=') for a in json.load(open(sys.argv[1]))['bench']['plusargs']))" "$design")
 fi
 [ ${#design_files[@]} -gt 0 ] && [ ${#bench_files[@]} -gt 0 ] && [ ${#runs[@]} -gt 0 ] \
-  || fail "design.json lists no design files, bench files or runs"
+  || fail "$design lists no design files, bench files or runs"
 
+# Take each design file by its name from the RTL folder, by default the folder of the first
+rtl_dir=${rtl_dir:-$project/$(dirname "${design_files[0]}")}
 sources=("macros/fakeregfile_128x64.sv" "tests/four_state/icg_model.sv")
 for file in "${design_files[@]}"; do
-  case $file in
-    rtl/*) sources+=("$rtl_dir/${file#rtl/}") ;;
-    *) sources+=("$file") ;;
-  esac
+  sources+=("$rtl_dir/$(basename "$file")")
 done
 sources+=("${bench_files[@]}" "$here/pin_check.sv" "$here/sram_clock_tb.sv")
 for file in "${sources[@]}"; do
