@@ -234,11 +234,21 @@ signoff-run: $(BUILD)/final/final.gds power-sources views
 	taskset -c $(CPUS) signoff run signoff/$(DESIGN).toml --out build/signoff/full -j $(THREADS) $(if $(RECORD),--record) || status=$$?; \
 	echo $$status > build/signoff/full.status
 
-signoff: signoff-run
+# The frozen design is made first with its own settings, because the ECO starts from its final database. The two sign-off
+# runs then go side by side in one make, so that no stage stamp is rewritten by two makes at once, each on its own CPUs.
+signoff:
+	rm -f build/signoff/full.status build/signoff/eco1.status
+	$(MAKE) $(BUILD)/final/final.gds views
+	$(MAKE) -k -j2 signoff-run eco-signoff-run SIGNOFF_PAIR=1 || true
+	test -f build/signoff/full.status || { echo "signoff: the frozen sign-off run did not start"; exit 1; }
 	$(MAKE) -k clock-report check-floorplan four-state sram-clock scan-shift gate-reset check-views workload-figures accumulator-paths; \
-	checks=$$?; run=$$(cat build/signoff/full.status); \
-	echo "signoff: sign-off run exit $$run, own checks exit $$checks"; \
-	test "$$run" = 0 && test "$$checks" = 0
+	checks=$$?; \
+	$(MAKE) eco-checks CPUS=$(ECO_CPUS) THREADS=$(ECO_THREADS); \
+	eco_checks=$$?; \
+	run=$$(cat build/signoff/full.status); \
+	eco_run=$$(cat build/signoff/eco1.status 2> /dev/null || echo none); \
+	echo "signoff: sign-off run exit $$run, own checks exit $$checks; ECO 1 sign-off run exit $$eco_run, own checks exit $$eco_checks"; \
+	test "$$run" = 0 && test "$$checks" = 0 && test "$$eco_run" = 0 && test "$$eco_checks" = 0
 
 # Workload rates and latency from the bench and gate-level runs of a sign-off run
 SIGNOFF_OUT ?= build/signoff/full
@@ -378,3 +388,110 @@ $(ECO)/synth/netlist.v: $(ECO)/source/applied flow/config.tcl flow/synth.tcl
 	ln -s $(CURDIR)/flow $(ECO)/synth_root/flow
 	ln -s $(CURDIR)/$(ECO) $(ECO)/synth_root/build/flow
 	cd $(ECO)/synth_root && RTL_FILES="$(ECO_RTL)" $(RUN) yosys -q -l $(CURDIR)/$(@D)/log.txt -c flow/synth.tcl
+
+# ECO 1 sign-off and own checks
+# The checks read the ECO's files through the variables below, which can point at other files to try the checks.
+ECO_DESIGN := eco/design.json
+ECO_CONFIG := signoff/$(DESIGN)_eco1.toml
+ECO_ODB ?= $(ECO)/final/eco1.odb
+ECO_NETLIST ?= $(ECO)/final/eco1.v
+ECO_SPEF ?= $(ECO)/final/eco1.spef
+ECO_VIEWS ?= $(ECO)/views
+ECO_SIGNOFF_OUT ?= build/signoff/eco1
+ECO_CPUS ?= 8-14
+ECO_THREADS ?= 7
+ECO_VIEW_FILES := $(ECO_VIEWS)/$(DESIGN).lef $(ECO_VIEWS)/$(DESIGN)_SS.lib $(ECO_VIEWS)/$(DESIGN)_FF.lib
+ECO_CHECKS := eco-clock-report eco-check-floorplan eco-four-state eco-sram-clock eco-scan-shift eco-gate-reset \
+  eco-check-views eco-workload-figures eco-accumulator-paths
+
+.PHONY: eco-power-sources eco-signoff-run eco-checks $(ECO_CHECKS) eco-sram-clock-bad-inputs eco-scan-shift-bad-inputs \
+  eco-check-views-bad-inputs eco-check-bad-inputs ci-eco
+
+# Write the bumps over the ECO database into its configuration
+# The ECO keeps the frozen grid, so the text must come out equal to the frozen configuration's.
+eco-power-sources: $(ECO_ODB)
+	BUMP_ODB=$< BUMP_TOML=$(ECO_CONFIG) $(RUN) $(OPENROAD) flow/bumps.tcl | $(PROGRESS)
+
+eco-signoff-run: eco-gds eco-views eco-power-sources
+	mkdir -p build/signoff
+	status=0; \
+	taskset -c $(CPUS) signoff run $(ECO_CONFIG) --out build/signoff/eco1 -j $(THREADS) $(if $(RECORD),--record) || status=$$?; \
+	echo $$status > build/signoff/eco1.status
+
+# Pin the ECO's part of make signoff to its own CPUs
+# Both recorded runs rewrite runs/signoff.csv, so with RECORD=1 the ECO's run waits for the frozen one.
+ifdef SIGNOFF_PAIR
+eco-signoff-run: override CPUS = $(ECO_CPUS)
+eco-signoff-run: override THREADS = $(ECO_THREADS)
+ifdef RECORD
+eco-signoff-run: | signoff-run
+endif
+endif
+
+eco-checks:
+	$(MAKE) -k $(ECO_CHECKS)
+
+eco-clock-report: $(ECO_ODB)
+	@mkdir -p $(ECO)/clock_report
+	CLOCK_ODB=$< CLOCK_REPORT=$(ECO)/clock_report/clock_report.txt $(RUN) $(OPENROAD) flow/clock_report.tcl | $(PROGRESS)
+
+# Floorplan, pins, SRAMs and scan chains of the ECO database
+# Utilization and the scan swap are judged at the start of placement, which the ECO inherits from release 1.1's grid
+# stage. Full scan of the ECO's own flops is judged by eco-scan-shift on its netlist.
+eco-check-floorplan: $(BUILD)/pdn/pdn.odb $(ECO_ODB)
+	START_ODB=$(BUILD)/pdn/pdn.odb PLACED_ODB=$(ECO_ODB) $(RUN) $(OPENROAD) tests/floorplan/check_floorplan.tcl | $(PROGRESS)
+
+eco-four-state: eco-source
+	taskset -c $(CPUS) tests/four_state/run.sh --design $(ECO_DESIGN) --build $(ECO)/four_state
+
+eco-sram-clock: eco-source
+	THREADS=$(THREADS) taskset -c $(CPUS) tests/sram_clock/run.sh --design $(ECO_DESIGN) --build $(ECO)/sram_clock
+
+eco-scan-shift: $(ECO_NETLIST)
+	THREADS=$(THREADS) taskset -c $(CPUS) tests/scan_shift/run.sh $< --build $(ECO)/scan_shift/good
+
+eco-gate-reset: $(ECO_NETLIST)
+	THREADS=$(THREADS) taskset -c $(CPUS) tests/scan_shift/run.sh $< --check reset --build $(ECO)/scan_shift/reset
+
+# Ports come from the patched top RTL
+ECO_VIEW_CHECK = VIEWS_DIR=$(ECO_VIEWS) VIEWS_RTL=$(ECO)/source/rtl/$(DESIGN).sv SIGNOFF_TIMING=$(ECO_SIGNOFF_OUT)/timing \
+  PORT_TOLERANCE_PS=$(PORT_TOLERANCE_PS)
+eco-check-views: $(ECO_VIEW_FILES) eco-source
+	$(ECO_VIEW_CHECK) taskset -c $(CPUS) $(OPENROAD) tests/views/check_openroad.tcl | $(PROGRESS)
+	$(ECO_VIEW_CHECK) taskset -c $(CPUS) yosys -q -c tests/views/check_yosys.tcl
+	$(ECO_VIEW_CHECK) COMPARE_CORNER=SS taskset -c $(CPUS) sta -no_splash -exit tests/views/compare_ports.tcl | $(PROGRESS)
+	$(ECO_VIEW_CHECK) COMPARE_CORNER=FF taskset -c $(CPUS) sta -no_splash -exit tests/views/compare_ports.tcl | $(PROGRESS)
+
+eco-workload-figures:
+	$(PYTHON_EXE) tests/workload/figures.py $(ECO_SIGNOFF_OUT) --design $(ECO_DESIGN) --patched $(ECO)/source
+
+eco-accumulator-paths: $(ECO_ODB) flow/accumulator_paths.tcl
+	@mkdir -p $(ECO)/accumulator_paths
+	FLOW_CORNER=ss PATHS_ODB=$(ECO_ODB) PATHS_SPEF=$(ECO_SPEF) PATHS_OUT=$(ECO)/accumulator_paths/accumulator_paths \
+	  $(RUN) $(OPENROAD) -log $(ECO)/accumulator_paths/accumulator_paths_log.txt flow/accumulator_paths.tcl | $(PROGRESS)
+
+# Bad inputs of the ECO's checks
+eco-sram-clock-bad-inputs: eco-source
+	THREADS=$(THREADS) taskset -c $(CPUS) tests/sram_clock/bad_inputs.sh --design $(ECO_DESIGN) --build $(ECO)/sram_clock_bad
+
+eco-scan-shift-bad-inputs: $(ECO_NETLIST)
+	for fault in cut swap enable; do \
+	  taskset -c $(CPUS) python3 tests/scan_shift/break_netlist.py $< $(ECO)/scan_shift/bad_$$fault.v --fault $$fault || exit 1; \
+	  ! THREADS=$(THREADS) taskset -c $(CPUS) tests/scan_shift/run.sh $(ECO)/scan_shift/bad_$$fault.v --build $(ECO)/scan_shift/bad_$$fault || exit 1; \
+	done
+	taskset -c $(CPUS) python3 tests/scan_shift/break_netlist.py $< $(ECO)/scan_shift/bad_gate.v --fault gate
+	! THREADS=$(THREADS) taskset -c $(CPUS) tests/scan_shift/run.sh $(ECO)/scan_shift/bad_gate.v --check reset --build $(ECO)/scan_shift/bad_gate
+
+eco-check-views-bad-inputs: $(ECO_VIEW_FILES) eco-source
+	VIEWS_RTL=$(ECO)/source/rtl/$(DESIGN).sv taskset -c $(CPUS) tests/views/bad_inputs.sh $(ECO_VIEWS) $(ECO_SIGNOFF_OUT)/timing
+
+eco-check-bad-inputs: $(BUILD)/pdn/pdn.odb $(ECO_ODB)
+	START_ODB=$(BUILD)/pdn/pdn.odb PLACED_ODB=$(ECO_ODB) BAD_INPUTS_DIR=$(ECO)/bad_inputs \
+	  $(RUN) $(OPENROAD) tests/floorplan/bad_inputs.tcl | $(PROGRESS)
+
+# Apply the ECO's patches and run its bench in CI, so that a patch that no longer applies fails
+CI_STEPS += ci-eco
+ci: ci-eco
+
+ci-eco: eco-source
+	taskset -c $(CPUS) signoff run $(ECO_CONFIG) --only lock,design,bench --out $(BUILD)/signoff_ci_eco -j $(THREADS)

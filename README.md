@@ -91,7 +91,7 @@ The project needs the installed `signoff` command, which is its sign-off: only `
 |---|---|
 | `make place` | synthesis, floorplan, scan swap, power grid, global placement with chain stitching, and placement, into `build/flow/` |
 | `make gds` | the clock tree, repair, global and detailed routing, the post-route ECO stage, fill, the final database, DEF, netlist and GDS |
-| `make signoff` | every stage to GDS, the power sources and the hand-off views, a whole `signoff` run into `build/signoff/full`, and the project's own clock, floorplan, four-state, SRAM clock, scan shift, reset-gate and view checks, the workload figures and the accumulator loops |
+| `make signoff` | every stage to GDS, the power sources and the hand-off views, a whole `signoff` run into `build/signoff/full`, and the project's own clock, floorplan, four-state, SRAM clock, scan shift, reset-gate and view checks, the workload figures and the accumulator loops, then the same for ECO 1 (see below), with one closing line that gives both sign-off exits and both own-check exits |
 | `make views` | the hand-off GDS, LEF abstract, timing models at SS and FF, netlist, SPEF for each corner and the constraints of both modes, from the final database into `build/flow/views` |
 | `make check-views` | reads the LEF and both timing models back in OpenROAD, Yosys and OpenSTA, and compares the models' port slack with sign-off's |
 | `make copy-views` | copies the built LEF and timing models to `views/`, where sign-off's rebuilt check compares them with the next build |
@@ -105,7 +105,51 @@ The project needs the installed `signoff` command, which is its sign-off: only `
 | `make sram-clock` | every bench run on the RTL, with the `wclk` and `rclk` pins of each SRAM bank checked in every cycle: one rising edge at the `core_clk` edge when the pin's strobe or the bank's reset is asserted, none otherwise, and at least 128 write and 128 read edges per bank in each run |
 | `make sram-clock-bad-inputs` | the SRAM clock test on five broken copies of the RTL in the build folder (a gate held open, a lost read, a write gate without its reset term, a read gate on the inverted clock, a bank never written), each of which must fail with its own violation |
 | `make mutant-proofs` | SymbiYosys proofs that surviving mutants 90 and 109 change nothing, that mutant 16's gate is open wherever the original's is and that its ports equal the original's, with three covers, and seven bad inputs on each of which a proof must fail (about 23 minutes on one CPU) |
-| `make ci` | the model's self-test, `signoff` lock, design, bench (whose workload run fails on a rate or latency below target), coverage and mutants, the four-state reset check, the SRAM clock test, the flow through global placement with its checks, the floorplan check, and `signoff run --early` |
+| `make ci` | the model's self-test, `signoff` lock, design, bench (whose workload run fails on a rate or latency below target), coverage and mutants, the four-state reset check, the SRAM clock test, the flow through global placement with its checks, the floorplan check, `signoff run --early`, and the ECO's patches applied with `signoff` lock, design and bench on them (`make ci-eco`) |
 | `bash .ci/run` | installs the packages that the steps need, runs each step of `make ci` on its own (on past a failure), prints how many passed and failed, and exits with an error if any failed |
 
 Each stage is redone when the content of its inputs changes. `build/` may be a link to a folder outside the checkout.
+
+## ECO 1 sign-off and checks
+
+ECO 1 (error recovery without reset) is built from release 1.1 without changing its RTL, testbench, model or flow. `make eco-source` applies the patches in `eco/` to a copy in `build/eco1/source`, and the ECO's database, netlist, GDS and views are written under `build/eco1`. Its sign-off configuration is `signoff/avs2_inverse_transform_eco1.toml`, whose design file `eco/design.json` names the patched copy.
+
+`make signoff` first makes the frozen design with its own settings, because the ECO starts from its final database. The two sign-off runs then go side by side in one make, the frozen one on `CPUS` with `THREADS` and the ECO's on `ECO_CPUS` (default 8-14) with `ECO_THREADS` (default 7). With `RECORD=1` the ECO's run waits for the frozen one, because both rewrite `runs/signoff.csv`. The frozen own checks follow, then the ECO's, and the last line reads, for example:
+
+    signoff: sign-off run exit 0, own checks exit 0; ECO 1 sign-off run exit 1, own checks exit 2
+
+The target fails unless all four are 0. An exit of `none` means that the ECO's sign-off run did not start, because something it needs could not be made.
+
+| Command | What it does |
+|---|---|
+| `make eco-power-sources` | writes the bumps over the ECO database into the ECO's configuration, as `make power-sources` does for the frozen one (the grid is the same, so the text must not change) |
+| `make eco-signoff-run` | the ECO's GDS, views and power sources, then a whole `signoff` run into `build/signoff/eco1`, with its exit in `build/signoff/eco1.status` |
+| `make eco-checks` | every own check on the ECO with `make -k`, each into its own folder under `build/eco1` |
+| `make ci-eco` | applies the patches and runs `signoff` lock, design and bench on them into `build/flow/signoff_ci_eco` |
+
+The own checks of the ECO read the files below. Each can be set on the command line, for example to try the checks on release 1.1's files.
+
+| Variable | Default | Read by |
+|---|---|---|
+| `ECO_ODB` | `build/eco1/final/eco1.odb` | clock report, floorplan, accumulator loops, power sources |
+| `ECO_NETLIST` | `build/eco1/final/eco1.v` | scan shift, reset gates |
+| `ECO_SPEF` | `build/eco1/final/eco1.spef` | accumulator loops (the SS parasitics) |
+| `ECO_VIEWS` | `build/eco1/views` | view checks |
+| `ECO_SIGNOFF_OUT` | `build/signoff/eco1` | view checks (its timing), workload figures |
+
+If the ECO's parasitics are written for each corner, set `ECO_SPEF` to the SS file.
+
+| ECO check | What differs from the frozen one |
+|---|---|
+| `eco-clock-report` | reads `ECO_ODB` and writes `build/eco1/clock_report` |
+| `eco-check-floorplan` | reads `ECO_ODB` as the placed database. Utilization and the scan swap are still judged on release 1.1's grid stage (`build/flow/pdn/pdn.odb`), because the ECO does not redo the start of placement and its database holds fill and tap cells. Full scan of the ECO's own flops is judged by `eco-scan-shift`. |
+| `eco-four-state` | simulates the RTL that `eco/design.json` names |
+| `eco-sram-clock` | builds the bench and runs of `eco/design.json` on the patched RTL |
+| `eco-scan-shift`, `eco-gate-reset` | shift through all 16 chains of `ECO_NETLIST`, and reset every gated register there |
+| `eco-check-views` | reads `ECO_VIEWS` against the timing of `ECO_SIGNOFF_OUT`, with the ports taken from the patched top RTL (`VIEWS_RTL`) |
+| `eco-workload-figures` | reads `ECO_SIGNOFF_OUT` and compares the RTL, testbench and design file that the run read with this commit's `rtl/` and `tb/` after its `eco/*.patch` and with its `eco/design.json` |
+| `eco-accumulator-paths` | reads `ECO_ODB` with `ECO_SPEF` and writes `build/eco1/accumulator_paths` |
+
+The bad inputs of the ECO's checks are `make eco-sram-clock-bad-inputs`, `eco-scan-shift-bad-inputs`, `eco-check-views-bad-inputs` and `eco-check-bad-inputs`. Each runs the frozen target's broken copies on the ECO's RTL, netlist, views or database.
+
+Note that the testbench reads its vectors from `tb/vectors` under the project's root, in sign-off as in `make eco-sram-clock`, so the vectors that `make eco-source` writes into `build/eco1/source/tb/vectors` are not read until a bench patch changes that path. They are at present equal to the frozen ones.
