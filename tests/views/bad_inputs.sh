@@ -32,7 +32,7 @@ fresh_copy() {
 
 # Cut the SS model in half
 fresh_copy
-size=$(stat -c %s "$views/${design}_SS.lib")
+size=$(stat -L -c %s "$views/${design}_SS.lib")
 head -c $((size / 2)) "$views/${design}_SS.lib" > "$bad/${design}_SS.lib"
 expect_failure truncated_lib_openroad env VIEWS_DIR="$bad" openroad -no_init -no_splash -exit tests/views/check_openroad.tcl
 expect_failure truncated_lib_yosys env VIEWS_DIR="$bad" yosys -q -c tests/views/check_yosys.tcl
