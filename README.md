@@ -152,4 +152,6 @@ If the ECO's parasitics are written for each corner, set `ECO_SPEF` to the SS fi
 
 The bad inputs of the ECO's checks are `make eco-sram-clock-bad-inputs`, `eco-scan-shift-bad-inputs`, `eco-check-views-bad-inputs` and `eco-check-bad-inputs`. Each runs the frozen target's broken copies on the ECO's RTL, netlist, views or database.
 
+So far the ECO's layout checks (clock report, floorplan, scan shift, reset gates, views, accumulator loops and power sources) have been run only with the variables pointing at release 1.1's files, because the ECO's database, netlist and views are not built yet. Those runs show that the targets work and say nothing about the ECO. `eco-workload-figures` fails on release 1.1's sign-off run, as it must, because that run read neither `eco/design.json` nor the patched RTL. `eco-four-state`, `eco-sram-clock` and `make ci-eco` ran on the patched RTL itself.
+
 Note that the testbench reads its vectors from `tb/vectors` under the project's root, in sign-off as in `make eco-sram-clock`, so the vectors that `make eco-source` writes into `build/eco1/source/tb/vectors` are not read until a bench patch changes that path. They are at present equal to the frozen ones.
