@@ -62,17 +62,28 @@ proc srams {block} {
 }
 
 # Scan flops of a database in chain order, from a chain's scan input
+# A link is followed through the buffers and inverters that repair may have put on it, as the check does.
 proc chain_flops {block chain} {
   set flops {}
   set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
   while {1} {
     set next "NULL"
-    foreach iterm [$net getITerms] {
-      if {[[$iterm getMTerm] getName] eq "SI"} {
-        set next [$iterm getInst]
+    set nets [list $net]
+    for {set index 0} {$index < [llength $nets]} {incr index} {
+      foreach iterm [[lindex $nets $index] getITerms] {
+        set inst [$iterm getInst]
+        if {[[$iterm getMTerm] getName] eq "SI"} {
+          set next $inst
+        } elseif {[$iterm isInputSignal] && [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+          foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+              lappend nets [$output getNet]
+            }
+          }
+        }
       }
     }
-    if {$next eq "NULL"} {
+    if {$next eq "NULL" || $next in $flops} {
       return $flops
     }
     lappend flops $next
