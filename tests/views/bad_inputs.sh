@@ -32,7 +32,7 @@ fresh_copy() {
 
 # Cut the SS model in half
 fresh_copy
-size=$(stat -c %s "$views/${design}_SS.lib")
+size=$(stat -L -c %s "$views/${design}_SS.lib")
 head -c $((size / 2)) "$views/${design}_SS.lib" > "$bad/${design}_SS.lib"
 expect_failure truncated_lib_openroad env VIEWS_DIR="$bad" openroad -no_init -no_splash -exit tests/views/check_openroad.tcl
 expect_failure truncated_lib_yosys env VIEWS_DIR="$bad" yosys -q -c tests/views/check_yosys.tcl
@@ -58,6 +58,16 @@ expect_failure slow_model_at_ff env VIEWS_DIR="$bad" SIGNOFF_TIMING="$timing" CO
 fresh_copy
 expect_failure tight_tolerance env VIEWS_DIR="$bad" SIGNOFF_TIMING="$timing" COMPARE_CORNER=SS PORT_TOLERANCE_PS=-1000 \
   sta -no_splash -exit tests/views/compare_ports.tcl
+
+# Read the ports from a copy of the top RTL with one more output
+fresh_copy
+top=${VIEWS_RTL:-rtl/$design.sv}
+sed 's/^  output logic status_error,$/&\n  output logic status_spare,/' "$top" > "$bad/$design.sv"
+if cmp -s "$top" "$bad/$design.sv"; then
+  echo "bad_inputs: FAIL no status_error port in $top to add a port after"
+  status=1
+fi
+expect_failure extra_rtl_port env VIEWS_DIR="$bad" VIEWS_RTL="$bad/$design.sv" openroad -no_init -no_splash -exit tests/views/check_openroad.tcl
 
 if [ $status -ne 0 ]; then
   echo "bad_inputs: FAIL some damaged view passed"
