@@ -227,11 +227,11 @@ port-paths: $(PORT_ODB)
 
 # Every stage to GDS, the sign-off run and the project's own checks
 # The sign-off run keeps its own recipe, because make runs a line that holds $(MAKE) even under -n.
-# RECORD=1 writes the run's figures into runs/signoff.csv.
+# FROZEN_RECORD=1 writes the frozen run's figures into runs/signoff.csv, and RECORD=1 the ECO's (see below).
 signoff-run: $(BUILD)/final/final.gds power-sources views
 	mkdir -p build/signoff
 	status=0; \
-	taskset -c $(CPUS) signoff run signoff/$(DESIGN).toml --out build/signoff/full -j $(THREADS) $(if $(RECORD),--record) || status=$$?; \
+	taskset -c $(CPUS) signoff run signoff/$(DESIGN).toml --out build/signoff/full -j $(THREADS) $(if $(FROZEN_RECORD),--record) || status=$$?; \
 	echo $$status > build/signoff/full.status
 
 # The frozen design is made first with its own settings, because the ECO starts from its final database. The two sign-off
@@ -419,12 +419,14 @@ eco-signoff-run: eco-gds eco-views eco-power-sources
 	echo $$status > build/signoff/eco1.status
 
 # Pin the ECO's part of make signoff to its own CPUs
-# Both recorded runs rewrite runs/signoff.csv, so with RECORD=1 the ECO's run waits for the frozen one.
+# Both recorded runs rewrite runs/signoff.csv, so with FROZEN_RECORD=1 and RECORD=1 the ECO's run waits for the frozen one.
 ifdef SIGNOFF_PAIR
 eco-signoff-run: override CPUS = $(ECO_CPUS)
 eco-signoff-run: override THREADS = $(ECO_THREADS)
 ifdef RECORD
+ifdef FROZEN_RECORD
 eco-signoff-run: | signoff-run
+endif
 endif
 endif
 
