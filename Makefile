@@ -378,3 +378,56 @@ $(ECO)/synth/netlist.v: $(ECO)/source/applied flow/config.tcl flow/synth.tcl
 	ln -s $(CURDIR)/flow $(ECO)/synth_root/flow
 	ln -s $(CURDIR)/$(ECO) $(ECO)/synth_root/build/flow
 	cd $(ECO)/synth_root && RTL_FILES="$(ECO_RTL)" $(RUN) yosys -q -l $(CURDIR)/$(@D)/log.txt -c flow/synth.tcl
+
+# ECO 1 layout
+# Every OpenROAD session runs in a folder whose build/flow is the ECO's build folder, so that the flow's scripts
+# read and write there and never in release 1.1's build.
+ECO_RUN := $(ECO)/run
+ECO_START := $(CURDIR)/$(BUILD)/final/final.odb
+ECO_SESSION = cd $(ECO_RUN) &&
+ECO_PROCS := $(SETUP) eco/eco1_procs.tcl
+
+.PHONY: eco-cones eco-edit eco-route eco-db eco-gds eco-views
+
+eco-cones: $(ECO)/cones/cones.tcl
+eco-edit: $(ECO)/edit/placed.odb
+
+$(ECO_RUN)/folder:
+	mkdir -p $(ECO_RUN)/build
+	ln -sfn $(CURDIR)/flow $(ECO_RUN)/flow
+	ln -sfn $(CURDIR)/constraints $(ECO_RUN)/constraints
+	ln -sfn $(CURDIR)/eco $(ECO_RUN)/eco
+	ln -sfn $(CURDIR)/$(ECO) $(ECO_RUN)/build/flow
+	touch $@
+
+# Compare the frozen and the patched synthesis, and write the cones of the changed registers
+$(ECO)/cones/inputs.sha: $(BUILD)/synth/netlist.v $(ECO)/synth/netlist.v eco/cones.py FORCE
+	$(stamp)
+
+$(ECO)/cones/cones.tcl: $(ECO)/cones/inputs.sha
+	$(RUN) python3 eco/cones.py --frozen $(BUILD)/synth/netlist.v --patched $(ECO)/synth/netlist.v \
+	  --liberty $(ECO)/synth/lib/*.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib --out $(@D) 2>&1 | tee $(@D)/log.txt
+
+# Copy the cones into the final database, place the new cells in the fill and route the changed nets globally
+$(ECO)/edit/inputs.sha: $(BUILD)/final/final.odb $(ECO)/cones/cones.tcl $(ECO_PROCS) eco/eco1.tcl FORCE
+	$(stamp)
+
+$(ECO)/edit/placed.odb: $(ECO)/edit/inputs.sha | $(ECO_RUN)/folder
+	$(ECO_SESSION) ECO_START=$(ECO_START) $(RUN) $(OPENROAD) -log $(CURDIR)/$(@D)/log.txt eco/eco1.tcl | $(PROGRESS)
+
+# Route the changed nets in detail
+# A session exits with 3 when it has removed the wires of a net without pin access and wants a new session.
+eco-route: $(ECO)/route/routed.odb
+
+$(ECO)/route/inputs.sha: $(ECO)/edit/placed.odb $(ECO_PROCS) eco/eco1_route.tcl FORCE
+	$(stamp)
+
+$(ECO)/route/routed.odb: $(ECO)/route/inputs.sha | $(ECO_RUN)/folder
+	rm -f $(@D)/retry.odb
+	$(ECO_SESSION) for attempt in 1 2 3 4; do \
+	  ECO_PLACED=build/flow/edit/placed.odb ECO_ROUTED=build/flow/route/routed.odb \
+	    $(RUN) $(OPENROAD) -log $(CURDIR)/$(@D)/route_$${attempt}_log.txt eco/eco1_route.tcl | $(PROGRESS); \
+	  status=$${PIPESTATUS[0]}; \
+	  if [ $$status -ne 3 ]; then break; fi; \
+	done; \
+	[ $$status -eq 0 ]
