@@ -387,7 +387,7 @@ ECO_START := $(CURDIR)/$(BUILD)/final/final.odb
 ECO_SESSION = cd $(ECO_RUN) &&
 ECO_PROCS := $(SETUP) eco/eco1_procs.tcl
 
-.PHONY: eco-cones eco-edit eco-route eco-db eco-gds eco-views
+.PHONY: eco-cones eco-edit eco-route eco-db eco-gds eco-views eco-lef-bad-input
 
 eco-cones: $(ECO)/cones/cones.tcl
 eco-edit: $(ECO)/edit/placed.odb
@@ -431,3 +431,104 @@ $(ECO)/route/routed.odb: $(ECO)/route/inputs.sha | $(ECO_RUN)/folder
 	  if [ $$status -ne 3 ]; then break; fi; \
 	done; \
 	[ $$status -eq 0 ]
+
+# Extract a routed database of the ECO in a session per mode, with the frozen extraction script
+# The frozen script records its figures in the ECO's eco/report.txt.
+define eco_extract
+mkdir -p $(ECO)/eco
+$(ECO_SESSION) for mode in func shift; do \
+  EXTRACT_ODB=build/flow/$(1) EXTRACT_SPEF=build/flow/$(2) EXTRACT_MODE=$$mode \
+    $(RUN) $(OPENROAD) -log $(CURDIR)/$(ECO)/$(basename $(2))_$${mode}_log.txt flow/extract.tcl | $(PROGRESS) || exit 1; \
+done
+endef
+ECO_EXTRACT := flow/extract.tcl flow/extracted.tcl $(SETUP) constraints/func.sdc constraints/shift.sdc
+
+$(ECO)/route/extract.sha: $(ECO)/route/routed.odb $(ECO_EXTRACT) FORCE
+	$(stamp)
+
+$(ECO)/route/routed.spef: $(ECO)/route/extract.sha | $(ECO_RUN)/folder
+	$(call eco_extract,route/routed.odb,route/routed.spef)
+
+# Repair the changed nets on extracted wires, legalize and route the changes globally
+$(ECO)/repair/inputs.sha: $(ECO)/route/routed.odb $(ECO)/route/routed.spef $(ECO)/cones/cones.tcl $(ECO)/edit/placed.odb \
+  $(ECO_PROCS) flow/timing.tcl flow/extracted.tcl constraints/func.sdc eco/eco1_repair.tcl FORCE
+	$(stamp)
+
+$(ECO)/repair/repaired.odb: $(ECO)/repair/inputs.sha | $(ECO_RUN)/folder
+	rm -f $(ECO)/report.txt
+	$(ECO_SESSION) ECO_ROUTED=build/flow/route/routed.odb ECO_SPEF=build/flow/route/routed.spef \
+	  $(RUN) $(OPENROAD) -log $(CURDIR)/$(@D)/log.txt eco/eco1_repair.tcl | $(PROGRESS)
+
+# Route the repairs in detail into the ECO's database
+eco-db: $(ECO)/final/eco1.odb
+
+$(ECO)/final/inputs.sha: $(ECO)/repair/repaired.odb $(ECO_PROCS) eco/eco1_route.tcl FORCE
+	$(stamp)
+
+$(ECO)/final/eco1.odb: $(ECO)/final/inputs.sha | $(ECO_RUN)/folder
+	rm -f $(@D)/retry.odb
+	$(ECO_SESSION) for attempt in 1 2 3 4; do \
+	  ECO_PLACED=build/flow/repair/repaired.odb ECO_ROUTED=build/flow/final/eco1.odb \
+	    $(RUN) $(OPENROAD) -log $(CURDIR)/$(@D)/route_$${attempt}_log.txt eco/eco1_route.tcl | $(PROGRESS); \
+	  status=$${PIPESTATUS[0]}; \
+	  if [ $$status -ne 3 ]; then break; fi; \
+	done; \
+	[ $$status -eq 0 ]
+
+# DEF, netlist and parasitics of the ECO's database
+$(ECO)/final/eco1.def $(ECO)/final/eco1.v: $(ECO)/final/eco1.odb eco/eco1_finish.tcl $(SETUP) | $(ECO_RUN)/folder
+	$(ECO_SESSION) ECO_FINAL=build/flow/final/eco1.odb $(RUN) $(OPENROAD) -log $(CURDIR)/$(@D)/finish_log.txt eco/eco1_finish.tcl | $(PROGRESS)
+
+$(ECO)/final/extract.sha: $(ECO)/final/eco1.odb $(ECO_EXTRACT) FORCE
+	$(stamp)
+
+$(ECO)/final/eco1.spef: $(ECO)/final/extract.sha | $(ECO_RUN)/folder
+	$(call eco_extract,final/eco1.odb,final/eco1.spef)
+
+# Stream the ECO's DEF as the frozen flow streams final.gds
+eco-gds: $(ECO)/final/eco1.gds
+
+$(ECO)/final/eco1.gds: $(ECO)/final/eco1.def flow/stream.py
+	$(RUN) $(PYTHON_EXE) flow/stream.py --def $(ECO)/final/eco1.def --gds $@ \
+	  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(CELL_LEFS) --cells $(CELL_GDS) --empty fakeregfile
+
+# Hand-off views of the ECO, each corner's timing model in a session of its own
+# The abstract must keep release 1.1's pins and outline.
+ECO_VIEWS := $(ECO)/views
+ECO_VIEW_INPUTS := $(ECO)/final/eco1.odb $(SETUP) flow/views.tcl constraints/func.sdc constraints/shift.sdc
+ECO_VIEW_FILES := $(ECO_VIEWS)/$(DESIGN)_SS.lib $(ECO_VIEWS)/$(DESIGN)_FF.lib $(ECO_VIEWS)/$(DESIGN).lef \
+  $(ECO_VIEWS)/$(DESIGN).v $(ECO_VIEWS)/$(DESIGN).gds $(ECO_VIEWS)/$(DESIGN)_func.sdc $(ECO_VIEWS)/$(DESIGN)_shift.sdc \
+  $(ECO_VIEWS)/$(DESIGN)_SS.spef $(ECO_VIEWS)/$(DESIGN)_FF.spef
+
+eco-views: $(ECO_VIEW_FILES) $(ECO_VIEWS)/lef_check.txt
+
+$(ECO_VIEWS)/$(DESIGN)_SS.lib: $(ECO_VIEW_INPUTS) | $(ECO_RUN)/folder
+	@mkdir -p $(@D)
+	$(ECO_SESSION) FLOW_CORNER=ss VIEWS_ODB=build/flow/final/eco1.odb VIEWS_OUT=build/flow/views VIEWS_WIRES=extract \
+	  $(RUN) $(OPENROAD) -log $(CURDIR)/$(@D)/SS_log.txt flow/views.tcl | $(PROGRESS)
+
+$(ECO_VIEWS)/$(DESIGN)_FF.lib: $(ECO_VIEW_INPUTS) | $(ECO_RUN)/folder
+	@mkdir -p $(@D)
+	$(ECO_SESSION) FLOW_CORNER=ff VIEWS_ODB=build/flow/final/eco1.odb VIEWS_OUT=build/flow/views VIEWS_WIRES=extract \
+	  $(RUN) $(OPENROAD) -log $(CURDIR)/$(@D)/FF_log.txt flow/views.tcl | $(PROGRESS)
+
+$(ECO_VIEWS)/$(DESIGN).lef $(ECO_VIEWS)/$(DESIGN).v $(ECO_VIEWS)/$(DESIGN)_func.sdc $(ECO_VIEWS)/$(DESIGN)_shift.sdc \
+  $(ECO_VIEWS)/$(DESIGN)_SS.spef: $(ECO_VIEWS)/$(DESIGN)_SS.lib ;
+$(ECO_VIEWS)/$(DESIGN)_FF.spef: $(ECO_VIEWS)/$(DESIGN)_FF.lib ;
+
+$(ECO_VIEWS)/$(DESIGN).gds: $(ECO)/final/eco1.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+# Release 1.1's abstract is read as it stands and is no prerequisite, so that no rule of the release's views runs here.
+RELEASE_LEF := $(BUILD)/views/$(DESIGN).lef
+
+$(ECO_VIEWS)/lef_check.txt: $(ECO_VIEWS)/$(DESIGN).lef eco/lef_check.py
+	python3 eco/lef_check.py $(RELEASE_LEF) $< | tee $@.new
+	mv $@.new $@
+
+# The abstract check must fail on an abstract with one pin moved by a track
+eco-lef-bad-input: eco/lef_check.py
+	mkdir -p $(ECO)/bad_input
+	awk '/^ *RECT/ && !done {$$3 += 0.054; $$5 += 0.054; done = 1} {print}' $(RELEASE_LEF) > $(ECO)/bad_input/$(DESIGN).lef
+	! python3 eco/lef_check.py $(RELEASE_LEF) $(ECO)/bad_input/$(DESIGN).lef
