@@ -16,11 +16,11 @@ proc intake_slack {corner side} {
       lappend pins $pin
     }
   }
+  # Read each search's slack before the next search, which frees its paths
   set worst ""
-  foreach paths [list [find_timing_paths -path_delay $side -scenes $corner -to $pins -group_path_count 1] \
-      [find_timing_paths -path_delay $side -scenes $corner -from $cells -group_path_count 1]] {
-    foreach path $paths {
-      set slack [expr {1e12 * [get_property $path slack]}]
+  foreach direction {-to -from} objects [list $pins $cells] {
+    foreach path [find_timing_paths -path_delay $side -scenes $corner $direction $objects -group_path_count 1] {
+      set slack [get_property $path slack]
       if {$worst eq "" || $slack < $worst} {
         set worst $slack
       }
@@ -139,8 +139,10 @@ report_extracted "after repair_design"
 report_intake "after repair_design"
 
 # Repair setup at SS with scan_enable held at 0
+# Only sizes and threshold voltages of the new cells change. A buffer before the loads of a rerouted net would also
+# reach start cells, which the resizer then refuses (RSZ-3006).
 set setup_margin 5
-repair_timing -setup -setup_margin $setup_margin -skip_gate_cloning
+repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_buffer_removal -skip_gate_cloning
 report_extracted "after setup repair"
 report_intake "after setup repair"
 
