@@ -422,18 +422,22 @@ eco-route: $(ECO)/route/routed.odb
 $(ECO)/route/inputs.sha: $(ECO)/edit/placed.odb $(ECO_PROCS) eco/eco1_route.tcl FORCE
 	$(stamp)
 
+define eco_route
+rm -f $(@D)/retry.odb
+$(ECO_SESSION) for attempt in 1 2 3 4; do \
+  ECO_PLACED=build/flow/$(1) ECO_ROUTED=build/flow/$(2) \
+    $(RUN) $(OPENROAD) -log $(CURDIR)/$(@D)/route_$${attempt}_log.txt eco/eco1_route.tcl | $(PROGRESS); \
+  status=$${PIPESTATUS[0]}; \
+  if [ $$status -ne 3 ]; then break; fi; \
+done; \
+[ $$status -eq 0 ]
+endef
+
 $(ECO)/route/routed.odb: $(ECO)/route/inputs.sha | $(ECO_RUN)/folder
-	rm -f $(@D)/retry.odb
-	$(ECO_SESSION) for attempt in 1 2 3 4; do \
-	  ECO_PLACED=build/flow/edit/placed.odb ECO_ROUTED=build/flow/route/routed.odb \
-	    $(RUN) $(OPENROAD) -log $(CURDIR)/$(@D)/route_$${attempt}_log.txt eco/eco1_route.tcl | $(PROGRESS); \
-	  status=$${PIPESTATUS[0]}; \
-	  if [ $$status -ne 3 ]; then break; fi; \
-	done; \
-	[ $$status -eq 0 ]
+	$(call eco_route,edit/placed.odb,route/routed.odb)
 
 # Extract a routed database of the ECO in a session per mode, with the frozen extraction script
-# The frozen script records its figures in the ECO's eco/report.txt.
+# The frozen script records its figures in the ECO's eco/report.txt, which the routed extraction starts afresh.
 define eco_extract
 mkdir -p $(ECO)/eco
 $(ECO_SESSION) for mode in func shift; do \
@@ -447,11 +451,14 @@ $(ECO)/route/extract.sha: $(ECO)/route/routed.odb $(ECO_EXTRACT) FORCE
 	$(stamp)
 
 $(ECO)/route/routed.spef: $(ECO)/route/extract.sha | $(ECO_RUN)/folder
+	rm -f $(ECO)/eco/report.txt
 	$(call eco_extract,route/routed.odb,route/routed.spef)
 
-# Repair the changed nets on extracted wires, legalize and route the changes globally
-$(ECO)/repair/inputs.sha: $(ECO)/route/routed.odb $(ECO)/route/routed.spef $(ECO)/cones/cones.tcl $(ECO)/edit/placed.odb \
-  $(ECO_PROCS) flow/timing.tcl flow/extracted.tcl constraints/func.sdc eco/eco1_repair.tcl FORCE
+# Repair the changed nets on extracted wires, legalize and route the changes globally, in two rounds
+ECO_REPAIR := $(ECO)/cones/cones.tcl $(ECO)/edit/placed.odb $(ECO_PROCS) flow/timing.tcl flow/extracted.tcl \
+  constraints/func.sdc eco/eco1_repair.tcl
+
+$(ECO)/repair/inputs.sha: $(ECO)/route/routed.odb $(ECO)/route/routed.spef $(ECO_REPAIR) FORCE
 	$(stamp)
 
 $(ECO)/repair/repaired.odb: $(ECO)/repair/inputs.sha | $(ECO_RUN)/folder
@@ -459,21 +466,34 @@ $(ECO)/repair/repaired.odb: $(ECO)/repair/inputs.sha | $(ECO_RUN)/folder
 	$(ECO_SESSION) ECO_ROUTED=build/flow/route/routed.odb ECO_SPEF=build/flow/route/routed.spef \
 	  $(RUN) $(OPENROAD) -log $(CURDIR)/$(@D)/log.txt eco/eco1_repair.tcl | $(PROGRESS)
 
-# Route the repairs in detail into the ECO's database
+$(ECO)/repair/route.sha: $(ECO)/repair/repaired.odb $(ECO_PROCS) eco/eco1_route.tcl FORCE
+	$(stamp)
+
+$(ECO)/repair/routed.odb: $(ECO)/repair/route.sha | $(ECO_RUN)/folder
+	$(call eco_route,repair/repaired.odb,repair/routed.odb)
+
+$(ECO)/repair/extract.sha: $(ECO)/repair/routed.odb $(ECO_EXTRACT) FORCE
+	$(stamp)
+
+$(ECO)/repair/routed.spef: $(ECO)/repair/extract.sha | $(ECO_RUN)/folder
+	$(call eco_extract,repair/routed.odb,repair/routed.spef)
+
+$(ECO)/repair2/inputs.sha: private SETTINGS = ECO_ROUND=2
+$(ECO)/repair2/inputs.sha: $(ECO)/repair/routed.odb $(ECO)/repair/routed.spef $(ECO_REPAIR) FORCE
+	$(stamp)
+
+$(ECO)/repair2/repaired.odb: $(ECO)/repair2/inputs.sha | $(ECO_RUN)/folder
+	$(ECO_SESSION) ECO_ROUND=2 ECO_ROUTED=build/flow/repair/routed.odb ECO_SPEF=build/flow/repair/routed.spef \
+	  $(RUN) $(OPENROAD) -log $(CURDIR)/$(@D)/log.txt eco/eco1_repair.tcl | $(PROGRESS)
+
+# Route the second round's repairs in detail into the ECO's database
 eco-db: $(ECO)/final/eco1.odb
 
-$(ECO)/final/inputs.sha: $(ECO)/repair/repaired.odb $(ECO_PROCS) eco/eco1_route.tcl FORCE
+$(ECO)/final/inputs.sha: $(ECO)/repair2/repaired.odb $(ECO_PROCS) eco/eco1_route.tcl FORCE
 	$(stamp)
 
 $(ECO)/final/eco1.odb: $(ECO)/final/inputs.sha | $(ECO_RUN)/folder
-	rm -f $(@D)/retry.odb
-	$(ECO_SESSION) for attempt in 1 2 3 4; do \
-	  ECO_PLACED=build/flow/repair/repaired.odb ECO_ROUTED=build/flow/final/eco1.odb \
-	    $(RUN) $(OPENROAD) -log $(CURDIR)/$(@D)/route_$${attempt}_log.txt eco/eco1_route.tcl | $(PROGRESS); \
-	  status=$${PIPESTATUS[0]}; \
-	  if [ $$status -ne 3 ]; then break; fi; \
-	done; \
-	[ $$status -eq 0 ]
+	$(call eco_route,repair2/repaired.odb,final/eco1.odb)
 
 # DEF, netlist and parasitics of the ECO's database
 $(ECO)/final/eco1.def $(ECO)/final/eco1.v: $(ECO)/final/eco1.odb eco/eco1_finish.tcl $(SETUP) | $(ECO_RUN)/folder

@@ -75,15 +75,29 @@ proc clear_fill {insts reach} {
   return $removed
 }
 
-set out $build_dir/repair
+# Settings of the round
+# The first round sized the new cells on Steiner estimates of the nets it changed, and came out 9.6 ps worse at SS once
+# those nets were routed and extracted. The second round therefore repairs setup to 15 ps, and may also remove the
+# synthesis buffers of the new cones and clone their gates.
+set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
+if {$round == 1} {
+  set stage repair
+  set setup_margin 5
+  set setup_skips {-skip_buffering -skip_buffer_removal -skip_gate_cloning}
+} else {
+  set stage repair$round
+  set setup_margin 15
+  set setup_skips {-skip_buffering}
+}
+set out $build_dir/$stage
 file mkdir $out
 open_routed $::env(ECO_ROUTED)
 read_extracted $::env(ECO_SPEF) func
 routing_setup
 set block [ord::get_db_block]
 set before [snapshot]
-report_extracted "routed ECO, before repair"
-report_intake "routed ECO, before repair"
+report_extracted "round $round, before repair"
+report_intake "round $round, before repair"
 
 # Leave every start cell and every unchanged net as the release has them
 # Only the cells that the edit added may be resized, and only the nets that it rerouted may be buffered, so no start
@@ -135,16 +149,15 @@ unset_dont_use [get_lib_cells *_SL]
 
 # Repair slew, capacitance and fanout
 repair_design -slew_margin 5 -cap_margin 5
-report_extracted "after repair_design"
-report_intake "after repair_design"
+report_extracted "round $round, after repair_design"
+report_intake "round $round, after repair_design"
 
 # Repair setup at SS with scan_enable held at 0
-# Only sizes and threshold voltages of the new cells change. A buffer before the loads of a rerouted net would also
-# reach start cells, which the resizer then refuses (RSZ-3006).
-set setup_margin 5
-repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_buffer_removal -skip_gate_cloning
-report_extracted "after setup repair"
-report_intake "after setup repair"
+# No buffer is inserted, because one before the loads of a rerouted net would also reach start cells, which the
+# resizer then refuses (RSZ-3006).
+repair_timing -setup -setup_margin $setup_margin {*}$setup_skips
+report_extracted "round $round, after setup repair"
+report_intake "round $round, after setup repair"
 
 # Repair hold in both modes
 # The enable is left free so that the shift paths get hold buffers too, and its own setup is left out as in the frozen flow.
@@ -153,8 +166,8 @@ set_false_path -setup -from [get_ports scan_enable]
 repair_timing -hold -hold_margin 5 -setup_margin $setup_margin
 unset_path_exceptions -setup -from [get_ports scan_enable]
 set_case_analysis 0 [get_ports scan_enable]
-report_extracted "after hold repair"
-report_intake "after hold repair"
+report_extracted "round $round, after hold repair"
+report_intake "round $round, after hold repair"
 check_slvt eco
 
 # Clear the flags
@@ -199,4 +212,4 @@ puts "eco: [llength $nets] nets to route again"
 set channel [open $out/rerouted.txt w]
 puts $channel [join $nets \n]
 close $channel
-save_stage repair repaired.odb
+save_stage $stage repaired.odb
