@@ -77,17 +77,14 @@ proc clear_fill {insts reach} {
 
 # Settings of the round
 # The first round sized the new cells on Steiner estimates of the nets it changed, and came out 9.6 ps worse at SS once
-# those nets were routed and extracted. The second round therefore repairs setup to 15 ps, and may also remove the
-# synthesis buffers of the new cones and clone their gates.
+# those nets were routed and extracted. The second round therefore repairs setup to 15 ps.
 set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
 if {$round == 1} {
   set stage repair
   set setup_margin 5
-  set setup_skips {-skip_buffering -skip_buffer_removal -skip_gate_cloning}
 } else {
   set stage repair$round
   set setup_margin 15
-  set setup_skips {-skip_buffering}
 }
 set out $build_dir/$stage
 file mkdir $out
@@ -152,10 +149,34 @@ repair_design -slew_margin 5 -cap_margin 5
 report_extracted "round $round, after repair_design"
 report_intake "round $round, after repair_design"
 
+# Remove the synthesis buffers in front of the new registers' D pins in the second round
+# Those are the last stage of the paths that the first round left short. The resizer's own buffer removal and gate
+# cloning stopped on the global route of an untouched net (RSZ-0074), so the buffers are named here.
+if {$round > 1} {
+  set registers [register_map]
+  set buffers {}
+  foreach entry $cone_registers {
+    lassign $entry base state
+    set source [driver [[[dict get $registers $base] findITerm D] getNet]]
+    if {$state eq "added" && $source ne "NULL"} {
+      set inst [$source getInst]
+      if {[buffer $inst] && [dict exists $added [$inst getName]]} {
+        lappend buffers [$inst getName]
+      }
+    }
+  }
+  puts "eco: removing the buffers [join $buffers {, }]"
+  if {[llength $buffers]} {
+    remove_buffers {*}$buffers
+  }
+  report_extracted "round $round, after buffer removal"
+  report_intake "round $round, after buffer removal"
+}
+
 # Repair setup at SS with scan_enable held at 0
-# No buffer is inserted, because one before the loads of a rerouted net would also reach start cells, which the
-# resizer then refuses (RSZ-3006).
-repair_timing -setup -setup_margin $setup_margin {*}$setup_skips
+# Only sizes, pins and threshold voltages of the new cells change. A buffer before the loads of a rerouted net would
+# also reach start cells, which the resizer refuses (RSZ-3006).
+repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_buffer_removal -skip_gate_cloning
 report_extracted "round $round, after setup repair"
 report_intake "round $round, after setup repair"
 

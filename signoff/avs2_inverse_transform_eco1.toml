@@ -1,11 +1,17 @@
 include = "signoff/avs2_inverse_transform.limits.toml"
 design = "eco/design.json"
 
-# ECO 1 on release 1.1: the patched RTL's synthesis, and the database, netlist and GDS that flow/eco1.tcl writes
+# ECO 1 on release 1.1: the patched RTL's synthesis, and the database, netlist and GDS that eco/eco1.tcl and its steps write
 [files]
 synth = "build/eco1/synth/netlist.v"
 odb = "build/eco1/final/eco1.odb"
 gds = "build/eco1/final/eco1.gds"
+
+# ECO 1 changes release 1.1's final layout in the intake alone
+[frozen]
+start = "build/flow/final/final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
+reason = "ECO 1 adds three intake registers, whose clock pins join the clock tree's intake leaves as new sinks"
 
 [[macro]]
 name = "fakeregfile_128x64"
