@@ -11,6 +11,7 @@ gds = "build/eco1/final/eco1.gds"
 [frozen]
 start = "build/flow/final/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
+except = ["u_intake.port_armed$_SDFF_PP0_", "u_intake.skid_recovery[0]$_SDFFE_PP0P_", "u_intake.skid_recovery[1]$_SDFFE_PP0P_"]
 reason = "ECO 1 adds three intake registers, whose clock pins join the clock tree's intake leaves as new sinks"
 
 [[macro]]
