@@ -387,7 +387,7 @@ ECO_START := $(CURDIR)/$(BUILD)/final/final.odb
 ECO_SESSION = cd $(ECO_RUN) &&
 ECO_PROCS := $(SETUP) eco/eco1_procs.tcl
 
-.PHONY: eco-cones eco-edit eco-route eco-db eco-gds eco-views eco-lef-bad-input
+.PHONY: eco-cones eco-edit eco-route eco-db eco-gds eco-views eco-lef-bad-input eco-intake
 
 eco-cones: $(ECO)/cones/cones.tcl
 eco-edit: $(ECO)/edit/placed.odb
@@ -552,3 +552,13 @@ eco-lef-bad-input: eco/lef_check.py
 	mkdir -p $(ECO)/bad_input
 	awk '/^ *RECT/ && !done {$$3 += 0.054; $$5 += 0.054; done = 1} {print}' $(RELEASE_LEF) > $(ECO)/bad_input/$(DESIGN).lef
 	! python3 eco/lef_check.py $(RELEASE_LEF) $(ECO)/bad_input/$(DESIGN).lef
+
+# Worst intake paths of the ECO's database on its extracted wires, in each mode
+eco-intake: $(ECO)/final/intake.txt
+
+$(ECO)/final/intake.txt: $(ECO)/final/eco1.spef eco/eco1_intake.tcl flow/extracted.tcl $(SETUP) | $(ECO_RUN)/folder
+	rm -f $@
+	$(ECO_SESSION) for mode in func shift; do \
+	  INTAKE_MODE=$$mode INTAKE_ODB=build/flow/final/eco1.odb INTAKE_SPEF=build/flow/final/eco1.spef INTAKE_REPORT=build/flow/final/intake.txt \
+	    $(RUN) $(OPENROAD) -log $(CURDIR)/$(@D)/intake_$${mode}_log.txt eco/eco1_intake.tcl | $(PROGRESS) || exit 1; \
+	done

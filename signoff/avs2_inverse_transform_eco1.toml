@@ -11,7 +11,26 @@ gds = "build/eco1/final/eco1.gds"
 [frozen]
 start = "build/flow/final/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
+except = ["u_intake.port_armed$_SDFF_PP0_", "u_intake.skid_recovery[0]$_SDFFE_PP0P_", "u_intake.skid_recovery[1]$_SDFFE_PP0P_"]
 reason = "ECO 1 adds three intake registers, whose clock pins join the clock tree's intake leaves as new sinks"
+
+# Bounds on ECO 1's size against release 1.1, a little above the frozen check's figures on eco1.odb (262 cells added,
+# 24 removed, 592 nets rerouted, none moved)
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 275
+
+[[goal]]
+figure = "cells_removed"
+max = 28
+
+[[goal]]
+figure = "nets_rerouted"
+max = 620
 
 [[macro]]
 name = "fakeregfile_128x64"
