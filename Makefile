@@ -393,11 +393,12 @@ $(ECO)/synth/netlist.v: $(ECO)/source/applied flow/config.tcl flow/synth.tcl
 # Every OpenROAD session runs in a folder whose build/flow is the ECO's build folder, so that the flow's scripts
 # read and write there and never in release 1.1's build.
 ECO_RUN := $(ECO)/run
+ECO_VIEWS ?= $(ECO)/views
 ECO_START := $(CURDIR)/$(BUILD)/final/final.odb
 ECO_SESSION = cd $(ECO_RUN) &&
 ECO_PROCS := $(SETUP) eco/eco1_procs.tcl
 
-.PHONY: eco-cones eco-edit eco-route eco-db eco-gds eco-views eco-lef-bad-input
+.PHONY: eco-cones eco-edit eco-route eco-db eco-gds eco-views eco-lef-bad-input eco-intake
 
 eco-cones: $(ECO)/cones/cones.tcl
 eco-edit: $(ECO)/edit/placed.odb
@@ -562,6 +563,16 @@ eco-lef-bad-input: eco/lef_check.py
 	awk '/^ *RECT/ && !done {$$3 += 0.054; $$5 += 0.054; done = 1} {print}' $(RELEASE_LEF) > $(ECO)/bad_input/$(DESIGN).lef
 	! python3 eco/lef_check.py $(RELEASE_LEF) $(ECO)/bad_input/$(DESIGN).lef
 
+# Worst intake paths of the ECO's database on its extracted wires, in each mode
+eco-intake: $(ECO)/final/intake.txt
+
+$(ECO)/final/intake.txt: $(ECO)/final/eco1.spef eco/eco1_intake.tcl flow/extracted.tcl $(SETUP) | $(ECO_RUN)/folder
+	rm -f $@
+	$(ECO_SESSION) for mode in func shift; do \
+	  INTAKE_MODE=$$mode INTAKE_ODB=build/flow/final/eco1.odb INTAKE_SPEF=build/flow/final/eco1.spef INTAKE_REPORT=build/flow/final/intake.txt \
+	    $(RUN) $(OPENROAD) -log $(CURDIR)/$(@D)/intake_$${mode}_log.txt eco/eco1_intake.tcl | $(PROGRESS) || exit 1; \
+	done
+
 # ECO 1 sign-off and own checks
 # The checks read the ECO's files through the variables below, which can point at other files to try the checks.
 ECO_DESIGN := eco/design.json
@@ -569,7 +580,6 @@ ECO_CONFIG := signoff/$(DESIGN)_eco1.toml
 ECO_ODB ?= $(ECO)/final/eco1.odb
 ECO_NETLIST ?= $(ECO)/final/eco1.v
 ECO_SPEF ?= $(ECO)/final/eco1.spef
-ECO_VIEWS ?= $(ECO)/views
 ECO_SIGNOFF_OUT ?= build/signoff/eco1
 ECO_CPUS ?= 8-14
 ECO_THREADS ?= 7

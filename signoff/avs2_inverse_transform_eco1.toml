@@ -14,6 +14,25 @@ keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
 except = ["u_intake.port_armed$_SDFF_PP0_", "u_intake.skid_recovery[0]$_SDFFE_PP0P_", "u_intake.skid_recovery[1]$_SDFFE_PP0P_"]
 reason = "ECO 1 adds three intake registers, whose clock pins join the clock tree's intake leaves as new sinks"
 
+# Bounds on ECO 1's size against release 1.1
+# The frozen check counts no filler. Cells added are bounded by the patched synthesis's cones (261 gates and 3 flops),
+# and the cells removed and nets rerouted lie a little above the figures on eco1.odb (24 and 592).
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 264
+
+[[goal]]
+figure = "cells_removed"
+max = 28
+
+[[goal]]
+figure = "nets_rerouted"
+max = 620
+
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["macros/fakeregfile_128x64.sv"]
