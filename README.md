@@ -2,6 +2,8 @@
 
 `avs2_inverse_transform` turns dequantized AVS2 coefficients into residual samples for the intra reconstruction loop of a 4K set-top decoder. It takes four 16-bit coefficients a cycle on a valid/ready port from the dequantizer and returns four 11-bit residuals a cycle to the reconstruction, bit-exact to the inverse transform of GB/T 33475.2 for every block shape from 4x4 to 64x64, with the secondary transform and the logical (wavelet) transform. It is one flat block on ASAP7 at 1.06 GHz (943 ps), with four `fakeregfile_128x64` SRAMs for the transpose.
 
+The delivered design is release 1.1 (see Releases). ECO 1, error recovery without reset, is being made on it as a script on release 1.1's final database (see ECO 1 below), and is not signed off yet, so there is no release 1.2.
+
 ![Placed block](doc/placed.png)
 
 The picture shows the final database of run 16 (the same bytes as run 15's picture) from west (coefficient port) to east (residual port), with fill cells grey. The four SRAMs are black, and each unit's registers have a colour: intake teal, line buffer green, first pass red, secondary transform light pink, 4x4 path brown, transpose pale teal, second pass purple, wavelet dark pink and output yellow. Flat synthesis keeps the unit only in register names, so logic cells are grey too. The 4x4 path sits along the north edge between the intake and the output merge, where the plan places it since run 11. `make picture` drew it with `flow/picture.tcl` and `flow/picture.py`.
@@ -51,6 +53,10 @@ Release 1.0 is commit 997532a, tagged `v1.0`. It carries run 14's database and v
 Closed in run 16 on this line, from an empty build folder: every `signoff` check, with `SIGNOFF PASS`, and every project check: the clock report, the floorplan, four-state, SRAM clock, scan shift, reset-gate and view checks, the workload figures and the accumulator record. The hand-off views in `views/` are run 15's, and sign-off's rebuilt check found run 16's equal to them. `.ci/run` passed 7 of 7 steps with an empty home folder at commit fb05f58.
 
 Open:
+
+- ECO 1 is not signed off. Run 18 built its database (commit c0c6451's scripts on release 1.1's final database), and a sign-off run on it passed every check that it ran (26, with setup +3.3 ps at SS and hold +5.0 ps at FF on extracted wires, the frozen check and the goals), but it left out coverage, mutants, rtl, rebuilt and record ([runs/r18-eco1-layout.rst](runs/r18-eco1-layout.rst)). Coverage and mutants pass on the patched RTL ([runs/eco1-bench.rst](runs/eco1-bench.rst)), and rtl passed on the ECO's database before its timing repair. No whole `make signoff` of both configurations has run, and release 1.2 is not made.
+- The scan shift check fails its balance rule on the ECO's netlist (chains of 730 to 733 flops, where it allows a spread of one), because the ECO stitches its three new flops into the chain nearest the intake. Every chain shifts with 0 wrong bits. It stands in `signoff/pending`.
+- The ECO's own checks of the clock report, floorplan, reset gates, views and accumulator loops have not yet been run on its database, and its views are not committed.
 
 - Margins are thin: setup +4.4 ps at SS and hold +5.0 ps at FF in runs 15 and 16. The post-route stage judges its sizing on estimated wires for the nets it changes; in run 15 that estimate was 2.8 ps better than the extraction after routing, and on a pass without the chain folding 42 ps better.
 - The slew repair of the placement stage lays long nets with many loads as chains of buffers, which the post-route stage folds only on paths within 20 ps of the limit. Run 17 buffered the high-fanout nets by gain before placement instead ([runs/r17-gain-buffering.rst](runs/r17-gain-buffering.rst)). It was better at every stage up to routing, but ended at -7.3 ps after the post-route stage, with 15% more wire and 4,500 more cells, so the flow keeps the chains. A tree built on placed sinks has not been tried.
@@ -110,9 +116,9 @@ The project needs the installed `signoff` command, which is its sign-off: only `
 
 Each stage is redone when the content of its inputs changes. `build/` may be a link to a folder outside the checkout.
 
-## ECO 1 sign-off and checks
+## ECO 1
 
-ECO 1 (error recovery without reset) is built from release 1.1 without changing its RTL, testbench, model or flow. `make eco-source` applies the patches in `eco/` to a copy in `build/eco1/source`, and the ECO's database, netlist, GDS and views are written under `build/eco1`. Its sign-off configuration is `signoff/avs2_inverse_transform_eco1.toml`, whose design file `eco/design.json` names the patched copy.
+ECO 1 lets the partition leave its error state without a reset: bit 59 of a configuration packet becomes `clear_error`, and a recovery packet ends the error window (the specification's section Errors, Recovery (ECO 1)). It is built from release 1.1 without changing its RTL, testbench, model or flow. `make eco-source` applies the patches in `eco/` to a copy in `build/eco1/source`, and the ECO's database, netlist, GDS and views are written under `build/eco1`. Its sign-off configuration is `signoff/avs2_inverse_transform_eco1.toml`, whose design file `eco/design.json` names the patched copy.
 
 `make signoff` first makes the frozen design with its own settings, because the ECO starts from its final database. The two sign-off runs then go side by side in one make, the frozen one on `CPUS` with `THREADS` and the ECO's on `ECO_CPUS` (default 8-14) with `ECO_THREADS` (default 7). `RECORD=1` writes the ECO run's figures into `runs/signoff.csv` and `FROZEN_RECORD=1` the frozen run's. With both, the ECO's run waits for the frozen one, because both rewrite that file. The frozen own checks follow, then the ECO's, and the last line reads, for example:
 
@@ -122,6 +128,12 @@ The target fails unless all four are 0. An exit of `none` means that the ECO's s
 
 | Command | What it does |
 |---|---|
+| `make eco-source` | copies the RTL, testbench and model into `build/eco1/source`, applies every patch in `eco/` (failing on one that does not apply exactly) and writes the patched vectors |
+| `make eco-synth` | synthesizes the patched RTL with the frozen synthesis script into `build/eco1/synth/netlist.v` |
+| `make eco-cones` | compares the frozen and patched synthesis and writes the cones of the changed and new registers (`eco/cones.py`) |
+| `make eco-db` | copies the cones into release 1.1's final database, places them in fill, routes the changed nets, and repairs setup in two rounds on extracted wires, into `build/eco1/final/eco1.odb` (`eco/eco1.tcl`, `eco/eco1_route.tcl`, `eco/eco1_repair.tcl`) |
+| `make eco-gds`, `make eco-views` | the ECO's DEF, netlist, SPEF and GDS, and its hand-off views in `build/eco1/views`, with the abstract's pins and outline checked against release 1.1's |
+| `make eco-intake` | the intake's worst setup and hold paths on the ECO's extracted database, in each mode |
 | `make eco-power-sources` | writes the bumps over the ECO database into the ECO's configuration, as `make power-sources` does for the frozen one (the grid is the same, so the text must not change) |
 | `make eco-signoff-run` | the ECO's GDS, views and power sources, then a whole `signoff` run into `build/signoff/eco1`, with its exit in `build/signoff/eco1.status` |
 | `make eco-checks` | every own check on the ECO with `make -k`, each into its own folder under `build/eco1` |
@@ -152,6 +164,4 @@ If the ECO's parasitics are written for each corner, set `ECO_SPEF` to the SS fi
 
 The bad inputs of the ECO's checks are `make eco-sram-clock-bad-inputs`, `eco-scan-shift-bad-inputs`, `eco-check-views-bad-inputs` and `eco-check-bad-inputs`. Each runs the frozen target's broken copies on the ECO's RTL, netlist, views or database.
 
-So far the ECO's layout checks (clock report, floorplan, scan shift, reset gates, views, accumulator loops and power sources) have been run only with the variables pointing at release 1.1's files, because the ECO's database, netlist and views are not built yet. Those runs show that the targets work and say nothing about the ECO. `eco-workload-figures` fails on release 1.1's sign-off run, as it must, because that run read neither `eco/design.json` nor the patched RTL. `eco-four-state`, `eco-sram-clock` and `make ci-eco` ran on the patched RTL itself.
-
-Note that the testbench reads its vectors from `tb/vectors` under the project's root, in sign-off as in `make eco-sram-clock`, so the vectors that `make eco-source` writes into `build/eco1/source/tb/vectors` are not read until a bench patch changes that path. They are at present equal to the frozen ones.
+Run 18 gives the ECO's figures so far ([runs/r18-eco1-layout.rst](runs/r18-eco1-layout.rst)): 262 cells added, 24 removed and none moved (fill not counted), 592 nets rerouted, setup +3.3 ps at SS and hold +5.0 ps at FF in both modes, 36.0 mW and 1.70% static IR drop, against release 1.1's +4.4 ps, +5.0 ps, 35.9 mW and 1.70%. The patched bench reads its vectors from `build/eco1/source/tb/vectors`, which `make eco-source` writes from the patched generator.
