@@ -105,6 +105,10 @@ The project needs the installed `signoff` command, which is its sign-off: only `
 | `make sram-clock` | every bench run on the RTL, with the `wclk` and `rclk` pins of each SRAM bank checked in every cycle: one rising edge at the `core_clk` edge when the pin's strobe or the bank's reset is asserted, none otherwise, and at least 128 write and 128 read edges per bank in each run |
 | `make sram-clock-bad-inputs` | the SRAM clock test on five broken copies of the RTL in the build folder (a gate held open, a lost read, a write gate without its reset term, a read gate on the inverted clock, a bank never written), each of which must fail with its own violation |
 | `make mutant-proofs` | SymbiYosys proofs that surviving mutants 90 and 109 change nothing, that mutant 16's gate is open wherever the original's is and that its ports equal the original's, with three covers, and seven bad inputs on each of which a proof must fail (about 23 minutes on one CPU) |
+| `make eco-db` | ECO 1 on release 1.1's final database, which it never builds again: the patched synthesis, the comparison of both syntheses with the cones of the changed registers (`eco/cones.py`), the cone copy, placement in fill and routing of the changes, and two rounds of repair on extracted wires, into `build/eco1/final/eco1.odb`, as the run record "ECO 1 on release 1.1's layout" describes |
+| `make eco-gds` | the ECO's DEF, netlist and SPEF, and its GDS streamed as the release's is |
+| `make eco-views` | the ECO's hand-off views into `build/eco1/views`, one session a corner, with the abstract's pins and outline compared with release 1.1's (`make eco-lef-bad-input` shows the comparison failing on a moved pin) |
+| `make eco-intake` | the worst setup and hold paths into and out of the intake on the ECO's extracted database, in each mode |
 | `make ci` | the model's self-test, `signoff` lock, design, bench (whose workload run fails on a rate or latency below target), coverage and mutants, the four-state reset check, the SRAM clock test, the flow through global placement with its checks, the floorplan check, and `signoff run --early` |
 | `bash .ci/run` | installs the packages that the steps need, runs each step of `make ci` on its own (on past a failure), prints how many passed and failed, and exits with an error if any failed |
 
