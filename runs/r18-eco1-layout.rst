@@ -6,6 +6,8 @@ ECO 1 (error recovery without reset) was made as a script on release 1.1's final
 Steps
 -----
 
+The record "ECO 1 on release 1.1's layout" gives each step's counts and times in full. In short:
+
 ``eco/eco1.tcl`` copies the patched cones of the eight registers into the database (261 gates and three scan flops of the flow's kind), connects their inputs to the nets of the same registers and ports, and removes the 24 old cone cells that drive nothing once the registers are reconnected. The new flops take the clock leaf of the nearest intake register, ``scan_enable`` and the synchronous reset as synthesized. They are stitched into chain 1, the chain nearest the intake, which is then 733 flops long against 730 and 731 for the others. Fill next to the intake is removed (987 fillers), the new cells are placed with every start cell locked, and 230 fillers go back. The 520 changed nets are routed in detail with 0 violations and 0 antenna violations.
 
 Setup at SS was then -124.8 ps on the new registers' input paths, from ``coeff_data`` through six levels of OR gates that the synthesis had mapped in LVT at the smallest size. The first repair round resized and swapped the threshold voltage of the new cells alone (start cells and unchanged nets held by dont-touch flags), which read +3.5 ps on Steiner estimates, and -6.1 ps once routed and extracted. The second round removed the two synthesis buffers in front of the ``skid_recovery`` D pins (-6.1 to -3.2 ps) and repaired setup to 15 ps on estimates. Hold needed nothing in either round.
