@@ -160,3 +160,5 @@ Not done
 - The setup margin at SS is thinner than release 1.1's: +0.8 ps by the flow's extraction and +3.3 ps by sign-off, against +4.4 ps.
 - The copied cones duplicate the head multiplexer and the zero test that the database already holds, which costs most of the 262 cells. Reusing the database's own nets where their function is equal would keep the cones shallower, and has not been tried.
 - The repair script and ``eco/eco1_intake.tcl`` each define the intake's slack search, because moving it into the shared helpers would change the inputs of every ECO stage.
+
+Run 18's sign-off run, made afterwards on the same ``eco1.odb``, ran ``equiv``, ``gatesim``, ``structure``, ``crossings``, ``drc`` and ``lvs`` there, all passing, and the scan shift flushed all 16 chains of ``eco1.v`` with 0 wrong bits (run 18's record).

@@ -104,7 +104,15 @@ The workload figures are unchanged (1.28 and 4.00 samples a cycle, 14 cycles for
 Own checks
 ----------
 
-On ``eco1.v`` the scan shift passes on every one of the 16 chains with 0 wrong bits, and every one of the 11,689 scan flops is on a chain, but the check fails its balance rule (lengths 730 to 733, where it allows a spread of one), because the three new flops all went into chain 1 as the ECO's plan asks. This stands in the pending list. Four-state and the SRAM clock test pass on the patched RTL. The reset-gate, clock-report, floorplan, view and accumulator checks were started on ``eco1.odb`` and had not all finished at this record.
+On ``eco1.v`` the scan shift passes on every one of the 16 chains with 0 wrong bits, every one of the 11,689 scan flops is on a chain, and the reset reaches every gated register from all four starts. The scan shift check and the floorplan check both fail their balance rules (lengths 730 to 733, where they allow a spread of one), because the three new flops all went into chain 1 as the ECO's plan asks. This stands in the pending list. Every other item of the floorplan check passes on ``eco1.odb``. The clock report passes (every SRAM clock pin within its limits and the flops' spread, flop insertion 273.9 to 323.4 ps at SS and 142.1 to 170.4 ps at FF), and the accumulator record gives the same worst loop as release 1.1 (+591.6 ps at SS). Four-state and the SRAM clock test pass on the patched RTL. The view checks and the workload figures need the ECO's views and a whole sign-off run, and have not run.
+
+.. code-block:: text
+
+   scan_shift: balance FAIL lengths 730 to 733
+   scan_shift: coverage PASS 11689 of 11689 scan flops on the chains, 0 on none []
+   floorplan: FAIL balance      chain lengths differ by 3
+   clock: every SRAM clock pin within its limits and the flops' spread
+   paths: worst loop 591.6 ps in u_second_pass g_lane[11], SLVT 0.4% of the block
 
 Not done
 --------

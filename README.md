@@ -55,8 +55,8 @@ Closed in run 16 on this line, from an empty build folder: every `signoff` check
 Open:
 
 - ECO 1 is not signed off. Run 18 built its database (commit c0c6451's scripts on release 1.1's final database), and a sign-off run on it passed every check that it ran (26, with setup +3.3 ps at SS and hold +5.0 ps at FF on extracted wires, the frozen check and the goals), but it left out coverage, mutants, rtl, rebuilt and record ([runs/r18-eco1-layout.rst](runs/r18-eco1-layout.rst)). Coverage and mutants pass on the patched RTL ([runs/eco1-bench.rst](runs/eco1-bench.rst)), and rtl passed on the ECO's database before its timing repair. No whole `make signoff` of both configurations has run, and release 1.2 is not made.
-- The scan shift check fails its balance rule on the ECO's netlist (chains of 730 to 733 flops, where it allows a spread of one), because the ECO stitches its three new flops into the chain nearest the intake. Every chain shifts with 0 wrong bits. It stands in `signoff/pending`.
-- The ECO's own checks of the clock report, floorplan, reset gates, views and accumulator loops have not yet been run on its database, and its views are not committed.
+- The scan shift and floorplan checks fail their balance rules on the ECO's netlist (chains of 730 to 733 flops, where it allows a spread of one), because the ECO stitches its three new flops into the chain nearest the intake. Every chain shifts with 0 wrong bits. It stands in `signoff/pending`.
+- On the ECO's database the clock report, the reset gates and the accumulator record pass, and the floorplan check fails only its chain balance item, for the reason above. The view checks and the workload figures need a whole sign-off run of the ECO, and the ECO's views are not committed.
 
 - Margins are thin: setup +4.4 ps at SS and hold +5.0 ps at FF in runs 15 and 16. The post-route stage judges its sizing on estimated wires for the nets it changes; in run 15 that estimate was 2.8 ps better than the extraction after routing, and on a pass without the chain folding 42 ps better.
 - The slew repair of the placement stage lays long nets with many loads as chains of buffers, which the post-route stage folds only on paths within 20 ps of the limit. Run 17 buffered the high-fanout nets by gain before placement instead ([runs/r17-gain-buffering.rst](runs/r17-gain-buffering.rst)). It was better at every stage up to routing, but ended at -7.3 ps after the post-route stage, with 15% more wire and 4,500 more cells, so the flow keeps the chains. A tree built on placed sinks has not been tried.
