@@ -117,4 +117,4 @@ On ``eco1.v`` the scan shift passes on every one of the 16 chains with 0 wrong b
 Not done
 --------
 
-No whole sign-off run of the ECO's configuration has run yet, so the ECO is not signed off. The goals on the cells moved, added and removed and the nets rerouted were added to the configuration after this run started, and were compared by hand with its figures (0, 262, 24 and 592 against 0, 264, 28 and 620). The ECO's views are not yet committed under ``views/``, so the configuration has no ``[[rebuilt]]`` entry. The setup margin at SS is 3.3 ps against release 1.1's 4.4 ps.
+No whole sign-off run of the ECO's configuration has run yet, so the ECO is not signed off. A sign-off run of the frozen configuration on this tree (commit 6dc3fc3, release 1.1's build) passed the 27 checks that it finished, and was killed by the kernel's out-of-memory handler during rtl (the sign-off process held 14 GB), when four sign-off runs and the ECO's route shared the machine. The frozen configuration's last whole run is therefore still run 16, and at most two sign-off runs should share this machine. The goals on the cells moved, added and removed and the nets rerouted were added to the configuration after this run started, and were compared by hand with its figures (0, 262, 24 and 592 against 0, 264, 28 and 620). The ECO's views are not yet committed under ``views/``, so the configuration has no ``[[rebuilt]]`` entry. The setup margin at SS is 3.3 ps against release 1.1's 4.4 ps.
