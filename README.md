@@ -50,7 +50,7 @@ Release 1.0 is commit 997532a, tagged `v1.0`. It carries run 14's database and v
 
 ## Status
 
-Closed in run 16 on this line, from an empty build folder: every `signoff` check, with `SIGNOFF PASS`, and every project check: the clock report, the floorplan, four-state, SRAM clock, scan shift, reset-gate and view checks, the workload figures and the accumulator record. The hand-off views in `views/` are run 15's, and sign-off's rebuilt check found run 16's equal to them. `.ci/run` passed 7 of 7 steps with an empty home folder at commit fb05f58.
+Closed in run 16 on this line, from an empty build folder: every `signoff` check, with `SIGNOFF PASS`, and every project check: the clock report, the floorplan, four-state, SRAM clock, scan shift, reset-gate and view checks, the workload figures and the accumulator record. The hand-off views in `views/` are run 15's, and sign-off's rebuilt check found run 16's equal to them. `.ci/run` passed 8 of 8 steps, `ci-eco` among them, with an empty home folder on a fresh clone of commit 56c2648 (the commits after it change only documents).
 
 Open:
 
