@@ -587,7 +587,7 @@ ECO_VIEW_FILES := $(ECO_VIEWS)/$(DESIGN).lef $(ECO_VIEWS)/$(DESIGN)_SS.lib $(ECO
 ECO_CHECKS := eco-clock-report eco-check-floorplan eco-four-state eco-sram-clock eco-scan-shift eco-gate-reset \
   eco-check-views eco-workload-figures eco-accumulator-paths
 
-.PHONY: eco-power-sources eco-signoff-run eco-checks $(ECO_CHECKS) eco-sram-clock-bad-inputs eco-scan-shift-bad-inputs \
+.PHONY: eco-copy-views eco-power-sources eco-signoff-run eco-checks $(ECO_CHECKS) eco-sram-clock-bad-inputs eco-scan-shift-bad-inputs \
   eco-check-views-bad-inputs eco-check-bad-inputs ci-eco
 
 # Write the bumps over the ECO database into its configuration
@@ -680,3 +680,12 @@ ci: ci-eco
 
 ci-eco: eco-source
 	taskset -c $(CPUS) signoff run $(ECO_CONFIG) --only lock,design,bench --out $(BUILD)/signoff_ci_eco -j $(THREADS)
+
+# Copy the ECO's LEF and timing models to views/eco1/, where the ECO's rebuilt check compares them with the next build
+eco-copy-views: $(ECO_VIEWS)/$(DESIGN).lef $(ECO_VIEWS)/$(DESIGN)_SS.lib $(ECO_VIEWS)/$(DESIGN)_FF.lib
+	mkdir -p views/eco1
+	for file in $^; do \
+	  head -1 $$file | grep -q "Written by flow/views.tcl" || { echo "views: $$file has no generator header"; exit 1; }; \
+	  cp $$file views/eco1/; \
+	done
+	@echo "views: copied $(notdir $^) to views/eco1/"

@@ -33,6 +33,19 @@ max = 28
 figure = "nets_rerouted"
 max = 620
 
+# Hand-off views of the ECO, copied from the build by make eco-copy-views
+[[rebuilt]]
+committed = "views/eco1/avs2_inverse_transform.lef"
+built = "build/eco1/views/avs2_inverse_transform.lef"
+
+[[rebuilt]]
+committed = "views/eco1/avs2_inverse_transform_SS.lib"
+built = "build/eco1/views/avs2_inverse_transform_SS.lib"
+
+[[rebuilt]]
+committed = "views/eco1/avs2_inverse_transform_FF.lib"
+built = "build/eco1/views/avs2_inverse_transform_FF.lib"
+
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["macros/fakeregfile_128x64.sv"]

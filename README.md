@@ -56,7 +56,7 @@ Open:
 
 - ECO 1 is not signed off. Run 18 built its database (commit c0c6451's scripts on release 1.1's final database), and a sign-off run on it passed every check that it ran (26, with setup +3.3 ps at SS and hold +5.0 ps at FF on extracted wires, the frozen check and the goals), but it left out coverage, mutants, rtl, rebuilt and record ([runs/r18-eco1-layout.rst](runs/r18-eco1-layout.rst)). Coverage and mutants pass on the patched RTL ([runs/eco1-bench.rst](runs/eco1-bench.rst)), and rtl passed on the ECO's database before its timing repair. No whole `make signoff` of both configurations has run, and release 1.2 is not made.
 - The scan shift and floorplan checks fail their balance rules on the ECO's netlist (chains of 730 to 733 flops, where it allows a spread of one), because the ECO stitches its three new flops into the chain nearest the intake. Every chain shifts with 0 wrong bits. It stands in `signoff/pending`.
-- On the ECO's database the clock report, the reset gates and the accumulator record pass, and the floorplan check fails only its chain balance item, for the reason above. The view checks and the workload figures need a whole sign-off run of the ECO, and the ECO's views are not committed.
+- On the ECO's database the clock report, the reset gates and the accumulator record pass, and the floorplan check fails only its chain balance item, for the reason above. The view checks and the workload figures need a whole sign-off run of the ECO. The ECO's LEF and timing models are in `views/eco1/`, written by `flow/views.tcl` through `make eco-views` from run 18's database and copied by `make eco-copy-views`, and no sign-off run has compared them with a rebuild yet.
 
 - Margins are thin: setup +4.4 ps at SS and hold +5.0 ps at FF in runs 15 and 16. The post-route stage judges its sizing on estimated wires for the nets it changes; in run 15 that estimate was 2.8 ps better than the extraction after routing, and on a pass without the chain folding 42 ps better.
 - The slew repair of the placement stage lays long nets with many loads as chains of buffers, which the post-route stage folds only on paths within 20 ps of the limit. Run 17 buffered the high-fanout nets by gain before placement instead ([runs/r17-gain-buffering.rst](runs/r17-gain-buffering.rst)). It was better at every stage up to routing, but ended at -7.3 ps after the post-route stage, with 15% more wire and 4,500 more cells, so the flow keeps the chains. A tree built on placed sinks has not been tried.
@@ -133,6 +133,7 @@ The target fails unless all four are 0. An exit of `none` means that the ECO's s
 | `make eco-cones` | compares the frozen and patched synthesis and writes the cones of the changed and new registers (`eco/cones.py`) |
 | `make eco-db` | copies the cones into release 1.1's final database, places them in fill, routes the changed nets, and repairs setup in two rounds on extracted wires, into `build/eco1/final/eco1.odb` (`eco/eco1.tcl`, `eco/eco1_route.tcl`, `eco/eco1_repair.tcl`) |
 | `make eco-gds`, `make eco-views` | the ECO's DEF, netlist, SPEF and GDS, and its hand-off views in `build/eco1/views`, with the abstract's pins and outline checked against release 1.1's |
+| `make eco-copy-views` | copies the ECO's LEF and timing models to `views/eco1/`, where the ECO's rebuilt check compares them with the next build |
 | `make eco-intake` | the intake's worst setup and hold paths on the ECO's extracted database, in each mode |
 | `make eco-power-sources` | writes the bumps over the ECO database into the ECO's configuration, as `make power-sources` does for the frozen one (the grid is the same, so the text must not change) |
 | `make eco-signoff-run` | the ECO's GDS, views and power sources, then a whole `signoff` run into `build/signoff/eco1`, with its exit in `build/signoff/eco1.status` |
