@@ -227,7 +227,8 @@ port-paths: $(PORT_ODB)
 
 # Every stage to GDS, the sign-off run and the project's own checks
 # The sign-off run keeps its own recipe, because make runs a line that holds $(MAKE) even under -n.
-# FROZEN_RECORD=1 writes the frozen run's figures into runs/signoff.csv, and RECORD=1 the ECO's (see below).
+# FROZEN_RECORD=1 writes the frozen run's figures into runs/signoff.csv, and RECORD=1 the ECO's (see below). RELEASE=1 runs the
+# ECO's configuration with the release bars, which need its figures recorded beforehand.
 signoff-run: $(BUILD)/final/final.gds power-sources views
 	mkdir -p build/signoff
 	status=0; \
@@ -398,7 +399,7 @@ ECO_START := $(CURDIR)/$(BUILD)/final/final.odb
 ECO_SESSION = cd $(ECO_RUN) &&
 ECO_PROCS := $(SETUP) eco/eco1_procs.tcl
 
-.PHONY: eco-cones eco-edit eco-route eco-db eco-gds eco-views eco-lef-bad-input eco-intake
+.PHONY: eco-cones eco-edit eco-route eco-chains eco-db eco-gds eco-views eco-lef-bad-input eco-intake
 
 eco-cones: $(ECO)/cones/cones.tcl
 eco-edit: $(ECO)/edit/placed.odb
@@ -497,14 +498,38 @@ $(ECO)/repair2/repaired.odb: $(ECO)/repair2/inputs.sha | $(ECO_RUN)/folder
 	$(ECO_SESSION) ECO_ROUND=2 ECO_ROUTED=build/flow/repair/routed.odb ECO_SPEF=build/flow/repair/routed.spef \
 	  $(RUN) $(OPENROAD) -log $(CURDIR)/$(@D)/log.txt eco/eco1_repair.tcl | $(PROGRESS)
 
-# Route the second round's repairs in detail into the ECO's database
+# Route the second round's repairs in detail, and extract them
+$(ECO)/repair2/route.sha: $(ECO)/repair2/repaired.odb $(ECO_PROCS) eco/eco1_route.tcl FORCE
+	$(stamp)
+
+$(ECO)/repair2/routed.odb: $(ECO)/repair2/route.sha | $(ECO_RUN)/folder
+	$(call eco_route,repair2/repaired.odb,repair2/routed.odb)
+
+$(ECO)/repair2/extract.sha: $(ECO)/repair2/routed.odb $(ECO_EXTRACT) FORCE
+	$(stamp)
+
+$(ECO)/repair2/routed.spef: $(ECO)/repair2/extract.sha | $(ECO_RUN)/folder
+	$(call eco_extract,repair2/routed.odb,repair2/routed.spef)
+
+# Balance the scan chains by moving new flops between them, and route the changed links globally
+eco-chains: $(ECO)/chains/balanced.odb
+
+$(ECO)/chains/inputs.sha: $(ECO)/repair2/routed.odb $(ECO)/repair2/routed.spef $(ECO)/cones/cones.tcl $(ECO_PROCS) \
+  flow/timing.tcl flow/extracted.tcl constraints/func.sdc eco/eco1_chains.tcl FORCE
+	$(stamp)
+
+$(ECO)/chains/balanced.odb: $(ECO)/chains/inputs.sha | $(ECO_RUN)/folder
+	$(ECO_SESSION) ECO_ROUTED=build/flow/repair2/routed.odb ECO_SPEF=build/flow/repair2/routed.spef \
+	  $(RUN) $(OPENROAD) -log $(CURDIR)/$(@D)/log.txt eco/eco1_chains.tcl | $(PROGRESS)
+
+# Route the changed links in detail into the ECO's database
 eco-db: $(ECO)/final/eco1.odb
 
-$(ECO)/final/inputs.sha: $(ECO)/repair2/repaired.odb $(ECO_PROCS) eco/eco1_route.tcl FORCE
+$(ECO)/final/inputs.sha: $(ECO)/chains/balanced.odb $(ECO_PROCS) eco/eco1_route.tcl FORCE
 	$(stamp)
 
 $(ECO)/final/eco1.odb: $(ECO)/final/inputs.sha | $(ECO_RUN)/folder
-	$(call eco_route,repair2/repaired.odb,final/eco1.odb)
+	$(call eco_route,chains/balanced.odb,final/eco1.odb)
 
 # DEF, netlist and parasitics of the ECO's database
 $(ECO)/final/eco1.def $(ECO)/final/eco1.v: $(ECO)/final/eco1.odb eco/eco1_finish.tcl $(SETUP) | $(ECO_RUN)/folder
@@ -598,7 +623,7 @@ eco-power-sources: $(ECO_ODB)
 eco-signoff-run: eco-gds eco-views eco-power-sources
 	mkdir -p build/signoff
 	status=0; \
-	taskset -c $(CPUS) signoff run $(ECO_CONFIG) --out build/signoff/eco1 -j $(THREADS) $(if $(RECORD),--record) || status=$$?; \
+	taskset -c $(CPUS) signoff run $(ECO_CONFIG) --out build/signoff/eco1 -j $(THREADS) $(if $(RECORD),--record) $(if $(RELEASE),--release) || status=$$?; \
 	echo $$status > build/signoff/eco1.status
 
 # Pin the ECO's part of make signoff to its own CPUs
