@@ -14,3 +14,18 @@ avs2_inverse_transform,setup_slack_ns,0.0044
 avs2_inverse_transform,synth_cells,74011
 avs2_inverse_transform,timed_endpoints,47500
 avs2_inverse_transform,wire_length_um,375438
+avs2_inverse_transform_eco1,bench_latency_4x4,14
+avs2_inverse_transform_eco1,bench_rate_32x32,1.28
+avs2_inverse_transform_eco1,bench_rate_64x64,4
+avs2_inverse_transform_eco1,cell_area_um2,11736.8
+avs2_inverse_transform_eco1,core_area_um2,22581.5
+avs2_inverse_transform_eco1,die_area_um2,24253.7
+avs2_inverse_transform_eco1,excepted_endpoints,0
+avs2_inverse_transform_eco1,exceptions,2
+avs2_inverse_transform_eco1,hold_slack_ns,0.005016
+avs2_inverse_transform_eco1,period_ns,0.943
+avs2_inverse_transform_eco1,power_mw,35.9676
+avs2_inverse_transform_eco1,setup_slack_ns,0.003495
+avs2_inverse_transform_eco1,synth_cells,74052
+avs2_inverse_transform_eco1,timed_endpoints,47512
+avs2_inverse_transform_eco1,wire_length_um,377945

@@ -54,9 +54,8 @@ Closed in run 16 on this line, from an empty build folder: every `signoff` check
 
 Open:
 
-- ECO 1 is not signed off. Run 18 built its database (commit c0c6451's scripts on release 1.1's final database), and a sign-off run on it passed every check that it ran (26, with setup +3.3 ps at SS and hold +5.0 ps at FF on extracted wires, the frozen check and the goals), but it left out coverage, mutants, rtl, rebuilt and record ([runs/r18-eco1-layout.rst](runs/r18-eco1-layout.rst)). Coverage and mutants pass on the patched RTL ([runs/eco1-bench.rst](runs/eco1-bench.rst)), and rtl passed on the ECO's database before its timing repair. No whole `make signoff` of both configurations has run, and release 1.2 is not made.
-- The scan shift and floorplan checks fail their balance rules on the ECO's netlist (chains of 730 to 733 flops, where it allows a spread of one), because the ECO stitches its three new flops into the chain nearest the intake. Every chain shifts with 0 wrong bits. It stands in `signoff/pending`.
-- On the ECO's database the clock report, the reset gates and the accumulator record pass, and the floorplan check fails only its chain balance item, for the reason above. The view checks and the workload figures need a whole sign-off run of the ECO. The ECO's LEF and timing models are in `views/eco1/`, written by `flow/views.tcl` through `make eco-views` from run 18's database and copied by `make eco-copy-views`, and no sign-off run has compared them with a rebuild yet.
+- ECO 1 is not signed off yet. Run 19 built its database (run 18's stages with the chain step of commit 020a95f, on release 1.1's final database), and a sign-off run of the 12 checks that give the recorded figures passed all of them, with setup +3.5 ps at SS and hold +5.0 ps at FF on extracted wires, the frozen check and the goals ([runs/r19-eco1-chains.rst](runs/r19-eco1-chains.rst)); those figures stand in `runs/signoff.csv`. The project's scan shift, reset-gate, floorplan and clock checks and the accumulator record pass on it, the chains being 730 or 731 flops long again. The whole `make signoff` with the ECO's run under the release bars (`RELEASE=1`) is the next run, and release 1.2 is not made.
+- The ECO's LEF and timing models in `views/eco1/` are run 19's, written by `flow/views.tcl` through `make eco-views` and copied by `make eco-copy-views`. No sign-off run has compared them with a rebuild yet, and the view checks and workload figures have not run on the ECO.
 
 - Margins are thin: setup +4.4 ps at SS and hold +5.0 ps at FF in runs 15 and 16. The post-route stage judges its sizing on estimated wires for the nets it changes; in run 15 that estimate was 2.8 ps better than the extraction after routing, and on a pass without the chain folding 42 ps better.
 - The slew repair of the placement stage lays long nets with many loads as chains of buffers, which the post-route stage folds only on paths within 20 ps of the limit. Run 17 buffered the high-fanout nets by gain before placement instead ([runs/r17-gain-buffering.rst](runs/r17-gain-buffering.rst)). It was better at every stage up to routing, but ended at -7.3 ps after the post-route stage, with 15% more wire and 4,500 more cells, so the flow keeps the chains. A tree built on placed sinks has not been tried.
@@ -120,7 +119,7 @@ Each stage is redone when the content of its inputs changes. `build/` may be a l
 
 ECO 1 lets the partition leave its error state without a reset: bit 59 of a configuration packet becomes `clear_error`, and a recovery packet ends the error window (the specification's section Errors, Recovery (ECO 1)). It is built from release 1.1 without changing its RTL, testbench, model or flow. `make eco-source` applies the patches in `eco/` to a copy in `build/eco1/source`, and the ECO's database, netlist, GDS and views are written under `build/eco1`. Its sign-off configuration is `signoff/avs2_inverse_transform_eco1.toml`, whose design file `eco/design.json` names the patched copy.
 
-`make signoff` first makes the frozen design with its own settings, because the ECO starts from its final database. The two sign-off runs then go side by side in one make, the frozen one on `CPUS` with `THREADS` and the ECO's on `ECO_CPUS` (default 8-14) with `ECO_THREADS` (default 7). `RECORD=1` writes the ECO run's figures into `runs/signoff.csv` and `FROZEN_RECORD=1` the frozen run's. With both, the ECO's run waits for the frozen one, because both rewrite that file. The frozen own checks follow, then the ECO's, and the last line reads, for example:
+`make signoff` first makes the frozen design with its own settings, because the ECO starts from its final database. The two sign-off runs then go side by side in one make, the frozen one on `CPUS` with `THREADS` and the ECO's on `ECO_CPUS` (default 8-14) with `ECO_THREADS` (default 7). `RECORD=1` writes the ECO run's figures into `runs/signoff.csv` and `FROZEN_RECORD=1` the frozen run's. With both, the ECO's run waits for the frozen one, because both rewrite that file. `RELEASE=1` runs the ECO's configuration with `--release`, whose record check compares the run with the ECO's figures already in `runs/signoff.csv`, so it is used without `RECORD`. The frozen own checks follow, then the ECO's, and the last line reads, for example:
 
     signoff: sign-off run exit 0, own checks exit 0; ECO 1 sign-off run exit 1, own checks exit 2
 
@@ -131,7 +130,8 @@ The target fails unless all four are 0. An exit of `none` means that the ECO's s
 | `make eco-source` | copies the RTL, testbench and model into `build/eco1/source`, applies every patch in `eco/` (failing on one that does not apply exactly) and writes the patched vectors |
 | `make eco-synth` | synthesizes the patched RTL with the frozen synthesis script into `build/eco1/synth/netlist.v` |
 | `make eco-cones` | compares the frozen and patched synthesis and writes the cones of the changed and new registers (`eco/cones.py`) |
-| `make eco-db` | copies the cones into release 1.1's final database, places them in fill, routes the changed nets, and repairs setup in two rounds on extracted wires, into `build/eco1/final/eco1.odb` (`eco/eco1.tcl`, `eco/eco1_route.tcl`, `eco/eco1_repair.tcl`) |
+| `make eco-db` | copies the cones into release 1.1's final database, places them in fill, routes the changed nets, repairs setup in two rounds on extracted wires, and balances the scan chains, into `build/eco1/final/eco1.odb` (`eco/eco1.tcl`, `eco/eco1_route.tcl`, `eco/eco1_repair.tcl`, `eco/eco1_chains.tcl`) |
+| `make eco-chains` | the chain step alone: moves new flops from the longest chain into the shortest chains until the lengths differ by one at most, each to the nearest place whose new links keep 5 ps of hold at FF, adding and moving no cell (`eco/eco1_chains.tcl`) |
 | `make eco-gds`, `make eco-views` | the ECO's DEF, netlist, SPEF and GDS, and its hand-off views in `build/eco1/views`, with the abstract's pins and outline checked against release 1.1's |
 | `make eco-copy-views` | copies the ECO's LEF and timing models to `views/eco1/`, where the ECO's rebuilt check compares them with the next build |
 | `make eco-intake` | the intake's worst setup and hold paths on the ECO's extracted database, in each mode |
@@ -165,4 +165,4 @@ If the ECO's parasitics are written for each corner, set `ECO_SPEF` to the SS fi
 
 The bad inputs of the ECO's checks are `make eco-sram-clock-bad-inputs`, `eco-scan-shift-bad-inputs`, `eco-check-views-bad-inputs` and `eco-check-bad-inputs`. Each runs the frozen target's broken copies on the ECO's RTL, netlist, views or database.
 
-Run 18 gives the ECO's figures so far ([runs/r18-eco1-layout.rst](runs/r18-eco1-layout.rst)): 262 cells added, 24 removed and none moved (fill not counted), 592 nets rerouted, setup +3.3 ps at SS and hold +5.0 ps at FF in both modes, 36.0 mW and 1.70% static IR drop, against release 1.1's +4.4 ps, +5.0 ps, 35.9 mW and 1.70%. The patched bench reads its vectors from `build/eco1/source/tb/vectors`, which `make eco-source` writes from the patched generator.
+Run 19 gives the ECO's figures so far ([runs/r19-eco1-chains.rst](runs/r19-eco1-chains.rst)): 262 cells added, 24 removed and none moved (fill not counted), 610 nets rerouted, setup +3.5 ps at SS and hold +5.0 ps at FF in both modes, 36.0 mW, against release 1.1's +4.4 ps, +5.0 ps and 35.9 mW. The patched bench reads its vectors from `build/eco1/source/tb/vectors`, which `make eco-source` writes from the patched generator.
