@@ -235,12 +235,23 @@ signoff-run: $(BUILD)/final/final.gds power-sources views
 	taskset -c $(CPUS) signoff run signoff/$(DESIGN).toml --out build/signoff/full -j $(THREADS) $(if $(FROZEN_RECORD),--record) || status=$$?; \
 	echo $$status > build/signoff/full.status
 
-# The frozen design is made first with its own settings, because the ECO starts from its final database. The two sign-off
-# runs then go side by side in one make, so that no stage stamp is rewritten by two makes at once, each on its own CPUs.
+# The frozen design is made first with its own settings, because the ECO starts from its final database, and then the
+# ECO's files. The two sign-off runs go one after the other on SIGNOFF_CPUS with SIGNOFF_THREADS: side by side on this
+# 48 GB machine, the frozen run was stopped by the out-of-memory handler 23 minutes in, with the two sign-off processes at
+# 13.5 and 16 GB. SIGNOFF_SIDE=1 runs them side by side in one make, each on its own CPUs, where memory allows. Either way
+# one make runs both, so that no stage stamp is rewritten by two makes at once.
+SIGNOFF_CPUS ?= 0-14
+SIGNOFF_THREADS ?= 14
 signoff:
 	rm -f build/signoff/full.status build/signoff/eco1.status
 	$(MAKE) $(BUILD)/final/final.gds views
+	$(MAKE) eco-gds eco-views eco-power-sources
+ifeq ($(SIGNOFF_SIDE),1)
 	$(MAKE) -k -j2 signoff-run eco-signoff-run SIGNOFF_PAIR=1 || true
+else
+	$(MAKE) -k signoff-run CPUS=$(SIGNOFF_CPUS) THREADS=$(SIGNOFF_THREADS) || true
+	$(MAKE) -k eco-signoff-run CPUS=$(SIGNOFF_CPUS) THREADS=$(SIGNOFF_THREADS) || true
+endif
 	test -f build/signoff/full.status || { echo "signoff: the frozen sign-off run did not start"; exit 1; }
 	$(MAKE) -k clock-report check-floorplan four-state sram-clock scan-shift gate-reset check-views workload-figures accumulator-paths; \
 	checks=$$?; \
@@ -276,9 +287,10 @@ unit-report: $(BUILD)/place/placed.odb
 	UNIT_ODB=$< UNIT_NAME=$(UNIT) UNIT_REPORT=$(BUILD)/place/report/$(UNIT).txt $(RUN) $(OPENROAD) flow/unit_report.tcl | $(PROGRESS)
 
 PICTURE_ODB ?= $(BUILD)/final/final.odb
+PICTURE_PNG ?= doc/placed.png
 picture: $(PICTURE_ODB)
 	PICTURE_ODB=$< PICTURE_BOXES=$(dir $<)boxes.txt $(OPENROAD) flow/picture.tcl | $(PROGRESS)
-	$(PYTHON_EXE) flow/picture.py $(dir $<)boxes.txt doc/placed.png
+	$(PYTHON_EXE) flow/picture.py $(dir $<)boxes.txt $(PICTURE_PNG)
 
 # Continuous integration
 # .ci/run reads the step list from ci-steps and runs each step alone, so that it can count them.
@@ -399,7 +411,7 @@ ECO_START := $(CURDIR)/$(BUILD)/final/final.odb
 ECO_SESSION = cd $(ECO_RUN) &&
 ECO_PROCS := $(SETUP) eco/eco1_procs.tcl
 
-.PHONY: eco-cones eco-edit eco-route eco-chains eco-db eco-gds eco-views eco-lef-bad-input eco-intake
+.PHONY: eco-picture eco-cones eco-edit eco-route eco-chains eco-db eco-gds eco-views eco-lef-bad-input eco-intake
 
 eco-cones: $(ECO)/cones/cones.tcl
 eco-edit: $(ECO)/edit/placed.odb
@@ -587,6 +599,10 @@ eco-lef-bad-input: eco/lef_check.py
 	mkdir -p $(ECO)/bad_input
 	awk '/^ *RECT/ && !done {$$3 += 0.054; $$5 += 0.054; done = 1} {print}' $(RELEASE_LEF) > $(ECO)/bad_input/$(DESIGN).lef
 	! python3 eco/lef_check.py $(RELEASE_LEF) $(ECO)/bad_input/$(DESIGN).lef
+
+# The layout picture of the ECO's database, with the cells that the ECO added in black
+eco-picture:
+	$(MAKE) picture PICTURE_ODB=$(ECO_ODB) PICTURE_PNG=doc/placed_eco1.png
 
 # Worst intake paths of the ECO's database on its extracted wires, in each mode
 eco-intake: $(ECO)/final/intake.txt

@@ -62,22 +62,23 @@ def head_file(name):
     return result.stdout if result.returncode == 0 else None
 
 
-# Rebuild the patched copy from the commit's rtl/, tb/ and patches, as make eco-source does
+# Rebuild the patched copy from the commit's rtl/, tb/, model/ and patches, as make eco-source does
+# The model is copied too, since one of the patches changes it.
 def patched_copy(folder):
     patches = git("ls-tree", "--name-only", "HEAD", "eco/").split()
     patches = sorted(name for name in patches if name.endswith(".patch"))
     if not patches:
         raise FigureError("HEAD holds no eco/*.patch")
-    archive = subprocess.run(["git", "-C", str(PROJECT), "archive", "HEAD", "rtl", "tb"], capture_output=True)
+    archive = subprocess.run(["git", "-C", str(PROJECT), "archive", "HEAD", "rtl", "tb", "model"], capture_output=True)
     if archive.returncode != 0:
-        raise FigureError(f"git archive HEAD rtl tb: {archive.stderr.decode().strip()}")
+        raise FigureError(f"git archive HEAD rtl tb model: {archive.stderr.decode().strip()}")
     if subprocess.run(["tar", "-x", "-C", folder], input=archive.stdout).returncode != 0:
-        raise FigureError("the archive of HEAD's rtl/ and tb/ could not be unpacked")
+        raise FigureError("the archive of HEAD's rtl/, tb/ and model/ could not be unpacked")
     for name in patches:
         result = subprocess.run(["patch", "-p1", "--fuzz=0", "--batch", "--no-backup-if-mismatch", "-d", folder],
                                 input=head_file(name), capture_output=True)
         if result.returncode != 0:
-            raise FigureError(f"HEAD's {name} does not apply to HEAD's rtl/ and tb/")
+            raise FigureError(f"HEAD's {name} does not apply to HEAD's rtl/, tb/ and model/")
     return patches
 
 
