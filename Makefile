@@ -235,22 +235,28 @@ signoff-run: $(BUILD)/final/final.gds power-sources views
 	taskset -c $(CPUS) signoff run signoff/$(DESIGN).toml --out build/signoff/full -j $(THREADS) $(if $(FROZEN_RECORD),--record) || status=$$?; \
 	echo $$status > build/signoff/full.status
 
-# The frozen design is made first with its own settings, because the ECO starts from its final database, and then the
-# ECO's files. The two sign-off runs go one after the other on SIGNOFF_CPUS with SIGNOFF_THREADS: side by side on this
-# 48 GB machine, the frozen run was stopped by the out-of-memory handler 23 minutes in, with the two sign-off processes at
-# 13.5 and 16 GB. SIGNOFF_SIDE=1 runs them side by side in one make, each on its own CPUs, where memory allows. Either way
-# one make runs both, so that no stage stamp is rewritten by two makes at once.
+# The frozen design is made first with its own settings, because the ECO starts from its final database. Its sign-off run
+# then starts on FROZEN_SIGNOFF_CPUS with FROZEN_SIGNOFF_THREADS while the ECO is built on CPUS with THREADS, the count at
+# which its stages repeat, and the ECO's sign-off run follows on the same CPUS. So the two sign-off runs overlap only in
+# the frozen run's last check, rtl: started together on this 48 GB machine, the frozen one was stopped by the
+# out-of-memory handler 23 minutes in, with the two sign-off processes at 13.5 and 16 GB. SIGNOFF_SIDE=1 starts them
+# together, each on its own CPUs, and SIGNOFF_SEQUENTIAL=1 runs one after the other on SIGNOFF_CPUS with SIGNOFF_THREADS.
+# Each way one make runs both, so that no stage stamp is rewritten by two makes at once.
+FROZEN_SIGNOFF_CPUS ?= 8-14
+FROZEN_SIGNOFF_THREADS ?= 7
 SIGNOFF_CPUS ?= 0-14
 SIGNOFF_THREADS ?= 14
 signoff:
 	rm -f build/signoff/full.status build/signoff/eco1.status
 	$(MAKE) $(BUILD)/final/final.gds views
-	$(MAKE) eco-gds eco-views eco-power-sources
 ifeq ($(SIGNOFF_SIDE),1)
 	$(MAKE) -k -j2 signoff-run eco-signoff-run SIGNOFF_PAIR=1 || true
-else
+else ifeq ($(SIGNOFF_SEQUENTIAL),1)
+	$(MAKE) eco-gds eco-views eco-power-sources
 	$(MAKE) -k signoff-run CPUS=$(SIGNOFF_CPUS) THREADS=$(SIGNOFF_THREADS) || true
 	$(MAKE) -k eco-signoff-run CPUS=$(SIGNOFF_CPUS) THREADS=$(SIGNOFF_THREADS) || true
+else
+	$(MAKE) -k -j2 signoff-run eco-signoff-run SIGNOFF_STAGGER=1 || true
 endif
 	test -f build/signoff/full.status || { echo "signoff: the frozen sign-off run did not start"; exit 1; }
 	$(MAKE) -k clock-report check-floorplan four-state sram-clock scan-shift gate-reset check-views workload-figures accumulator-paths; \
@@ -641,6 +647,18 @@ eco-signoff-run: eco-gds eco-views eco-power-sources
 	status=0; \
 	taskset -c $(CPUS) signoff run $(ECO_CONFIG) --out build/signoff/eco1 -j $(THREADS) $(if $(RECORD),--record) $(if $(RELEASE),--release) || status=$$?; \
 	echo $$status > build/signoff/eco1.status
+
+# Pin the frozen sign-off run of make signoff to its own CPUs while the ECO is built
+# Its prerequisites are made beforehand by make signoff at CPUS and THREADS, so the override reaches only the run.
+ifdef SIGNOFF_STAGGER
+signoff-run: override CPUS = $(FROZEN_SIGNOFF_CPUS)
+signoff-run: override THREADS = $(FROZEN_SIGNOFF_THREADS)
+ifdef RECORD
+ifdef FROZEN_RECORD
+eco-signoff-run: | signoff-run
+endif
+endif
+endif
 
 # Pin the ECO's part of make signoff to its own CPUs
 # Both recorded runs rewrite runs/signoff.csv, so with FROZEN_RECORD=1 and RECORD=1 the ECO's run waits for the frozen one.

@@ -119,7 +119,7 @@ Each stage is redone when the content of its inputs changes. `build/` may be a l
 
 ECO 1 lets the partition leave its error state without a reset: bit 59 of a configuration packet becomes `clear_error`, and a recovery packet ends the error window (the specification's section Errors, Recovery (ECO 1)). It is built from release 1.1 without changing its RTL, testbench, model or flow. `make eco-source` applies the patches in `eco/` to a copy in `build/eco1/source`, and the ECO's database, netlist, GDS and views are written under `build/eco1`. Its sign-off configuration is `signoff/avs2_inverse_transform_eco1.toml`, whose design file `eco/design.json` names the patched copy.
 
-`make signoff` first makes the frozen design with its own settings, because the ECO starts from its final database, and then the ECO's GDS, views and power sources. The two sign-off runs then go one after the other, each on `SIGNOFF_CPUS` (default 0-14) with `SIGNOFF_THREADS` (default 14), because side by side on this 48 GB machine the out-of-memory handler stopped the frozen run 23 minutes in, in a make signoff of commit fccd10f. `SIGNOFF_SIDE=1` runs them side by side in one make instead, the frozen one on `CPUS` with `THREADS` and the ECO's on `ECO_CPUS` (default 8-14) with `ECO_THREADS` (default 7). `RECORD=1` writes the ECO run's figures into `runs/signoff.csv` and `FROZEN_RECORD=1` the frozen run's. With both, the ECO's run waits for the frozen one, because both rewrite that file. `RELEASE=1` runs the ECO's configuration with `--release`, whose record check compares the run with the ECO's figures already in `runs/signoff.csv`, so it is used without `RECORD`. The frozen own checks follow, then the ECO's, and the last line reads, for example:
+`make signoff` first makes the frozen design with its own settings, because the ECO starts from its final database. The frozen sign-off run then starts on `FROZEN_SIGNOFF_CPUS` (default 8-14) with `FROZEN_SIGNOFF_THREADS` (default 7), while the ECO is built on `CPUS` with `THREADS` (default 0-7 and 8, the count at which its stages repeat), and the ECO's sign-off run follows on those CPUs. The two runs thus overlap only in the frozen run's last check, `rtl`: started together on this 48 GB machine, the frozen run was stopped by the out-of-memory handler 23 minutes in, in a make signoff of commit fccd10f. `SIGNOFF_SIDE=1` starts them together instead, the frozen one on `CPUS` with `THREADS` and the ECO's on `ECO_CPUS` (default 8-14) with `ECO_THREADS` (default 7), and `SIGNOFF_SEQUENTIAL=1` runs one after the other on `SIGNOFF_CPUS` (default 0-14) with `SIGNOFF_THREADS` (default 14). `RECORD=1` writes the ECO run's figures into `runs/signoff.csv` and `FROZEN_RECORD=1` the frozen run's. With both, the ECO's run waits for the frozen one, because both rewrite that file. `RELEASE=1` runs the ECO's configuration with `--release`, whose record check compares the run with the ECO's figures already in `runs/signoff.csv`, so it is used without `RECORD`. The frozen own checks follow, then the ECO's, and the last line reads, for example:
 
     signoff: sign-off run exit 0, own checks exit 0; ECO 1 sign-off run exit 1, own checks exit 2
 
