@@ -50,7 +50,7 @@ Release 1.0 is commit 997532a, tagged `v1.0`. It carries run 14's database and v
 
 ## Status
 
-Closed in run 16 on this line, from an empty build folder: every `signoff` check, with `SIGNOFF PASS`, and every project check: the clock report, the floorplan, four-state, SRAM clock, scan shift, reset-gate and view checks, the workload figures and the accumulator record. The hand-off views in `views/` are run 15's, and sign-off's rebuilt check found run 16's equal to them. `.ci/run` passed 8 of 8 steps, `ci-eco` among them, with an empty home folder on a fresh clone of commit 56c2648 (the commits after it change only documents).
+Closed in run 16 on this line, from an empty build folder: every `signoff` check, with `SIGNOFF PASS`, and every project check: the clock report, the floorplan, four-state, SRAM clock, scan shift, reset-gate and view checks, the workload figures and the accumulator record. The hand-off views in `views/` are run 15's, and sign-off's rebuilt check found run 16's equal to them. `.ci/run` passed 8 of 8 steps, `ci-eco` among them, in 573 s on cores 8 to 14 with an empty home folder, on a fresh clone of commit 69e5733 (the commits after it change only the order of the runs in `make signoff` and documents).
 
 Open:
 
@@ -160,7 +160,7 @@ If the ECO's parasitics are written for each corner, set `ECO_SPEF` to the SS fi
 | `eco-sram-clock` | builds the bench and runs of `eco/design.json` on the patched RTL |
 | `eco-scan-shift`, `eco-gate-reset` | shift through all 16 chains of `ECO_NETLIST`, and reset every gated register there |
 | `eco-check-views` | reads `ECO_VIEWS` against the timing of `ECO_SIGNOFF_OUT`, with the ports taken from the patched top RTL (`VIEWS_RTL`) |
-| `eco-workload-figures` | reads `ECO_SIGNOFF_OUT` and compares the RTL, testbench and design file that the run read with this commit's `rtl/` and `tb/` after its `eco/*.patch` and with its `eco/design.json` |
+| `eco-workload-figures` | reads `ECO_SIGNOFF_OUT` and compares the RTL, testbench and design file that the run read with this commit's `rtl/`, `tb/` and `model/` after its `eco/*.patch` and with its `eco/design.json` |
 | `eco-accumulator-paths` | reads `ECO_ODB` with `ECO_SPEF` and writes `build/eco1/accumulator_paths` |
 
 The bad inputs of the ECO's checks are `make eco-sram-clock-bad-inputs`, `eco-scan-shift-bad-inputs`, `eco-check-views-bad-inputs` and `eco-check-bad-inputs`. Each runs the frozen target's broken copies on the ECO's RTL, netlist, views or database.
