@@ -709,7 +709,8 @@ eco-check-views: $(ECO_VIEW_FILES) eco-source
 eco-workload-figures:
 	$(PYTHON_EXE) tests/workload/figures.py $(ECO_SIGNOFF_OUT) --design $(ECO_DESIGN) --patched $(ECO)/source
 
-eco-accumulator-paths: $(ECO_ODB) flow/accumulator_paths.tcl
+# The SPEF is a prerequisite, so that make extracts the ECO's database when the default is read
+eco-accumulator-paths: $(ECO_ODB) $(ECO_SPEF) flow/accumulator_paths.tcl
 	@mkdir -p $(ECO)/accumulator_paths
 	FLOW_CORNER=ss PATHS_ODB=$(ECO_ODB) PATHS_SPEF=$(ECO_SPEF) PATHS_OUT=$(ECO)/accumulator_paths/accumulator_paths \
 	  $(RUN) $(OPENROAD) -log $(ECO)/accumulator_paths/accumulator_paths_log.txt flow/accumulator_paths.tcl | $(PROGRESS)
