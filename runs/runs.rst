@@ -267,5 +267,44 @@ Every run at full size, with the stage it reached and its main figures. Setup ti
      - 0
      - 0 router, DRC not run
      - 0.4%
+   * - 20
+     - 1bbd8df (frozen design), at commit 69e5733
+     - frozen design from an empty build folder to its views; stopped by hand at the ECO's synthesis
+     - 74,851 placed
+     - 11,686
+     - 190.1 x 118.8
+     - 57.3%
+     - - (database equal to release 1.1's)
+     - -
+     - -
+     - 0
+     - -
+     - 0.4%
+   * - 21
+     - 1bbd8df with ECO 1's patches, at commit 38fa9a1
+     - ECO 1 from release 1.1's rebuilt database to its views, both sign-off runs and both sets of own checks
+     - 75,089 placed
+     - 11,689
+     - 190.1 x 118.8
+     - 57.4%
+     - +3.5 (extracted)
+     - 0
+     - +5.0 at FF
+     - 0
+     - 0
+     - 0.4%
+   * - 22
+     - 1bbd8df with ECO 1's patches, at commit dc7b497
+     - both sign-off runs (the ECO's with ``--release``) and every own check, on runs 20 and 21's stages
+     - 75,089 placed
+     - 11,689
+     - 190.1 x 118.8
+     - 57.4%
+     - +3.5 (extracted)
+     - 0
+     - +5.0 at FF
+     - 0
+     - 0
+     - 0.4%
 
-Runs 1 to 4, run 11 and the CI rehearsal give timing on estimated parasitics with ideal clocks. Runs 5 to 8 and 13 to 19 give it after the clock tree, and the figure marked extracted is the sign-off's, except in run 17, which the flow's own extraction judged. Releases 1.0 and 1.1 are no runs of the flow: each is a ``--release`` sign-off run, on run 14's and run 15's build (``release-1.0.rst``, ``release-1.1.rst``). The records: `r01-first-synthesis.rst`, `r02-first-placement.rst`, `r03-reworked-rtl.rst`, `r04-rtl-paths.rst`, `r05-first-route.rst`, `r06-reworked-rtl-to-route.rst`, `r07-first-signoff.rst`, `r08-outline-and-buffers.rst`, `r09-rtl-check.rst`, `r10-eco.rst`, `r11-4x4-placement.rst`, `r12-mutants.rst`, `r13-word-registers-to-route.rst`, `r14-closing-run.rst`, `r15-tree-and-chains.rst`, `r16-clean-run.rst`, `r17-gain-buffering.rst`, `r18-eco1-layout.rst` (with the ECO script's steps in `eco1-layout.rst`), `r19-eco1-chains.rst`, `eco1-bench.rst`, `release-1.0.rst`, `release-1.1.rst`.
+Runs 1 to 4, run 11 and the CI rehearsal give timing on estimated parasitics with ideal clocks. Runs 5 to 8 and 13 to 22 give it after the clock tree, and the figure marked extracted is the sign-off's, except in run 17, which the flow's own extraction judged. Releases 1.0 and 1.1 are no runs of the flow: each is a ``--release`` sign-off run, on run 14's and run 15's build (``release-1.0.rst``, ``release-1.1.rst``). Runs 20 to 22 made release 1.2 and are recorded in ``release-1.2.rst``. The records: `r01-first-synthesis.rst`, `r02-first-placement.rst`, `r03-reworked-rtl.rst`, `r04-rtl-paths.rst`, `r05-first-route.rst`, `r06-reworked-rtl-to-route.rst`, `r07-first-signoff.rst`, `r08-outline-and-buffers.rst`, `r09-rtl-check.rst`, `r10-eco.rst`, `r11-4x4-placement.rst`, `r12-mutants.rst`, `r13-word-registers-to-route.rst`, `r14-closing-run.rst`, `r15-tree-and-chains.rst`, `r16-clean-run.rst`, `r17-gain-buffering.rst`, `r18-eco1-layout.rst` (with the ECO script's steps in `eco1-layout.rst`), `r19-eco1-chains.rst`, `eco1-bench.rst`, `release-1.0.rst`, `release-1.1.rst`, `release-1.2.rst`.
