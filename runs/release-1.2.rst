@@ -62,11 +62,70 @@ The ECO's steps, as the log of run 21 gives them:
 The release run
 ---------------
 
-Run 22's frozen sign-off run gave ``SIGNOFF PASS avs2_inverse_transform: 30 passed; not applicable: frozen, antenna, levels, faults`` with the figures of release 1.1 (its ``rtl`` check took 2,686 s on 14 threads). Its ECO sign-off run with ``--release`` and its own checks were still running when this version of the record was written. Run 21's ECO run with ``--release`` at commit 38fa9a1 gave:
+Run 22 ran ``signoff run signoff/avs2_inverse_transform_eco1.toml --out build/signoff/eco1 -j 14 --release`` (through ``make eco-signoff-run RELEASE=1``) on commit dc7b497, on cores 0 to 14, after the frozen configuration's run in the same make, which gave ``SIGNOFF PASS avs2_inverse_transform: 30 passed; not applicable: frozen, antenna, levels, faults`` with the figures of release 1.1 (its ``rtl`` check took 2,686 s). The ECO's run took 49 minutes, most of it in ``rtl``:
 
 .. code-block:: text
 
+   PASS  lock         1 of 1 items passed, 0 s
+   PASS  rebuilt      3 of 3 items passed, 0 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  size         2 of 2 items passed, 40 s
+   PASS  structure    6 of 6 items passed, 62 s
+   PASS  bench        15 of 15 items passed, 76 s
+   PASS  design       14 of 14 items passed, 124 s
+   PASS  equiv        6 of 6 items passed, 156 s
+   PASS  placement    4 of 4 items passed, 160 s
+   PASS  coverage     4 of 4 items passed, 165 s
+   PASS  crossings    2 of 2 items passed, 176 s
+   PASS  grid         7 of 7 items passed, 185 s
+   PASS  frozen       6 of 6 items passed, 206 s
+   PASS  parasitics   3 of 3 items passed, 270 s
+   PASS  electrical   13 of 13 items passed, 272 s
+   PASS  slack        36 of 36 items passed, 275 s
+   PASS  corners      11 of 11 items passed, 286 s
+   PASS  macros       7 of 7 items passed, 315 s
+   PASS  gatesim      24 of 24 items passed, 377 s
+   PASS  lvs          7 of 7 items passed, 387 s
+   PASS  power        3 of 3 items passed, 460 s
+   PASS  exceptions   3 of 3 items passed, 486 s
+   PASS  constrained  19 of 19 items passed, 487 s
+   PASS  clocks       10 of 10 items passed, 487 s
+   PASS  sdc          20 of 20 items passed, 487 s
+   PASS  routing      6 of 6 items passed, 514 s
+   PASS  drc          3 of 3 items passed, 549 s
+   PASS  ir           2 of 2 items passed, 594 s
+   PASS  mutants      2 of 2 items passed, 598 s
+   PASS  rtl          7 of 7 items passed, 2912 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        8 of 8 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       17 of 17 items passed, 0 s
+   figures: bench_rate_32x32=1.28 bench_rate_64x64=4 bench_latency_4x4=14 synth_cells=74052 die_area_um2=24254 core_area_um2=22582 cell_area_um2=11737 wire_length_um=3.7795e+05 power_mw=35.968 period_ns=0.943 setup_slack_ns=0.003495 hold_slack_ns=0.005016 timed_endpoints=47512 exceptions=2 excepted_endpoints=0
    SIGNOFF PASS avs2_inverse_transform_eco1: 31 passed; not applicable: antenna, levels, faults
+
+The ``record`` check compared the run's main figures with the ECO's rows of ``runs/signoff.csv`` (run 19's) and found all 17 within 2%. Every item of every check reads as in run 21's ECO run at commit 38fa9a1; of the figures only the RTL simulation time differs. The report names these inputs, among others (SHA-256, first 16 digits):
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - SHA-256
+   * - ``build/eco1/final/eco1.odb``
+     - b1f40db1e91b14b9
+   * - ``build/eco1/final/eco1.gds``
+     - 29b14d8e72d3e25e
+   * - ``build/eco1/synth/netlist.v``
+     - dd8c8764c35f007c
+   * - ``eco/design.json``
+     - 704ea71d2eb77ba0
+   * - ``views/eco1/avs2_inverse_transform.lef``
+     - d1fa2a28a1c17dc9
+   * - ``views/eco1/avs2_inverse_transform_SS.lib``
+     - 822ff83b63184937
+   * - ``views/eco1/avs2_inverse_transform_FF.lib``
+     - 916758af6156c5eb
+
+Run 21's ECO run with ``--release`` at commit 38fa9a1 gave the same ``SIGNOFF PASS avs2_inverse_transform_eco1: 31 passed; not applicable: antenna, levels, faults`` on the same database; its ``rtl`` check took 3,088 s on 8 threads.
 
 Against release 1.1
 -------------------
@@ -124,9 +183,31 @@ In the functional mode at SS the worst path of release 1.2 runs from ``coeff_dat
 The own checks
 --------------
 
-In run 21 every own check of the frozen design passed, and every own check of the ECO except the accumulator record (see above). Run 22's own checks had not run when this version was written.
+Run 22 ran every own check of both designs after the two sign-off runs. The closing line:
+
+.. code-block:: text
+
+   signoff: sign-off run exit 0, own checks exit 0; ECO 1 sign-off run exit 0, own checks exit 0
+
+The frozen design's checks read as in run 16. The ECO's, on ``eco1.odb``, ``eco1.v``, the ECO's views and ``build/signoff/eco1``:
+
+- Clock report: every SRAM clock pin within its limits and the flops' spread; flop insertion 273.9 to 323.4 ps at SS and 142.1 to 170.4 ps at FF, 11,689 flops.
+- Floorplan and scan: every item passes, ``balance`` among them (chain lengths differ by 1: chains 0, 1, 2, 3, 5, 7, 10, 13 and 15 hold 731 flops, the others 730).
+- Four-state on the patched RTL: 1 passed, 0 failed. SRAM clock on the patched RTL: 12 passed, 0 failed.
+- Scan shift on ``eco1.v``: all 16 chains shift with 0 wrong bits, 11,689 of 11,689 scan flops on the chains, ``balance PASS lengths 730 to 731``. Reset gates: PASS from all four starts.
+- Views: the LEF and both timing models read in OpenROAD and Yosys with 149 port bits, and every compared port (85 at SS, 211 at FF) within its bound of sign-off or worse.
+- Workload figures: 1.28 and 4.00 samples a cycle and 14 cycles on the patched RTL and on both netlists from all four starts, with the run's sources named as commit dc7b497's ``rtl/``, ``tb/`` and ``model/`` after its three patches.
+- Accumulator record: worst loop +591.6 ps at SS, as in release 1.1; SLVT 304 of 75,093 cells (0.4%).
+
+The extraction that the accumulator record needed read, with the flow's own extraction, setup +0.7 ps at SS and hold +5.0 ps at FF in the functional mode, and hold +5.1 ps at FF in shift, as in run 19. Sign-off's extraction reads +3.5 ps of setup on the same database; the flow's reading is the lower one, as in runs 18 and 19.
+
+The ECO's workload figures check, ``make eco-workload-figures``, failed in the make signoff at commit fccd10f, since its copy of the sources held ``rtl/`` and ``tb/`` but not ``model/``, which ``eco/model.patch`` changes. Commit 69e5733 copies ``model/`` too. On a clone whose ``eco/model.patch`` had one context line changed, the rebuilt copy fails with ``HEAD's eco/model.patch does not apply to HEAD's rtl/, tb/ and model/``.
 
 What the release leaves open
 ----------------------------
 
-Release 1.2 is not made yet: it waits for run 22's ECO sign-off run and own checks.
+Release 1.2 is closed: both configurations give ``SIGNOFF PASS`` and every own check passes in run 22, from stages that runs 20 and 21 built in the same clean clone, whose content run 22 found unchanged. Release 1.2 is commit dc7b497, tagged ``v1.2``.
+
+- No single ``make signoff`` has gone from an entirely empty build folder to the closing line at commit dc7b497: run 21 went from the frozen stages to the closing line with one own check stopped on a make prerequisite, and run 22, with that prerequisite fixed, reused runs 20 and 21's stages.
+- Setup at SS is +3.5 ps, against release 1.1's +4.4 ps, on the path into the new ``u_intake.port_armed``. Hold stays at +5.0 ps at FF.
+- The picture ``doc/placed_eco1.png`` was drawn by ``make eco-picture`` from a copy of run 21's ``eco1.odb``.

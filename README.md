@@ -2,13 +2,44 @@
 
 `avs2_inverse_transform` turns dequantized AVS2 coefficients into residual samples for the intra reconstruction loop of a 4K set-top decoder. It takes four 16-bit coefficients a cycle on a valid/ready port from the dequantizer and returns four 11-bit residuals a cycle to the reconstruction, bit-exact to the inverse transform of GB/T 33475.2 for every block shape from 4x4 to 64x64, with the secondary transform and the logical (wavelet) transform. It is one flat block on ASAP7 at 1.06 GHz (943 ps), with four `fakeregfile_128x64` SRAMs for the transpose.
 
-The delivered design is release 1.1 (see Releases). ECO 1, error recovery without reset, is being made on it as a script on release 1.1's final database (see ECO 1 below), and is not signed off yet, so there is no release 1.2.
+The delivered design is release 1.2: release 1.1 with ECO 1, error recovery without reset, made as a script on release 1.1's final database (see Releases and ECO 1 below). Both configurations give `SIGNOFF PASS` and every own check passes in run 22, a `make signoff RELEASE=1` at commit dc7b497.
 
 ![Placed block](doc/placed.png)
 
 The picture shows the final database of run 16 (the same bytes as run 15's picture) from west (coefficient port) to east (residual port), with fill cells grey. The four SRAMs are black, and each unit's registers have a colour: intake teal, line buffer green, first pass red, secondary transform light pink, 4x4 path brown, transpose pale teal, second pass purple, wavelet dark pink and output yellow. Flat synthesis keeps the unit only in register names, so logic cells are grey too. The 4x4 path sits along the north edge between the intake and the output merge, where the plan places it since run 11. `make picture` drew it with `flow/picture.tcl` and `flow/picture.py`.
 
+![ECO 1's database](doc/placed_eco1.png)
+
+The second picture shows release 1.2's database, the ECO's `eco1.odb` of run 21, drawn in the same way by `make eco-picture`, with the cells that the ECO added in black: they sit at the intake on the west edge. The SRAMs are black as before.
+
 ## Targets and results
+
+### Release 1.2, the delivered design
+
+`signoff` gave `SIGNOFF PASS` on the ECO's configuration with `--release` in run 22 (31 checks passed, three not applicable), and `SIGNOFF PASS` on the frozen configuration (30 passed, four not applicable), in one `make signoff RELEASE=1 SIGNOFF_SEQUENTIAL=1` at commit dc7b497 in a clean checkout. Its build folder held the stages of runs 20 and 21 of the same clean clone, which it found equal by content; run 20 built the frozen design from an empty build folder and run 21 the ECO ([runs/release-1.2.rst](runs/release-1.2.rst)). Every own check of both designs passed in run 22. The figures below are run 22's; where the ECO's table shows no row, the figure is release 1.1's below.
+
+| Item | Target | Measured on the ECO database | Source |
+|---|---|---|---|
+| Function | bit-exact, and the recovery of the specification's section Errors, Recovery (ECO 1) | 12 of 12 bench runs pass on the patched RTL, three of them holding the nine recovery tests, and on the synthesis and final netlists from random and all-ones starts | `signoff` bench and gatesim |
+| 32x32 and 64x64 sustained rates, intra 4x4 latency | at least 1 and 4 samples a cycle, at most 18 cycles | 1.28, 4.00 and 14 on the RTL and both netlists | workload run, `make eco-workload-figures` |
+| Coverage | 90% of lines and branches | 99.88% lines, 99.49% branches | `signoff` coverage |
+| Mutants | 85% of 30, 70% of 20 in control | 26 of 30, 17 of 20, the same seven survivors as release 1.1 | `signoff` mutants |
+| `core_clk` setup at SS with OCV, extracted | slack at least 0 | +3.5 ps in the functional mode (`coeff_data[26]` to the new `u_intake.port_armed`), +5,485.5 ps in shift | `signoff` slack |
+| Hold at FF and SS, both modes | slack at least 0 | +5.0 ps at FF, +14.4 ps at SS | `signoff` slack |
+| Slew, capacitance, port buffers | Liberty's and the SDC's limits | no miss | `signoff` electrical |
+| Final netlist against the patched RTL | proved or simulated equal | equal: 11,848 of 11,869 registers proved, the other 21 points equal in 64 random runs of 20,000 cycles | `signoff` rtl |
+| Final netlist against the patched synthesis | proved equal | equal | `signoff` equiv |
+| Kept from release 1.1 | ports, pins, pin order, outline, clock tree (the three new flops excepted by name) | 0 changes | `signoff` frozen |
+| ECO size | cells moved 0, added at most 264, removed at most 28, nets rerouted at most 620 | 0 moved, 262 added, 24 removed, 610 nets rerouted | `signoff` goals |
+| Clock | as release 1.1 | 280.8 ps mean arrival at SS, 47.8 ps slew, port registers within 25.0 ps | `signoff` clocks |
+| Routing, DRC, LVS | clean | 0 router violations, 0 DRC violations, LVS clean | `signoff` routing, drc, lvs |
+| Static IR per rail | at most 3% | 1.70% (10.7 mV) | `signoff` ir |
+| Power at SS, workload | reported | 35.97 mW | `signoff` power |
+| Placed cells, wire | 100,000 ceiling | 75,089 cells, 377,945 um of wire | `signoff` placement, routing |
+| Scan | 16 chains | 16 chains of 730 or 731 flops, 11,689 flops, each chain flushed in simulation | `make eco-scan-shift` |
+
+### Release 1.1
+
 
 `signoff` gave `SIGNOFF PASS` in run 16, with 29 checks passed and five not applicable. Run 16 was one `make signoff RECORD=1 THREADS=8 CPUS=0-7` in a clean checkout of commit 9c64973 with an empty build folder, so every stage, the views and the sign-off run came from committed files ([runs/r16-clean-run.rst](runs/r16-clean-run.rst)). The project's own checks all pass: the clock report, the floorplan, four-state, SRAM clock, scan shift, reset-gate and view checks, the workload figures and the accumulator record. Every figure of run 16 equals run 15's, whose database is release 1.1 (see Releases), and its recorded figures left `runs/signoff.csv` unchanged (last written at commit 4fbd801). The figures below come from run 16.
 
@@ -44,19 +75,20 @@ The RTL is frozen at commit 1bbd8df with `LANES` = 16. Synthesis maps arrays to 
 
 ## Releases
 
-Release 1.1 is commit e5f3ec1, tagged `v1.1`. It carries run 15's database and views. Its flow differs from the one that built run 15 (commit b5af531) only in the chain fold's port guard (9c64973), which by reading changes nothing where the old search ran without error, as it did in run 15. `signoff run signoff/avs2_inverse_transform.toml --release` on it, against run 15's build, gave `SIGNOFF PASS` with 30 checks passed, the record check among them, and four not applicable ([runs/release-1.1.rst](runs/release-1.1.rst)). Sign-off and every project check pass on run 15, so the block is closed in release 1.1.
+Release 1.2 is commit dc7b497, tagged `v1.2`: release 1.1 with ECO 1. It carries the ECO's database, built by `make eco-db` from release 1.1's final database as make rebuilds it, and the ECO's views in `views/eco1/`. `signoff run signoff/avs2_inverse_transform_eco1.toml --release`, run by `make signoff RELEASE=1 SIGNOFF_SEQUENTIAL=1` on that commit (run 22), gave `SIGNOFF PASS` with 31 checks passed, the record check among them, and three not applicable; the frozen configuration gave `SIGNOFF PASS` in the same make, and every own check of both passed ([runs/release-1.2.rst](runs/release-1.2.rst)). The ECO is closed in release 1.2. To build it: `make eco-db eco-gds eco-views` (which first makes release 1.1's database), or `make signoff` for both designs and all checks.
+
+Release 1.1 is commit e5f3ec1, tagged `v1.1`. It carries run 15's database and views, which `make gds views` rebuilds byte for byte in its database (run 20). Its flow differs from the one that built run 15 (commit b5af531) only in the chain fold's port guard (9c64973), which by reading changes nothing where the old search ran without error, as it did in run 15. `signoff run signoff/avs2_inverse_transform.toml --release` on it, against run 15's build, gave `SIGNOFF PASS` with 30 checks passed, the record check among them, and four not applicable ([runs/release-1.1.rst](runs/release-1.1.rst)). Sign-off and every project check pass on run 15, so the block is closed in release 1.1.
 
 Release 1.0 is commit 997532a, tagged `v1.0`. It carries run 14's database and views, built by the flow of commit 1bdffce, whose stage inputs that commit keeps unchanged. `signoff run signoff/avs2_inverse_transform.toml --release` on it gave `SIGNOFF PASS` (30 checks passed, the record check among them, and four not applicable; [runs/release-1.0.rst](runs/release-1.0.rst)). In release 1.0 the block is not closed: the project's clock report fails there, with bank 3's SRAM write clock 31.9 ps after the last flop at SS and 10.3 ps after it at FF and bank 2's 4.2 ps before the first flop at FF, and it stands in that commit's pending list. Release 1.1 closes it.
 
 ## Status
 
-Closed in run 16 on this line, from an empty build folder: every `signoff` check, with `SIGNOFF PASS`, and every project check: the clock report, the floorplan, four-state, SRAM clock, scan shift, reset-gate and view checks, the workload figures and the accumulator record. The hand-off views in `views/` are run 15's, and sign-off's rebuilt check found run 16's equal to them. `.ci/run` passed 8 of 8 steps, `ci-eco` among them, in 573 s on cores 8 to 14 with an empty home folder, on a fresh clone of commit 69e5733 (the commits after it change only the order of the runs in `make signoff` and documents).
+Closed in run 22, at commit dc7b497, for both release 1.2 (the ECO's configuration, under the release bars) and release 1.1 (the frozen configuration): every `signoff` check, with `SIGNOFF PASS` on both, and every project check of both designs: the clock report, the floorplan, four-state, SRAM clock, scan shift, reset-gate and view checks, the workload figures and the accumulator record. The hand-off views in `views/` (release 1.1) and `views/eco1/` (release 1.2) equal the ones that run 21 built, by sign-off's rebuilt checks. `.ci/run` passed 8 of 8 steps, `ci-eco` among them, in 573 s on cores 8 to 14 with an empty home folder, on a fresh clone of commit 69e5733 (the commits after it change only the order of the runs in `make signoff`, one prerequisite of the ECO's accumulator record, and documents).
 
 Open:
 
-- ECO 1 is not signed off yet. Run 19 built its database (run 18's stages with the chain step of commit 020a95f, on release 1.1's final database), and a sign-off run of the 12 checks that give the recorded figures passed all of them, with setup +3.5 ps at SS and hold +5.0 ps at FF on extracted wires, the frozen check and the goals ([runs/r19-eco1-chains.rst](runs/r19-eco1-chains.rst)); those figures stand in `runs/signoff.csv`. The project's scan shift, reset-gate, floorplan and clock checks and the accumulator record pass on it, the chains being 730 or 731 flops long again. The whole `make signoff` with the ECO's run under the release bars (`RELEASE=1`) is the next run, and release 1.2 is not made.
-- The ECO's LEF and timing models in `views/eco1/` are run 19's, written by `flow/views.tcl` through `make eco-views` and copied by `make eco-copy-views`. No sign-off run has compared them with a rebuild yet, and the view checks and workload figures have not run on the ECO.
-
+- In run 21, the first `make signoff` to build the ECO from an empty ECO build folder, the ECO's accumulator record stopped, because its target did not make the ECO's SPEF. Commit dc7b497 fixes the prerequisite, and run 22 passed it; no run has yet gone from an entirely empty build folder to the closing line in a single `make signoff` at that commit.
+- Setup at SS has +3.5 ps in release 1.2 against +4.4 ps in release 1.1, on the new intake register `u_intake.port_armed`.
 - Margins are thin: setup +4.4 ps at SS and hold +5.0 ps at FF in runs 15 and 16. The post-route stage judges its sizing on estimated wires for the nets it changes; in run 15 that estimate was 2.8 ps better than the extraction after routing, and on a pass without the chain folding 42 ps better.
 - The slew repair of the placement stage lays long nets with many loads as chains of buffers, which the post-route stage folds only on paths within 20 ps of the limit. Run 17 buffered the high-fanout nets by gain before placement instead ([runs/r17-gain-buffering.rst](runs/r17-gain-buffering.rst)). It was better at every stage up to routing, but ended at -7.3 ps after the post-route stage, with 15% more wire and 4,500 more cells, so the flow keeps the chains. A tree built on placed sinks has not been tried.
 - A path that ends at an output port stopped the chain fold with its 'not driven by' error, because OpenSTA gives the port's buffer as the port's cell and the buffer then stood twice in a run. Commit 9c64973 skips top-level ports and never takes one buffer twice in a run; a five-buffer chain ending at an output port, in a scratch OpenROAD session, folds with the change and stops with that error without it. Run 16 used it, with the same figures as run 15, so it changed nothing on this database. No full run has had a chain that ends at a port.
@@ -165,4 +197,4 @@ If the ECO's parasitics are written for each corner, set `ECO_SPEF` to the SS fi
 
 The bad inputs of the ECO's checks are `make eco-sram-clock-bad-inputs`, `eco-scan-shift-bad-inputs`, `eco-check-views-bad-inputs` and `eco-check-bad-inputs`. Each runs the frozen target's broken copies on the ECO's RTL, netlist, views or database.
 
-Run 19 gives the ECO's figures so far ([runs/r19-eco1-chains.rst](runs/r19-eco1-chains.rst)): 262 cells added, 24 removed and none moved (fill not counted), 610 nets rerouted, setup +3.5 ps at SS and hold +5.0 ps at FF in both modes, 36.0 mW, against release 1.1's +4.4 ps, +5.0 ps and 35.9 mW. The patched bench reads its vectors from `build/eco1/source/tb/vectors`, which `make eco-source` writes from the patched generator.
+Run 22 gives the ECO's figures, which equal run 19's ([runs/release-1.2.rst](runs/release-1.2.rst), [runs/r19-eco1-chains.rst](runs/r19-eco1-chains.rst)): 262 cells added, 24 removed and none moved (fill not counted), 610 nets rerouted, setup +3.5 ps at SS and hold +5.0 ps at FF in both modes, 35.97 mW, against release 1.1's +4.4 ps, +5.0 ps and 35.93 mW. The patched bench reads its vectors from `build/eco1/source/tb/vectors`, which `make eco-source` writes from the patched generator.
