@@ -43,15 +43,18 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=shapes",
-      "+test=secondary",
-      "+test=config",
-      "+test=errors",
-      "+test=backpressure",
-      "+test=reset",
-      "+test=dr1",
-      "+test=dr2",
-      "+test=workload"
+      "+test=shapes +vectors=tb/vectors",
+      "+test=secondary +vectors=tb/vectors",
+      "+test=config +vectors=tb/vectors",
+      "+test=errors +vectors=tb/vectors",
+      "+test=backpressure +vectors=tb/vectors",
+      "+test=reset +vectors=tb/vectors",
+      "+test=dr1 +vectors=tb/vectors",
+      "+test=dr2 +vectors=tb/vectors",
+      "+test=workload +vectors=tb/vectors",
+      "+test=recovery,recovery_clear,recovery_again +vectors=tb/vectors",
+      "+test=recovery_edge,recovery_dr16,recovery_dr17 +vectors=tb/vectors",
+      "+test=recovery_flight,recovery_reset,recovery_latency +vectors=tb/vectors"
     ]
   },
   "spec": "doc/interface.rst",

@@ -13,6 +13,11 @@ DIRECTION_VERTICAL = 1
 DIRECTION_HORIZONTAL = 2
 DIRECTION_BOTH = 3
 
+CLEAR_ERROR = 1 << 59
+
+# First window edge, counted from edge e, at which a beat is tested as a recovery packet
+RECOVERY_TEST_OFFSET = 2
+
 
 @dataclass(frozen=True)
 class Shape:
@@ -248,8 +253,8 @@ def inverse_transform(header, coefficients, configuration=None):
 
 # Port encoding
 
-def encode_config(bit_depth=8, clip_on=1, bypass=0):
-    return (KIND_CONFIG << 60) | (bypass << 5) | (clip_on << 4) | bit_depth
+def encode_config(bit_depth=8, clip_on=1, bypass=0, clear_error=0):
+    return (KIND_CONFIG << 60) | (clear_error << 59) | (bypass << 5) | (clip_on << 4) | bit_depth
 
 
 def encode_header(header):
@@ -305,7 +310,7 @@ def leading_beat_error(word):
     """Reason why a leading beat is illegal, or None."""
     kind = (word >> 60) & 0xF
     if kind == KIND_CONFIG:
-        if word & ((1 << 60) - 1) & ~0x3F:
+        if word & ((1 << 60) - 1) & ~0x3F & ~CLEAR_ERROR:
             return "reserved bit set"
         if word & 0xF not in (8, 10):
             return "bit depth"
@@ -324,13 +329,26 @@ def leading_beat_error(word):
     return "kind"
 
 
+def is_recovery_packet(word):
+    return leading_beat_error(word) is None and (word >> 60) == KIND_CONFIG and bool(word & CLEAR_ERROR)
+
+
+def decode_config(word):
+    return Configuration(bit_depth=word & 0xF, clip=(word >> 4) & 1, bypass=(word >> 5) & 1)
+
+
 def decode_header(word):
     return Header(shape=word & 0xF, intra=(word >> 4) & 1, luma=(word >> 5) & 1,
                   intra_mode=(word >> 6) & 0x3F, direction=(word >> 12) & 0x3)
 
 
 class Partition:
-    """Port-level behaviour: takes coefficient-port beats, yields residual beats per block."""
+    """Port-level behaviour: takes coefficient-port beats, yields residual beats per block.
+
+    Inside an error window each beat is placed by its transfer edge counted from edge e, the edge after which
+    status_error is first high. The first beat after the illegal one is transferred at e when the sender offers
+    it at once, because e is the first edge after the illegal beat that samples coeff_ready high.
+    """
 
     def __init__(self):
         self.reset()
@@ -338,13 +356,31 @@ class Partition:
     def reset(self):
         self.configuration = Configuration()
         self.error = False
+        self.window_offset = -1
         self.header = None
         self.block_configuration = None
         self.pending = []
 
-    def push(self, word):
-        """Take one beat. Returns the residual beats of a block that it completes, else None."""
+    def next_offset(self, not_before=None):
+        """Edge after e of the next window beat, offered at once or held until edge e+not_before."""
+        offset = self.window_offset + 1
+        return offset if not_before is None else max(offset, not_before)
+
+    def push(self, word, offset=None):
+        """Take one beat. Returns the residual beats of a block that it completes, else None.
+
+        offset places a beat of the error window at edge e+offset, and None places it at the edge after the
+        window's previous beat. It is ignored outside an error window.
+        """
+
+        # Error window, where only a recovery packet at edge e+2 or later ends the discarding
         if self.error:
+            offset = self.next_offset() if offset is None else offset
+            assert offset > self.window_offset, "window beats must move forward in time"
+            self.window_offset = offset
+            if offset >= RECOVERY_TEST_OFFSET and is_recovery_packet(word):
+                self.configuration = decode_config(word)
+                self.error = False
             return None
 
         # Coefficient beat of the open block
@@ -363,10 +399,10 @@ class Partition:
         # Leading beat
         if leading_beat_error(word):
             self.error = True
+            self.window_offset = -1
             return None
         if (word >> 60) == KIND_CONFIG:
-            self.configuration = Configuration(
-                bit_depth=word & 0xF, clip=(word >> 4) & 1, bypass=(word >> 5) & 1)
+            self.configuration = decode_config(word)
             return None
         self.header = decode_header(word)
         self.block_configuration = Configuration(**vars(self.configuration))

@@ -1,5 +1,6 @@
 # Reference model self-test
 
+import os
 import pathlib
 import random
 import subprocess
@@ -10,7 +11,22 @@ import pytest
 
 import avs2_itx as itx
 
-CASES = sorted((pathlib.Path(__file__).resolve().parent.parent / "tests" / "cases").glob("*.txt"))
+
+
+def find_cases():
+    # Look upwards from the working folder too, because the ECO copy of the model sits in the build folder
+    # without the hand-worked cases, and its own path may resolve through the build link.
+    starts = [pathlib.Path(__file__).resolve().parent, pathlib.Path(__file__).absolute().parent,
+              pathlib.Path(os.environ.get("PWD", os.getcwd()))]
+    for start in starts:
+        for folder in [start, *start.parents]:
+            cases = sorted((folder / "tests" / "cases").glob("*.txt"))
+            if cases:
+                return cases
+    return []
+
+
+CASES = find_cases()
 
 
 def expand(tokens):
@@ -130,6 +146,10 @@ def test_leading_beats():
     assert itx.leading_beat_error(itx.encode_config(10, 0, 1)) is None
     assert itx.leading_beat_error(itx.encode_config(9, 1, 0)) == "bit depth"
     assert itx.leading_beat_error(itx.encode_config(8, 1, 0) | 1 << 6) == "reserved bit set"
+    assert itx.leading_beat_error(itx.encode_config(8, 1, 0) | 1 << 58) == "reserved bit set"
+    assert itx.leading_beat_error(itx.encode_config(10, 0, 1, clear_error=1)) is None
+    assert itx.leading_beat_error(itx.encode_config(9, 1, 0, clear_error=1)) == "bit depth"
+    assert itx.encode_config(8, 0, 0, clear_error=1) == 0x1800_0000_0000_0008
     assert itx.leading_beat_error(itx.encode_header(itx.Header(11))) == "shape"
     assert itx.leading_beat_error(itx.encode_header(itx.Header(3, 1, 1, 33))) == "intra mode"
     assert itx.leading_beat_error(itx.encode_header(itx.Header(0, 1, 0, 0, 1))) == "direction"
@@ -199,6 +219,127 @@ def test_partition_stream():
     assert partition.error
     partition.push(itx.encode_header(itx.Header(0)))
     assert all(partition.push(beat) is None for beat in itx.coefficient_beats(np.ones((4, 4))))
+
+
+# Error window and recovery
+
+def block_words(header, array):
+    return [itx.encode_header(header)] + itx.coefficient_beats(array)
+
+
+def run_words(partition, words):
+    outputs = []
+    for word in words:
+        beats = partition.push(word)
+        if beats is not None:
+            outputs += beats
+    return outputs
+
+
+def test_clear_error_without_error_is_configuration():
+    partition = itx.Partition()
+    partition.push(itx.encode_config(10, 0, 1, clear_error=1))
+    assert not partition.error
+    assert partition.configuration == itx.Configuration(10, 0, 1)
+
+
+@pytest.mark.parametrize("illegal", [
+    0x0 << 60, 0xF << 60 | 0x123, itx.encode_config(8, 1, 0) | 1 << 30, itx.encode_config(12, 1, 0),
+    itx.encode_header(itx.Header(12)), itx.encode_header(itx.Header(2, 1, 1, 40)),
+    itx.encode_header(itx.Header(1, 0, 1, 0, 2)), itx.encode_header(itx.Header(1)) | 1 << 40])
+def test_recovery_applies_configuration(illegal):
+    partition = itx.Partition()
+    generator = np.random.default_rng(7)
+    array = generator.integers(-32768, 32768, (8, 8))
+    header = itx.Header(1)
+    partition.push(itx.encode_config(8, 1, 0))
+    before = run_words(partition, block_words(header, array))
+    partition.push(illegal)
+    assert partition.error
+
+    # Two beats at edges e and e+1 are untested, the third is the recovery packet
+    recovery = itx.encode_config(10, 0, 1, clear_error=1)
+    for _ in range(2):
+        assert partition.push(recovery) is None
+        assert partition.error
+    assert partition.push(recovery) is None
+    assert not partition.error
+    after = run_words(partition, block_words(header, array))
+    assert after == itx.residual_beats(itx.inverse_transform(header, array, itx.Configuration(10, 0, 1)))
+    assert after != before
+
+
+def test_recovery_test_starts_at_second_edge():
+    recovery = itx.encode_config(8, 1, 0, clear_error=1)
+    for offset, recovered in [(0, False), (1, False), (2, True), (9, True)]:
+        partition = itx.Partition()
+        partition.push(0xF << 60)
+        partition.push(recovery, offset)
+        assert partition.error != recovered
+
+    # Illegal beat followed at once by a header and by a recovery packet
+    partition = itx.Partition()
+    partition.push(itx.encode_config(9, 1, 0))
+    partition.push(itx.encode_header(itx.Header(1)))
+    partition.push(recovery)
+    assert partition.error and partition.window_offset == 1
+    assert partition.next_offset() == 2
+    assert partition.next_offset(5) == 5
+    partition.push(recovery, partition.next_offset(2))
+    assert not partition.error
+    with pytest.raises(AssertionError):
+        partition.error = True
+        partition.push(recovery, 1)
+
+
+def test_recovery_needs_legal_packet():
+    partition = itx.Partition()
+    partition.push(0x3 << 60)
+    words = [itx.encode_config(9, 1, 0, clear_error=1), itx.encode_config(8, 1, 0, clear_error=1) | 1 << 7,
+             itx.encode_config(8, 1, 0), 0x9 << 60 | itx.CLEAR_ERROR | 8,
+             itx.encode_header(itx.Header(1)) | itx.CLEAR_ERROR]
+    for word in words:
+        partition.push(word, partition.next_offset(2))
+        assert partition.error
+    assert not itx.is_recovery_packet(itx.encode_config(8, 1, 0))
+    assert itx.is_recovery_packet(itx.encode_config(10, 1, 1, clear_error=1))
+
+
+def test_coefficient_beat_taken_as_recovery():
+    # A sender that breaks the rule sends a block's coefficient beats into the window
+    for row_top in (8, 10, 24, 26, 40, 42, 56, 58):
+        array = np.zeros((4, 4), dtype=np.int64)
+        array[:, 2] = [row_top, 0, 0, 6144]
+        beats = itx.coefficient_beats(array)
+        assert itx.is_recovery_packet(beats[2])
+        partition = itx.Partition()
+        partition.push(0x0)
+        partition.push(itx.encode_header(itx.Header(0)))
+        partition.push(beats[0])
+        partition.push(beats[1])
+        assert partition.error
+        partition.push(beats[2])
+        assert not partition.error
+        assert partition.configuration == itx.decode_config(beats[2])
+
+        # The next coefficient beat is read as a leading beat, here of kind 0
+        partition.push(beats[3])
+        assert partition.error
+    array[:, 2] = [12, 0, 0, 6144]
+    assert not itx.is_recovery_packet(itx.coefficient_beats(array)[2])
+
+
+def test_reset_ends_error_state():
+    partition = itx.Partition()
+    partition.push(itx.encode_config(10, 0, 1))
+    partition.push(0xF << 60)
+    partition.reset()
+    assert not partition.error
+    assert partition.configuration == itx.Configuration()
+    array = np.full((4, 4), 300)
+    header = itx.Header(0)
+    assert run_words(partition, block_words(header, array)) == itx.residual_beats(
+        itx.inverse_transform(header, array))
 
 
 # Committed bench vectors

@@ -6,8 +6,13 @@ module avs2_inverse_transform_tb;
   localparam logic [3:0] KIND_HEADER = 4'd1;
   localparam logic [3:0] KIND_ILLEGAL = 4'd2;
   localparam logic [3:0] KIND_COMMAND = 4'd3;
+  localparam logic [3:0] KIND_UNTESTED = 4'd4;
+  localparam logic [3:0] KIND_TESTED = 4'd5;
+  localparam logic [3:0] KIND_RECOVERY = 4'd6;
   localparam int FLAG_LAST = 68;
   localparam int FLAG_MEASURED = 69;
+  localparam int FLAG_RISE_NEXT = 68;
+  localparam int FLAG_RISE_LATE = 69;
 
   // Bench commands
   localparam logic [7:0] COMMAND_WAIT_IDLE = 8'h01;
@@ -17,6 +22,9 @@ module avs2_inverse_transform_tb;
   localparam logic [7:0] COMMAND_GAP_RATE = 8'h05;
   localparam logic [7:0] COMMAND_LATENCY_LIMIT = 8'h06;
   localparam logic [7:0] COMMAND_REPORT_FIGURES = 8'h07;
+  localparam logic [7:0] COMMAND_ALIGN = 8'h08;
+  localparam logic [7:0] COMMAND_READY_HOLD = 8'h09;
+  localparam logic [7:0] COMMAND_CHECK_COUNTS = 8'h0A;
   localparam logic [7:0] COMMAND_END = 8'hFF;
 
   localparam int READY_HIGH = 0;
@@ -39,6 +47,10 @@ module avs2_inverse_transform_tb;
   localparam int DRAIN_CYCLES = 300;
   localparam int ERROR_LIMIT = 20;
   localparam int INITIAL_RESET_EDGES = 8;
+  localparam int TEST_LIMIT = 16;
+
+  // First edge after e at which a beat is tested as a recovery packet
+  localparam int RECOVERY_TEST_OFFSET = 2;
 
   // Workload targets
   localparam real RATE_32X32_MIN = 1.0;
@@ -80,6 +92,14 @@ module avs2_inverse_transform_tb;
   logic [71:0] entries [0:ENTRY_LIMIT-1];
   logic [43:0] expected [0:EXPECTED_LIMIT-1];
   string test_name = "";
+  string test_list = "";
+  string vector_folder = "build/eco1/source/tb/vectors";
+  string test_names [0:TEST_LIMIT-1];
+  int test_count = 0;
+  int test_index = 0;
+  longint test_start_cycle = 0;
+  bit restart_requested = 1'b0;
+  bit restarting = 1'b0;
 
   // Shape table
   int residual_beats [0:15];
@@ -112,6 +132,8 @@ module avs2_inverse_transform_tb;
   int ready_chance = 256;
   int ready_period = 1;
   bit first_after_reset = 1'b0;
+  int align_offset = -1;
+  longint aligned_cycle = 0;
 
   // Reset control
   int reset_requests = 0;
@@ -129,11 +151,24 @@ module avs2_inverse_transform_tb;
   bit previous_residual_valid = 1'b0;
   bit previous_residual_ready = 1'b0;
   logic [43:0] previous_residual_data = '0;
-  bit previous_status_error = 1'b0;
   bit previous_outstanding = 1'b0;
   bit previous_coefficient_transfer = 1'b0;
-  bit error_expected = 1'b0;
+  bit reset_edge = 1'b0;
   int errors = 0;
+  int ready_hold_left = 0;
+
+  // Error window, by the cycle numbers of edges k (illegal beat), e (status_error rises after it) and r (recovery)
+  bit window_open = 1'b0;
+  longint illegal_cycle = 0;
+  longint rise_cycle = 0;
+  longint recovery_cycle = 0;
+  bit rise_next = 1'b0;
+  bit rise_late = 1'b0;
+  bit error_level = 1'b0;
+  int windows_seen = 0;
+  int late_rises = 0;
+  int recoveries_seen = 0;
+  int window_beats = 0;
   int stall_cycles = 0;
   int drain_left = 0;
   longint last_residual_cycle = 0;
@@ -167,28 +202,13 @@ module avs2_inverse_transform_tb;
     end
   end
 
-  // Load vectors
-  initial begin
+  // Load the vectors of one test
+  task automatic load_test(input string name);
     int handle;
     string stimulus;
     string results;
-
-    residual_beats = '{4, 16, 64, 256, 1024, 16, 16, 64, 64, 256, 256, 0, 0, 0, 0, 0};
-    shape_names = '{"4x4", "8x8", "16x16", "32x32", "64x64", "4x16", "16x4", "8x32", "32x8",
-                    "64x16", "16x64", "?", "?", "?", "?", "?"};
-    group_count = '{0, 0};
-
-    // Throttle the receiver when asked, to show that a slow run fails its targets
-    if ($value$plusargs("ready_period=%d", ready_period) && ready_period > 1) begin
-      $display("residual_ready held high in one cycle of every %0d", ready_period);
-    end
-
-    if (!$value$plusargs("test=%s", test_name)) begin
-      $display("BENCH FAIL: no +test");
-      $finish;
-    end
-    stimulus = {"tb/vectors/", test_name, "_in.hex"};
-    results = {"tb/vectors/", test_name, "_out.hex"};
+    stimulus = {vector_folder, "/", name, "_in.hex"};
+    results = {vector_folder, "/", name, "_out.hex"};
     handle = $fopen(stimulus, "r");
     if (handle == 0) begin
       $display("BENCH FAIL: cannot read %s", stimulus);
@@ -203,7 +223,49 @@ module avs2_inverse_transform_tb;
     $fclose(handle);
     $readmemh(stimulus, entries);
     $readmemh(results, expected);
+    test_name = name;
     $display("test %s: vectors from %s and %s", test_name, stimulus, results);
+  endtask
+
+  // Split +test=NAME,NAME,... into the tests of this run
+  task automatic split_tests(input string list);
+    int start;
+    start = 0;
+    for (int position = 0; position <= list.len(); position++) begin
+      if (position == list.len() || list[position] == ",") begin
+        if (position == start || test_count == TEST_LIMIT) begin
+          $display("BENCH FAIL: cannot read the test list %s", list);
+          $finish;
+        end
+        test_names[test_count] = list.substr(start, position - 1);
+        test_count++;
+        start = position + 1;
+      end
+    end
+  endtask
+
+  // Load vectors
+  initial begin
+    residual_beats = '{4, 16, 64, 256, 1024, 16, 16, 64, 64, 256, 256, 0, 0, 0, 0, 0};
+    shape_names = '{"4x4", "8x8", "16x16", "32x32", "64x64", "4x16", "16x4", "8x32", "32x8",
+                    "64x16", "16x64", "?", "?", "?", "?", "?"};
+    group_count = '{0, 0};
+
+    // Throttle the receiver when asked, to show that a slow run fails its targets
+    if ($value$plusargs("ready_period=%d", ready_period) && ready_period > 1) begin
+      $display("residual_ready held high in one cycle of every %0d", ready_period);
+    end
+
+    // Vectors of the ECO copy, or another folder for a bad-input run
+    if ($value$plusargs("vectors=%s", vector_folder)) begin
+      $display("vectors from %s", vector_folder);
+    end
+    if (!$value$plusargs("test=%s", test_list)) begin
+      $display("BENCH FAIL: no +test");
+      $finish;
+    end
+    split_tests(test_list);
+    load_test(test_names[0]);
   end
 
   // Failure report
@@ -223,7 +285,11 @@ module avs2_inverse_transform_tb;
 
   // Reset driven at the falling edge, so that a reset can meet a transfer
   always @(negedge core_clk) begin
-    if (reset_edges_left > 0) begin
+    if (restart_requested) begin
+      restart_requested = 1'b0;
+      core_rst_n = 1'b0;
+      reset_edges_left = INITIAL_RESET_EDGES;
+    end else if (reset_edges_left > 0) begin
       reset_edges_left = reset_edges_left - 1;
       if (reset_edges_left == 0) begin
         core_rst_n = 1'b1;
@@ -244,6 +310,61 @@ module avs2_inverse_transform_tb;
   function automatic string block_text(input int index);
     return $sformatf("block %0d (%s)", queue_number[index], shape_names[queue_shape[index]]);
   endfunction
+
+  // Edges of the error window in messages
+  function automatic string window_text();
+    string text;
+    text = $sformatf("illegal beat at cycle %0d", illegal_cycle);
+    if (rise_cycle != 0) begin
+      text = {text, $sformatf(", e = k+%0d", rise_cycle - illegal_cycle)};
+    end
+    return text;
+  endfunction
+
+  // Beat inside the error window, taken and discarded
+  task automatic take_window_beat(input logic [71:0] entry);
+    int offset;
+    if (!window_open) begin
+      fail($sformatf("entry %0d is an error-window beat, but no window is open", entry_index));
+      return;
+    end
+    window_beats++;
+    offset = int'(cycle - rise_cycle);
+    if (aligned_cycle != 0 && cycle != aligned_cycle) begin
+      fail($sformatf("aligned window beat taken at edge e+%0d, offered for e+%0d (%s)", offset,
+                     aligned_cycle - rise_cycle, window_text()));
+    end
+    aligned_cycle = 0;
+    if (entry[67:64] == KIND_UNTESTED && offset >= RECOVERY_TEST_OFFSET) begin
+      fail($sformatf("window beat %016h expected at edge e+1 or earlier, taken at e+%0d (%s)", entry[63:0],
+                     offset, window_text()));
+    end
+    if (entry[67:64] != KIND_UNTESTED && offset < RECOVERY_TEST_OFFSET) begin
+      fail($sformatf("window beat %016h expected at edge e+2 or later, taken at e+%0d (%s)", entry[63:0],
+                     offset, window_text()));
+    end
+    if (entry[67:64] == KIND_RECOVERY) begin
+      window_open = 1'b0;
+      recovery_cycle = cycle;
+      if (reset_edge) begin
+        $display("cycle %0d: recovery packet at edge e+%0d meets a reset, which wins", cycle, offset);
+      end else begin
+        recoveries_seen++;
+        $display("cycle %0d: recovery packet %016h at edge e+%0d after %0d window beats", cycle, entry[63:0],
+                 offset, window_beats);
+      end
+    end
+  endtask
+
+  // Windows and recoveries seen against the model's counts
+  task automatic check_counts(input int windows, input int recoveries);
+    $display("cycle %0d: %0d error windows (%0d with a late rise), %0d recoveries", cycle, windows_seen,
+             late_rises, recoveries_seen);
+    if (windows_seen != windows || recoveries_seen != recoveries) begin
+      fail($sformatf("%0d error windows and %0d recoveries seen, the model expects %0d and %0d", windows_seen,
+                     recoveries_seen, windows, recoveries));
+    end
+  endtask
 
   // Drop everything that was not sent before the reset point
   task automatic skip_to_reset_point();
@@ -274,7 +395,19 @@ module avs2_inverse_transform_tb;
       entry = entries[entry_index];
       data = entry[63:0];
       if (entry[67:64] != KIND_COMMAND) begin
-        if (allow_gap && gap_chance > 0 && $urandom_range(255) < gap_chance) begin
+        // Hold an aligned window beat until it can be taken at edge e+align_offset
+        if (align_offset >= 0) begin
+          if (!window_open) begin
+            fail($sformatf("aligned beat in entry %0d outside an error window", entry_index));
+            align_offset = -1;
+          end else if (rise_cycle == 0 && align_offset > 0) begin
+            return;
+          end else if (rise_cycle != 0 && cycle + 1 < rise_cycle + align_offset) begin
+            return;
+          end
+          aligned_cycle = rise_cycle != 0 ? cycle + 1 : 0;
+          align_offset = -1;
+        end else if (allow_gap && !window_open && gap_chance > 0 && $urandom_range(255) < gap_chance) begin
           return;
         end
         coeff_valid <= 1'b1;
@@ -305,6 +438,17 @@ module avs2_inverse_transform_tb;
         COMMAND_GAP_RATE: gap_chance = int'(data[15:8]);
         COMMAND_LATENCY_LIMIT: latency_limit = int'(data[7:0]);
         COMMAND_REPORT_FIGURES: report_figures = 1'b1;
+        COMMAND_ALIGN: begin
+          if (!window_open) begin
+            fail($sformatf("alignment in entry %0d outside an error window", entry_index - 1));
+          end
+          align_offset = int'(data[7:0]);
+        end
+        COMMAND_READY_HOLD: begin
+          ready_mode = READY_LOW;
+          ready_hold_left = int'(data[15:0]);
+        end
+        COMMAND_CHECK_COUNTS: check_counts(int'(data[31:16]), int'(data[15:0]));
         COMMAND_END: begin
           sender_state = DRAIN;
           drain_left = DRAIN_CYCLES;
@@ -322,6 +466,10 @@ module avs2_inverse_transform_tb;
     entry = entries[entry_index];
     case (entry[67:64])
       KIND_HEADER: begin
+        if (window_open) begin
+          fail($sformatf("header %016h of entry %0d taken inside the error window as a block (%s)",
+                         entry[63:0], entry_index, window_text()));
+        end
         if (queue_count == QUEUE_SIZE) begin
           fail("bench queue overflow");
         end
@@ -342,10 +490,29 @@ module avs2_inverse_transform_tb;
         early_beats = 0;
       end
       KIND_ILLEGAL: begin
-        error_expected = 1'b1;
+        if (window_open) begin
+          fail($sformatf("illegal beat in entry %0d inside an open error window", entry_index));
+        end
+        if (block_open) begin
+          fail($sformatf("illegal beat in entry %0d inside a block", entry_index));
+        end
         $display("cycle %0d: illegal leading beat %016h sent", cycle, entry[63:0]);
+        if (!reset_edge) begin
+          window_open = 1'b1;
+          illegal_cycle = cycle;
+          rise_cycle = 0;
+          rise_next = entry[FLAG_RISE_NEXT];
+          rise_late = entry[FLAG_RISE_LATE];
+          window_beats = 0;
+          windows_seen++;
+        end
       end
+      KIND_UNTESTED, KIND_TESTED, KIND_RECOVERY: take_window_beat(entry);
       default: begin
+        if (window_open) begin
+          fail($sformatf("beat %016h of entry %0d taken inside the error window as an ordinary beat (%s)",
+                         entry[63:0], entry_index, window_text()));
+        end
         if (block_open) begin
           // Intra luma 4x4 blocks with a direction wait for the main path to drain
           if (queue_measured[open_slot]) begin
@@ -456,6 +623,47 @@ module avs2_inverse_transform_tb;
     end
   endtask
 
+  // Bench state for the next test, which starts with a reset of its own
+  task automatic start_test();
+    queue_head = 0;
+    queue_count = 0;
+    sender_state = WAIT_RESET;
+    entry_index = 0;
+    offering = 1'b0;
+    coeff_valid <= 1'b0;
+    expected_next = 0;
+    block_number = 0;
+    block_open = 1'b0;
+    early_beats = 0;
+    gap_chance = 0;
+    ready_mode = READY_HIGH;
+    ready_chance = 256;
+    ready_hold_left = 0;
+    reset_requests = 0;
+    resets_applied = 0;
+    resets_handled = 0;
+    arm_timer = 0;
+    reset_on_transfer = 1'b0;
+    align_offset = -1;
+    aligned_cycle = 0;
+    window_open = 1'b0;
+    windows_seen = 0;
+    late_rises = 0;
+    recoveries_seen = 0;
+    blocks_checked = 0;
+    beats_checked = 0;
+    latency_limit = 0;
+    latency_worst = -1;
+    measured_blocks = 0;
+    report_figures = 1'b0;
+    group_count = '{0, 0};
+    idle_lag_worst = 0;
+    idle_wait_busy = 1'b0;
+    test_start_cycle = cycle;
+    restart_requested = 1'b1;
+    restarting = 1'b1;
+  endtask
+
   task automatic finish_run();
     if (queue_count != 0 || block_open) begin
       fail($sformatf("%0d blocks still missing at the end", queue_count));
@@ -476,8 +684,20 @@ module avs2_inverse_transform_tb;
         end
       end
     end
-    $display("test %s: %0d blocks, %0d residual beats checked in %0d cycles", test_name, blocks_checked,
-             beats_checked, cycle);
+    $display("test %s: %0d blocks, %0d residual beats, %0d error windows, %0d recoveries checked in %0d cycles",
+             test_name, blocks_checked, beats_checked, windows_seen, recoveries_seen, cycle - test_start_cycle);
+    if (blocks_checked == 0) begin
+      fail($sformatf("test %s checked no block", test_name));
+    end
+
+    // Next test of the run, from a reset
+    test_index++;
+    if (test_index < test_count) begin
+      load_test(test_names[test_index]);
+      start_test();
+      return;
+    end
+    $display("%0d tests run", test_count);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -514,11 +734,10 @@ module avs2_inverse_transform_tb;
                        coeff_ready, status_idle, residual_valid, status_error));
       end
     end else if (previous_edge_index > 4) begin
-      if (status_error && !error_expected) begin
-        fail("status_error high with no illegal beat since reset");
-      end
-      if (previous_status_error && !status_error) begin
-        fail("status_error fell without a reset");
+      if (status_error !== error_level) begin
+        fail($sformatf("status_error %0b after the edge at cycle %0d, expected %0b (%s)", status_error, cycle - 1,
+                       error_level, window_open ? window_text() : recovery_cycle != 0 ?
+                       $sformatf("last recovery packet at cycle %0d", recovery_cycle) : "no error window"));
       end
       if (status_error && !coeff_ready) begin
         fail("coeff_ready low while status_error is high");
@@ -546,6 +765,26 @@ module avs2_inverse_transform_tb;
       edge_index = previous_edge_index + 1;
     end
     previous_edge_index = edge_index;
+    reset_edge = reset_sampled;
+
+    // Rise edge e of an open error window
+    if (window_open && rise_cycle == 0 && !reset_sampled && cycle > illegal_cycle) begin
+      if (rise_next && cycle == illegal_cycle + 1 && !coeff_ready) begin
+        fail($sformatf("coeff_ready low at edge k+1 after the illegal beat at cycle %0d, with nothing ahead of it",
+                       illegal_cycle));
+      end
+      if (coeff_ready) begin
+        rise_cycle = cycle;
+        if (cycle > illegal_cycle + 1) begin
+          late_rises++;
+        end
+        if (rise_late && cycle == illegal_cycle + 1) begin
+          fail($sformatf("coeff_ready high at edge k+1 after the illegal beat at cycle %0d, expected a stalled beat ahead",
+                         illegal_cycle));
+        end
+        $display("cycle %0d: edge e = k+%0d, status_error must rise after it", cycle, cycle - illegal_cycle);
+      end
+    end
 
     // Transfers at this edge
     coefficient_transfer = coeff_valid && coeff_ready;
@@ -574,8 +813,16 @@ module avs2_inverse_transform_tb;
     previous_residual_valid = residual_valid;
     previous_residual_ready = residual_ready;
     previous_residual_data = residual_data;
-    previous_status_error = status_error;
     previous_coefficient_transfer = coefficient_transfer;
+
+    // Expected status_error after this edge: high from e to the recovery edge r, low again after r+1
+    if (reset_sampled) begin
+      error_level = 1'b0;
+    end else if (window_open) begin
+      error_level = rise_cycle != 0;
+    end else begin
+      error_level = recovery_cycle == cycle;
+    end
 
     if (arm_timer > 0) begin
       arm_timer--;
@@ -588,13 +835,19 @@ module avs2_inverse_transform_tb;
       end
       queue_count = 0;
       block_open = 1'b0;
-      error_expected = 1'b0;
+      window_open = 1'b0;
+      align_offset = -1;
+      aligned_cycle = 0;
       coeff_valid <= 1'b0;
       progress = 1'b1;
       offering = 1'b0;
       if (resets_applied > resets_handled) begin
         resets_handled = resets_applied;
         skip_to_reset_point();
+        sender_state = SEND;
+      end
+      if (restarting) begin
+        restarting = 1'b0;
         sender_state = SEND;
       end
       if (reset_edges_left == 1) begin
@@ -608,9 +861,6 @@ module avs2_inverse_transform_tb;
         SEND: sender_step(1'b1);
         WAIT_IDLE: begin
           if (queue_count == 0 && !block_open && status_idle) begin
-            if (status_error !== error_expected) begin
-              fail($sformatf("status_error %0b when idle, expected %0b", status_error, error_expected));
-            end
             if (idle_wait_busy && int'(cycle - last_residual_cycle) > idle_lag_worst) begin
               idle_lag_worst = int'(cycle - last_residual_cycle);
             end
@@ -637,6 +887,12 @@ module avs2_inverse_transform_tb;
     previous_outstanding = queue_count != 0 || block_open;
 
     // Residual ready for the next cycle
+    if (ready_hold_left > 0) begin
+      ready_hold_left--;
+      if (ready_hold_left == 0) begin
+        ready_mode = READY_HIGH;
+      end
+    end
     case (ready_mode)
       READY_HIGH: residual_ready <= ready_period <= 1 || cycle % ready_period == 0;
       READY_LOW: residual_ready <= 1'b0;
@@ -644,7 +900,7 @@ module avs2_inverse_transform_tb;
     endcase
 
     // Watchdogs
-    if (cycle == CYCLE_LIMIT) begin
+    if (cycle - test_start_cycle == CYCLE_LIMIT) begin
       $display("BENCH FAIL: cycle limit %0d reached at entry %0d", CYCLE_LIMIT, entry_index);
       $finish;
     end

@@ -16,10 +16,15 @@ BEAT = 0
 HEADER = 1
 ILLEGAL = 2
 COMMAND = 3
+UNTESTED = 4
+TESTED = 5
+RECOVERY = 6
 
 # Entry flags
 LAST_BEAT = 1 << 4
 MEASURED = 1 << 5
+RISE_NEXT = 1 << 4
+RISE_LATE = 1 << 5
 GROUP_32X32 = 1 << 6
 GROUP_64X64 = 2 << 6
 
@@ -31,6 +36,9 @@ READY_MODE = 0x04
 GAP_RATE = 0x05
 LATENCY_LIMIT = 0x06
 REPORT_FIGURES = 0x07
+ALIGN = 0x08
+READY_HOLD = 0x09
+CHECK_COUNTS = 0x0A
 END = 0xFF
 
 READY_HIGH = 0
@@ -53,6 +61,8 @@ class Run:
         self.entries = []
         self.expected = []
         self.blocks = 0
+        self.windows = 0
+        self.recoveries = 0
 
     # Entries
 
@@ -62,8 +72,8 @@ class Run:
     def command(self, code, argument=0):
         self.entry(COMMAND, (code << 56) | argument)
 
-    def push(self, word):
-        beats = self.partition.push(word)
+    def push(self, word, offset=None):
+        beats = self.partition.push(word, offset)
         if beats is not None:
             self.expected += beats
 
@@ -90,11 +100,61 @@ class Run:
         assert len(self.expected) - before == itx.SHAPES[header.shape].residual_beats
         self.blocks += 1
 
-    def illegal(self, word):
+    def illegal(self, word, rise=None):
+        # rise "next" asks the bench for status_error to rise after edge k+1, "late" after a later edge
         assert itx.leading_beat_error(word) is not None
-        self.entry(ILLEGAL, word)
+        assert not self.partition.error and self.partition.header is None
+        flags = {None: 0, "next": RISE_NEXT, "late": RISE_LATE}[rise]
+        self.entry(ILLEGAL | flags, word)
         self.push(word)
+        self.windows += 1
         assert self.partition.error
+
+    def window(self, word, not_before=None, reset_wins=False):
+        # A beat of the error window, offered at once or held until edge e+not_before
+        assert self.partition.error
+        if not_before is not None:
+            self.command(ALIGN, not_before)
+        offset = self.partition.next_offset(not_before)
+        self.push(word, offset)
+        if not self.partition.error:
+            operation = RECOVERY
+            self.recoveries += 0 if reset_wins else 1
+        else:
+            operation = TESTED if offset >= itx.RECOVERY_TEST_OFFSET else UNTESTED
+        self.entry(operation, word)
+        return operation
+
+    def recover(self, bit_depth=8, clip_on=1, bypass=0, not_before=None, reset_wins=False):
+        word = itx.encode_config(bit_depth, clip_on, bypass, clear_error=1)
+        assert self.window(word, not_before, reset_wins) == RECOVERY
+
+    def raw(self, word):
+        # Any beat, classified by the model's state as the partition sees it
+        if self.partition.error:
+            return self.window(word)
+        if self.partition.header is not None:
+            before = len(self.expected)
+            self.push(word)
+            last = len(self.expected) > before
+            self.entry(BEAT | (LAST_BEAT if last else 0), word)
+            return BEAT
+        if itx.leading_beat_error(word) is not None:
+            self.illegal(word)
+            return ILLEGAL
+        if (word >> 60) == itx.KIND_CONFIG:
+            self.entry(BEAT, word)
+            self.push(word)
+            return BEAT
+        header = itx.decode_header(word)
+        operation = HEADER
+        if (header.shape == 0 and header.intra_luma and header.direction
+                and not self.partition.configuration.bypass):
+            operation |= MEASURED
+        self.entry(operation, word)
+        self.push(word)
+        self.blocks += 1
+        return HEADER
 
     def garbage(self, count):
         # Beats after an error, which the partition must discard
@@ -106,8 +166,11 @@ class Run:
                 word = itx.encode_config(self.random.choice([8, 10]), 1, 0)
             else:
                 word = self.random.getrandbits(64)
-            self.entry(BEAT, word)
-            self.push(word)
+            self.window(word)
+
+    def ready_hold(self, cycles):
+        # residual_ready low for this many cycles from here, then high
+        self.command(READY_HOLD, cycles)
 
     def arm_reset(self, delay, length, on_transfer=False):
         # The bench counts the delay from here, and drops whatever it has not sent at the reset
@@ -168,6 +231,7 @@ class Run:
     # Files
 
     def write(self, directory):
+        self.command(CHECK_COUNTS, (self.windows << 16) | self.recoveries)
         self.command(END)
         assert len(self.entries) <= ENTRY_LIMIT, self.name
         assert len(self.expected) <= EXPECTED_LIMIT, self.name
@@ -182,7 +246,7 @@ class Run:
             for word in self.expected:
                 handle.write(f"{word:011x}\n")
         print(f"{self.name}: {self.blocks} blocks, {len(self.entries)} entries, "
-              f"{len(self.expected)} residual beats")
+              f"{len(self.expected)} residual beats, {self.windows} error windows, {self.recoveries} recoveries")
 
 
 ALL_SHAPES = sorted(itx.SHAPES)
@@ -275,8 +339,8 @@ def illegal_beats(generator):
         beats.append((kind << 60) | generator.getrandbits(60))
 
     # Configuration packets
-    beats.append(itx.encode_config(8, 1, 0) | 1 << generator.randrange(6, 60))
-    beats.append(itx.encode_config(10, 1, 0) | 1 << 59)
+    beats.append(itx.encode_config(8, 1, 0) | 1 << generator.randrange(6, 59))
+    beats.append(itx.encode_config(10, 1, 0) | 1 << 58)
     for depth in (0, 9, 12, 15):
         beats.append(itx.encode_config(depth, 1, 0))
 
@@ -444,8 +508,391 @@ def run_workload():
     return run
 
 
+# Error recovery
+
+# Each differs from the next three in bit depth, clip or bypass
+RECOVERY_CONFIGS = [(10, 0, 0), (8, 1, 1), (10, 1, 0), (8, 0, 0), (10, 0, 1), (8, 1, 0), (10, 1, 1), (8, 0, 1)]
+SMALL_SHAPES = [0, 1, 2, 5, 6, 7, 8]
+
+
+def recovery_illegal_beats(generator):
+    header = itx.encode_header
+    beats = []
+
+    # Unknown kinds
+    beats += [0x0 << 60 | generator.getrandbits(60), 0xF << 60 | generator.getrandbits(60), 0x7 << 60,
+              0x3 << 60 | itx.CLEAR_ERROR | 0x18]
+
+    # Reserved bits, bit 59 of a header among them
+    beats += [itx.encode_config(8, 1, 0) | 1 << generator.randrange(6, 59),
+              itx.encode_config(10, 0, 0, clear_error=1) | 1 << 58,
+              header(itx.Header(2)) | 1 << generator.randrange(14, 59),
+              header(itx.Header(1)) | itx.CLEAR_ERROR]
+
+    # Bit depths, one with clear_error set outside an error window
+    beats += [itx.encode_config(9, 1, 0, clear_error=1), itx.encode_config(0, 1, 0), itx.encode_config(12, 0, 1)]
+
+    # Shapes, intra modes and directions
+    beats += [header(itx.Header(11)), header(itx.Header(15, 1, 1, 3, 1)),
+              header(itx.Header(1, 1, 1, 33, 0)), header(itx.Header(0, 1, 1, 63, 2)),
+              header(itx.Header(1, 0, 1, 0, 1)), header(itx.Header(0, 1, 0, 0, 3)), header(itx.Header(3, 0, 0, 0, 2))]
+    return beats
+
+
+def near_misses(generator):
+    # Beats that look like a recovery packet and are not one
+    depth = generator.choice([8, 10])
+    return [
+        itx.encode_config(depth, 1, 0, clear_error=1) | 1 << generator.randrange(6, 59),
+        itx.encode_config(generator.choice([0, 1, 7, 9, 11, 15]), 0, 0, clear_error=1),
+        (generator.choice([0x0, 0x2, 0x3, 0x9, 0xF]) << 60) | itx.CLEAR_ERROR | depth,
+        itx.encode_config(depth, 0, 1),
+        itx.encode_header(itx.Header(generator.choice([0, 1, 3]))) | itx.CLEAR_ERROR,
+    ]
+
+
+def blocks_after(run, count, patterns=("full", "extreme")):
+    for _ in range(count):
+        shape = run.random.choice(SMALL_SHAPES)
+        run.block(run.random_header(shape), run.coefficients(shape, run.random.choice(patterns)))
+
+
+def run_recovery():
+    run = Run("recovery", 20)
+    for index, word in enumerate(recovery_illegal_beats(run.random)):
+        before = RECOVERY_CONFIGS[index % len(RECOVERY_CONFIGS)]
+        after = RECOVERY_CONFIGS[(index + 3) % len(RECOVERY_CONFIGS)]
+        run.config(*before)
+        blocks_after(run, 2)
+
+        # Half of the illegal beats meet an idle partition, the others blocks in flight
+        if index % 2 == 0:
+            run.command(WAIT_IDLE)
+            run.illegal(word, rise="next")
+        else:
+            run.illegal(word)
+
+        # Window styles: two untested beats then the packet, the packet at e+2, near misses, three packets
+        style = index % 4
+        if style == 0:
+            run.garbage(2)
+            run.recover(*after)
+        elif style == 1:
+            run.recover(*after, not_before=2)
+        elif style == 2:
+            run.garbage(run.random.randrange(2, 7))
+            for miss in near_misses(run.random):
+                run.window(miss)
+            run.recover(*after)
+        else:
+            for _ in range(2):
+                run.window(itx.encode_config(*before, clear_error=1))
+            run.recover(*after)
+        blocks_after(run, 3)
+    run.command(WAIT_IDLE)
+    return run
+
+
+def run_recovery_clear():
+    run = Run("recovery_clear", 21)
+    run.config(8, 1, 0)
+    blocks_after(run, 2)
+
+    # clear_error with no error, while idle and between blocks in flight
+    run.command(WAIT_IDLE)
+    run.raw(itx.encode_config(10, 0, 1, clear_error=1))
+    blocks_after(run, 3)
+    for bit_depth, clip_on, bypass in RECOVERY_CONFIGS:
+        run.raw(itx.encode_config(bit_depth, clip_on, bypass, clear_error=1))
+        blocks_after(run, 2)
+
+    # A clear_error packet with a bad bit depth is still illegal
+    run.illegal(itx.encode_config(9, 1, 0, clear_error=1))
+    run.garbage(3)
+    run.recover(10, 1, 0)
+    blocks_after(run, 2)
+
+    # clear_error at edge r+1, while status_error is still high, is an ordinary packet
+    run.illegal(0xF << 60)
+    run.garbage(2)
+    run.recover(8, 1, 1)
+    run.raw(itx.encode_config(10, 0, 0, clear_error=1))
+    blocks_after(run, 3)
+    run.command(WAIT_IDLE)
+    return run
+
+
+def run_recovery_again():
+    run = Run("recovery_again", 22)
+    for index in range(6):
+        first = RECOVERY_CONFIGS[index]
+        second = RECOVERY_CONFIGS[(index + 3) % len(RECOVERY_CONFIGS)]
+        run.config(*RECOVERY_CONFIGS[(index + 5) % len(RECOVERY_CONFIGS)])
+        blocks_after(run, 2)
+        run.illegal(run.random.choice(illegal_beats(run.random)))
+        run.garbage(run.random.randrange(2, 5))
+        run.recover(*first)
+
+        # Second illegal beat at edge r+1, where status_error is still high from the first window
+        run.illegal(run.random.choice(illegal_beats(run.random)))
+        if index % 2:
+            run.window(itx.encode_config(*first, clear_error=1))
+            run.recover(*second, not_before=2)
+        else:
+            run.garbage(2)
+            run.recover(*second)
+        blocks_after(run, 2)
+
+    # Three windows back to back with the shortest recovery each
+    for bit_depth, clip_on, bypass in RECOVERY_CONFIGS[:3]:
+        run.illegal(0x0)
+        run.recover(bit_depth, clip_on, bypass, not_before=2)
+    blocks_after(run, 3)
+    run.command(WAIT_IDLE)
+    return run
+
+
+def run_recovery_edge():
+    run = Run("recovery_edge", 23)
+    run.config(10, 0, 0)
+    blocks_after(run, 1)
+    run.command(WAIT_IDLE)
+    for index in range(4):
+        untested = RECOVERY_CONFIGS[index]
+        tested = RECOVERY_CONFIGS[index + 4]
+
+        # Recovery packet at exactly e+2
+        run.illegal(run.random.choice(illegal_beats(run.random)), rise="next")
+        run.recover(*tested, not_before=2)
+        blocks_after(run, 1)
+        run.command(WAIT_IDLE)
+
+        # At e+1 it is discarded untested, and the next one at e+2 ends the window
+        run.illegal(run.random.choice(illegal_beats(run.random)), rise="next")
+        assert run.window(itx.encode_config(*untested, clear_error=1), not_before=1) == UNTESTED
+        run.recover(*tested)
+        blocks_after(run, 1)
+        run.command(WAIT_IDLE)
+
+        # Packets at e, e+1 and e+2 back to back
+        run.illegal(run.random.choice(illegal_beats(run.random)), rise="next")
+        for _ in range(2):
+            run.window(itx.encode_config(*untested, clear_error=1))
+        run.recover(*tested)
+        blocks_after(run, 1)
+
+        # Later edges
+        run.illegal(run.random.choice(illegal_beats(run.random)))
+        run.recover(*untested, not_before=3 + 4 * index)
+        blocks_after(run, 1)
+        run.command(WAIT_IDLE)
+
+    # A stalled beat ahead of the illegal beat, with residual_ready low
+    # The last coefficient beat of an 8x8, 16x4 or 32x8 block waits a few cycles in the intake of this design,
+    # so an illegal beat right behind it has e later than k+1. The late flag fails the run if that case is lost.
+    for index, shape in enumerate([1, 6, 8, 1, 6, 8]):
+        untested = RECOVERY_CONFIGS[index]
+        tested = RECOVERY_CONFIGS[index + 2]
+        run.ready_hold(400)
+        run.block(run.random_header(shape, intra_luma=False), run.coefficients(shape, "full"))
+        run.illegal(run.random.choice(illegal_beats(run.random)), rise="late")
+        if index % 3 == 0:
+            run.window(itx.encode_config(*untested, clear_error=1), not_before=1)
+            run.recover(*tested)
+        elif index % 3 == 1:
+            run.recover(*tested, not_before=2)
+        else:
+            for _ in range(2):
+                run.window(itx.encode_config(*untested, clear_error=1))
+            run.recover(*tested)
+        blocks_after(run, 1)
+        run.command(WAIT_IDLE)
+    return run
+
+
+# Coefficient beats {8, 0, 0, 6144} and {3, 0, 0, 8192}, a recovery packet's bits and a 32x32 header's
+DR16_BEAT = 6144 << 48 | 8
+HEADER_LIKE_BEAT = 8192 << 48 | 3
+
+
+def run_recovery_dr16():
+    run = Run("recovery_dr16", 24)
+    assert itx.is_recovery_packet(DR16_BEAT) and itx.decode_header(HEADER_LIKE_BEAT).shape == 3
+    for index in range(6):
+        before = RECOVERY_CONFIGS[index]
+        after = RECOVERY_CONFIGS[index + 1]
+        run.config(*before)
+        blocks_after(run, 2)
+        if index % 2 == 0:
+            run.command(WAIT_IDLE)
+
+        # Both beats land at edges e and e+1 and are discarded untested
+        run.illegal(run.random.choice(illegal_beats(run.random)), rise="next" if index % 2 == 0 else None)
+        assert run.window(DR16_BEAT) == UNTESTED
+        assert run.window(HEADER_LIKE_BEAT) == UNTESTED
+        if index < 2:
+            run.recover(*after)
+        else:
+            run.garbage(index)
+            run.recover(*after, not_before=2 + index)
+        blocks_after(run, 2)
+
+    # A sender that breaks the rule: a block's coefficient beats in the window, one with a recovery packet's bits
+    for index, row_top in enumerate([8, 10, 24, 26, 40, 42, 56, 58]):
+        run.config(*RECOVERY_CONFIGS[index])
+        blocks_after(run, 1)
+        array = run.coefficients(1, "small")
+        array[4:8, 1 + index % 3] = [row_top, 0, 0, 6144]
+        run.illegal(0xF << 60)
+        for word in [itx.encode_header(itx.Header(1))] + itx.coefficient_beats(array):
+            run.raw(word)
+        assert run.partition.header is None
+        if run.partition.error:
+            run.recover(*RECOVERY_CONFIGS[(index + 1) % len(RECOVERY_CONFIGS)])
+        blocks_after(run, 2)
+    run.command(WAIT_IDLE)
+    return run
+
+
+def run_recovery_dr17():
+    run = Run("recovery_dr17", 25)
+    for index in range(4):
+        before = RECOVERY_CONFIGS[index]
+        after = RECOVERY_CONFIGS[index + 3]
+        run.config(*before)
+        blocks_after(run, 2)
+        if index % 2 == 0:
+            run.command(WAIT_IDLE)
+        rise = "next" if index % 2 == 0 else None
+
+        # Illegal configuration packet followed at once by a legal 8x8 header and its coefficient beats
+        run.illegal(itx.encode_config(run.random.choice([0, 9, 12]), 1, 0), rise=rise)
+        header = run.random_header(1)
+        assert run.window(itx.encode_header(header)) == UNTESTED
+        for beat in itx.coefficient_beats(run.coefficients(1, "full")):
+            run.window(beat)
+        run.recover(*after, not_before=2)
+        blocks_after(run, 2)
+        if index % 2 == 0:
+            run.command(WAIT_IDLE)
+
+        # Illegal beat followed at once by a recovery packet, which is sent again once status_error is high
+        run.illegal(run.random.choice(illegal_beats(run.random)), rise=rise)
+        assert run.window(itx.encode_config(*before, clear_error=1)) == UNTESTED
+        if index < 2:
+            run.recover(*after, not_before=2)
+        else:
+            assert run.window(itx.encode_config(*before, clear_error=1)) == UNTESTED
+            run.recover(*after)
+        blocks_after(run, 2)
+    run.command(WAIT_IDLE)
+    return run
+
+
+def run_recovery_flight():
+    run = Run("recovery_flight", 26)
+    ahead = [[3, 1, 0, 2], [4, 0, 0], [2, 0, 5, 6, 0, 1], [9, 10], [3, 3], [8, 0, 7, 0]]
+    for index, shapes in enumerate(ahead):
+        after = RECOVERY_CONFIGS[(index + 2) % len(RECOVERY_CONFIGS)]
+        run.config(*RECOVERY_CONFIGS[index])
+
+        # Earlier blocks wait behind residual_ready low when the window opens and ends
+        if index % 2 == 0:
+            run.ready_hold(1500 + 300 * index)
+        else:
+            run.command(READY_MODE, READY_RANDOM | (24 << 8))
+        for shape in shapes:
+            run.block(run.random_header(shape), run.coefficients(shape, "full"))
+        run.illegal(run.random.choice(illegal_beats(run.random)))
+        run.garbage(run.random.randrange(0, 5))
+        run.recover(*after, not_before=2)
+
+        # Blocks after it on both paths, and an intra luma 4x4 block with a direction
+        for shape in (0, 1, 0, 6):
+            run.block(run.random_header(shape, intra_luma=False), run.coefficients(shape, "full"))
+        run.block(run.random_header(0, True, 1 + index % 3), run.coefficients(0, "full"))
+        blocks_after(run, 2)
+        run.command(READY_MODE, READY_HIGH)
+        run.command(WAIT_IDLE)
+    return run
+
+
+def run_recovery_reset():
+    run = Run("recovery_reset", 27)
+
+    # Reset in the error state with blocks in flight and residual_ready low
+    run.config(10, 0, 1)
+    run.command(READY_MODE, READY_LOW)
+    for shape in (1, 0, 6):
+        run.block(run.random_header(shape, intra_luma=False), run.coefficients(shape, "full"))
+    run.illegal(0x0)
+    run.arm_reset(60, 3)
+    run.garbage(300)
+    run.reset_point()
+    run.command(READY_MODE, READY_HIGH)
+    blocks_after(run, 3)
+    run.command(WAIT_IDLE)
+
+    # Reset in the error state while idle
+    run.config(10, 1, 1)
+    blocks_after(run, 1)
+    run.illegal(itx.encode_config(9, 1, 0), rise="next")
+    run.garbage(3)
+    run.idle_reset(2)
+    blocks_after(run, 2)
+    run.command(WAIT_IDLE)
+
+    # Reset at the recovery packet's edge, at e+2 and at a later edge
+    for index, not_before in enumerate([None, 2, 6]):
+        run.config(*RECOVERY_CONFIGS[index + 4])
+        blocks_after(run, 1)
+        run.command(WAIT_IDLE)
+        run.illegal(run.random.choice(illegal_beats(run.random)), rise="next")
+        if not_before is None:
+            run.garbage(2)
+        run.arm_reset(0, 1 + index, on_transfer=True)
+        run.recover(10, 0, 1, not_before=not_before, reset_wins=True)
+        run.reset_point()
+        blocks_after(run, 2)
+        run.command(WAIT_IDLE)
+    return run
+
+
+def run_recovery_latency():
+    run = Run("recovery_latency", 28)
+    run.command(LATENCY_LIMIT, 18)
+
+    # Back-to-back streams that start right after a recovery packet, for the rates
+    for shape, group, count in ((3, GROUP_32X32, 10), (4, GROUP_64X64, 8)):
+        run.config(8, 0, 1)
+        run.illegal(run.random.choice(illegal_beats(run.random)), rise="next")
+        run.recover(10, 1, 0, not_before=2)
+        for _ in range(count):
+            run.block(run.random_header(shape), run.coefficients(shape, "moderate"), group)
+        run.command(WAIT_IDLE)
+    sequences = [[3], [1], [4], [2, 0], [9, 5], [], [7, 1], [3, 3]]
+    for index, ahead in enumerate(sequences):
+        run.config(run.random.choice([8, 10]), 1, int(index % 3 == 1))
+        for shape in ahead:
+            direction = 0 if shape == 0 else None
+            run.block(run.random_header(shape, direction=direction), run.coefficients(shape, "moderate"))
+        if not ahead:
+            run.command(WAIT_IDLE)
+
+        # The 4x4 block follows the recovery packet at once, with earlier main-path blocks still draining
+        run.illegal(run.random.choice(illegal_beats(run.random)))
+        run.garbage(index % 4)
+        run.recover(run.random.choice([8, 10]), 1, 0, not_before=2)
+        for _ in range(1 + index % 2):
+            run.block(run.random_header(0, True, run.random.randrange(1, 4)), run.coefficients(0, "full"))
+        run.command(WAIT_IDLE)
+    run.command(REPORT_FIGURES)
+    return run
+
+
 RUNS = [run_shapes, run_secondary, run_config, run_errors, run_backpressure, run_reset,
-        run_dr1, run_dr2, run_workload]
+        run_dr1, run_dr2, run_workload, run_recovery, run_recovery_clear, run_recovery_again, run_recovery_edge,
+        run_recovery_dr16, run_recovery_dr17, run_recovery_flight, run_recovery_reset, run_recovery_latency]
 
 
 def main():

@@ -8,6 +8,22 @@ module ICGx1_ASAP7_75t_L (
 );
 endmodule
 
+module ICGx4DC_ASAP7_75t_L (
+  input logic CLK,
+  input logic ENA,
+  input logic SE,
+  output logic GCLK
+);
+endmodule
+
+module ICGx8DC_ASAP7_75t_L (
+  input logic CLK,
+  input logic ENA,
+  input logic SE,
+  output logic GCLK
+);
+endmodule
+
 module fakeregfile_128x64 (
   output logic [63:0] rdata_out,
   input logic wen_in,

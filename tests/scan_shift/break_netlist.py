@@ -13,7 +13,7 @@ def main():
     parser.add_argument("out")
     parser.add_argument("--fault", choices=["cut", "swap", "enable", "gate"], required=True)
     parser.add_argument("--chain", type=int, default=5)
-    parser.add_argument("--gate", default="\\u_gate_first_pass.u_cell")
+    parser.add_argument("--gate", default="\\u_gate_first_pass.g_x1.u_cell")
     arguments = parser.parse_args()
 
     print(f"break_netlist: reading {arguments.netlist}", flush=True)
