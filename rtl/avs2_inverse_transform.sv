@@ -70,6 +70,7 @@ module avs2_inverse_transform
   coefficient_intake u_intake (
     .clk(core_clk),
     .reset(unit_reset[RESET_INTAKE]),
+    .scan_enable(scan_enable),
     .core_rst_n(core_rst_n),
     .coeff_valid(coeff_valid),
     .coeff_data(coeff_data),
@@ -112,6 +113,7 @@ module avs2_inverse_transform
   line_buffer u_line_buffer (
     .clk(core_clk),
     .reset(unit_reset[RESET_LINE_BUFFER]),
+    .scan_enable(scan_enable),
     .main_valid(main_valid),
     .main_ready(main_ready),
     .main_data(main_data),
@@ -135,6 +137,7 @@ module avs2_inverse_transform
   secondary_transform u_secondary (
     .clk(core_clk),
     .reset(unit_reset[RESET_SECONDARY]),
+    .scan_enable(scan_enable),
     .corner_valid(corner_valid),
     .corner_ready(corner_ready),
     .corner_data(corner_data),
@@ -166,6 +169,7 @@ module avs2_inverse_transform
   ) u_first_pass (
     .clk(first_pass_clk),
     .reset(unit_reset[RESET_FIRST_PASS]),
+    .scan_enable(scan_enable),
     .line_valid(first_line_valid),
     .line_ready(first_line_ready),
     .line_data(first_line_data),
@@ -234,6 +238,7 @@ module avs2_inverse_transform
   ) u_second_pass (
     .clk(second_pass_clk),
     .reset(unit_reset[RESET_SECOND_PASS]),
+    .scan_enable(scan_enable),
     .line_valid(second_line_valid),
     .line_ready(second_line_ready),
     .line_data(second_line_data),
@@ -267,6 +272,7 @@ module avs2_inverse_transform
   wavelet_synthesis u_wavelet (
     .clk(wavelet_clk),
     .reset(unit_reset[RESET_WAVELET]),
+    .scan_enable(scan_enable),
     .result_valid(second_result_valid),
     .result_ready(second_result_ready),
     .result_data(second_result_data),
@@ -298,6 +304,7 @@ module avs2_inverse_transform
   transform_4x4 u_transform_4x4 (
     .clk(transform_4x4_clk),
     .reset(unit_reset[RESET_4X4]),
+    .scan_enable(scan_enable),
     .small_valid(small_valid),
     .small_ready(small_ready),
     .small_data(small_data),
@@ -314,6 +321,7 @@ module avs2_inverse_transform
   residual_output u_output (
     .clk(core_clk),
     .reset(unit_reset[RESET_OUTPUT]),
+    .scan_enable(scan_enable),
     .core_rst_n(core_rst_n),
     .order_valid(order_valid),
     .order_path(order_path),

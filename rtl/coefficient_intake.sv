@@ -5,6 +5,7 @@ module coefficient_intake
 (
   input  logic clk,
   input  logic reset,
+  input  logic scan_enable,
   input  logic core_rst_n,
 
   input  logic coeff_valid,

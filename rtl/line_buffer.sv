@@ -5,6 +5,7 @@ module line_buffer
 (
   input  logic clk,
   input  logic reset,
+  input  logic scan_enable,
 
   input  logic main_valid,
   output logic main_ready,

@@ -8,6 +8,7 @@ module pass_engine
 ) (
   input  logic clk,
   input  logic reset,
+  input  logic scan_enable,
 
   input  logic line_valid,
   output logic line_ready,

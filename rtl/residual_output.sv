@@ -3,6 +3,7 @@
 module residual_output (
   input  logic clk,
   input  logic reset,
+  input  logic scan_enable,
   input  logic core_rst_n,
 
   input  logic order_valid,

@@ -5,6 +5,7 @@ module secondary_transform
 (
   input  logic clk,
   input  logic reset,
+  input  logic scan_enable,
 
   input  logic corner_valid,
   output logic corner_ready,

@@ -5,6 +5,7 @@ module transform_4x4
 (
   input  logic clk,
   input  logic reset,
+  input  logic scan_enable,
 
   input  logic small_valid,
   output logic small_ready,

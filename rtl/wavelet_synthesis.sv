@@ -5,6 +5,7 @@ module wavelet_synthesis
 (
   input logic clk,
   input logic reset,
+  input logic scan_enable,
 
   // Second-pass results
   input logic result_valid,
