@@ -71,7 +71,7 @@ set text [read $channel]
 close $channel
 set begin "# Power sources, written by flow/bumps.tcl from the power grid: do not edit by hand"
 set end "# End of the power sources"
-set table "$begin\n\[power\]\nworkload = \"test=workload\"\n"
+set table "$begin\n\[power\]\nworkload = \"+test=workload +vectors=tb/vectors\"\n"
 foreach net {VDD VSS} {
   append table "sources.$net = \[\n  [join $points($net) ",\n  "],\n\]\n"
 }

@@ -35,12 +35,11 @@ view.set_config("text-visible", "false")
 index = view.create_layout(False)
 view.cellview(index).layout().assign(layout)
 view.cellview(index).cell = view.cellview(index).layout().top_cell()
-# ECO cells are black over everything else, and take no place in the colour order, so the units keep their colours
-ordered = [unit for unit in sorted(layers) if unit != "eco"] + (["eco"] if "eco" in layers else [])
+ordered = sorted(layers)
 for number, unit in enumerate(ordered):
     properties = lay.LayerPropertiesNode()
     properties.source = f"{list(layers).index(unit) + 1}/0@{index + 1}"
-    colour = 0x202020 if unit == "sram" else 0xd8d8d8 if unit == "other" else 0x000000 if unit == "eco" else colours[number % len(colours)]
+    colour = 0x202020 if unit == "sram" else 0xd8d8d8 if unit == "other" else colours[number % len(colours)]
     properties.fill_color = colour
     properties.frame_color = colour
     properties.dither_pattern = 0

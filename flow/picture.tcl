@@ -7,8 +7,7 @@ read_db $odb
 set block [ord::get_db_block]
 
 # Write the die, the macros and every placed cell
-# Flat synthesis keeps the unit only in register names, so logic cells are written as other. The cells that ECO 1 adds
-# (eco1_cell_*) are written as eco.
+# Flat synthesis keeps the unit only in register names, so logic cells are written as other.
 set file [open $out w]
 set die [$block getDieArea]
 puts $file "die [$die xMin] [$die yMin] [$die xMax] [$die yMax] [$block getDbUnitsPerMicron]"
@@ -17,8 +16,6 @@ foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[[$inst getMaster] isBlock]} {
     set unit sram
-  } elseif {[string match eco1_cell_* $name]} {
-    set unit eco
   } elseif {[regexp {^(u_[a-z0-9_]+?)[./]} $name -> unit] && ![string match u_gate* $unit] && $unit ne "u_reset"} {
   } else {
     set unit other

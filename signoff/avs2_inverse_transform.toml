@@ -6,6 +6,12 @@ synth = "build/flow/synth/netlist.v"
 odb = "build/flow/final/final.odb"
 gds = "build/flow/final/final.gds"
 
+# Power on the workload
+# The chip's power budget asks release 2.0 for a tenth less than release 1.2's 35.97 mW at SS on the same workload.
+[[goal]]
+figure = "power_mw"
+max = 32.3
+
 # Hand-off views, copied from the build by make copy-views
 [[rebuilt]]
 committed = "views/avs2_inverse_transform.lef"
@@ -44,7 +50,7 @@ reason = "step is reset to STEP_IDLE and every assignment loads one of its six n
 
 # Power sources, written by flow/bumps.tcl from the power grid: do not edit by hand
 [power]
-workload = "test=workload"
+workload = "+test=workload +vectors=tb/vectors"
 sources.VDD = [
   ["M9", 22.356, 17.000],
   ["M9", 22.356, 21.000],

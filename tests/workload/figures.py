@@ -7,7 +7,6 @@ import json
 import re
 import subprocess
 import sys
-import tempfile
 from pathlib import Path
 
 PROJECT = Path(__file__).resolve().parents[2]
@@ -62,59 +61,25 @@ def head_file(name):
     return result.stdout if result.returncode == 0 else None
 
 
-# Rebuild the patched copy from the commit's rtl/, tb/, model/ and patches, as make eco-source does
-# The model is copied too, since one of the patches changes it.
-def patched_copy(folder):
-    patches = git("ls-tree", "--name-only", "HEAD", "eco/").split()
-    patches = sorted(name for name in patches if name.endswith(".patch"))
-    if not patches:
-        raise FigureError("HEAD holds no eco/*.patch")
-    archive = subprocess.run(["git", "-C", str(PROJECT), "archive", "HEAD", "rtl", "tb", "model"], capture_output=True)
-    if archive.returncode != 0:
-        raise FigureError(f"git archive HEAD rtl tb model: {archive.stderr.decode().strip()}")
-    if subprocess.run(["tar", "-x", "-C", folder], input=archive.stdout).returncode != 0:
-        raise FigureError("the archive of HEAD's rtl/, tb/ and model/ could not be unpacked")
-    for name in patches:
-        result = subprocess.run(["patch", "-p1", "--fuzz=0", "--batch", "--no-backup-if-mismatch", "-d", folder],
-                                input=head_file(name), capture_output=True)
-        if result.returncode != 0:
-            raise FigureError(f"HEAD's {name} does not apply to HEAD's rtl/, tb/ and model/")
-    return patches
-
-
 # Name the commit whose sources the run read, from the hashes that the run recorded
-# With a patched folder, the run's files under it are compared with the commit's rtl/ and tb/ after its eco/*.patch.
-def run_commit(report, design, patched):
+def run_commit(report, design):
     inputs = report.get("inputs")
     if not inputs:
         raise FigureError("report.json lists no inputs")
     commit = git("rev-parse", "--short", "HEAD")
-    prefix = f"{patched.rstrip('/')}/" if patched else ""
-    with tempfile.TemporaryDirectory() as folder:
-        patches = patched_copy(folder) if patched else []
-        compared = []
-        differing = []
-        for name, digest in sorted(inputs.items()):
-            if name == design:
-                text = head_file(name)
-            elif name.startswith(f"{prefix}rtl/") or name.startswith(f"{prefix}tb/"):
-                if patched:
-                    path = Path(folder) / name[len(prefix):]
-                    text = path.read_bytes() if path.is_file() else None
-                else:
-                    text = head_file(name)
-            else:
-                continue
-            compared.append(name)
-            if text is None or hashlib.sha256(text).hexdigest() != digest:
-                differing.append(name)
-    if patched and (design not in compared or not any(name.startswith(f"{prefix}rtl/") for name in compared)):
-        raise FigureError(f"the run did not read both {design} and RTL under {prefix}")
+    compared = []
+    differing = []
+    for name, digest in sorted(inputs.items()):
+        if name != design and not name.startswith("rtl/") and not name.startswith("tb/"):
+            continue
+        text = head_file(name)
+        compared.append(name)
+        if text is None or hashlib.sha256(text).hexdigest() != digest:
+            differing.append(name)
+    if design not in compared or not any(name.startswith("rtl/") for name in compared):
+        raise FigureError(f"the run did not read both {design} and RTL under rtl/")
     if differing:
         return f"{commit}, but the run read other versions of {', '.join(differing)}"
-    if patched:
-        return (f"{commit} (the run's {design} equals this commit's, and its RTL and testbench equal this commit's "
-                f"rtl/ and tb/ with {', '.join(patches)} applied)")
     return f"{commit} (the run's RTL, testbench and design.json equal this commit's)"
 
 
@@ -122,7 +87,6 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("run", nargs="?", default="build/signoff/full", help="sign-off output folder")
     parser.add_argument("--design", default="design.json", help="design file that the run read")
-    parser.add_argument("--patched", help="folder of the patched rtl/ and tb/ that the run read")
     arguments = parser.parse_args()
     run = Path(arguments.run)
 
@@ -132,7 +96,7 @@ def main():
             raise FigureError(f"no {report_path}")
         report = json.loads(report_path.read_text())
         print(f"workload: reading {run}")
-        commit = run_commit(report, arguments.design, arguments.patched)
+        commit = run_commit(report, arguments.design)
 
         rows = []
         for netlist, folder in SOURCES:
