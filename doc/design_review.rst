@@ -86,16 +86,31 @@ The plan was reviewed before design work by readers who had only the requirement
      - ECO 1 starts from release 1.1's final database, where fill holds every free site. The first new gate fits only where a filler is removed, and the replaced cones remove gates, so a frozen check that no start cell moves or is removed fails, and a legalizer that locks every unchanged cell, fill included, finds no site.
      - high
      - Placement is not kept. The ECO script removes fill next to the intake, places the new cells, and refills with the finish stage's fillers. Own goals hold the cells moved at 0 and bound the cells removed and added, with fill counted apart. Pins, pin order, the outline and the clock tree (the new registers excepted) are kept.
-     - the ECO's sign-off run, frozen check and goals (not yet run)
+     - the ECO's sign-off run 22 (release 1.2), whose frozen check and goals passed
    * - DR16
      - An illegal header is taken at edge k and beats follow back to back. The beats at k+1 and k+2 were offered before a registered sender could see ``status_error``. If the first is the coefficient beat {8, 0, 0, 6144} it reads as a recovery packet, and the second, {3, 0, 0, 8192}, as a legal 32x32 header, so the partition invents a block and emits 256 residual beats that the receiver does not expect.
      - medium
      - A beat is tested as a recovery packet only from the second edge after ``status_error`` rises, and earlier beats are discarded untested. The port side marks the recovery packet in the skid, so the parser takes the same beat. The new registers are scan flops with the synchronous reset.
-     - bench tests ``recovery_dr16`` and ``recovery_edge`` on the patched RTL, passing (ECO 1 bench record); gate level not yet run
+     - bench tests ``recovery_dr16`` and ``recovery_edge``, passing on the patched RTL (ECO 1 bench record) and at gate level in sign-off run 22, and on the RTL with ECO 1 folded in
    * - DR17
      - The error window keyed to the level of ``status_error``, which lags the illegal beat: an illegal configuration packet at edge k and a legal 8x8 header at k+1 would be taken by that reading (``status_error`` still low), and a model would expect 16 residual beats that the intake never emits.
      - medium
      - The window is counted in beats. Every beat after the illegal one is discarded up to and including the recovery packet. The specification gives the edges at which ``status_error`` rises and falls, and the ordering table has rows for an illegal beat followed at once by a header and by a recovery packet.
-     - bench test ``recovery_dr17`` on the patched RTL, passing (ECO 1 bench record); gate level not yet run
+     - bench test ``recovery_dr17``, passing on the patched RTL (ECO 1 bench record) and at gate level in sign-off run 22, and on the RTL with ECO 1 folded in
+   * - DR18
+     - A lane's product register gated by the lane's registered hold copy, which holds the valid term of the cycle before. After an idle spell, a 16x16 block whose first column has only c1 = 1 finds the product gate closed at step 0, so the product keeps a stale 0, the accumulator loads it and lane 8 returns 0 instead of 45. Every stall bubble repeats the slip.
+     - high
+     - Each gate is opened by its group's load condition in the same cycle. The product register is gated by ``coefficient_valid`` and ``active``, and only the accumulator, which adds the product a cycle later, by the registered hold copy.
+     - bench runs on the gated RTL and gate-level runs in sign-off; the clock gate test, which checks that every gated clock pulses exactly at its group's loads (not yet run)
+   * - DR19
+     - ``clock_gate`` built only ``ICGx1``. On a 20-flop leaf of about 14 fF it gives about 106 ps of transition against the 60 ps clock slew limit, and it is about 52 ps slower than a ``BUFx12`` leaf at SS and 20 ps at FF, so no tap balances both corners. Balanced at SS, gated flops arrive about 12 ps early at FF and hold from gated into free-running flops falls from +5.0 to about -7 ps. Gated port registers would leave the 47.2 ps port-register window.
+     - high
+     - ``clock_gate`` takes a drive choice, and the fine gates use ``ICGx8DC``, within about 7 ps of a ``BUFx12`` leaf at both corners. Their clock pins (about 0.5 mW for 250 gates) are counted against the saving. The port registers stay on free-running leaves.
+     - sign-off's clocks, electrical and timing checks, and the clock report of the fine gates' branches and the port registers (not yet run)
+   * - DR20
+     - The reset ORed only into gates whose group holds reset state. Output FIFO entry 0 (44 data bits and a last flag, no reset) starts from all ones with ``fifo_push`` at 0, so its gate passes none of the reset's 2nd to 8th edges and the reset-gate check, which needs every gate to pass them, fails.
+     - medium
+     - The internal reset is ORed into the enable of every gate.
+     - the reset-gate check on the final netlist and sign-off's gate-level starts from random and all-ones states (not yet run)
 
 The accumulator loop meets its budget of about 410 ps at the slow corner only with the product registered ahead of it, and the plan requires that.

@@ -63,7 +63,7 @@ Ports
      - out
      - 1
      - north
-     - an illegal leading beat was seen since reset (with ECO 1, since reset or the last recovery packet)
+     - an illegal leading beat was seen since reset or the last recovery packet
    * - ``scan_enable``
      - in
      - 1
@@ -117,7 +117,7 @@ A configuration packet is one beat. It sets the configuration of every block who
      -
    * - 59
      - ``clear_error``
-     - 1 ends the error state (ECO 1, see `Errors`_). Reserved in release 1.1.
+     - 1 ends the error state (see `Errors`_)
      -
    * - 58:6
      - reserved
@@ -263,12 +263,12 @@ For a 16x4 block (``h`` = 4) the second group is empty. A block has exactly ``w*
 Errors
 ~~~~~~
 
-A leading beat is illegal when its kind is unknown, a reserved bit is set, a configuration packet gives a bit depth other than 8 or 10, or a header gives a shape code above 10, an intra mode above 32, or a direction other than none on a block that is not intra luma. The illegal beat and every beat transferred after it are taken with ``coeff_ready`` high and discarded, so that the sender never hangs. Blocks accepted before the illegal beat still finish and leave in order. In release 1.1 the discarding lasts until reset. ECO 1 ends it with a recovery packet, as described below.
+A leading beat is illegal when its kind is unknown, a reserved bit is set, a configuration packet gives a bit depth other than 8 or 10, or a header gives a shape code above 10, an intra mode above 32, or a direction other than none on a block that is not intra luma. The illegal beat and every beat transferred after it are taken with ``coeff_ready`` high and discarded, so that the sender never hangs. Blocks accepted before the illegal beat still finish and leave in order. The discarding lasts until a recovery packet, as described below, or a reset.
 
 The error window is counted in beats at the port, not by the level of ``status_error``. Count as edge ``k`` the edge that transfers the illegal beat. ``status_error`` rises after the first edge after ``k`` that samples ``coeff_ready`` high. This is edge ``k+1`` exactly when no earlier beat waits in the partition's intake. An earlier beat waits there only while its path is stalled, and it then holds ``coeff_ready`` low, so the rise comes one edge after ``coeff_ready`` is high again. From the rise on, ``coeff_ready`` stays high until the window ends or a reset. Call the edge after which ``status_error`` is first high edge ``e``.
 
-Recovery (ECO 1)
-^^^^^^^^^^^^^^^^
+Recovery
+^^^^^^^^
 
 A recovery packet is a legal configuration packet with ``clear_error`` set. A beat is tested as a recovery packet only when it is transferred at edge ``e+2`` or later, that is, when both the edge that transfers it and the edge before sample ``status_error`` high. Beats transferred at edges ``k+1`` to ``e+1`` are discarded untested, whatever they hold, because a sender with registered logic offered them before it could see ``status_error``. The first beat that passes the test is the recovery packet. It is the last beat of the window, and it is discarded like the others except that its bit depth, ``clip`` and ``bypass`` apply to every block whose header follows. If the recovery packet is transferred at edge ``r``, ``status_error`` falls after edge ``r+1``. The beat after the recovery packet is a leading beat, and it can be transferred at edge ``r+1``. Every block accepted after the recovery leaves after every block accepted before the illegal beat.
 
@@ -308,7 +308,7 @@ Blocks never overtake each other. The cases where requests meet on one resource 
      - The output fills, then the engines stall, then ``coeff_ready`` falls. Nothing is lost, and every engine resumes where it stopped.
    * - An illegal beat is followed at once by a legal header
      - The header is discarded, though ``status_error`` is still low at the edge that transfers it, because the error window is counted in beats. A model expects no residual beats for it.
-   * - An illegal beat is followed at once by a recovery packet (ECO 1)
+   * - An illegal beat is followed at once by a recovery packet
      - The packet is discarded untested, because it is transferred before edge ``e+2``, and ``status_error`` stays high. You must send the recovery packet again after you have sampled ``status_error`` high.
 
 The hold of the intra luma 4x4 block with the secondary transform costs the sender the time that the main path needs to drain. Behind a 32x32 block with ``residual_ready`` high, the header waits about one block time of the second pass plus the output pipeline, measured by the testbench's workload run.
