@@ -349,3 +349,20 @@ scan-shift-bad-inputs: $(BUILD)/final/final.v
 	done
 	taskset -c $(CPUS) python3 tests/scan_shift/break_netlist.py $< $(BUILD)/scan_shift/bad_gate.v --fault gate
 	! THREADS=$(THREADS) taskset -c $(CPUS) tests/scan_shift/run.sh $(BUILD)/scan_shift/bad_gate.v --check reset --build $(BUILD)/scan_shift/bad_gate
+
+# Load duty of every register group in the workload run, and release 1.2's power by group, unit and register group
+# BASELINE names a build folder of release 1.2 (make signoff RELEASE=1 SIGNOFF_SEQUENTIAL=1 in a clone of v1.2), whose
+# sign-off run of the ECO configuration gives the power.
+.PHONY: duty duty-bad-inputs
+
+duty:
+	THREADS=$(THREADS) taskset -c $(CPUS) tests/duty/run.sh --build $(BUILD)/duty
+	@test -n "$(BASELINE)" || { echo "duty: set BASELINE to release 1.2's build folder"; exit 1; }
+	taskset -c $(CPUS) python3 tests/duty/power_tables.py --signoff $(BASELINE)/signoff/eco1 \
+	  --netlist $(BASELINE)/eco1/final/eco1.v --duty $(BUILD)/duty/duty.tsv --out $(BUILD)/duty/power
+
+# Each duty and power table script must fail on its own bad input, after make duty
+duty-bad-inputs:
+	@test -n "$(BASELINE)" || { echo "duty: set BASELINE to release 1.2's build folder"; exit 1; }
+	THREADS=$(THREADS) SIGNOFF=$(BASELINE)/signoff/eco1 NETLIST=$(BASELINE)/eco1/final/eco1.v \
+	  taskset -c $(CPUS) tests/duty/bad_inputs.sh --good $(BUILD)/duty --build $(BUILD)/duty/bad
