@@ -50,7 +50,7 @@ fi
 
 # Run the workload with the receiver throttled
 echo "throttled: workload run with residual_ready high in one cycle of $ready_period"
-timeout 300 "$build/obj/bench" +test=workload +ready_period="$ready_period" +period_ns="$period_ns" > "$build/run.log" 2>&1
+timeout 300 "$build/obj/bench" +test=workload +vectors=tb/vectors +ready_period="$ready_period" +period_ns="$period_ns" > "$build/run.log" 2>&1
 status=$?
 [ "$status" -ne 124 ] || fail "the run timed out after 300 s"
 grep -E "^(FIGURE|BENCH)" "$build/run.log"

@@ -52,8 +52,21 @@ period_ns=$(python3 -c "import json, sys; print(json.load(open(sys.argv[1]))['cl
   || fail "$design could not be read"
 mapfile -t design_files < <(python3 -c "import json, sys; print('\n'.join(json.load(open(sys.argv[1]))['files']))" "$design")
 mapfile -t bench_files < <(python3 -c "import json, sys; print('\n'.join(json.load(open(sys.argv[1]))['bench']['files']))" "$design")
+# Each run is a plusargs entry of the design file, and --run picks the entries by their test name.
+mapfile -t entries < <(python3 -c "import json, sys; print('\n'.join(json.load(open(sys.argv[1]))['bench']['plusargs']))" "$design")
 if [ ${#runs[@]} -eq 0 ]; then
-  mapfile -t runs < <(python3 -c "import json, sys; print('\n'.join(a.removeprefix('+test=') for a in json.load(open(sys.argv[1]))['bench']['plusargs']))" "$design")
+  runs=("${entries[@]}")
+else
+  picked=()
+  for name in "${runs[@]}"; do
+    for entry in "${entries[@]}"; do
+      if [[ " $entry " == *" +test=$name "* ]]; then
+        picked+=("$entry")
+      fi
+    done
+  done
+  [ ${#picked[@]} -eq ${#runs[@]} ] || fail "not every run named by --run is a bench run of $design"
+  runs=("${picked[@]}")
 fi
 [ ${#design_files[@]} -gt 0 ] && [ ${#bench_files[@]} -gt 0 ] && [ ${#runs[@]} -gt 0 ] \
   || fail "$design lists no design files, bench files or runs"
@@ -81,10 +94,12 @@ if ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-s
 fi
 
 # Run each bench run with the pin checks
-for run in "${runs[@]}"; do
+for entry in "${runs[@]}"; do
+  read -ra arguments <<< "$entry"
+  run=${arguments[0]#+test=}
   log=$build/$run.log
-  echo "sram-clock: run $run"
-  timeout 120 "$build/obj/bench" +test="$run" +period_ns="$period_ns" 2>&1 | tee "$log" \
+  echo "sram-clock: run $entry"
+  timeout 120 "$build/obj/bench" "${arguments[@]}" +period_ns="$period_ns" 2>&1 | tee "$log" \
     | grep --line-buffered -E "^(sram-clock|SRAM-CLOCK|BENCH)|%Error"
   status=${PIPESTATUS[0]}
   verdict=$(grep -E "^SRAM-CLOCK " "$log" | tail -n 1)
