@@ -7,6 +7,7 @@ module butterfly_8
 ) (
   input  logic clk,
   input  logic reset,
+  input  logic scan_enable,
 
   // Sample load from the held line
   input  logic [MAX_POINTS*COEFF_BITS-1:0] line_data,
@@ -23,7 +24,6 @@ module butterfly_8
   input  logic staged_take_next,
   output logic staged_done,
   output logic staged_wait,
-  output logic load_wait,
 
   output logic active
 );
@@ -78,20 +78,82 @@ module butterfly_8
   end
 
   // Load the samples, then turn the pair and the ring once per phase.
-  // The selects are registered one-hot, one per source.
+  // The selects are registered one-hot, one per source, and a stay
+  // closes the clock gates of the pair and the ring.
   logic turn;
   logic stay;
+  logic sample_zero_clk;
+  logic sample_four_clk;
 
-  always_ff @(posedge clk) begin
-    sample_zero <= (even_input[0] & {COEFF_BITS{load}}) | (sample_zero & {COEFF_BITS{stay || turn}});
-    sample_four <= (even_input[2] & {COEFF_BITS{load}}) | (sample_four & {COEFF_BITS{stay || turn}});
-    pair[0] <= (even_input[1] & {COEFF_BITS{load}}) | (pair[1] & {COEFF_BITS{turn}}) | (pair[0] & {COEFF_BITS{stay}});
-    pair[1] <= (even_input[3] & {COEFF_BITS{load}}) | (pair[0] & {COEFF_BITS{turn}}) | (pair[1] & {COEFF_BITS{stay}});
-    ring[0] <= (odd_input[0] & {COEFF_BITS{load}}) | (ring[2] & {COEFF_BITS{turn}}) | (ring[0] & {COEFF_BITS{stay}});
-    ring[1] <= (odd_input[1] & {COEFF_BITS{load}}) | (ring[0] & {COEFF_BITS{turn}}) | (ring[1] & {COEFF_BITS{stay}});
-    ring[2] <= (odd_input[2] & {COEFF_BITS{load}}) | (ring[3] & {COEFF_BITS{turn}}) | (ring[2] & {COEFF_BITS{stay}});
-    ring[3] <= (odd_input[3] & {COEFF_BITS{load}}) | (ring[1] & {COEFF_BITS{turn}}) | (ring[3] & {COEFF_BITS{stay}});
-    rounding <= (line_rounding & {12{load}}) | (rounding & {12{stay || turn}});
+  clock_gate #(
+    .DRIVE(8)
+  ) u_gate_sample_zero (
+    .clk(clk),
+    .enable(load || reset),
+    .test_enable(scan_enable),
+    .gated_clk(sample_zero_clk)
+  );
+
+  clock_gate #(
+    .DRIVE(8)
+  ) u_gate_sample_four (
+    .clk(clk),
+    .enable(load || reset),
+    .test_enable(scan_enable),
+    .gated_clk(sample_four_clk)
+  );
+
+  always_ff @(posedge sample_zero_clk) begin
+    sample_zero <= even_input[0];
+  end
+
+  // Load the rounding offset beside y4. Only a few of its bits vary, and
+  // in the first pass none, so it takes no gate of its own.
+  always_ff @(posedge sample_four_clk) begin
+    sample_four <= even_input[2];
+    rounding <= line_rounding;
+  end
+
+  for (genvar i = 0; i < 2; i++) begin : g_pair
+    logic pair_clk;
+    logic signed [COEFF_BITS-1:0] entry;
+
+    clock_gate #(
+      .DRIVE(8)
+    ) u_gate_pair (
+      .clk(clk),
+      .enable(!stay || reset),
+      .test_enable(scan_enable),
+      .gated_clk(pair_clk)
+    );
+
+    always_ff @(posedge pair_clk) begin
+      entry <= (even_input[2*i+1] & {COEFF_BITS{load}}) | (pair[1-i] & {COEFF_BITS{turn}});
+    end
+
+    assign pair[i] = entry;
+  end
+
+  // Turn the ring as 0 from 2, 1 from 0, 2 from 3 and 3 from 1
+  for (genvar i = 0; i < 4; i++) begin : g_ring
+    localparam int SOURCE = i == 0 ? 2 : (i == 1 ? 0 : (i == 2 ? 3 : 1));
+    logic ring_clk;
+    logic signed [COEFF_BITS-1:0] entry;
+
+    clock_gate #(
+      .DRIVE(8)
+    ) u_gate_ring (
+      .clk(clk),
+      .enable(!stay || reset),
+      .test_enable(scan_enable),
+      .gated_clk(ring_clk)
+    );
+
+    always_ff @(posedge ring_clk) begin
+      entry <= (odd_input[i] & {COEFF_BITS{load}}) | (ring[SOURCE] & {COEFF_BITS{turn}});
+    end
+
+    assign ring[i] = entry;
   end
 
   // Signs of each phase, with the constant that completes the negations.
@@ -265,15 +327,47 @@ module butterfly_8
   logic signed [PART_BITS-1:0] staged_odd_entry [4];
 
   logic [3:0] write_entry;
-  logic [3:0] keep_entry;
+  logic keep_last_entry;
   logic [3:0] write_stage;
-  logic [3:0] keep_stage;
 
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < 4; i++) begin
-      staged_even_entry[i] <= (even_part & {PART_BITS{write_stage[i]}}) | (staged_even_entry[i] & {PART_BITS{keep_stage[i]}});
-      staged_odd_entry[i] <= (odd_part & {PART_BITS{write_stage[i]}}) | (staged_odd_entry[i] & {PART_BITS{keep_stage[i]}});
+  for (genvar i = 0; i < 4; i++) begin : g_staged_even
+    logic even_clk;
+    logic signed [PART_BITS-1:0] entry;
+
+    clock_gate #(
+      .DRIVE(8)
+    ) u_gate_staged_even (
+      .clk(clk),
+      .enable(write_stage[i] || reset),
+      .test_enable(scan_enable),
+      .gated_clk(even_clk)
+    );
+
+    always_ff @(posedge even_clk) begin
+      entry <= even_part;
     end
+
+    assign staged_even_entry[i] = entry;
+  end
+
+  for (genvar i = 0; i < 4; i++) begin : g_staged_odd
+    logic odd_clk;
+    logic signed [PART_BITS-1:0] entry;
+
+    clock_gate #(
+      .DRIVE(8)
+    ) u_gate_staged_odd (
+      .clk(clk),
+      .enable(write_stage[i] || reset),
+      .test_enable(scan_enable),
+      .gated_clk(odd_clk)
+    );
+
+    always_ff @(posedge odd_clk) begin
+      entry <= odd_part;
+    end
+
+    assign staged_odd_entry[i] = entry;
   end
 
   always_comb begin
@@ -296,8 +390,7 @@ module butterfly_8
 
   assign active = sample_full || staged_full || (write_stage != 4'b0000);
   assign staged_done = write_entry[2];
-  assign staged_wait = keep_entry[2];
-  assign load_wait = stay || turn;
+  assign staged_wait = keep_last_entry;
   assign sample_full_next = load || (sample_full && !(advance && phase_last));
   assign phase_next = advance ? phase + 2'd1 : phase;
   assign sign_phase = phase_next;
@@ -316,9 +409,8 @@ module butterfly_8
       turn <= 1'b0;
       stay <= 1'b1;
       write_entry <= 4'b0000;
-      keep_entry <= 4'b1111;
+      keep_last_entry <= 1'b1;
       write_stage <= 4'b0000;
-      keep_stage <= 4'b1111;
     end else begin
       sample_full <= sample_full_next;
       phase <= phase_next;
@@ -327,12 +419,10 @@ module butterfly_8
       load <= load_next;
       turn <= advance_next && !load_next;
       stay <= !advance_next && !load_next;
-      for (int i = 0; i < 4; i++) begin
+      for (int i = 0; i < 4; i++)
         write_entry[i] <= advance_next && {phase_next[1], phase_next[1] ^ phase_next[0]} == 2'(i);
-        keep_entry[i] <= !(advance_next && {phase_next[1], phase_next[1] ^ phase_next[0]} == 2'(i));
-      end
+      keep_last_entry <= !(advance_next && phase_next == 2'd3);
       write_stage <= write_entry;
-      keep_stage <= keep_entry;
     end
   end
 

@@ -10,6 +10,11 @@ module mac_lane
   input  logic clk,
   input  logic reset,
 
+  // Test enable of the lane's gates, which a lane without gates leaves unused
+  // verilator lint_off UNUSEDSIGNAL
+  input  logic scan_enable,
+  // verilator lint_on UNUSEDSIGNAL
+
   // Step being issued, a cycle ahead of the table
   input  logic issue_size32,
   input  logic issue_round,
@@ -37,6 +42,11 @@ module mac_lane
   localparam bit ODD16_ROUND = !MERGED;
   localparam bit ODD16_LANE = INDEX >= ODD16_BASE && INDEX < ODD16_BASE + 8;
   localparam int ODD16_COLUMN = ODD16_LANE ? INDEX - ODD16_BASE : 0;
+
+  // Lanes of the 16-point odd half also work in round 1 and load in more
+  // than half the cycles of the workload, so they keep the lane clock and
+  // the hold term. The other lanes gate the product and the accumulator.
+  localparam bit GATED = !ODD16_LANE;
 
   // Odd rows of the 32-point matrix, row 2k+1 by column
   function automatic int odd32(input int row, input int column);
@@ -189,6 +199,7 @@ module mac_lane
 
   logic [LOW_BITS-1:0] low_row;
   logic [HIGH_BITS-1:0] high_row;
+  logic signed [PRODUCT_BITS-1:0] product_next;
   logic signed [PRODUCT_BITS-1:0] product;
 
   always_comb begin
@@ -210,15 +221,13 @@ module mac_lane
     high_row[HIGH_BITS-1] = !high_row[HIGH_BITS-1];
   end
 
-  always_ff @(posedge clk) begin
-    product <= PRODUCT_BITS'(low_row) + (PRODUCT_BITS'(high_row) << 3) + SIGN_FOLD
-             + PRODUCT_BITS'(digits.low_negate) + (PRODUCT_BITS'(digits.high_negate) << 3);
-  end
+  assign product_next = PRODUCT_BITS'(low_row) + (PRODUCT_BITS'(high_row) << 3) + SIGN_FOLD
+                      + PRODUCT_BITS'(digits.low_negate) + (PRODUCT_BITS'(digits.high_negate) << 3);
 
   // Copy the hold and load controls into this lane alone, so that the
   // accumulator loop never waits on a shared fanout tree. Load, add and
-  // hold are separate flops, one-hot by construction, and select at the
-  // accumulator input.
+  // hold are separate flops, one-hot by construction. Load and add select
+  // at the accumulator input, and hold keeps it or closes its clock gate.
   (* keep *) logic product_load;
   (* keep *) logic product_add;
   (* keep *) logic product_hold;
@@ -238,6 +247,7 @@ module mac_lane
   // Accumulate: load on the first term, add otherwise, hold on a bubble
   logic [ACCUMULATOR_BITS-1:0] accumulator;
   logic [ACCUMULATOR_BITS-1:0] total;
+  logic [ACCUMULATOR_BITS-1:0] accumulator_next;
 
   mac_adder #(
     .WIDTH(ACCUMULATOR_BITS)
@@ -247,10 +257,45 @@ module mac_lane
     .total(total)
   );
 
-  always_ff @(posedge clk) begin
-    accumulator <= (ACCUMULATOR_BITS'(product) & {ACCUMULATOR_BITS{product_load}})
-                 | (total & {ACCUMULATOR_BITS{product_add}})
-                 | (accumulator & {ACCUMULATOR_BITS{product_hold}});
+  assign accumulator_next = (ACCUMULATOR_BITS'(product) & {ACCUMULATOR_BITS{product_load}})
+                          | (total & {ACCUMULATOR_BITS{product_add}});
+
+  if (GATED) begin : g_gated
+    logic product_clk;
+    logic accumulator_clk;
+
+    // Gate the product by the valid term of its own cycle and the
+    // accumulator by the hold copy, which is that term a cycle later
+    clock_gate #(
+      .DRIVE(8)
+    ) u_gate_product (
+      .clk(clk),
+      .enable((coefficient_valid && active) || reset),
+      .test_enable(scan_enable),
+      .gated_clk(product_clk)
+    );
+
+    clock_gate #(
+      .DRIVE(8)
+    ) u_gate_accumulator (
+      .clk(clk),
+      .enable(!product_hold || reset),
+      .test_enable(scan_enable),
+      .gated_clk(accumulator_clk)
+    );
+
+    always_ff @(posedge product_clk) begin
+      product <= product_next;
+    end
+
+    always_ff @(posedge accumulator_clk) begin
+      accumulator <= accumulator_next;
+    end
+  end else begin : g_free
+    always_ff @(posedge clk) begin
+      product <= product_next;
+      accumulator <= accumulator_next | (accumulator & {ACCUMULATOR_BITS{product_hold}});
+    end
   end
 
   assign sum = accumulator;

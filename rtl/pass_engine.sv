@@ -155,7 +155,6 @@ module pass_engine
   logic quarter_load_next;
   logic quarter_take32;
   logic quarter_take16;
-  logic quarter_keep;
   logic quarter_last_read;
   logic quarter_last_read_next;
   logic quarter_left_next;
@@ -378,20 +377,32 @@ module pass_engine
       quarter_full <= 1'b0;
       quarter_take32 <= 1'b0;
       quarter_take16 <= 1'b0;
-      quarter_keep <= 1'b1;
     end else begin
       quarter_full <= quarter_full_next;
       quarter_take32 <= quarter_load_next && open_size_next == 2'd3;
       quarter_take16 <= quarter_load_next && open_size_next == 2'd2;
-      quarter_keep <= !quarter_load_next;
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int k = 0; k < 8; k++)
-      quarter_input[k] <= (line_data[COEFF_BITS*(4*k+2) +: COEFF_BITS] & {COEFF_BITS{quarter_take32}})
-                        | (line_data[COEFF_BITS*(2*k+1) +: COEFF_BITS] & {COEFF_BITS{quarter_take16}})
-                        | (quarter_input[k] & {COEFF_BITS{quarter_keep}});
+  for (genvar k = 0; k < 8; k++) begin : g_quarter_input
+    logic quarter_clk;
+    logic signed [COEFF_BITS-1:0] entry;
+
+    clock_gate #(
+      .DRIVE(8)
+    ) u_gate_quarter_input (
+      .clk(clk),
+      .enable(quarter_load || reset),
+      .test_enable(scan_enable),
+      .gated_clk(quarter_clk)
+    );
+
+    always_ff @(posedge quarter_clk) begin
+      entry <= (line_data[COEFF_BITS*(4*k+2) +: COEFF_BITS] & {COEFF_BITS{quarter_take32}})
+             | (line_data[COEFF_BITS*(2*k+1) +: COEFF_BITS] & {COEFF_BITS{quarter_take16}});
+    end
+
+    assign quarter_input[k] = entry;
   end
 
   // Read the held line and the held inputs on the buses
@@ -468,6 +479,7 @@ module pass_engine
     ) u_lane (
       .clk(clk),
       .reset(reset),
+      .scan_enable(scan_enable),
       .issue_size32(issue_size32),
       .issue_round(issue_round),
       .issue_step(issue_step),
@@ -485,10 +497,10 @@ module pass_engine
 
   // Follow the last step of a round to its final sum, and capture a final
   // set once the output has let go of the previous one. The capture is
-  // decided a cycle ahead, so the held sums see registered selects.
+  // decided a cycle ahead, so the gates of the held sums see a registered
+  // enable.
   logic [2:0] set_final_next;
   logic [2:0] set_full_next;
-  logic [2:0] capture_keep;
 
   assign set_final_next = marker_sum | (set_final & ~capture);
   assign set_full_next = capture | (set_full & ~set_freeing);
@@ -501,7 +513,6 @@ module pass_engine
       set_final <= '0;
       set_full <= '0;
       capture <= '0;
-      capture_keep <= '1;
     end else begin
       marker_held <= (issue_valid && issue_last) ? issue_sets : 3'b000;
       marker_product <= marker_held;
@@ -509,7 +520,6 @@ module pass_engine
       set_final <= set_final_next;
       set_full <= set_full_next;
       capture <= set_final_next & ~set_full_next;
-      capture_keep <= ~(set_final_next & ~set_full_next);
     end
   end
 
@@ -519,16 +529,43 @@ module pass_engine
 
   for (genvar j = 0; j < 16; j++) begin : g_odd32
     localparam int SET = odd32_set(j);
-    always_ff @(posedge clk) begin
-      odd32[j] <= (lane_sum[odd32_lane(j)] & {ACCUMULATOR_BITS{capture[SET]}})
-                | (odd32[j] & {ACCUMULATOR_BITS{capture_keep[SET]}});
+    logic odd32_clk;
+    logic signed [ACCUMULATOR_BITS-1:0] entry;
+
+    clock_gate #(
+      .DRIVE(8)
+    ) u_gate_odd32 (
+      .clk(clk),
+      .enable(capture[SET] || reset),
+      .test_enable(scan_enable),
+      .gated_clk(odd32_clk)
+    );
+
+    always_ff @(posedge odd32_clk) begin
+      entry <= lane_sum[odd32_lane(j)];
     end
+
+    assign odd32[j] = entry;
   end
 
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < 8; i++)
-      odd16[i] <= (ODD16_BITS'(lane_sum[ODD16_BASE+i]) & {ODD16_BITS{capture[2]}})
-                | (odd16[i] & {ODD16_BITS{capture_keep[2]}});
+  for (genvar i = 0; i < 8; i++) begin : g_odd16
+    logic odd16_clk;
+    logic signed [ODD16_BITS-1:0] entry;
+
+    clock_gate #(
+      .DRIVE(8)
+    ) u_gate_odd16 (
+      .clk(clk),
+      .enable(capture[2] || reset),
+      .test_enable(scan_enable),
+      .gated_clk(odd16_clk)
+    );
+
+    always_ff @(posedge odd16_clk) begin
+      entry <= ODD16_BITS'(lane_sum[ODD16_BASE+i]);
+    end
+
+    assign odd16[i] = entry;
   end
 
   // Even part on the eight-point butterfly
@@ -538,11 +575,9 @@ module pass_engine
   logic staged_take;
   logic staged_done;
   logic staged_wait;
-  logic load_wait;
   logic butterfly_active;
 
   logic [3:0] sample_size_hot;
-  logic take_keep;
   logic staged_take_next;
   logic bank_full_next;
   logic staged_full_next;
@@ -559,6 +594,7 @@ module pass_engine
   ) u_butterfly (
     .clk(clk),
     .reset(reset),
+    .scan_enable(scan_enable),
     .line_data(line_data),
     .line_size_hot(sample_size_hot),
     .line_rounding(open_rounding),
@@ -571,7 +607,6 @@ module pass_engine
     .staged_take_next(staged_take_next),
     .staged_done(staged_done),
     .staged_wait(staged_wait),
-    .load_wait(load_wait),
     .active(butterfly_active)
   );
 
@@ -591,10 +626,40 @@ module pass_engine
 
   assign open_info = {open_desc, open_first, open_last, open_size};
 
+  // Load the sample details with the butterfly's samples
+  logic sample_info_clk;
+
+  clock_gate #(
+    .DRIVE(8)
+  ) u_gate_sample_info (
+    .clk(clk),
+    .enable(sample_load || reset),
+    .test_enable(scan_enable),
+    .gated_clk(sample_info_clk)
+  );
+
+  always_ff @(posedge sample_info_clk) begin
+    sample_info <= open_info;
+  end
+
   always_ff @(posedge clk) begin
-    sample_info <= (open_info & {$bits(line_info_t){sample_load}}) | (sample_info & {$bits(line_info_t){load_wait}});
     staged_info <= (sample_info & {$bits(line_info_t){staged_done}}) | (staged_info & {$bits(line_info_t){staged_wait}});
-    bank_info <= (staged_info & {$bits(line_info_t){staged_take}}) | (bank_info & {$bits(line_info_t){take_keep}});
+  end
+
+  // Load the bank details with the even bank
+  logic bank_info_clk;
+
+  clock_gate #(
+    .DRIVE(8)
+  ) u_gate_bank_info (
+    .clk(clk),
+    .enable(staged_take || reset),
+    .test_enable(scan_enable),
+    .gated_clk(bank_info_clk)
+  );
+
+  always_ff @(posedge bank_info_clk) begin
+    bank_info <= staged_info;
   end
 
   // Even bank: the four even and four odd parts of the eight-point stage
@@ -607,24 +672,53 @@ module pass_engine
   assign bank_full_next = staged_take || (bank_full && !bank_freeing);
   assign staged_take_next = staged_full_next && !bank_full_next;
 
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < 4; i++) begin
-      bank_even[i] <= (signed'(staged_even[PART_BITS*i +: PART_BITS]) & {PART_BITS{staged_take}})
-                    | (bank_even[i] & {PART_BITS{take_keep}});
-      bank_odd[i] <= (signed'(staged_odd[PART_BITS*i +: PART_BITS]) & {PART_BITS{staged_take}})
-                   | (bank_odd[i] & {PART_BITS{take_keep}});
+  for (genvar i = 0; i < 4; i++) begin : g_bank_even
+    logic even_clk;
+    logic signed [PART_BITS-1:0] entry;
+
+    clock_gate #(
+      .DRIVE(8)
+    ) u_gate_bank_even (
+      .clk(clk),
+      .enable(staged_take || reset),
+      .test_enable(scan_enable),
+      .gated_clk(even_clk)
+    );
+
+    always_ff @(posedge even_clk) begin
+      entry <= signed'(staged_even[PART_BITS*i +: PART_BITS]);
     end
+
+    assign bank_even[i] = entry;
+  end
+
+  for (genvar i = 0; i < 4; i++) begin : g_bank_odd
+    logic odd_clk;
+    logic signed [PART_BITS-1:0] entry;
+
+    clock_gate #(
+      .DRIVE(8)
+    ) u_gate_bank_odd (
+      .clk(clk),
+      .enable(staged_take || reset),
+      .test_enable(scan_enable),
+      .gated_clk(odd_clk)
+    );
+
+    always_ff @(posedge odd_clk) begin
+      entry <= signed'(staged_odd[PART_BITS*i +: PART_BITS]);
+    end
+
+    assign bank_odd[i] = entry;
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
       bank_full <= 1'b0;
       staged_take <= 1'b0;
-      take_keep <= 1'b1;
     end else begin
       bank_full <= bank_full_next;
       staged_take <= staged_take_next;
-      take_keep <= !staged_take_next;
     end
   end
 
@@ -875,7 +969,6 @@ module pass_engine
   logic total_half;
   logic load_front;
   logic load_back;
-  logic back_keep;
   block_desc_t total_desc;
   logic total_first;
   logic total_last;
@@ -921,11 +1014,9 @@ module pass_engine
     if (reset) begin
       total_valid <= 1'b0;
       load_back <= 1'b0;
-      back_keep <= 1'b1;
     end else begin
       total_valid <= total_valid_next;
       load_back <= total_valid_next && total_half_next;
-      back_keep <= !(total_valid_next && total_half_next);
     end
   end
 
@@ -1026,16 +1117,46 @@ module pass_engine
   assign load_front = total_valid && !total_half && (!result_valid || result_ready);
   assign consumed = load_front || load_back;
 
-  always_ff @(posedge clk) begin
-    if (load_front) begin
-      element[0] <= finished[0];
-      element[3] <= finished[1];
+  // Load elements 0 and 3 with the front half and 1 and 2 with the back.
+  // The front gate's enable is not a register: it takes the receiver's
+  // ready, which the receiver decodes from its own registers.
+  for (genvar e = 0; e < 4; e++) begin : g_element
+    localparam bit BACK = e == 1 || e == 2;
+    logic element_clk;
+    logic signed [RESULT_BITS-1:0] entry;
+
+    clock_gate #(
+      .DRIVE(8)
+    ) u_gate_element (
+      .clk(clk),
+      .enable((BACK ? load_back : load_front) || reset),
+      .test_enable(scan_enable),
+      .gated_clk(element_clk)
+    );
+
+    always_ff @(posedge element_clk) begin
+      entry <= finished[e/2];
     end
-    element[1] <= (finished[0] & {RESULT_BITS{load_back}}) | (element[1] & {RESULT_BITS{back_keep}});
-    element[2] <= (finished[1] & {RESULT_BITS{load_back}}) | (element[2] & {RESULT_BITS{back_keep}});
-    result_desc <= (total_desc & {$bits(block_desc_t){load_back}}) | (result_desc & {$bits(block_desc_t){back_keep}});
-    result_first <= (total_first && load_back) || (result_first && back_keep);
-    result_last <= (total_last && load_back) || (result_last && back_keep);
+
+    assign element[e] = entry;
+  end
+
+  // Load the line details with the back half
+  logic result_line_clk;
+
+  clock_gate #(
+    .DRIVE(8)
+  ) u_gate_result_line (
+    .clk(clk),
+    .enable(load_back || reset),
+    .test_enable(scan_enable),
+    .gated_clk(result_line_clk)
+  );
+
+  always_ff @(posedge result_line_clk) begin
+    result_desc <= total_desc;
+    result_first <= total_first;
+    result_last <= total_last;
   end
 
   always_ff @(posedge clk) begin
