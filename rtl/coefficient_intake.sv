@@ -14,13 +14,18 @@ module coefficient_intake
 
   output logic main_valid,
   input  logic main_ready,
+  // Slices on separate gated clocks would be reported by Verilator as multiply driven.
+  // verilator lint_off MULTIDRIVEN
   output logic [63:0] main_data,
+  // verilator lint_on MULTIDRIVEN
   output logic main_first,
   output block_desc_t main_desc,
 
   output logic small_valid,
   input  logic small_ready,
+  // verilator lint_off MULTIDRIVEN
   output logic [63:0] small_data,
+  // verilator lint_on MULTIDRIVEN
   output logic small_first,
   output block_desc_t small_desc,
 
@@ -331,12 +336,32 @@ module coefficient_intake
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (load_main) begin
-      main_data <= head;
-      main_first <= block_first;
-      main_desc <= block_desc;
-    end
+  // Gate the main stream register in three slices
+  logic [2:0] main_clock;
+
+  for (genvar k = 0; k < 3; k++) begin : g_main_slice
+    clock_gate #(
+      .DRIVE(8)
+    ) u_gate_main (
+      .clk(clk),
+      .enable(load_main || reset),
+      .test_enable(scan_enable),
+      .gated_clk(main_clock[k])
+    );
+  end
+
+  always_ff @(posedge main_clock[0]) begin
+    main_data[23:0] <= head[23:0];
+  end
+
+  always_ff @(posedge main_clock[1]) begin
+    main_data[47:24] <= head[47:24];
+  end
+
+  always_ff @(posedge main_clock[2]) begin
+    main_data[63:48] <= head[63:48];
+    main_first <= block_first;
+    main_desc <= block_desc;
   end
 
   // Small stream register
@@ -350,12 +375,32 @@ module coefficient_intake
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (load_small) begin
-      small_data <= head;
-      small_first <= block_first;
-      small_desc <= block_desc;
-    end
+  // Gate the small stream register in three slices
+  logic [2:0] small_clock;
+
+  for (genvar k = 0; k < 3; k++) begin : g_small_slice
+    clock_gate #(
+      .DRIVE(8)
+    ) u_gate_small (
+      .clk(clk),
+      .enable(load_small || reset),
+      .test_enable(scan_enable),
+      .gated_clk(small_clock[k])
+    );
+  end
+
+  always_ff @(posedge small_clock[0]) begin
+    small_data[23:0] <= head[23:0];
+  end
+
+  always_ff @(posedge small_clock[1]) begin
+    small_data[47:24] <= head[47:24];
+  end
+
+  always_ff @(posedge small_clock[2]) begin
+    small_data[63:48] <= head[63:48];
+    small_first <= block_first;
+    small_desc <= block_desc;
   end
 
   // Order queue

@@ -24,7 +24,10 @@ module line_buffer
 
   output logic line_valid,
   input  logic line_ready,
+  // Slices on separate gated clocks would be reported by Verilator as multiply driven.
+  // verilator lint_off MULTIDRIVEN
   output logic [511:0] line_data,
+  // verilator lint_on MULTIDRIVEN
   output block_desc_t line_desc,
   output logic line_first,
   output logic line_last
@@ -78,7 +81,9 @@ module line_buffer
                                        : input_corner;
 
   // Hold the corner for the secondary transform
-  logic [63:0] hold [4];
+  // verilator lint_off MULTIDRIVEN
+  logic [3:0][63:0] hold;
+  // verilator lint_on MULTIDRIVEN
   block_desc_t hold_desc;
   logic hold_full;
   logic hold_full_next;
@@ -88,11 +93,31 @@ module line_buffer
   assign hold_full_next = (hold_full && !take_corner) || (take_beat && input_corner && (corner_count == 2'd3));
 
   always_ff @(posedge clk) begin
-    if (take_beat && input_corner) begin
-      hold[corner_count] <= main_data;
-    end
     if (take_beat && main_first) begin
       hold_desc <= main_desc;
+    end
+  end
+
+  // Gate each corner beat in three slices
+  for (genvar entry = 0; entry < 4; entry++) begin : g_hold_entry
+    logic [2:0] hold_clock;
+
+    for (genvar k = 0; k < 3; k++) begin : g_slice
+      localparam int LOW = 22*k;
+      localparam int WIDTH = (k == 2) ? 20 : 22;
+
+      clock_gate #(
+        .DRIVE(8)
+      ) u_gate_hold (
+        .clk(clk),
+        .enable((take_beat && input_corner && (corner_count == 2'(entry))) || reset),
+        .test_enable(scan_enable),
+        .gated_clk(hold_clock[k])
+      );
+
+      always_ff @(posedge hold_clock[k]) begin
+        hold[entry][LOW +: WIDTH] <= main_data[LOW +: WIDTH];
+      end
     end
   end
 
@@ -113,7 +138,9 @@ module line_buffer
 
   // Assemble the rest of one column.
   // Segments that no beat writes stay zero, because the assembly clears while it holds nothing.
-  logic [63:0] assembly [8];
+  // verilator lint_off MULTIDRIVEN
+  logic [7:0][63:0] assembly;
+  // verilator lint_on MULTIDRIVEN
   block_desc_t assembly_desc;
   logic assembly_busy;
   logic assembly_complete;
@@ -121,15 +148,39 @@ module line_buffer
   logic take_assembly;
 
   always_ff @(posedge clk) begin
-    for (int segment = 0; segment < 8; segment++) begin
-      if (take_beat && !input_corner && (input_segment == 3'(segment))) begin
-        assembly[segment] <= main_data;
-      end else if (!assembly_busy) begin
-        assembly[segment] <= 64'd0;
-      end
-    end
     if (take_beat && !input_corner) begin
       assembly_desc <= main_desc;
+    end
+  end
+
+  // Gate each assembly segment in three slices
+  // The gate opens for the clear as well as for the write, so an idle assembly still clocks its segments.
+  for (genvar segment = 0; segment < 8; segment++) begin : g_assembly_segment
+    logic segment_write;
+    logic [2:0] assembly_clock;
+
+    assign segment_write = take_beat && !input_corner && (input_segment == 3'(segment));
+
+    for (genvar k = 0; k < 3; k++) begin : g_slice
+      localparam int LOW = 22*k;
+      localparam int WIDTH = (k == 2) ? 20 : 22;
+
+      clock_gate #(
+        .DRIVE(8)
+      ) u_gate_assembly (
+        .clk(clk),
+        .enable(segment_write || !assembly_busy || reset),
+        .test_enable(scan_enable),
+        .gated_clk(assembly_clock[k])
+      );
+
+      always_ff @(posedge assembly_clock[k]) begin
+        if (segment_write) begin
+          assembly[segment][LOW +: WIDTH] <= main_data[LOW +: WIDTH];
+        end else begin
+          assembly[segment][LOW +: WIDTH] <= '0;
+        end
+      end
     end
   end
 
@@ -204,13 +255,35 @@ module line_buffer
   end
 
   // Load the line
-  always_ff @(posedge clk) begin
-    line_data[0 +: 64] <= (turned_data[64*turned_column +: 64] & {64{fill_turned}})
-                        | (assembly[0] & {64{fill_base}})
-                        | (line_data[0 +: 64] & {64{line_hold[0]}});
-    for (int segment = 1; segment < 8; segment++) begin
-      line_data[64*segment +: 64] <= (assembly[segment] & {64{line_fill[segment / 2]}})
-                                   | (line_data[64*segment +: 64] & {64{line_hold[segment / 2]}});
+  // Each quarter's gate opens on its own registered hold copy, a cycle after the column is chosen.
+  logic [511:0] line_next;
+
+  assign line_next[0 +: 64] = (turned_data[64*turned_column +: 64] & {64{fill_turned}})
+                            | (assembly[0] & {64{fill_base}});
+
+  for (genvar segment = 1; segment < 8; segment++) begin : g_line_next
+    assign line_next[64*segment +: 64] = assembly[segment] & {64{line_fill[segment / 2]}};
+  end
+
+  for (genvar segment = 0; segment < 8; segment++) begin : g_line_segment
+    logic [2:0] line_clock;
+
+    for (genvar k = 0; k < 3; k++) begin : g_slice
+      localparam int LOW = 64*segment + 22*k;
+      localparam int WIDTH = (k == 2) ? 20 : 22;
+
+      clock_gate #(
+        .DRIVE(8)
+      ) u_gate_line (
+        .clk(clk),
+        .enable(!line_hold[segment / 2] || reset),
+        .test_enable(scan_enable),
+        .gated_clk(line_clock[k])
+      );
+
+      always_ff @(posedge line_clock[k]) begin
+        line_data[LOW +: WIDTH] <= line_next[LOW +: WIDTH];
+      end
     end
   end
 

@@ -29,8 +29,11 @@ module residual_output (
 );
 
   // Output FIFO
-  logic [43:0] fifo_data [16];
-  logic fifo_main_last [16];
+  // Slices on separate gated clocks would be reported by Verilator as multiply driven.
+  // verilator lint_off MULTIDRIVEN
+  logic [15:0][43:0] fifo_data;
+  logic [15:0] fifo_main_last;
+  // verilator lint_on MULTIDRIVEN
   logic [3:0] fifo_write;
   logic [3:0] fifo_read;
   logic [4:0] fifo_count;
@@ -91,10 +94,28 @@ module residual_output (
   assign push_main_last = !current_path && main_residual_last;
   assign finishing = (take_main && main_residual_last) || (take_small && small_residual_last);
 
-  always_ff @(posedge clk) begin
-    if (fifo_push) begin
-      fifo_data[fifo_write] <= push_data;
-      fifo_main_last[fifo_write] <= push_main_last;
+  // Gate each FIFO entry in two slices
+  for (genvar entry = 0; entry < 16; entry++) begin : g_fifo_entry
+    logic [1:0] fifo_clock;
+
+    for (genvar k = 0; k < 2; k++) begin : g_slice
+      clock_gate #(
+        .DRIVE(8)
+      ) u_gate_fifo (
+        .clk(clk),
+        .enable((fifo_push && (fifo_write == 4'(entry))) || reset),
+        .test_enable(scan_enable),
+        .gated_clk(fifo_clock[k])
+      );
+    end
+
+    always_ff @(posedge fifo_clock[0]) begin
+      fifo_data[entry][21:0] <= push_data[21:0];
+    end
+
+    always_ff @(posedge fifo_clock[1]) begin
+      fifo_data[entry][43:22] <= push_data[43:22];
+      fifo_main_last[entry] <= push_main_last;
     end
   end
 

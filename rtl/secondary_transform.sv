@@ -127,7 +127,10 @@ module secondary_transform
   state_t state;
   logic vertical_wanted;
   logic [4:0] step;
-  logic [15:0] word [16];
+  // Slices on separate gated clocks would be reported by Verilator as multiply driven.
+  // verilator lint_off MULTIDRIVEN
+  logic [15:0][15:0] word;
+  // verilator lint_on MULTIDRIVEN
   logic [63:0] operand;
   logic [63:0] vector;
   logic [1:0] output_index;
@@ -165,22 +168,41 @@ module secondary_transform
   // Hold the corner column-major, and row-major during the horizontal pass.
   // A pass shifts the words down by one every cycle and appends each result a cycle after its operands,
   // so after 17 shifts the results sit in the order of their operands.
-  always_ff @(posedge clk) begin
-    if (corner_valid && corner_ready) begin
-      for (int index = 0; index < 16; index++) begin
+  logic word_take;
+  logic word_turn;
+  logic word_shift;
+  logic word_load;
+
+  assign word_take = corner_valid && corner_ready;
+  assign word_turn = (state == STATE_TO_ROWS) || (state == STATE_TO_COLUMNS);
+  assign word_shift = (state == STATE_HORIZONTAL) || (state == STATE_VERTICAL);
+  assign word_load = word_take || word_turn || word_shift;
+
+  // Gate each word on its own
+  for (genvar index = 0; index < 16; index++) begin : g_word
+    localparam int ROW = index / 4;
+    localparam int COLUMN = index % 4;
+    logic word_clock;
+
+    clock_gate #(
+      .DRIVE(8)
+    ) u_gate_word (
+      .clk(clk),
+      .enable(word_load || reset),
+      .test_enable(scan_enable),
+      .gated_clk(word_clock)
+    );
+
+    always_ff @(posedge word_clock) begin
+      if (word_take) begin
         word[index] <= corner_data[16*index +: 16];
+      end else if (word_turn) begin
+        word[index] <= word[4*COLUMN + ROW];
+      end else if (index == 15) begin
+        word[index] <= result;
+      end else begin
+        word[index] <= word[(index + 1) % 16];
       end
-    end else if ((state == STATE_TO_ROWS) || (state == STATE_TO_COLUMNS)) begin
-      for (int row = 0; row < 4; row++) begin
-        for (int column = 0; column < 4; column++) begin
-          word[4*row + column] <= word[4*column + row];
-        end
-      end
-    end else if ((state == STATE_HORIZONTAL) || (state == STATE_VERTICAL)) begin
-      for (int index = 0; index < 15; index++) begin
-        word[index] <= word[index + 1];
-      end
-      word[15] <= result;
     end
   end
 

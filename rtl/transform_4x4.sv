@@ -234,10 +234,15 @@ module transform_4x4
   end
 
   // Store columns and hold a waiting block
-  logic [63:0] columns [4];
+  // Slices on separate gated clocks would be reported by Verilator as multiply driven.
+  // verilator lint_off MULTIDRIVEN
+  logic [3:0][63:0] columns;
+  // verilator lint_on MULTIDRIVEN
   mode_t waiting_mode;
   logic waiting;
-  logic [63:0] rows [4];
+  // verilator lint_off MULTIDRIVEN
+  logic [3:0][63:0] rows;
+  // verilator lint_on MULTIDRIVEN
   mode_t rows_mode;
   logic [2:0] rows_left;
   logic issue;
@@ -254,29 +259,102 @@ module transform_4x4
   assign fourth_column = waiting ? columns[3] : column;
 
   always_ff @(posedge clk) begin
-    if (first_sum_valid) begin
-      columns[first_sum_column] <= column;
-    end
     if (last_column) begin
       waiting_mode <= first_sum_mode;
     end
   end
 
-  // Load rows transposed and shift up at each issue
-  always_ff @(posedge clk) begin
-    if (load_direct || load_waiting) begin
-      for (int r = 0; r < 4; r++) begin
-        for (int c = 0; c < 3; c++) begin
-          rows[r][16*c +: 16] <= columns[c][16*r +: 16];
-        end
-        rows[r][48 +: 16] <= fourth_column[16*r +: 16];
-      end
-      rows_mode <= waiting ? waiting_mode : first_sum_mode;
-    end else if (issue) begin
-      for (int r = 0; r < 3; r++) begin
-        rows[r] <= rows[r + 1];
+  // Gate each stored column in three slices
+  for (genvar c = 0; c < 4; c++) begin : g_column
+    logic [2:0] column_clock;
+
+    for (genvar k = 0; k < 3; k++) begin : g_slice
+      localparam int LOW = 22*k;
+      localparam int WIDTH = (k == 2) ? 20 : 22;
+
+      clock_gate #(
+        .DRIVE(8)
+      ) u_gate_column (
+        .clk(clk),
+        .enable((first_sum_valid && (first_sum_column == 2'(c))) || reset),
+        .test_enable(scan_enable),
+        .gated_clk(column_clock[k])
+      );
+
+      always_ff @(posedge column_clock[k]) begin
+        columns[c][LOW +: WIDTH] <= column[LOW +: WIDTH];
       end
     end
+  end
+
+  // Load rows transposed and shift up at each issue
+  logic load_rows;
+  logic [3:0][63:0] rows_loaded;
+  logic [3:0][63:0] rows_next;
+
+  assign load_rows = load_direct || load_waiting;
+
+  for (genvar r = 0; r < 4; r++) begin : g_rows_loaded
+    for (genvar c = 0; c < 3; c++) begin : g_element
+      assign rows_loaded[r][16*c +: 16] = columns[c][16*r +: 16];
+    end
+    assign rows_loaded[r][48 +: 16] = fourth_column[16*r +: 16];
+  end
+
+  for (genvar r = 0; r < 3; r++) begin : g_rows_next
+    assign rows_next[r] = load_rows ? rows_loaded[r] : rows[r + 1];
+  end
+
+  assign rows_next[3] = rows_loaded[3];
+
+  // Gate rows 0 to 2, which also shift, in three slices each
+  for (genvar r = 0; r < 3; r++) begin : g_row
+    logic [2:0] row_clock;
+
+    for (genvar k = 0; k < 3; k++) begin : g_slice
+      localparam int LOW = 22*k;
+      localparam int WIDTH = (k == 2) ? 20 : 22;
+
+      clock_gate #(
+        .DRIVE(8)
+      ) u_gate_row (
+        .clk(clk),
+        .enable(load_rows || issue || reset),
+        .test_enable(scan_enable),
+        .gated_clk(row_clock[k])
+      );
+
+      always_ff @(posedge row_clock[k]) begin
+        rows[r][LOW +: WIDTH] <= rows_next[r][LOW +: WIDTH];
+      end
+    end
+  end
+
+  // Gate row 3 and the row mode, which load only with the block
+  logic [2:0] last_row_clock;
+
+  for (genvar k = 0; k < 3; k++) begin : g_last_row_slice
+    clock_gate #(
+      .DRIVE(8)
+    ) u_gate_last_row (
+      .clk(clk),
+      .enable(load_rows || reset),
+      .test_enable(scan_enable),
+      .gated_clk(last_row_clock[k])
+    );
+  end
+
+  always_ff @(posedge last_row_clock[0]) begin
+    rows[3][23:0] <= rows_next[3][23:0];
+  end
+
+  always_ff @(posedge last_row_clock[1]) begin
+    rows[3][47:24] <= rows_next[3][47:24];
+  end
+
+  always_ff @(posedge last_row_clock[2]) begin
+    rows[3][63:48] <= rows_next[3][63:48];
+    rows_mode <= waiting ? waiting_mode : first_sum_mode;
   end
 
   // Copy the kernel select of the rows once for each coefficient
@@ -285,10 +363,8 @@ module transform_4x4
   for (genvar k = 0; k < 4; k++) begin : g_rows_select
     (* keep *) logic secondary;
 
-    always_ff @(posedge clk) begin
-      if (load_direct || load_waiting) begin
-        secondary <= waiting ? waiting_mode.secondary : first_sum_mode.secondary;
-      end
+    always_ff @(posedge last_row_clock[2]) begin
+      secondary <= waiting ? waiting_mode.secondary : first_sum_mode.secondary;
     end
 
     assign rows_secondary[k] = secondary;
@@ -376,8 +452,10 @@ module transform_4x4
   // Buffer results.
   // A row holds its entry from issue until the cycle after its transfer, four cycles at full rate,
   // so four entries let rows issue every cycle without looking at the output's ready.
-  logic [43:0] result_data [4];
-  logic result_last [4];
+  // verilator lint_off MULTIDRIVEN
+  logic [3:0][43:0] result_data;
+  logic [3:0] result_last;
+  // verilator lint_on MULTIDRIVEN
   logic [1:0] result_write;
   logic [1:0] result_read;
   logic [2:0] result_count;
@@ -390,10 +468,28 @@ module transform_4x4
   assign small_residual_last = result_last[result_read];
   assign issue = (rows_left != 3'd0) && (rows_held != 3'd4);
 
-  always_ff @(posedge clk) begin
-    if (second_sum_valid) begin
-      result_data[result_write] <= residual;
-      result_last[result_write] <= second_sum_last;
+  // Gate each result entry in two slices
+  for (genvar entry = 0; entry < 4; entry++) begin : g_result_entry
+    logic [1:0] result_clock;
+
+    for (genvar k = 0; k < 2; k++) begin : g_slice
+      clock_gate #(
+        .DRIVE(8)
+      ) u_gate_result (
+        .clk(clk),
+        .enable((second_sum_valid && (result_write == 2'(entry))) || reset),
+        .test_enable(scan_enable),
+        .gated_clk(result_clock[k])
+      );
+    end
+
+    always_ff @(posedge result_clock[0]) begin
+      result_data[entry][21:0] <= residual[21:0];
+    end
+
+    always_ff @(posedge result_clock[1]) begin
+      result_data[entry][43:22] <= residual[43:22];
+      result_last[entry] <= second_sum_last;
     end
   end
 

@@ -173,7 +173,10 @@ module transpose_memory
   logic [1:0] word_element;
   logic word_row_end;
   logic [63:0] bank_read [4];
-  logic [63:0] bank_word [4];
+  // Slices on separate gated clocks would be reported by Verilator as multiply driven.
+  // verilator lint_off MULTIDRIVEN
+  logic [3:0][63:0] bank_word;
+  // verilator lint_on MULTIDRIVEN
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -203,9 +206,27 @@ module transpose_memory
   end
 
   // Register read data before any logic
-  always_ff @(posedge clk) begin
-    for (int bank = 0; bank < 4; bank++) begin
-      bank_word[bank] <= bank_read[bank];
+  // The register loads only in the cycle after a read. A bank's read port holds its data between reads,
+  // so an edge without a read would load the same word again.
+  for (genvar bank = 0; bank < 4; bank++) begin : g_bank_word
+    logic [2:0] word_clock;
+
+    for (genvar k = 0; k < 3; k++) begin : g_slice
+      localparam int LOW = 22*k;
+      localparam int WIDTH = (k == 2) ? 20 : 22;
+
+      clock_gate #(
+        .DRIVE(8)
+      ) u_gate_bank_word (
+        .clk(clk),
+        .enable(macro_valid || reset),
+        .test_enable(scan_enable),
+        .gated_clk(word_clock[k])
+      );
+
+      always_ff @(posedge word_clock[k]) begin
+        bank_word[bank][LOW +: WIDTH] <= bank_read[bank][LOW +: WIDTH];
+      end
     end
   end
 
@@ -291,16 +312,16 @@ module transpose_memory
 
   // Presented row
   // A lead tile clears the groups past the row length, which must read as 0.
-  logic [4*COEFF_BITS-1:0] present_group [8];
+  // verilator lint_off MULTIDRIVEN
+  logic [7:0][4*COEFF_BITS-1:0] present_group;
+  // verilator lint_on MULTIDRIVEN
   logic [4*COEFF_BITS-1:0] word_column;
   logic [7:0] group_write;
   logic [7:0] group_clear;
   logic tail_write;
 
-  always_comb begin
-    for (int bank = 0; bank < 4; bank++) begin
-      word_column[COEFF_BITS*bank +: COEFF_BITS] = bank_word[bank][COEFF_BITS*word_element +: COEFF_BITS];
-    end
+  for (genvar bank = 0; bank < 4; bank++) begin : g_word_column
+    assign word_column[COEFF_BITS*bank +: COEFF_BITS] = bank_word[bank][COEFF_BITS*word_element +: COEFF_BITS];
   end
 
   assign tail_write = word_valid && !word_lead;
@@ -312,12 +333,29 @@ module transpose_memory
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int group = 0; group < 8; group++) begin
-      if (group_write[group]) begin
-        present_group[group] <= word_column;
-      end else if (group_clear[group]) begin
-        present_group[group] <= '0;
+  // Gate each group of the presented row in three slices
+  for (genvar group = 0; group < 8; group++) begin : g_present_group
+    logic [2:0] present_clock;
+
+    for (genvar k = 0; k < 3; k++) begin : g_slice
+      localparam int LOW = 22*k;
+      localparam int WIDTH = (k == 2) ? 20 : 22;
+
+      clock_gate #(
+        .DRIVE(8)
+      ) u_gate_present (
+        .clk(clk),
+        .enable(group_write[group] || group_clear[group] || reset),
+        .test_enable(scan_enable),
+        .gated_clk(present_clock[k])
+      );
+
+      always_ff @(posedge present_clock[k]) begin
+        if (group_write[group]) begin
+          present_group[group][LOW +: WIDTH] <= word_column[LOW +: WIDTH];
+        end else begin
+          present_group[group][LOW +: WIDTH] <= '0;
+        end
       end
     end
   end

@@ -46,11 +46,14 @@ module wavelet_synthesis
   // Input queue of two beats
   // The head is the group in use, and the tail gives the first sample of the next group.
   logic [1:0] queue_valid;
-  logic [GROUP_BITS-1:0] queue_data [2];
-  mode_t queue_mode [2];
+  // Slices on separate gated clocks would be reported by Verilator as multiply driven.
+  // verilator lint_off MULTIDRIVEN
+  logic [1:0][GROUP_BITS-1:0] queue_data;
+  mode_t [1:0] queue_mode;
   logic [1:0] queue_narrow;
   logic [1:0] queue_short;
   logic [1:0] queue_last;
+  // verilator lint_on MULTIDRIVEN
 
   logic result_take;
   logic queue_pop;
@@ -82,27 +85,69 @@ module wavelet_synthesis
   end
 
   // Load the head from the tail or the input, and the tail from the input
-  always_ff @(posedge clk) begin
-    if (queue_pop && queue_valid[1]) begin
-      queue_data[0] <= queue_data[1];
+  logic [1:0] queue_load;
+  logic head_from_tail;
+  logic [1:0] head_clock;
+  logic [1:0] tail_clock;
+
+  assign queue_load[0] = queue_pop || !queue_valid[0];
+  assign queue_load[1] = !queue_valid[1];
+  assign head_from_tail = queue_pop && queue_valid[1];
+
+  for (genvar k = 0; k < 2; k++) begin : g_queue_slice
+    clock_gate #(
+      .DRIVE(8)
+    ) u_gate_head (
+      .clk(clk),
+      .enable(queue_load[0] || reset),
+      .test_enable(scan_enable),
+      .gated_clk(head_clock[k])
+    );
+
+    clock_gate #(
+      .DRIVE(8)
+    ) u_gate_tail (
+      .clk(clk),
+      .enable(queue_load[1] || reset),
+      .test_enable(scan_enable),
+      .gated_clk(tail_clock[k])
+    );
+  end
+
+  always_ff @(posedge head_clock[0]) begin
+    if (head_from_tail) begin
+      queue_data[0][23:0] <= queue_data[1][23:0];
+    end else begin
+      queue_data[0][23:0] <= result_narrowed[23:0];
+    end
+  end
+
+  always_ff @(posedge head_clock[1]) begin
+    if (head_from_tail) begin
+      queue_data[0][GROUP_BITS-1:24] <= queue_data[1][GROUP_BITS-1:24];
       queue_mode[0] <= queue_mode[1];
       queue_narrow[0] <= queue_narrow[1];
       queue_short[0] <= queue_short[1];
       queue_last[0] <= queue_last[1];
-    end else if (queue_pop || !queue_valid[0]) begin
-      queue_data[0] <= result_narrowed;
+    end else begin
+      queue_data[0][GROUP_BITS-1:24] <= result_narrowed[GROUP_BITS-1:24];
       queue_mode[0] <= result_mode;
       queue_narrow[0] <= result_desc.shape == SHAPE_16X64;
       queue_short[0] <= result_desc.shape == SHAPE_64X16;
       queue_last[0] <= result_last;
     end
-    if (!queue_valid[1]) begin
-      queue_data[1] <= result_narrowed;
-      queue_mode[1] <= result_mode;
-      queue_narrow[1] <= result_desc.shape == SHAPE_16X64;
-      queue_short[1] <= result_desc.shape == SHAPE_64X16;
-      queue_last[1] <= result_last;
-    end
+  end
+
+  always_ff @(posedge tail_clock[0]) begin
+    queue_data[1][23:0] <= result_narrowed[23:0];
+  end
+
+  always_ff @(posedge tail_clock[1]) begin
+    queue_data[1][GROUP_BITS-1:24] <= result_narrowed[GROUP_BITS-1:24];
+    queue_mode[1] <= result_mode;
+    queue_narrow[1] <= result_desc.shape == SHAPE_16X64;
+    queue_short[1] <= result_desc.shape == SHAPE_64X16;
+    queue_last[1] <= result_last;
   end
 
   always_ff @(posedge clk) begin
@@ -120,7 +165,9 @@ module wavelet_synthesis
   // Upper row
   // An even row rotates it a group every second beat. An odd row refills it from the queue with the next
   // low-band row as it goes. The first row of a block is emitted from the queue and loaded on the way.
-  logic [GROUP_BITS-1:0] upper_group [8];
+  // verilator lint_off MULTIDRIVEN
+  logic [7:0][GROUP_BITS-1:0] upper_group;
+  // verilator lint_on MULTIDRIVEN
   logic upper_valid;
   logic upper_narrow;
   logic upper_last;
@@ -190,20 +237,39 @@ module wavelet_synthesis
   assign queue_pop = (advance && step_idle && head_pass) || (advance && beat[0] && ((step_odd && odd_chain_held && odd_ready) || (step_first && first_ready)));
 
   // Shift the upper row
-  always_ff @(posedge clk) begin
-    if (upper_shift) begin
-      for (int group = 0; group < 7; group++) begin
-        upper_group[group] <= upper_group[group+1];
-      end
-      if (step == STEP_EVEN) begin
-        upper_group[7] <= upper_group[0];
-      end else begin
-        upper_group[7] <= queue_data[0];
-      end
-      if (upper_narrow && (step == STEP_EVEN)) begin
-        upper_group[1] <= upper_group[0];
-      end else if (upper_narrow) begin
-        upper_group[1] <= queue_data[0];
+  logic [GROUP_BITS-1:0] upper_entry;
+  logic [GROUP_BITS-1:0] upper_next [8];
+
+  assign upper_entry = step_even ? upper_group[0] : queue_data[0];
+
+  always_comb begin
+    for (int group = 0; group < 7; group++) begin
+      upper_next[group] = upper_group[group+1];
+    end
+    upper_next[7] = upper_entry;
+    if (upper_narrow) begin
+      upper_next[1] = upper_entry;
+    end
+  end
+
+  // Gate each group of the upper row in two slices
+  for (genvar group = 0; group < 8; group++) begin : g_upper_group
+    logic [1:0] upper_clock;
+
+    for (genvar k = 0; k < 2; k++) begin : g_slice
+      localparam int LOW = 22*k;
+
+      clock_gate #(
+        .DRIVE(8)
+      ) u_gate_upper (
+        .clk(clk),
+        .enable(upper_shift || reset),
+        .test_enable(scan_enable),
+        .gated_clk(upper_clock[k])
+      );
+
+      always_ff @(posedge upper_clock[k]) begin
+        upper_group[group][LOW +: 22] <= upper_next[group][LOW +: 22];
       end
     end
   end
@@ -365,8 +431,10 @@ module wavelet_synthesis
 
   // Stage 2: horizontal step into the output pair
   logic [1:0] pair_valid;
-  logic [GROUP_BITS-1:0] pair_data [2];
+  // verilator lint_off MULTIDRIVEN
+  logic [1:0][GROUP_BITS-1:0] pair_data;
   logic [1:0] pair_last;
+  // verilator lint_on MULTIDRIVEN
   logic pair_write;
   logic pair_space;
   logic residual_take;
@@ -405,10 +473,28 @@ module wavelet_synthesis
   assign main_residual_last = pair_last[pair_read_pointer];
   assign residual_take = main_residual_valid && main_residual_ready;
 
-  always_ff @(posedge clk) begin
-    if (pair_write) begin
-      pair_data[pair_write_pointer] <= output_beat;
-      pair_last[pair_write_pointer] <= vertical_last;
+  // Gate each pair entry in two slices
+  for (genvar entry = 0; entry < 2; entry++) begin : g_pair_entry
+    logic [1:0] pair_clock;
+
+    for (genvar k = 0; k < 2; k++) begin : g_slice
+      clock_gate #(
+        .DRIVE(8)
+      ) u_gate_pair (
+        .clk(clk),
+        .enable((pair_write && (pair_write_pointer == 1'(entry))) || reset),
+        .test_enable(scan_enable),
+        .gated_clk(pair_clock[k])
+      );
+    end
+
+    always_ff @(posedge pair_clock[0]) begin
+      pair_data[entry][21:0] <= output_beat[21:0];
+    end
+
+    always_ff @(posedge pair_clock[1]) begin
+      pair_data[entry][GROUP_BITS-1:22] <= output_beat[GROUP_BITS-1:22];
+      pair_last[entry] <= vertical_last;
     end
   end
 
