@@ -135,6 +135,8 @@ Clocks, reset and test
 
 There is one clock tree from ``core_clk``. An ICG behind ``clock_gate`` gates each pass engine, the 4x4 path and the wavelet, with its test enable on ``scan_enable``. Each SRAM clock pin (``wclk`` and ``rclk``, 25 fF each) has its own gate, opened by that bank's write or read strobe, so a bank's clock runs only when the bank is accessed. Those gates drive one pin each, which keeps them under the pin's 227 ps transition limit, and the SRAM clock arrival is balanced to the register tree's mean. Every gate enable is ORed with the unit's reset, so that a synchronous reset reaches registers behind a closed gate.
 
+Below the unit gates, and on ``core_clk`` in the other units, 364 fine gates (``ICGx8DC``) each clock one slice of 6 to 25 flops of a register group that loads on one condition in fewer than about half of the workload's cycles. The groups and their duties are given in the power baseline record in ``runs/``. A fine gate opens on its group's load condition in the same cycle, ORed with the unit's reset, and its flops have no hold multiplexer. A lane's product register therefore opens on ``coefficient_valid`` and ``active``, and only the accumulator, which adds the product a cycle later, on the lane's registered hold copy. Lanes 8 to 15 take part in the 16-point odd half as well and load in 63% of the cycles, so their product and accumulator stay ungated. The port registers (the input skid entries and the output register pair) stay on free-running leaves, because a gate's delay would move them out of the port-register window. A fine gate drives a leaf of up to about 14 fF, where ``ICGx1`` would give about 106 ps of transition against the 60 ps clock slew limit and a delay that no tap balances at both SS and FF. ``ICGx8DC`` stays within about 7 ps of a ``BUFx12`` leaf at both corners, and its clock pin costs about 2.3 fJ a cycle.
+
 The reset is synchronous. ``reset_pipeline`` samples ``core_rst_n`` and distributes registered active-high copies to the units, so that the partition comes out of reset at a fixed edge (the interface page gives the exact cycle in which ``coeff_ready`` rises). ``coeff_ready``, ``residual_valid`` and the status outputs are also cleared straight from the port pin, so that no port takes or offers a transfer while the logic behind it is still in reset. Only control state is reset: valid bits, counters, pointers, state machines and the configuration. Datapath registers are not.
 
 Scan is full, in 16 balanced chains from ``scan_in`` to ``scan_out`` on the south edge. Every flop is swapped to ``SDFH`` after the floorplan by an odb script, and the chains are stitched by location after global placement. ``SDFH`` has only an inverted output, so each chain inverts at every stage and the scan-shift simulation checks that. The scan ports stand in the RTL with ``scan_out`` tied low, and the flow rewires them.
@@ -230,6 +232,26 @@ RTL freeze
 ----------
 
 The RTL is frozen at commit 1bbd8df with ``LANES`` = 16, the least value that keeps the 32x32 rate. With the flow of commit c91f75f it synthesizes to 73,955 cells with 11,724 flops (run 7's flow gave 74,554, before synthesis dropped the drivers of kept wires that load nothing). The placed count comes from the closing run and stands in the README's table of targets and results. The outline was sized from the netlist at the freeze and is now fixed: a core of 190.08 by 118.80 um inside a die of 196.992 by 123.12 um, as the floorplan section derives. From the freeze on, an RTL change needs a reason from a report, a review or a failing test.
+
+Release 2.0 starts from a new RTL baseline, the frozen RTL with these changes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Commit
+     - Reason
+   * - Error recovery without reset (``clear_error``), made as ECO 1 in release 1.2 and folded into the RTL and the model
+     - 2f143db
+     - the specification's section Errors, and review findings DR16 and DR17
+   * - Every unit takes ``scan_enable`` as the test enable of its fine gates
+     - 73ba4ae
+     - the fine gates' test pins
+   * - Fine clock gates on 124 register groups (an entry or lane with its own load condition counted as a group), and the hold multiplexers and hold copies that they replace
+     - f64ae75
+     - the chip's power review asks for a tenth less power on the workload, and release 1.2's power baseline shows the flops' clock pins near 10.9 mW with most groups loading in under half the cycles (DR18 to DR20)
+
+The gated RTL keeps 11,638 flops in synthesis, 51 fewer than release 1.2, because the hold copies that fed only the removed multiplexers went.
 
 Measured by the project
 -----------------------
