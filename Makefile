@@ -243,7 +243,7 @@ signoff:
 	$(MAKE) $(BUILD)/final/final.gds views
 	$(MAKE) -k signoff-run CPUS=$(SIGNOFF_CPUS) THREADS=$(SIGNOFF_THREADS) || true
 	test -f build/signoff/full.status || { echo "signoff: the sign-off run did not start"; exit 1; }
-	$(MAKE) -k clock-report check-floorplan four-state sram-clock scan-shift gate-reset check-views workload-figures accumulator-paths; \
+	$(MAKE) -k clock-report check-floorplan four-state sram-clock clock-gates scan-shift gate-reset check-views workload-figures accumulator-paths; \
 	checks=$$?; \
 	run=$$(cat build/signoff/full.status); \
 	echo "signoff: sign-off run exit $$run, own checks exit $$checks"; \
@@ -281,7 +281,7 @@ picture: $(PICTURE_ODB)
 
 # Continuous integration
 # .ci/run reads the step list from ci-steps and runs each step alone, so that it can count them.
-CI_STEPS := model-test ci-signoff four-state sram-clock ci-flow check-floorplan ci-early
+CI_STEPS := model-test ci-signoff four-state sram-clock clock-gates ci-flow check-floorplan ci-early
 
 ci: $(CI_STEPS)
 
@@ -366,3 +366,13 @@ duty-bad-inputs:
 	@test -n "$(BASELINE)" || { echo "duty: set BASELINE to release 1.2's build folder"; exit 1; }
 	THREADS=$(THREADS) SIGNOFF=$(BASELINE)/signoff/eco1 NETLIST=$(BASELINE)/eco1/final/eco1.v \
 	  taskset -c $(CPUS) tests/duty/bad_inputs.sh --good $(BUILD)/duty --build $(BUILD)/duty/bad
+
+# Every bench run on the RTL, with each fine clock gate checked at every edge of its unit's clock against its group's load condition
+.PHONY: clock-gates clock-gates-bad-inputs
+
+clock-gates:
+	THREADS=$(THREADS) taskset -c $(CPUS) tests/clock_gates/run.sh --build $(BUILD)/clock_gates
+
+# The clock gate test must fail on each broken copy of the RTL
+clock-gates-bad-inputs:
+	THREADS=$(THREADS) taskset -c $(CPUS) tests/clock_gates/bad_inputs.sh --build $(BUILD)/clock_gates_bad
