@@ -34,7 +34,7 @@ while [ $# -gt 0 ]; do
 done
 
 # Tools
-for tool in sby yosys yosys-abc yices-smt2; do
+for tool in sby yosys yosys-abc yices-smt2 tclsh; do
   command -v "$tool" > /dev/null || fail "$tool not found"
 done
 
@@ -51,9 +51,6 @@ tasks=(
   busy_no_butterfly:FAIL
   busy_extra:FAIL
   busy_reached:PASS
-  round:PASS
-  round_unguarded:FAIL
-  round_reached:PASS
   miter:PASS
   miter_data0:PASS
   miter_data1:PASS
@@ -65,6 +62,13 @@ tasks=(
   miter_data7:PASS
   miter_select:FAIL
   miter_reached:PASS
+  main_port:PASS
+  main_port_short:FAIL
+  clear:PASS
+  clear_pdr:PASS
+  clear_unguarded:FAIL
+  clear_free_corner:FAIL
+  clear_reached:PASS
 )
 if [ ${#chosen[@]} -gt 0 ]; then
   selected=()

@@ -1,4 +1,4 @@
-// Second pass busy register under mutants 90 and 16
+// Second pass busy register under mutants 92 and 2
 
 module second_pass_busy
   import transform_pkg::*;
@@ -31,6 +31,7 @@ module second_pass_busy
   ) u_engine (
     .clk(clk),
     .reset(reset),
+    .scan_enable(1'b0),
     .line_valid(line_valid),
     .line_ready(line_ready),
     .line_data(line_data),

@@ -71,6 +71,21 @@
     end
   end
 
+  // Staging entries and even bank loaded since the last reset, which loads both from stray sums
+  logic [3:0] staged_written;
+  logic bank_written;
+
+  always_ff @(posedge clk) if (engine_step) begin
+    if (reset) begin
+      staged_written <= 4'b0000;
+      bank_written <= 1'b0;
+    end else begin
+      staged_written <= staged_written | u_engine.u_butterfly.write_stage;
+      if (u_engine.staged_take)
+        bank_written <= &staged_written;
+    end
+  end
+
   // Results of each set still on their way: a line that waits to start, a line in its rounds, a marker and a final set
   logic [2:0] marked;
   logic [2:0] tokens [3];
@@ -97,7 +112,7 @@
   logic [2:0] ordered;
   logic [2:0] counted;
   logic [2:0] clean;
-  logic [45:0] lemma;
+  logic [47:0] lemma;
 
   assign work = u_engine.issue_valid || u_engine.round_waiting || u_engine.line_pending || u_engine.quarter_full
               || (u_engine.outstanding != 3'b000);
@@ -172,15 +187,12 @@
   // Butterfly, bank and output
   assign lemma[24] = (u_engine.u_butterfly.stay == (!u_engine.u_butterfly.advance && !u_engine.u_butterfly.load))
                    && (u_engine.u_butterfly.turn == (u_engine.u_butterfly.advance && !u_engine.u_butterfly.load))
-                   && (u_engine.u_butterfly.keep_entry == ~u_engine.u_butterfly.write_entry)
-                   && (u_engine.take_keep == !u_engine.staged_take) && (u_engine.capture_keep == ~u_engine.capture)
-                   && (u_engine.back_keep == !u_engine.load_back);
+                   && (u_engine.u_butterfly.keep_last_entry == !u_engine.u_butterfly.write_entry[2]);
   assign lemma[25] = (u_engine.u_butterfly.write_entry == ({3'b000, u_engine.u_butterfly.advance}
                                                            << {u_engine.u_butterfly.phase[1], ^u_engine.u_butterfly.phase}))
                    && (!u_engine.u_butterfly.advance || u_engine.u_butterfly.sample_full) && (!staged_held || u_engine.butterfly_active);
-  assign lemma[26] = (u_engine.u_butterfly.write_stage == 4'b0000
-                      || u_engine.u_butterfly.write_stage == (4'b0001 << {last_phase[1], ^last_phase}))
-                   && (u_engine.u_butterfly.keep_stage == ~u_engine.u_butterfly.write_stage);
+  assign lemma[26] = u_engine.u_butterfly.write_stage == 4'b0000
+                   || u_engine.u_butterfly.write_stage == (4'b0001 << {last_phase[1], ^last_phase});
   assign lemma[27] = staged_held == (u_engine.u_butterfly.write_stage[2] || u_engine.u_butterfly.staged_full);
   assign lemma[28] = !((u_engine.u_butterfly.phase != 2'd0)
                        || (u_engine.u_butterfly.write_stage != 4'b0000 && !u_engine.u_butterfly.write_stage[2]))
@@ -210,3 +222,15 @@
   assign lemma[43] = u_engine.load_back == (u_engine.total_valid && u_engine.total_half);
   assign lemma[44] = !(u_engine.quarter_take16 || u_engine.quarter_take32) || (u_engine.opened && u_engine.quarter_left);
   assign lemma[45] = u_engine.bypass_mode || (u_engine.bypass_beat == 3'd0 && !u_engine.bypass_half && !u_engine.bypass_slot);
+
+  // The staging is written in the order 0, 1, 3, 2 before it is taken, and the bank read only after a take
+  assign lemma[46] = (u_engine.u_butterfly.phase == 2'd0 || (u_engine.u_butterfly.advance && u_engine.u_butterfly.sample_full))
+                   && (!u_engine.u_butterfly.write_entry[1] || u_engine.u_butterfly.write_stage[0])
+                   && (!u_engine.u_butterfly.write_entry[3] || u_engine.u_butterfly.write_stage[1])
+                   && (!u_engine.u_butterfly.write_entry[2] || u_engine.u_butterfly.write_stage[3])
+                   && (!u_engine.u_butterfly.write_stage[1] || staged_written[0])
+                   && (!u_engine.u_butterfly.write_stage[3] || &staged_written[1:0])
+                   && (!u_engine.u_butterfly.write_stage[2] || (&staged_written[1:0] && staged_written[3]))
+                   && (!u_engine.u_butterfly.staged_full || &staged_written)
+                   && (!u_engine.staged_take || &staged_written);
+  assign lemma[47] = !u_engine.bank_full || bank_written;

@@ -1,4 +1,4 @@
-// Second pass against mutant 16
+// Second pass against mutant 2
 
 module second_pass_miter
   import transform_pkg::*;
@@ -40,6 +40,7 @@ module second_pass_miter
   ) u_engine (
     .clk(clk),
     .reset(reset),
+    .scan_enable(1'b0),
     .step(engine_step),
     .line_valid(line_valid),
     .line_ready(line_ready),
@@ -74,6 +75,7 @@ module second_pass_miter
   ) u_mutant (
     .clk(clk),
     .reset(reset),
+    .scan_enable(1'b0),
     .step(mutant_step),
     .line_valid(line_valid),
     .line_ready(mutant_line_ready),
@@ -116,18 +118,18 @@ module second_pass_miter
   `define SAME(name) (u_engine.name == u_mutant.name)
 
   // Control registers, equal in every cycle
-  logic [71:0] same_engine;
-  logic [17:0] same_butterfly;
+  logic [67:0] same_engine;
+  logic [16:0] same_butterfly;
   logic [2:0] same_lane [LANES];
 
   assign same_engine = {
     `SAME(open_size), `SAME(open_desc), `SAME(open_first), `SAME(open_last), `SAME(opened), `SAME(samples_left),
     `SAME(lanes_left), `SAME(quarter_left), `SAME(bypass_left), `SAME(line_ready), `SAME(issue_valid),
     `SAME(issue_size32), `SAME(round_waiting), `SAME(waiting_round), `SAME(line_pending), `SAME(pending_size32),
-    `SAME(quarter_full), `SAME(quarter_take32), `SAME(quarter_take16), `SAME(quarter_keep), `SAME(held_valid),
+    `SAME(quarter_full), `SAME(quarter_take32), `SAME(quarter_take16), `SAME(held_valid),
     `SAME(coefficient_valid), `SAME(marker_held), `SAME(marker_product), `SAME(marker_sum), `SAME(set_final),
-    `SAME(set_full), `SAME(capture), `SAME(capture_keep), `SAME(sample_size_hot), `SAME(sample_info),
-    `SAME(staged_info), `SAME(bank_info), `SAME(bank_full), `SAME(staged_take), `SAME(take_keep), `SAME(out_active),
+    `SAME(set_full), `SAME(capture), `SAME(sample_size_hot), `SAME(sample_info),
+    `SAME(staged_info), `SAME(bank_info), `SAME(bank_full), `SAME(staged_take), `SAME(out_active),
     `SAME(read_beat), `SAME(read_half), `SAME(odd32_hot[0]), `SAME(odd32_hot[1]), `SAME(odd16_hot[0]),
     `SAME(odd16_hot[1]), `SAME(part_hot[0]), `SAME(part_hot[1]), `SAME(read_reversed), `SAME(odd_negate),
     `SAME(odd16_negate), `SAME(odd32_negate), `SAME(g_slot_gate[0].g_half[0].odd16_copy),
@@ -136,7 +138,7 @@ module second_pass_miter
     `SAME(g_slot_gate[0].g_half[1].odd32_copy), `SAME(g_slot_gate[1].g_half[0].odd32_copy),
     `SAME(g_slot_gate[1].g_half[1].odd32_copy), `SAME(total_half), `SAME(total_desc), `SAME(total_first),
     `SAME(total_last), `SAME(total_extra_shift), `SAME(total_width), `SAME(total_check), `SAME(total_valid),
-    `SAME(load_back), `SAME(back_keep), `SAME(bypass_mode), `SAME(bypass_beat), `SAME(bypass_half), `SAME(bypass_slot),
+    `SAME(load_back), `SAME(bypass_mode), `SAME(bypass_beat), `SAME(bypass_half), `SAME(bypass_slot),
     `SAME(result_valid)
   };
 
@@ -144,8 +146,8 @@ module second_pass_miter
     `SAME(u_butterfly.odd_negate), `SAME(u_butterfly.odd_correction), `SAME(u_butterfly.even_negate),
     `SAME(u_butterfly.even_correction), `SAME(u_butterfly.sample_full), `SAME(u_butterfly.phase),
     `SAME(u_butterfly.staged_full), `SAME(u_butterfly.advance), `SAME(u_butterfly.load), `SAME(u_butterfly.turn),
-    `SAME(u_butterfly.stay), `SAME(u_butterfly.write_entry), `SAME(u_butterfly.keep_entry), `SAME(u_butterfly.write_stage),
-    `SAME(u_butterfly.keep_stage), `SAME(result_desc), `SAME(result_first), `SAME(result_last)
+    `SAME(u_butterfly.stay), `SAME(u_butterfly.write_entry), `SAME(u_butterfly.keep_last_entry),
+    `SAME(u_butterfly.write_stage), `SAME(result_desc), `SAME(result_first), `SAME(result_last)
   };
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_same_lane
@@ -173,7 +175,7 @@ module second_pass_miter
   end
 
   // An idle original engine has nothing in its pipelines
-  logic [3:0] quiet;
+  logic [2:0] quiet;
   logic [LANES-1:0] lane_quiet;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane_quiet
@@ -185,7 +187,6 @@ module second_pass_miter
   assign quiet[0] = !u_engine.held_valid || u_engine.outstanding != 3'b000;
   assign quiet[1] = !u_engine.coefficient_valid || u_engine.outstanding != 3'b000;
   assign quiet[2] = &lane_quiet;
-  assign quiet[3] = u_engine.quarter_keep == !(u_engine.quarter_take32 || u_engine.quarter_take16);
 
   // All control claims, and the mutant takes every edge that the original takes
   logic [LANES-1:0] lane_claims;
@@ -241,10 +242,10 @@ module second_pass_miter
                  || (`SAME(u_butterfly.even_major) && `SAME(u_butterfly.even_minor) && `SAME(u_butterfly.odd_major)
                      && `SAME(u_butterfly.odd_minor));
 
-    // Staging and even bank
+    // Staging and even bank, once loaded after a reset
     for (int k = 0; k < 4; k++)
-      same_data[5] &= `SAME(u_butterfly.staged_even_entry[k]) && `SAME(u_butterfly.staged_odd_entry[k])
-                   && `SAME(bank_even[k]) && `SAME(bank_odd[k]);
+      same_data[5] &= (!staged_written[k] || (`SAME(u_butterfly.staged_even_entry[k]) && `SAME(u_butterfly.staged_odd_entry[k])))
+                   && (!bank_written || (`SAME(bank_even[k]) && `SAME(bank_odd[k])));
 
     // Total stage
     for (int k = 0; k < 2; k++)
@@ -300,6 +301,9 @@ module second_pass_miter
                 && `SAME(coefficient_fivefold) && `SAME(u_butterfly.even_major) && `SAME(u_butterfly.even_minor)
                 && `SAME(u_butterfly.odd_major) && `SAME(u_butterfly.odd_minor));
         assume (&same_accumulator && &equal_product);
+        for (int k = 0; k < 4; k++)
+          assume (`SAME(u_butterfly.staged_even_entry[k]) && `SAME(u_butterfly.staged_odd_entry[k]) && `SAME(bank_even[k])
+                  && `SAME(bank_odd[k]));
       end
     end
   end

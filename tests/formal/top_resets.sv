@@ -1,4 +1,4 @@
-// Resets of the transpose memory and the second pass
+// Reset copies of the units under proof
 
 module top_resets #(
   parameter bit CLAIM_COPY = 1'b1
@@ -33,10 +33,13 @@ module top_resets #(
   always_ff @(posedge core_clk)
     started <= 1'b1;
 
-  // The two units leave reset on the same edge
+  // The transpose memory and the second pass leave reset on the same edge, and so do the intake, the line
+  // buffer and the secondary transform
   always_comb begin
-    if (started)
+    if (started) begin
       assert (u_top.u_transpose.reset == (CLAIM_COPY ? u_top.u_second_pass.reset : !core_rst_n));
+      assert (u_top.u_intake.reset == u_top.u_line_buffer.reset && u_top.u_line_buffer.reset == u_top.u_secondary.reset);
+    end
   end
 
 endmodule
