@@ -190,11 +190,9 @@ Committed views
 
 The LEF and both models are also kept in ``views/``, and sign-off's rebuilt check compares them with the ones that ``make signoff`` builds. Each file begins with a line that names its generator and no date or path, so that a rebuild from the same database gives the same file. ``make copy-views`` copies the built files to ``views/``. Copy and commit them only from the database of a closing run.
 
-ECO 1
------
+Changes from release 1.2
+------------------------
 
-ECO 1 (error recovery without reset, the specification's section Errors, Recovery (ECO 1)) changes release 1.1's layout in the intake alone. Its views come from ``make eco-views`` into ``build/eco1/views``, and its LEF and both timing models are kept in ``views/eco1/``. The pins, their order and the outline are release 1.1's: ``make eco-views`` compares the ECO's abstract with release 1.1's and fails if a pin, a pin shape or the outline differs, and sign-off's frozen check holds them too. A chip laid out with release 1.1's abstract therefore takes the ECO's without change.
+Release 2.0 is built by the flow from its own RTL, in which error recovery (bit 59 of a configuration packet, ``clear_error``, the specification's section Errors) is part of the design and no longer an ECO. A sender that never sets the bit sees release 1.1's behaviour. The outline and the pin positions are laid out by the same floorplan script from the same fixed figures as release 1.2's, but no check of release 2.0 compares its abstract with release 1.2's, so compare the two LEF files before you reuse a chip floorplan made for release 1.2. The timing models, the insertion delays and the port figures above are the ones of the release whose views you take: use the views of the same build, and balance the chip's tree against that build's clock report.
 
-The new configuration bit is bit 59 of a configuration packet (``clear_error``). A sender that never sets it sees release 1.1's behaviour.
-
-The ECO adds three scan flops, so the block has 11,689 of them. The chain step puts them in three chains, so the chains are still 730 or 731 flops long: ``u_intake.port_armed`` in chain 0, ``u_intake.skid_recovery[1]`` in chain 1 and ``u_intake.skid_recovery[0]`` in chain 3, each of which is then 731 flops long. The chains of 731 flops, which deliver their ``scan_in`` pattern inverted, are 0, 1, 2, 3, 5, 7, 10, 13 and 15. A chip's test program written for release 1.1 needs the new lengths of chains 0, 1 and 3.
+The fine clock gates of release 2.0 remove 51 flops, so the block has 11,638 scan flops in its 16 chains. The chain lengths and the chains that invert follow from the stitch of each build, and ``make scan-shift`` prints them. A chip's test program written for release 1.2 needs the new lengths.
