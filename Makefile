@@ -142,8 +142,10 @@ $(BUILD)/final/final.def $(BUILD)/final/final.v: $(BUILD)/final/final.odb ;
 # Stream with the kit's layouts of the cells
 # The SRAM has no layout in the kit and stays an abstract.
 CELL_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
-  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
-CELL_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+  $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+CELL_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds \
+  $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds
 
 $(BUILD)/final/final.gds: $(BUILD)/final/final.odb flow/stream.py
 	$(RUN) $(PYTHON_EXE) flow/stream.py --def $(BUILD)/final/final.def --gds $@ \
@@ -214,9 +216,11 @@ copy-views: $(VIEWS)/$(DESIGN).lef $(VIEW_LIBS)
 power-sources: $(BUILD)/final/final.odb
 	BUMP_ODB=$< BUMP_TOML=signoff/$(DESIGN).toml $(RUN) $(OPENROAD) flow/bumps.tcl | $(PROGRESS)
 
-# Clock arrival and the SRAM clock pins on the final layout
-clock-report: $(BUILD)/final/final.odb
-	CLOCK_ODB=$< CLOCK_REPORT=$(BUILD)/final/clock_report.txt $(RUN) $(OPENROAD) flow/clock_report.tcl | $(PROGRESS)
+# Clock arrival, the SRAM clock pins and the fine gates' branches on the final layout
+# CLOCK_ODB=build/flow/cts/cts.odb reports an earlier stage on estimated wires instead.
+CLOCK_ODB ?= $(BUILD)/final/final.odb
+clock-report: $(CLOCK_ODB)
+	CLOCK_ODB=$< CLOCK_REPORT=$(dir $<)clock_report.txt $(RUN) $(OPENROAD) flow/clock_report.tcl | $(PROGRESS)
 
 # Setup at SS on the ready and valid ports, from the final layout and its SPEF
 # An empty PORT_SPEF times a placed database on estimated wires instead.

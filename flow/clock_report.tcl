@@ -94,6 +94,65 @@ foreach pin $flops {
 }
 puts "clock: [llength $port_pins] registers at the ports"
 
+# Fine gates and their flops
+# A fine gate drives its flops directly, and the flops that hang on leaf buffers give the spread that they must keep.
+set fine_gates {}
+set fine_flop_pins {}
+foreach inst [$block getInsts] {
+  if {![fine_gate $inst]} continue
+  set pins {}
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      lappend pins $pin
+      dict set fine_flop_pins [get_full_name $pin] [$inst getName]
+    }
+  }
+  lappend fine_gates [list $inst $pins]
+}
+set leaf_flops [lmap pin $flops {expr {[dict exists $fine_flop_pins [get_full_name $pin]] ? [continue] : $pin}}]
+puts "clock: [llength $fine_gates] fine gates with [dict size $fine_flop_pins] flops, [llength $leaf_flops] flops on leaf buffers"
+
+# A port register must not sit behind a fine gate, on its output or further down
+proc behind_fine_gate {pin} {
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  while {$net ne "NULL" && [$net getFirstOutput] ne "NULL"} {
+    set inst [[$net getFirstOutput] getInst]
+    if {[fine_gate $inst]} {
+      return [$inst getName]
+    }
+    if {![regexp {^(clkbuf|delaybuf)} [$inst getName]]} {
+      break
+    }
+    set input NULL
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal]} {
+        set input [$iterm getNet]
+      }
+    }
+    set net $input
+  }
+  return ""
+}
+
+# Scan ports reach whichever flops the chains begin and end with, so they are left out here.
+set scan_ports [get_ports -quiet {scan_in* scan_out*}]
+set functional {}
+foreach path [find_timing_paths -from [lmap port $inputs {expr {$port in $scan_ports ? [continue] : $port}}] \
+  -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+  lappend functional [get_full_name [get_cells -of_objects [get_property $path endpoint]]]
+}
+foreach path [find_timing_paths -to [lmap port [all_outputs] {expr {$port in $scan_ports ? [continue] : $port}}] \
+  -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+  lappend functional [get_full_name [get_cells -of_objects [get_property $path startpoint]]]
+}
+foreach pin [lmap pin $port_pins {expr {[get_full_name [get_cells -of_objects $pin]] in $functional ? $pin : [continue]}}] {
+  set gate [behind_fine_gate $pin]
+  if {$gate ne ""} {
+    fail "port register [get_full_name [get_cells -of_objects $pin]] is clocked behind the fine gate $gate"
+  }
+}
+
 # Summarize a set of clock pins against a mean
 proc summary {label pins side mean} {
   set times [lmap pin $pins {get_property $pin arrival_${side}_rise}]
@@ -119,6 +178,10 @@ foreach side {max min} corner {"slow, late" "fast, early"} {
   puts $report [summary "flops" $flops $side $mean]
   puts $report [summary "port registers" $port_pins $side $mean]
   puts $report [summary "SRAM clock pins" $srams $side $mean]
+  puts $report [summary "flops on leaf buffers" $leaf_flops $side $mean]
+  if {[dict size $fine_flop_pins]} {
+    puts $report [summary "flops on fine gates" [concat {*}[lmap entry $fine_gates {lindex $entry 1}]] $side $mean]
+  }
   puts $report ""
   puts [format "clock: %s corner, flop insertion %s, mean %.1f" $corner [lrange [summary flops $flops $side $mean] 2 4] $mean]
 }
@@ -156,6 +219,54 @@ foreach pin $srams {
     }
   }
 }
+
+# Each fine gate's branch
+# Its flops must arrive within the spread of the flops on leaf buffers at both corners, and the gate's output is held
+# to the clock slew limit. The transition is taken at the slow corner, which is above the typical one of the limit.
+set clock_slew_limit 60.0
+foreach side {max min} {
+  set times [lmap pin $leaf_flops {get_property $pin arrival_${side}_rise}]
+  dict set leaf_range $side [list [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+}
+puts $report ""
+puts $report "Fine gates, arrival against the flop mean (late at SS, early at FF)"
+puts $report [format "%-64s %-20s %5s %7s %7s %7s %7s %7s %7s %7s" gate cell flops "SS min" "SS mean" "SS max" "FF min" "FF mean" "FF max" slew]
+set worst_offset 0.0
+set worst_slew 0.0
+foreach entry $fine_gates {
+  lassign $entry inst pins
+  set name [$inst getName]
+  if {[llength $pins] == 0} {
+    fail "$name drives no flop"
+    continue
+  }
+  set figures {}
+  foreach side {max min} {
+    set times [lmap pin $pins {get_property $pin arrival_${side}_rise}]
+    set low [tcl::mathfunc::min {*}$times]
+    set high [tcl::mathfunc::max {*}$times]
+    set mean [dict get $means $side]
+    lappend figures [expr {$low - $mean}] [expr {[tcl::mathop::+ {*}$times] / [llength $times] - $mean}] [expr {$high - $mean}]
+    lassign [dict get $leaf_range $side] range_low range_high
+    if {$low < $range_low || $high > $range_high} {
+      fail [format "%s: flops at %.1f to %.1f ps, outside the leaf flops' %.1f to %.1f ps at the %s side" $name $low $high $range_low $range_high $side]
+    }
+    set worst_offset [expr {max($worst_offset, abs($low - $mean), abs($high - $mean))}]
+  }
+  set slew [get_property [get_pins "$name/GCLK"] slew_max]
+  foreach pin $pins {
+    set slew [expr {max($slew, [get_property $pin slew_max])}]
+  }
+  set worst_slew [expr {max($worst_slew, $slew)}]
+  if {$slew > $clock_slew_limit} {
+    fail [format "%s: transition %.1f ps above %.1f ps" $name $slew $clock_slew_limit]
+  }
+  puts $report [format "%-64s %-20s %5d %+7.1f %+7.1f %+7.1f %+7.1f %+7.1f %+7.1f %7.1f" $name \
+    [string map {_ASAP7_75t_L ""} [[$inst getMaster] getName]] [llength $pins] {*}$figures $slew]
+}
+if {[llength $fine_gates]} {
+  puts [format "clock: fine gates' flops at most %.1f ps off the mean, worst transition %.1f ps" $worst_offset $worst_slew]
+}
 close $report
 puts "clock: wrote $out"
 
@@ -163,4 +274,4 @@ if {$failures} {
   puts "clock: $failures failures"
   exit 1
 }
-puts "clock: every SRAM clock pin within its limits and the flops' spread"
+puts "clock: every SRAM clock pin and fine gate within its limits and the flops' spread, and no port register behind a fine gate"

@@ -54,6 +54,45 @@ foreach gate $sram_gates {
   [$gate findITerm CLK] disconnect
 }
 
+# Take the fine gates off the clock
+# The tree builder would give each gate's output a tree of its own, with a root and a leaf buffer below a gate that
+# already drives its flops. While the tree is built, the flops hang on the gate's input net instead, so that they are
+# clustered into leaves like any other flops, and the gate then takes the place of the leaf that holds most of them.
+set fine_gates {}
+set fine_flops {}
+foreach inst [$block getInsts] {
+  if {![fine_gate $inst]} continue
+  set input [[$inst findITerm CLK] getNet]
+  set loads {}
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set master [[$iterm getInst] getMaster]
+    if {![$master isSequential] || [string match ICG* [$master getName]]} {
+      error "fine gate [$inst getName] drives [[$iterm getInst] getName], which is not a flop"
+    }
+    lappend loads $iterm
+  }
+  [$inst findITerm CLK] disconnect
+  set xs {}
+  set ys {}
+  foreach iterm $loads {
+    lassign [$iterm getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+    $iterm disconnect
+    $iterm connect $input
+  }
+  lappend fine_gates $inst
+  dict set fine_flops $inst $loads
+
+  # Move the gate to the middle of its flops
+  # The slices follow bit order, and the placer spreads some groups' bits over 70 um along the data flow, so a
+  # gate left at one end gave its far flops 150 ps of transition at SS. The stage's legalization places it.
+  $inst setLocation [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}] \
+    [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+}
+puts "cts: [llength $fine_gates] fine gates with [llength [concat {*}[dict values $fine_flops]]] flops taken off the clock"
+
 # Build the register tree
 # BUFx12 has the input capacitance of BUFx8 (1.16 fF) with half again its drive, which keeps the levels few and the edges sharp.
 # A cluster of 20 flops within 25 um loads a leaf buffer with about 9 fF of clock pins and 5 fF of M4 and M5 wire.
@@ -65,7 +104,278 @@ clock_tree_synthesis -root_buf $root_buffer -buf_list $tree_buffer \
   -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 25 \
   -apply_ndr none -repair_clock_nets
 set_propagated_clock [all_clocks]
+
+# Tell tree cells from sinks
+# Tree buffers, and fine gates by their clock pin, are cells of the tree. A fine gate stands at a leaf of its unit's tree.
+proc tree_buffer {inst} {
+  return [regexp {^(clkbuf|delaybuf)} [$inst getName]]
+}
+proc tree_cell {iterm} {
+  set inst [$iterm getInst]
+  return [expr {[tree_buffer $inst] || ([fine_gate $inst] && [[$iterm getMTerm] getName] eq "CLK")}]
+}
+proc output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+
+# Leaf nets by domain, inner nets, and the domain of every tree net
+# A domain is the free-running tree or the branch behind one unit gate. A fine gate's output belongs to its unit's
+# domain but is no leaf net, since a register moved there would be gated.
+proc tree_domains {} {
+  global clock_net
+  set leaves {}
+  set inner {}
+  set domains {}
+  set queue [list [list $clock_net free 0]]
+  while {[llength $queue]} {
+    lassign [lindex $queue 0] net domain behind_fine
+    set queue [lrange $queue 1 end]
+    dict set domains [$net getName] $domain
+    set drives_tree 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set gate [expr {[string match ICG* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"}]
+      if {!$gate && ![tree_buffer $inst]} continue
+      set drives_tree 1
+      set fine [expr {$gate && [fine_gate $inst]}]
+      set out [output_net $inst]
+      if {$out ne "NULL"} {
+        lappend queue [list $out [expr {$gate && !$fine ? [$inst getName] : $domain}] $fine]
+      }
+    }
+    if {$drives_tree} {
+      lappend inner $net
+    } elseif {!$behind_fine} {
+      dict lappend leaves $domain $net
+    }
+  }
+  return [list $leaves $inner $domains]
+}
+
+# Put each fine gate in place of a leaf buffer
+# The gate hangs on the net that drives the leaf buffer holding most of its flops, one level above the leaves,
+# and its flops go back to its output. A leaf buffer left with only the builder's dummy loads goes, with them.
+foreach gate $fine_gates {
+  set counts {}
+  foreach iterm [dict get $fine_flops $gate] {
+    dict incr counts [[$iterm getNet] getName]
+  }
+  set leaf [$block findNet [lindex [lsort -stride 2 -index 1 -integer -decreasing $counts] 0]]
+  set parent $leaf
+  set driver [$leaf getFirstOutput]
+  if {$driver ne "NULL" && [tree_buffer [$driver getInst]]} {
+    foreach iterm [[$driver getInst] getITerms] {
+      if {[$iterm isInputSignal]} {
+        set parent [$iterm getNet]
+      }
+    }
+  }
+  [$gate findITerm CLK] connect $parent
+  set output [[$gate findITerm GCLK] getNet]
+  foreach iterm [dict get $fine_flops $gate] {
+    $iterm disconnect
+    $iterm connect $output
+  }
+}
+set empty {}
+foreach inst [$block getInsts] {
+  if {![tree_buffer $inst]} continue
+  set net [output_net $inst]
+  set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]}}]
+  if {[llength [lsearch -all -inline -not -regexp [lmap load $loads {$load getName}] {^clkload}]] == 0} {
+    lappend empty [list $inst $net $loads]
+  }
+}
+foreach entry $empty {
+  lassign $entry inst net loads
+  foreach load $loads {
+    odb::dbInst_destroy $load
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $net
+}
+set parents [lsort -unique [lmap gate $fine_gates {[[$gate findITerm CLK] getNet] getName}]]
+puts "cts: [llength $fine_gates] fine gates hang on [llength $parents] nets above the leaves, and [llength $empty] emptied leaf buffers are removed"
+
+# Merge the leaves that the fine gates left nearly empty
+# A leaf whose flops went mostly to a fine gate keeps the few others, and such a leaf arrives early. Its flops join
+# the nearest leaf of the same domain within reach that stays at 24 flops or fewer, and the small leaf goes.
+set small_leaf 6
+set merge_reach [expr {25 * $dbu}]
+lassign [tree_domains] leaves inner domains
+set sizes {}
+dict for {domain nets} $leaves {
+  foreach net $nets {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![tree_buffer [$driver getInst]]} continue
+    set flops [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isSequential] ? $iterm : [continue]}}]
+    dict set sizes $net [list $domain [llength $flops] $flops]
+  }
+}
+set merged 0
+dict for {net entry} $sizes {
+  lassign $entry domain count flops
+  if {$count == 0 || $count > $small_leaf} continue
+  lassign [[$net getFirstOutput] getAvgXY] found x y
+  set best ""
+  dict for {other other_entry} $sizes {
+    lassign $other_entry other_domain other_count
+    if {$other eq $net || $other_domain ne $domain || $other_count <= $small_leaf || $other_count + $count > 24} continue
+    lassign [[$other getFirstOutput] getAvgXY] found other_x other_y
+    set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
+    if {$distance <= $merge_reach && ($best eq "" || $distance < $best_distance)} {
+      set best $other
+      set best_distance $distance
+    }
+  }
+  set others [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] && $iterm ni $flops \
+    && ![string match clkload* [[$iterm getInst] getName]] ? $iterm : [continue]}}]
+  if {$best eq "" || [llength $others]} continue
+  foreach iterm $flops {
+    $iterm disconnect
+    $iterm connect $best
+  }
+  lassign [dict get $sizes $best] other_domain other_count other_flops
+  dict set sizes $best [list $other_domain [expr {$other_count + $count}] [concat $other_flops $flops]]
+  dict set sizes $net [list $domain 0 {}]
+  set driver [[$net getFirstOutput] getInst]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      odb::dbInst_destroy [$iterm getInst]
+    }
+  }
+  odb::dbInst_destroy $driver
+  odb::dbNet_destroy $net
+  incr merged
+}
+puts "cts: $merged leaves of $small_leaf flops or fewer merged into their neighbours"
 estimate_parasitics -placement
+
+# Worst transition at a net's loads, in ps
+proc load_slew {net} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set worst [expr {max($worst, [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] slew_max])}]
+    }
+  }
+  return $worst
+}
+
+# Split the nets above the leaves that the fine gates load
+# A fine gate's clock pin takes 6.1 fF, five times a BUFx12's, so a net that drove a few leaf buffers can now drive
+# ten fine gates or more, with transitions past 100 ps at SS. Such a net is cut in two by location, with the far half
+# of its load weighed in pin capacitance on a copy of its driver, until every load sees at most the bound.
+set tree_slew_bound 45.0
+set split 0
+for {set round 1} {$round <= 6} {incr round} {
+  report_worst_slack -max > /dev/null
+  set over {}
+  set worst 0.0
+  foreach name [lsort -unique [lmap gate $fine_gates {[[$gate findITerm CLK] getNet] getName}]] {
+    set net [$block findNet $name]
+    set slew [load_slew $net]
+    set worst [expr {max($worst, $slew)}]
+    set driver [$net getFirstOutput]
+    set loads [llength [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? 1 : [continue]}}]]
+    if {$slew > $tree_slew_bound && $loads > 1 && $driver ne "NULL" && [tree_buffer [$driver getInst]]} {
+      lappend over $net
+    }
+  }
+  puts [format "cts: round %d, %d nets above the leaves over %.0f ps, worst %.1f ps" $round [llength $over] $tree_slew_bound $worst]
+  if {[llength $over] == 0} break
+  foreach net $over {
+    set driver [[$net getFirstOutput] getInst]
+    set loads {}
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      lassign [$iterm getAvgXY] found x y
+      set lib_pin "[[[$iterm getInst] getMaster] getName]/[[$iterm getMTerm] getName]"
+      lappend loads [list $iterm $x $y [get_property [lindex [get_lib_pins $lib_pin] 0] capacitance]]
+      lappend xs $x
+      lappend ys $y
+    }
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set loads [lsort -integer -index $axis $loads]
+    set half [expr {[tcl::mathop::+ {*}[lmap load $loads {lindex $load 3}]] / 2.0}]
+    set sum 0.0
+    set far {}
+    foreach load $loads {
+      set sum [expr {$sum + [lindex $load 3]}]
+      if {$sum > $half} {
+        lappend far $load
+      }
+    }
+    set copy [odb::dbInst_create $block [$driver getMaster] clkbuf_split_$split]
+    set output [odb::dbNet_create $block clknet_split_$split]
+    $output setSigType CLOCK
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal]} {
+        [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+      } elseif {[$iterm isOutputSignal]} {
+        [$copy findITerm [[$iterm getMTerm] getName]] connect $output
+      }
+    }
+    foreach load $far {
+      [lindex $load 0] disconnect
+      [lindex $load 0] connect $output
+    }
+    set x [expr {round([tcl::mathop::+ {*}[lmap load $far {lindex $load 1}]] / double([llength $far]))}]
+    set y [expr {round([tcl::mathop::+ {*}[lmap load $far {lindex $load 2}]] / double([llength $far]))}]
+    $copy setLocation $x $y
+    $copy setPlacementStatus PLACED
+    incr split
+  }
+  estimate_parasitics -placement
+}
+puts "cts: $split copies of drivers above the leaves"
+
+# Size the leaf buffers to their loads
+# The builder uses BUFx12 throughout, which a leaf of 20 flops does not need, and the leaves are most of the tree's
+# power. Each leaf buffer takes the smallest size whose flops see at most the bound at SS. The trunk and the drivers
+# above the leaves keep their size, since smaller ones there lengthen the insertion delay and its OCV.
+set leaf_sizes {BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12}
+report_worst_slack -max > /dev/null
+set before {}
+set after {}
+foreach inst [$block getInsts] {
+  if {![tree_buffer $inst]} continue
+  set net [output_net $inst]
+  set leaf 1
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ([tree_cell $iterm] || [string match ICG* [[[$iterm getInst] getMaster] getName]])} {
+      set leaf 0
+    }
+  }
+  if {!$leaf} continue
+  set master [[$inst getMaster] getName]
+  dict incr before $master
+  set chosen ""
+  foreach size $leaf_sizes {
+    $inst swapMaster [[ord::get_db] findMaster ${size}_ASAP7_75t_L]
+    if {[load_slew $net] <= $tree_slew_bound} {
+      set chosen $size
+      break
+    }
+  }
+  if {$chosen eq ""} {
+    $inst swapMaster [[ord::get_db] findMaster $master]
+  }
+  dict incr after [[$inst getMaster] getName]
+}
+estimate_parasitics -placement
+report_worst_slack -max > /dev/null
+set worst [tcl::mathfunc::max {*}[lmap pin [all_registers -edge_triggered -clock_pins] {get_property $pin slew_max}]]
+puts [format "cts: %d leaf buffers sized, from %s to %s; worst clock pin transition %.1f ps" \
+  [tcl::mathop::+ {*}[dict values $before]] $before $after $worst]
 
 # Collect the tree's nets
 # Walking from the port through tree buffers alone gives the free-running part, which the SRAM gates may join.
@@ -82,11 +392,10 @@ proc tree_nets {through_gates} {
       set inst [$iterm getInst]
       if {![$iterm isInputSignal]} continue
       set gate [string match ICG* [[$inst getMaster] getName]]
-      if {[regexp {^(clkbuf|delaybuf)} [$inst getName]] || ($gate && $through_gates && [[$iterm getMTerm] getName] eq "CLK")} {
-        foreach out [$inst getITerms] {
-          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
-            lappend queue [$out getNet]
-          }
+      if {[tree_buffer $inst] || ($gate && $through_gates && [[$iterm getMTerm] getName] eq "CLK")} {
+        set out [output_net $inst]
+        if {$out ne "NULL"} {
+          lappend queue $out
         }
       }
     }
@@ -99,19 +408,34 @@ proc arrival {pin} {
   return [get_property [get_pins $pin] arrival_max_rise]
 }
 
-# Mean arrival at the flops
-proc register_mean {} {
-  set total 0.0
-  set count 0
+# Flop clock pins, without clock gates and SRAMs
+proc flop_clock_pins {} {
+  set pins {}
   foreach pin [all_registers -edge_triggered -clock_pins] {
     set master [get_property [get_cells -of_objects $pin] ref_name]
-    if {[string match ICG* $master] || [string match fakeregfile* $master]} {
-      continue
+    if {![string match ICG* $master] && ![string match fakeregfile* $master]} {
+      lappend pins $pin
     }
-    set total [expr {$total + [get_property $pin arrival_max_rise]}]
-    incr count
   }
-  return [expr {$total / $count}]
+  return $pins
+}
+
+# Mean arrival at the flops, late at the slow corner (max) or early at the fast one (min)
+proc register_mean {{side max}} {
+  set times [lmap pin [flop_clock_pins] {get_property $pin arrival_${side}_rise}]
+  return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+
+# Spread of the flops' arrival at both corners, as text
+proc spread {} {
+  set pins [flop_clock_pins]
+  set text {}
+  foreach side {max min} corner {SS FF} {
+    set times [lmap pin $pins {get_property $pin arrival_${side}_rise}]
+    lappend text [format "%s %.1f to %.1f (mean %.1f)" $corner [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] \
+      [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]]
+  }
+  return [join $text ", "]
 }
 
 # SRAM clock pin behind a gate and its buffer
@@ -127,8 +451,9 @@ proc sram_pin {gate} {
   error "no SRAM clock pin behind [$gate getName]"
 }
 
-# Mean arrival of each unit gate's registers and of the free-running ones
-proc branch_means {gates} {
+# Owner of each flop behind the given gates, by the flop's name as the timer writes it
+# Tree buffers and fine gates are walked through, so a fine gate's flops belong to its unit's gate.
+proc gate_owners {gates through_fine} {
   set owner {}
   foreach gate $gates {
     set queue [list [[$gate findITerm GCLK] getNet]]
@@ -138,26 +463,25 @@ proc branch_means {gates} {
       foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
         set inst [$iterm getInst]
-        if {[regexp {^(clkbuf|delaybuf)} [$inst getName]]} {
-          foreach out [$inst getITerms] {
-            if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
-              lappend queue [$out getNet]
-            }
-          }
+        if {[tree_buffer $inst] || ($through_fine && [tree_cell $iterm])} {
+          lappend queue [output_net $inst]
         } else {
           dict set owner [string map {\\ ""} [$inst getName]] [$gate getName]
         }
       }
     }
   }
+  return $owner
+}
+
+# Mean arrival of the flops behind each gate and of the rest, keyed "free"
+proc branch_means {gates {side max} {through_fine 1}} {
+  set owner [gate_owners $gates $through_fine]
   set arrivals {}
-  foreach pin [all_registers -edge_triggered -clock_pins] {
-    set cell [get_cells -of_objects $pin]
-    set master [get_property $cell ref_name]
-    if {[string match ICG* $master] || [string match fakeregfile* $master]} continue
-    set name [string map {\\ ""} [get_full_name $cell]]
+  foreach pin [flop_clock_pins] {
+    set name [string map {\\ ""} [get_full_name [get_cells -of_objects $pin]]]
     set key [expr {[dict exists $owner $name] ? [dict get $owner $name] : "free"}]
-    dict lappend arrivals $key [get_property $pin arrival_max_rise]
+    dict lappend arrivals $key [get_property $pin arrival_${side}_rise]
   }
   set means {}
   dict for {key values} $arrivals {
@@ -171,38 +495,8 @@ proc branch_means {gates} {
 # status_idle came 50 ps before the mean at SS in run 14, past the bound on port registers. Each such register
 # joins the nearest leaf net behind the same gate, or of the free-running tree. The builder's own balancing
 # loads (clkload) stay where it put them.
-proc tree_domains {} {
-  global clock_net
-  set leaves {}
-  set inner {}
-  set domains {}
-  set queue [list [list $clock_net free]]
-  while {[llength $queue]} {
-    lassign [lindex $queue 0] net domain
-    set queue [lrange $queue 1 end]
-    dict set domains [$net getName] $domain
-    set drives_tree 0
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set inst [$iterm getInst]
-      set gate [expr {[string match ICG* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"}]
-      if {!$gate && ![regexp {^(clkbuf|delaybuf)} [$inst getName]]} continue
-      set drives_tree 1
-      foreach out [$inst getITerms] {
-        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
-          lappend queue [list [$out getNet] [expr {$gate ? [$inst getName] : $domain}]]
-        }
-      }
-    }
-    if {$drives_tree} {
-      lappend inner $net
-    } else {
-      dict lappend leaves $domain $net
-    }
-  }
-  return [list $leaves $inner $domains]
-}
-
+report_worst_slack -max > /dev/null
+puts "cts: flops after the tree, [spread]"
 lassign [tree_domains] leaves inner domains
 set strays {}
 foreach net $inner {
@@ -234,8 +528,9 @@ foreach stray $strays {
   puts [format "cts: %s moved from %s to the leaf net %s, %.1f um away" \
     [[$iterm getInst] getName] [$net getName] [$best getName] [expr {$best_distance / double($dbu)}]]
 }
-puts "cts: [llength $strays] registers moved off inner tree nets"
 estimate_parasitics -placement
+report_worst_slack -max > /dev/null
+puts "cts: [llength $strays] registers moved off inner tree nets, flops now [spread]"
 
 # Hang each SRAM gate on the free-running tree
 # Each gate first takes the nearest such net, which gives the delay from its clock pin to the SRAM pin.
@@ -314,7 +609,7 @@ refine_sram_gates 3
 # The SRAM gates stay where they hang, because moving them again shifts the free-running registers by as much.
 set unit_gates {}
 foreach inst [$block getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]] && $inst ni $sram_gates} {
+  if {[string match ICG* [[$inst getMaster] getName]] && $inst ni $sram_gates && ![fine_gate $inst]} {
     lappend unit_gates $inst
   }
 }
@@ -341,7 +636,269 @@ foreach gate $unit_gates {
   puts [format "cts: %s branch at %.1f ps, then %.1f ps, against %.1f ps free-running" \
     $name $before [dict get $means $name] [dict get $means free]]
 }
-puts [format "cts: register mean arrival %.1f ps" [register_mean]]
+puts [format "cts: register mean arrival %.1f ps, flops %s" [register_mean] [spread]]
+
+# Balance the leaf level against the flops' mean
+# A fine gate stands where a leaf buffer stood, but its clock pin loads the net above about five times as much as a
+# BUFx12, and its delay tracks a leaf buffer's differently at the two corners. Leaf buffers now carry from a few
+# flops to twenty on nets of uneven load, so any leaf cell's flops can land off the flops' mean at one corner or
+# both. A leaf cell off by more than the tolerance at either corner tries three corrections in turn, each on every
+# such cell at once: the next drive towards its side (ICGx4DC is the slower gate), a nearby net of the same level in
+# its own domain, and a BUFx2 ahead of it. A change stays only where the cell then measures nearer the mean with
+# its flops' transition within the tree's bound.
+set leaf_late_tolerance 8.0
+set leaf_early_tolerance 4.0
+set pad_late 20.0
+set leaf_reach [expr {40 * $dbu}]
+set drive_steps {
+  ICGx8DC_ASAP7_75t_L {ICGx4DC_ASAP7_75t_L ""}
+  ICGx4DC_ASAP7_75t_L {"" ICGx8DC_ASAP7_75t_L}
+}
+foreach size $leaf_sizes {
+  set index [lsearch $leaf_sizes $size]
+  dict set drive_steps ${size}_ASAP7_75t_L [list \
+    [expr {$index > 0 ? "[lindex $leaf_sizes [expr {$index - 1}]]_ASAP7_75t_L" : ""}] \
+    [expr {$index < [llength $leaf_sizes] - 1 ? "[lindex $leaf_sizes [expr {$index + 1}]]_ASAP7_75t_L" : ""}]]
+}
+
+# Input pin of a leaf cell
+proc input_pin {inst} {
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+    if {[tree_buffer $inst] || [[$iterm getMTerm] getName] eq "CLK"} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# Leaf cells: fine gates, and tree buffers that drive only flops and dummy loads
+proc leaf_cells {} {
+  set cells {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[fine_gate $inst]} {
+      lappend cells $inst
+    } elseif {[tree_buffer $inst] && ![string match clkbuf_*pad* [$inst getName]] && ![string match clkbuf_balance* [$inst getName]]} {
+      set leaf 1
+      set flops 0
+      foreach iterm [[output_net $inst] getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set master [[$iterm getInst] getMaster]
+        if {[tree_cell $iterm] || [string match ICG* [$master getName]] || [$master isBlock]} {
+          set leaf 0
+        } elseif {[$master isSequential]} {
+          incr flops
+        }
+      }
+      if {$leaf && $flops} {
+        lappend cells $inst
+      }
+    }
+  }
+  return $cells
+}
+
+# Offset of each leaf cell's flops from the flops' mean, late and early, in ps
+proc leaf_offsets {cells} {
+  set owner {}
+  foreach cell $cells {
+    foreach iterm [[output_net $cell] getITerms] {
+      if {[$iterm isInputSignal]} {
+        dict set owner [string map {\\ ""} [[$iterm getInst] getName]] $cell
+      }
+    }
+  }
+  set sums {}
+  set total_late 0.0
+  set total_early 0.0
+  set count 0
+  foreach pin [flop_clock_pins] {
+    set late [get_property $pin arrival_max_rise]
+    set early [get_property $pin arrival_min_rise]
+    set total_late [expr {$total_late + $late}]
+    set total_early [expr {$total_early + $early}]
+    incr count
+    set name [string map {\\ ""} [get_full_name [get_cells -of_objects $pin]]]
+    if {[dict exists $owner $name]} {
+      set cell [dict get $owner $name]
+      lassign [expr {[dict exists $sums $cell] ? [dict get $sums $cell] : {0.0 0.0 0}}] sum_late sum_early flops
+      dict set sums $cell [list [expr {$sum_late + $late}] [expr {$sum_early + $early}] [incr flops]]
+    }
+  }
+  set offsets {}
+  dict for {cell sum} $sums {
+    lassign $sum sum_late sum_early flops
+    dict set offsets $cell [list [expr {$sum_late / $flops - $total_late / $count}] [expr {$sum_early / $flops - $total_early / $count}]]
+  }
+  return $offsets
+}
+
+# Distance from the mean in tolerances, 1 at the edge
+proc leaf_cost {offset} {
+  global leaf_late_tolerance leaf_early_tolerance
+  lassign $offset late early
+  return [expr {max(abs($late) / $leaf_late_tolerance, abs($early) / $leaf_early_tolerance)}]
+}
+
+# Describe a set of offsets
+proc offset_summary {offsets} {
+  if {[dict size $offsets] == 0} {
+    return "none"
+  }
+  set lates [lmap {key offset} $offsets {lindex $offset 0}]
+  set earlies [lmap {key offset} $offsets {lindex $offset 1}]
+  set off [llength [lmap {key offset} $offsets {expr {[leaf_cost $offset] > 1.0 ? 1 : [continue]}}]]
+  return [format "%d of %d off; SS %+.1f to %+.1f ps, FF %+.1f to %+.1f ps from the mean" $off [dict size $offsets] \
+    [tcl::mathfunc::min {*}$lates] [tcl::mathfunc::max {*}$lates] [tcl::mathfunc::min {*}$earlies] [tcl::mathfunc::max {*}$earlies]]
+}
+
+# Time the changes, keep those that brought a cell nearer the mean and undo the rest
+proc judge_leaves {step cells before changes} {
+  estimate_parasitics -placement
+  report_worst_slack -max > /dev/null
+  set after [leaf_offsets $cells]
+  set kept 0
+  set undone 0
+  dict for {cell undo} $changes {
+    if {[dict exists $after $cell] && [leaf_cost [dict get $after $cell]] < [leaf_cost [dict get $before $cell]] \
+      && [load_slew [output_net $cell]] <= $::tree_slew_bound} {
+      incr kept
+    } else {
+      eval $undo
+      incr undone
+    }
+  }
+  if {$undone} {
+    estimate_parasitics -placement
+    report_worst_slack -max > /dev/null
+    set after [leaf_offsets $cells]
+  }
+  puts "cts: leaf level, $step: [dict size $changes] tried, $kept kept; [offset_summary $after]; flops [spread]"
+  return $after
+}
+
+# Move a leaf cell's input to another net
+proc move_cell {cell net} {
+  set pin [input_pin $cell]
+  $pin disconnect
+  $pin connect $net
+}
+
+# Take out the pad ahead of a leaf cell
+proc remove_pad {cell} {
+  set pad [[[input_pin $cell] getNet] getFirstOutput]
+  set inst [$pad getInst]
+  set net [$pad getNet]
+  set input [[input_pin $inst] getNet]
+  move_cell $cell $input
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $net
+}
+
+# Input pins of the leaf level by domain
+proc level_pins {cells} {
+  lassign [tree_domains] leaves inner domains
+  set pins {}
+  foreach cell $cells {
+    set iterm [input_pin $cell]
+    set net [$iterm getNet]
+    if {![dict exists $domains [$net getName]]} continue
+    lassign [$iterm getAvgXY] found x y
+    dict lappend pins [dict get $domains [$net getName]] [list "[$cell getName]/[[$iterm getMTerm] getName]" $net $x $y]
+  }
+  return [list $pins $domains]
+}
+
+estimate_parasitics -placement
+report_worst_slack -max > /dev/null
+set cells [leaf_cells]
+set offsets [leaf_offsets $cells]
+puts "cts: leaf level before balancing, [offset_summary $offsets]"
+set leaf_padding 0
+for {set pass 1} {$pass <= 4} {incr pass} {
+
+  # Step the drive of a cell towards its side
+  set changes {}
+  dict for {cell offset} $offsets {
+    if {[leaf_cost $offset] <= 1.0} continue
+    lassign $offset late early
+    set master [[$cell getMaster] getName]
+    if {![dict exists $drive_steps $master]} continue
+    set slower [expr {$late / $leaf_late_tolerance + $early / $leaf_early_tolerance < 0}]
+    set target [lindex [dict get $drive_steps $master] [expr {$slower ? 0 : 1}]]
+    if {$target eq ""} continue
+    $cell swapMaster [[ord::get_db] findMaster $target]
+    dict set changes $cell [list $cell swapMaster [[ord::get_db] findMaster $master]]
+  }
+  set offsets [judge_leaves "pass $pass, drive" $cells $offsets $changes]
+
+  # Move a cell to a net of the same level whose estimate comes nearer the mean
+  # The estimate takes the arrival at the net's nearest leaf pin and 0.2 ps (SS) and 0.1 ps (FF) a micron from there.
+  lassign [level_pins $cells] pins domains
+  set changes {}
+  set taken {}
+  dict for {cell offset} $offsets {
+    if {[leaf_cost $offset] <= 1.0} continue
+    set input [input_pin $cell]
+    set current [$input getNet]
+    set driver [$current getFirstOutput]
+    if {$driver eq "NULL" || [string match clkbuf_*pad* [[$driver getInst] getName]] || ![dict exists $domains [$current getName]]} continue
+    set name "[$cell getName]/[[$input getMTerm] getName]"
+    set late_now [get_property [get_pins $name] arrival_max_rise]
+    set early_now [get_property [get_pins $name] arrival_min_rise]
+    lassign [$input getAvgXY] found x y
+    set nearest {}
+    set domain [dict get $domains [$current getName]]
+    foreach entry [expr {[dict exists $pins $domain] ? [dict get $pins $domain] : {}}] {
+      lassign $entry pin net pin_x pin_y
+      if {$net eq $current || [dict exists $taken $net]} continue
+      set distance [expr {abs($pin_x - $x) + abs($pin_y - $y)}]
+      if {$distance > $leaf_reach} continue
+      if {![dict exists $nearest $net] || $distance < [lindex [dict get $nearest $net] 1]} {
+        dict set nearest $net [list $pin $distance]
+      }
+    }
+    set best [list [leaf_cost $offset] ""]
+    dict for {net entry} $nearest {
+      lassign $entry pin distance
+      set microns [expr {$distance / double($dbu)}]
+      set late [expr {[lindex $offset 0] + [get_property [get_pins $pin] arrival_max_rise] + 0.2 * $microns - $late_now}]
+      set early [expr {[lindex $offset 1] + [get_property [get_pins $pin] arrival_min_rise] + 0.1 * $microns - $early_now}]
+      set cost [leaf_cost [list $late $early]]
+      if {$cost < [lindex $best 0]} {
+        set best [list $cost $net]
+      }
+    }
+    if {[lindex $best 1] ne ""} {
+      move_cell $cell [lindex $best 1]
+      dict set taken [lindex $best 1] 1
+      dict set changes $cell [list move_cell $cell $current]
+    }
+  }
+  set offsets [judge_leaves "pass $pass, nets" $cells $offsets $changes]
+
+  # Pad a cell that is still early by more than half a BUFx2
+  set changes {}
+  dict for {cell offset} $offsets {
+    if {[leaf_cost $offset] <= 1.0 || [lindex $offset 0] > -$pad_late / 2} continue
+    set input [input_pin $cell]
+    lassign [$input getAvgXY] found x y
+    insert_buffer -buffer_cell $balance_buffer -load_pins [get_pins "[$cell getName]/[[$input getMTerm] getName]"] \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name clkbuf_leaf_pad_$leaf_padding -net_name clknet_leaf_pad_$leaf_padding
+    incr leaf_padding
+    dict set changes $cell [list remove_pad $cell]
+  }
+  set offsets [judge_leaves "pass $pass, pads" $cells $offsets $changes]
+}
+set slews [lmap gate $fine_gates {load_slew [output_net $gate]}]
+set pads [llength [lsearch -all -regexp [lmap inst [$block getInsts] {$inst getName}] {^clkbuf_leaf_pad}]]
+set drive_counts {}
+foreach cell $cells {
+  dict incr drive_counts [[$cell getMaster] getName]
+}
+puts [format "cts: leaf level balanced, %s; cells %s; %d pads; worst fine gate transition %.1f ps" \
+  [offset_summary $offsets] $drive_counts $pads [tcl::mathfunc::max 0 {*}$slews]]
 
 # Correct the SRAM gates that the estimate left far off
 # The wire estimate above left SRAM pins up to 58 ps from the mean at SS in run 14, outside the flops' own spread.
@@ -427,12 +984,16 @@ foreach gate $sram_gates {
   puts [format "cts: %s on %s, SRAM pin at %.1f ps" \
     [$gate getName] [[[$gate findITerm CLK] getNet] getName] [arrival [sram_pin $gate]]]
 }
-dict for {branch value} [branch_means $unit_gates] {
-  puts [format "cts: %s registers at %.1f ps" $branch $value]
+set late_means [branch_means $unit_gates max]
+set early_means [branch_means $unit_gates min]
+dict for {branch value} $late_means {
+  puts [format "cts: %s registers at %.1f ps at SS and %.1f ps at FF" $branch $value [dict get $early_means $branch]]
 }
+set slews [lmap pin [all_registers -edge_triggered -clock_pins] {get_property $pin slew_max}]
+puts [format "cts: flops %s; worst clock pin transition %.1f ps at SS" [spread] [tcl::mathfunc::max {*}$slews]]
 
 # Give the trunk a rule of double spacing
-# The trunk is every tree net that drives only tree buffers. Its wires keep their width, because the kit allows
+# The trunk is every tree net that drives only tree buffers and fine gates. Its wires keep their width, because the kit allows
 # only rectangles on M2 to M7, and a double-width wire met a via with an L-shape that the router could not mend.
 set tech [ord::get_db_tech]
 set spacings {}
@@ -447,7 +1008,7 @@ set trunk 0
 foreach net [tree_nets 1] {
   set leaf 0
   foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && ![regexp {^(clkbuf|delaybuf)} [[$iterm getInst] getName]]} {
+    if {[$iterm isInputSignal] && ![tree_cell $iterm]} {
       set leaf 1
       break
     }

@@ -6,13 +6,13 @@ set_thread_count $::env(THREADS)
 # Libraries by corner
 suppress_message STA 1212
 define_corners {*}$corners
+# RVT is read whole, for the ports' driver and for the power recovery after timing repair.
 foreach corner $corners {
-  foreach vt [list $main_vt $repair_vt] {
+  foreach vt [list $main_vt $repair_vt $driver_vt] {
     foreach group $lib_groups {
       read_liberty -corner $corner [glob $lib_dir/asap7sc7p5t_[format $group $vt $corner_tag($corner)].lib*]
     }
   }
-  read_liberty -corner $corner [glob $lib_dir/asap7sc7p5t_[format [lindex $lib_groups 1] $driver_vt $corner_tag($corner)].lib*]
 
   # The SRAM has one typical view. OpenSTA takes a library name once, so each later corner reads a renamed run-time copy.
   if {$corner eq [lindex $corners 0]} {
@@ -31,7 +31,7 @@ foreach corner $corners {
 }
 
 # Cells kept out
-# SLVT waits for timing repair, and RVT serves only as the ports' driver.
+# SLVT waits for timing repair, and RVT for the power recovery after it.
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7* *_R *_SL}
 
 # Open a stage's database with its constraints and wire model
@@ -81,6 +81,14 @@ proc report_stage {name} {
     puts [format "flow: worst setup slack %.1f ps, total %.1f ps" [sta::worst_slack -max] [sta::total_negative_slack -max]]
   }
   puts "flow: report in $file"
+}
+
+# Clock gates that stand in for leaf buffers
+# A register group's own gate uses a strong ICG and drives its flops directly. The unit and SRAM gates use ICGx1.
+set fine_gate_masters {ICGx8DC_ASAP7_75t_L ICGx4DC_ASAP7_75t_L}
+proc fine_gate {inst} {
+  global fine_gate_masters
+  return [expr {[[$inst getMaster] getName] in $fine_gate_masters}]
 }
 
 # Scan twin of a flop master, or nothing
