@@ -7,10 +7,11 @@ set out $build_dir/final
 file mkdir $out
 
 # Fill the rows
-# The placer fills beside each cell with a filler of its own threshold voltage, so both flavours are given.
+# The placer fills beside each cell with a filler of its own threshold voltage, so every flavour in use is given,
+# RVT too since the repair after the tree moves logic with slack there.
 # Decaps are left out, since cells added after routing can break spacing to the wires.
 set fillers {}
-foreach vt [list $main_vt $repair_vt] {
+foreach vt [list $main_vt $repair_vt $driver_vt] {
   foreach master {FILLERxp5 FILLER} {
     lappend fillers ${master}_ASAP7_75t_[dict get $vt_tag $vt]
   }
