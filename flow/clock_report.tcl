@@ -135,18 +135,18 @@ proc behind_fine_gate {pin} {
   return ""
 }
 
-# Scan ports reach whichever flops the chains begin and end with, so they are left out here.
+# Take every register that a functional port reaches or is reached from, not only the worst path's, and leave out
+# the scan ports, which reach whichever flops the chains begin and end with.
 set scan_ports [get_ports -quiet {scan_in* scan_out*}]
 set functional {}
-foreach path [find_timing_paths -from [lmap port $inputs {expr {$port in $scan_ports ? [continue] : $port}}] \
-  -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
-  lappend functional [get_full_name [get_cells -of_objects [get_property $path endpoint]]]
+set ends [get_fanout -flat -endpoints_only -only_cells -from [lmap port $inputs {expr {$port in $scan_ports ? [continue] : $port}}]]
+set starts [get_fanin -flat -startpoints_only -only_cells -to [lmap port [all_outputs] {expr {$port in $scan_ports ? [continue] : $port}}]]
+foreach cell [concat $ends $starts] {
+  dict set functional [get_full_name $cell] 1
 }
-foreach path [find_timing_paths -to [lmap port [all_outputs] {expr {$port in $scan_ports ? [continue] : $port}}] \
-  -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
-  lappend functional [get_full_name [get_cells -of_objects [get_property $path startpoint]]]
-}
-foreach pin [lmap pin $port_pins {expr {[get_full_name [get_cells -of_objects $pin]] in $functional ? $pin : [continue]}}] {
+set functional_pins [lmap pin $flops {expr {[dict exists $functional [get_full_name [get_cells -of_objects $pin]]] ? $pin : [continue]}}]
+puts "clock: [llength $functional_pins] flops on paths from or to functional ports"
+foreach pin $functional_pins {
   set gate [behind_fine_gate $pin]
   if {$gate ne ""} {
     fail "port register [get_full_name [get_cells -of_objects $pin]] is clocked behind the fine gate $gate"

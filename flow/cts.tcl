@@ -340,17 +340,18 @@ puts "cts: $split copies of drivers above the leaves"
 
 # Size the leaf buffers to their loads
 # The builder uses BUFx12 throughout, which a leaf of 20 flops does not need, and the leaves are most of the tree's
-# power. Each leaf buffer takes the smallest size whose flops see at most the bound at SS. The trunk and the drivers
-# above the leaves keep their size, since smaller ones there lengthen the insertion delay and its OCV.
+# power. Each leaf buffer steps down one size at a time, all leaves together, and goes back to its last size once
+# its flops see more than the bound at SS. The trunk and the drivers above the leaves keep their size, since smaller
+# ones there lengthen the insertion delay and its OCV. A new master drops the estimated wires of the cell's nets,
+# so the wires are estimated again before each measurement.
 set leaf_sizes {BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12}
-report_worst_slack -max > /dev/null
+set shrinking {}
 set before {}
-set after {}
+set sized {}
 foreach inst [$block getInsts] {
   if {![tree_buffer $inst]} continue
-  set net [output_net $inst]
   set leaf 1
-  foreach iterm [$net getITerms] {
+  foreach iterm [[output_net $inst] getITerms] {
     if {[$iterm isInputSignal] && ([tree_cell $iterm] || [string match ICG* [[[$iterm getInst] getMaster] getName]])} {
       set leaf 0
     }
@@ -358,24 +359,39 @@ foreach inst [$block getInsts] {
   if {!$leaf} continue
   set master [[$inst getMaster] getName]
   dict incr before $master
-  set chosen ""
-  foreach size $leaf_sizes {
-    $inst swapMaster [[ord::get_db] findMaster ${size}_ASAP7_75t_L]
-    if {[load_slew $net] <= $tree_slew_bound} {
-      set chosen $size
-      break
+  lappend sized $inst
+  regexp {^(BUFx[0-9a-z]+)_} $master -> size
+  if {[lsearch $leaf_sizes $size] > 0} {
+    dict set shrinking $inst [lsearch $leaf_sizes $size]
+  }
+}
+while {[dict size $shrinking]} {
+  dict for {inst index} $shrinking {
+    $inst swapMaster [[ord::get_db] findMaster [lindex $leaf_sizes [expr {$index - 1}]]_ASAP7_75t_L]
+  }
+  estimate_parasitics -placement
+  report_worst_slack -max > /dev/null
+  set next {}
+  set back 0
+  dict for {inst index} $shrinking {
+    if {[load_slew [output_net $inst]] > $tree_slew_bound} {
+      $inst swapMaster [[ord::get_db] findMaster [lindex $leaf_sizes $index]_ASAP7_75t_L]
+      incr back
+    } elseif {$index - 1 > 0} {
+      dict set next $inst [expr {$index - 1}]
     }
   }
-  if {$chosen eq ""} {
-    $inst swapMaster [[ord::get_db] findMaster $master]
-  }
-  dict incr after [[$inst getMaster] getName]
+  puts "cts: [dict size $shrinking] leaf buffers one size down, $back of them back up"
+  set shrinking $next
 }
 estimate_parasitics -placement
 report_worst_slack -max > /dev/null
+set after {}
+foreach inst $sized {
+  dict incr after [[$inst getMaster] getName]
+}
 set worst [tcl::mathfunc::max {*}[lmap pin [all_registers -edge_triggered -clock_pins] {get_property $pin slew_max}]]
-puts [format "cts: %d leaf buffers sized, from %s to %s; worst clock pin transition %.1f ps" \
-  [tcl::mathop::+ {*}[dict values $before]] $before $after $worst]
+puts [format "cts: %d leaf buffers sized, from %s to %s; worst clock pin transition %.1f ps" [llength $sized] $before $after $worst]
 
 # Collect the tree's nets
 # Walking from the port through tree buffers alone gives the free-running part, which the SRAM gates may join.

@@ -31,7 +31,8 @@ proc cell_slack {inst} {
 # Move logic with slack from LVT to RVT
 # In the study on release 1.2's routed database, this cut the logic's leakage at SS from 0.76 to 0.22 mW and its
 # internal power from 3.85 to 3.21 mW, with setup at SS unchanged and hold at FF 0.3 ps lower. Cells go over in rounds
-# from the most slack down, and after each round every cell that fell below the margin goes back. The margin is
+# from the most slack down, and after each round every cell that fell below the margin goes back. A new master drops
+# the estimated wires of the cell's nets, so the wires are estimated again before each measurement. The margin is
 # wider here than the study's 20 ps on extracted wires, since the global route still has to come. Flops, clock
 # cells and SLVT cells keep their threshold voltage. RVT needs its layouts in the database, which the floorplan
 # does not read.
@@ -62,6 +63,7 @@ foreach threshold [list 200 100 60 $recovery_margin] {
     lassign $candidate inst master twin
     $inst swapMaster $twin
   }
+  estimate_parasitics -placement
   report_worst_slack -max > /dev/null
   set undone 0
   for {set pass 1} {$pass <= 5} {incr pass} {
@@ -77,6 +79,7 @@ foreach threshold [list 200 100 60 $recovery_margin] {
       $inst swapMaster $master
     }
     incr undone [llength $back]
+    estimate_parasitics -placement
     report_worst_slack -max > /dev/null
     if {[llength $back] == 0} break
   }

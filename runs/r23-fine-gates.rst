@@ -66,3 +66,8 @@ Cause and next steps
 --------------------
 
 The tree sizes each leaf and gate against 45 ps at SS on estimated wires, and the routed wires of the line buffer's wide assembly gates give more, so sign-off sees up to 70.5 ps at TT. The gates' drivers and the leaf bound need a margin for routed wires, or a tighter bound on the fine gates with the widest flop spread. The setup miss of 0.43 ps is on a lane product register behind a fine gate, where the post-route stage's estimate was 6.8 ps better than the routed extraction. The V1 spacing fault is a single router result. Each stands in the pending list with its figure. The LVT to RVT move and the leaf sizing took most of the power beyond the gates, and about 8,900 hold buffers were added, which costs area and some of the saving.
+
+Found after the run
+-------------------
+
+The move to RVT in run 23's repair stage (commit 3726a8c) measured each batch's slack before the wires of the changed cells were estimated again, so the repair log's figures after the move were wrong: setup at SS read +22.2 ps there and -150.2 ps after legalizing, and -199.0 ps after global route, before the repair at global route took it to -20.2 ps. Sign-off's figures above are measured on the routed database and are not affected. The next commit estimates the wires again after every batch. With it, the tree and repair stages were run again to global route in the working build folder (setup -22.2 ps at SS after repair, hold +6.4 ps at FF, no overflow, 10,276 repair buffers), so that folder no longer holds run 23's tree stages. That version has not been routed in detail or signed off.
