@@ -54,6 +54,153 @@ foreach gate $sram_gates {
   [$gate findITerm CLK] disconnect
 }
 
+# Net ahead of any buffers, for telling which fine gates share their inputs
+proc unbuffered_net {net} {
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]]} {
+      return $net
+    }
+    set input NULL
+    foreach iterm [[$driver getInst] getITerms] {
+      if {[$iterm isInputSignal]} {
+        set input [$iterm getNet]
+      }
+    }
+    if {$input eq "NULL"} {
+      return $net
+    }
+    set net $input
+  }
+}
+
+# Half perimeter of a set of points {x y}, in database units
+proc span {points} {
+  set xs [lmap point $points {lindex $point 0}]
+  set ys [lmap point $points {lindex $point 1}]
+  return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+
+# Halves of a set of points {x y iterm}, cut across its longer side at the median
+proc halves {points} {
+  set xs [lmap point $points {lindex $point 0}]
+  set ys [lmap point $points {lindex $point 1}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set points [lsort -integer -index $axis $points]
+  set half [expr {[llength $points] / 2}]
+  return [list [lrange $points 0 [expr {$half - 1}]] [lrange $points $half end]]
+}
+
+# Slice each register group's flops among its gates by location
+# The gates of one group take the same clock, enable and test enable, so any of them can clock any of the group's
+# flops: each gate only enables its flops, and sign-off's equivalence check proves gates as enables. The RTL slices
+# a group in bit order, and placement spreads the bits along the data flow: in run 23 one line segment's 22 flops
+# spanned 59 um, and the gate's routed net gave them 70.5 ps of transition at TT against sign-off's 60 ps. The
+# group's flops are cut in halves across the longer side until each part spans at most 30 um (half perimeter) with
+# at most 24 flops, no cut making a part of fewer than 8, and further until the group has as many parts as gates.
+# Each part keeps the gate that held most of its flops while that gate is free, or else takes any free gate of the
+# group, and a part left without one gets a copy of the gate that held most of its flops, on the same input nets. Gates are told apart by the nets ahead of any buffers that placement put on their inputs.
+set slice_span [expr {30 * $dbu}]
+set slice_size 24
+set slice_least 8
+set groups {}
+foreach inst [$block getInsts] {
+  if {![fine_gate $inst]} continue
+  set key [lmap pin {CLK ENA SE} {[unbuffered_net [[$inst findITerm $pin] getNet]] getName}]
+  dict lappend groups $key $inst
+}
+set copies 0
+set moved 0
+set parts_total 0
+dict for {key gates} $groups {
+  set points {}
+  foreach gate $gates {
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+      if {![$iterm isInputSignal]} continue
+      lassign [$iterm getAvgXY] found x y
+      lappend points [list $x $y $iterm $gate]
+    }
+  }
+  set parts [list $points]
+  while {1} {
+    set wide {}
+    foreach part $parts {
+      if {([span $part] > $slice_span || [llength $part] > $slice_size) && [llength $part] >= 2 * $slice_least} {
+        lappend wide [list [span $part] $part]
+      }
+    }
+    if {[llength $wide] == 0} {
+      if {[llength $parts] >= [llength $gates]} break
+      set largest [lindex [lsort -integer -decreasing -index 0 [lmap part $parts {list [llength $part] $part}]] 0 1]
+      if {[llength $largest] < 2} break
+      set wide [list [list 0 $largest]]
+    }
+    set part [lindex [lsort -integer -decreasing -index 0 $wide] 0 1]
+    set index [lsearch -exact $parts $part]
+    set parts [concat [lreplace $parts $index $index] [halves $part]]
+  }
+  incr parts_total [llength $parts]
+
+  # Give each part a gate: the parts with most flops on one gate choose first
+  set choices {}
+  foreach part $parts {
+    set counts {}
+    foreach point $part {
+      dict incr counts [lindex $point 3]
+    }
+    lappend choices [list [dict get $counts [lindex [lsort -stride 2 -index 1 -integer -decreasing $counts] 0]] $counts $part]
+  }
+  set free $gates
+  set owners {}
+  foreach choice [lsort -integer -decreasing -index 0 $choices] {
+    lassign $choice top counts part
+    set owner ""
+    foreach {gate count} [lsort -stride 2 -index 1 -integer -decreasing $counts] {
+      if {$gate in $free} {
+        set owner $gate
+        break
+      }
+    }
+    if {$owner eq "" && [llength $free]} {
+      set owner [lindex $free 0]
+    }
+    if {$owner ne ""} {
+      set free [lsearch -all -inline -not -exact $free $owner]
+    } else {
+      # A copy of the gate that held most of the part's flops, on the same input nets
+      set model [lindex [lsort -stride 2 -index 1 -integer -decreasing $counts] 0]
+      set owner [odb::dbInst_create $block [$model getMaster] "[$model getName]_location_$copies"]
+      foreach pin {CLK ENA SE} {
+        [$owner findITerm $pin] connect [[$model findITerm $pin] getNet]
+      }
+      set output [odb::dbNet_create $block "[[[$model findITerm GCLK] getNet] getName]_location_$copies"]
+      $output setSigType CLOCK
+      [$owner findITerm GCLK] connect $output
+      lassign [$model getLocation] x y
+      $owner setLocation $x $y
+      $owner setPlacementStatus PLACED
+      incr copies
+    }
+    lappend owners [list $owner $part]
+  }
+  foreach entry $owners {
+    lassign $entry owner part
+    set output [[$owner findITerm GCLK] getNet]
+    foreach point $part {
+      set iterm [lindex $point 2]
+      if {[$iterm getNet] ne $output} {
+        $iterm disconnect
+        $iterm connect $output
+        incr moved
+      }
+    }
+  }
+  if {[llength $free]} {
+    error "fine gates [lmap gate $free {$gate getName}] were left without flops"
+  }
+}
+puts "cts: [dict size $groups] groups of fine gates sliced by location into $parts_total parts, $moved flops moved to another gate of their group, $copies gates copied"
+
 # Take the fine gates off the clock
 # The tree builder would give each gate's output a tree of its own, with a root and a leaf buffer below a gate that
 # already drives its flops. While the tree is built, the flops hang on the gate's input net instead, so that they are
@@ -86,8 +233,8 @@ foreach inst [$block getInsts] {
   dict set fine_flops $inst $loads
 
   # Move the gate to the middle of its flops
-  # The slices follow bit order, and the placer spreads some groups' bits over 70 um along the data flow, so a
-  # gate left at one end gave its far flops 150 ps of transition at SS. The stage's legalization places it.
+  # A gate left where placement put it can stand at one end of its part (150 ps of transition at SS in run 23's
+  # first tree, with the slices then in bit order). The stage's legalization places it.
   $inst setLocation [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}] \
     [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
 }
