@@ -916,6 +916,9 @@ proc offset_summary {offsets} {
 }
 
 # Time the changes, keep those that brought a cell nearer the mean and undo the rest
+# A change stays only where the transition at the cell's own input, as well as at its flops, is within the tree's
+# bound: without the first condition, run 24's first tree hung a second fine gate on a pad's BUFx2 and on nets that
+# the splits had brought within the bound, with up to 116 ps at the gates' clock pins at SS.
 proc judge_leaves {step cells before changes} {
   estimate_parasitics -placement
   report_worst_slack -max > /dev/null
@@ -924,7 +927,7 @@ proc judge_leaves {step cells before changes} {
   set undone 0
   dict for {cell undo} $changes {
     if {[dict exists $after $cell] && [leaf_cost [dict get $after $cell]] < [leaf_cost [dict get $before $cell]] \
-      && [load_slew [output_net $cell]] <= $::tree_slew_bound} {
+      && [load_slew [output_net $cell]] <= $::tree_slew_bound && [load_slew [[input_pin $cell] getNet]] <= $::tree_slew_bound} {
       incr kept
     } else {
       eval $undo
@@ -1053,6 +1056,200 @@ for {set pass 1} {$pass <= 4} {incr pass} {
     dict set changes $cell [list remove_pad $cell]
   }
   set offsets [judge_leaves "pass $pass, pads" $cells $offsets $changes]
+}
+
+# Bring the fine gates into the leaf buffers' window
+# The clock report wants each fine gate's flops within the arrivals of the flops on leaf buffers, at SS late and at FF
+# early. The passes above pull every leaf cell towards the mean, and left run 24's first tree with 19 fine gates up
+# to 13 ps outside that window after repair. A gate outside the window shrunk by a margin tries the other drive,
+# then a net of its level nearer the window, and then, if early, a BUFx2 ahead of it (about 20 ps at SS and 10 ps
+# at FF) where that leaves its branch before the window's late edge. A change stays only where the gate's distance outside then shrinks,
+# the transitions at its input and at its flops stay within the tree's bound, and no leaf cell on the same net is pushed out of the window
+# or further out.
+# Without that last condition, the moves of a first try widened the window at SS from 368.8 to 399.5 ps.
+set window_margin 2.0
+
+# Arrival extremes of each fine gate's flops and of the leaf buffers' flops, late and early: {late_min late_max early_min early_max}
+proc window_extents {} {
+  set owner {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![fine_gate $inst]} continue
+    foreach iterm [[output_net $inst] getITerms] {
+      if {[$iterm isInputSignal]} {
+        dict set owner [string map {\\ ""} [[$iterm getInst] getName]] $inst
+      }
+    }
+  }
+  set extents {}
+  foreach pin [flop_clock_pins] {
+    set late [get_property $pin arrival_max_rise]
+    set early [get_property $pin arrival_min_rise]
+    set name [string map {\\ ""} [get_full_name [get_cells -of_objects $pin]]]
+    if {[dict exists $owner $name]} {
+      set keys [list [dict get $owner $name]]
+    } else {
+      set keys [list leaf "net [get_full_name [get_nets -of_objects $pin]]"]
+    }
+    foreach key $keys {
+      if {[dict exists $extents $key]} {
+        lassign [dict get $extents $key] late_min late_max early_min early_max
+        dict set extents $key [list [expr {min($late_min, $late)}] [expr {max($late_max, $late)}] \
+          [expr {min($early_min, $early)}] [expr {max($early_max, $early)}]]
+      } else {
+        dict set extents $key [list $late $late $early $early]
+      }
+    }
+  }
+  return $extents
+}
+
+# How far a gate's flops lie outside the window, in ps, and on which side: {distance slower}
+proc window_miss {extent window} {
+  global window_margin
+  lassign $extent late_min late_max early_min early_max
+  lassign $window window_late_min window_late_max window_early_min window_early_max
+  set early_by [expr {max($window_late_min + $window_margin - $late_min, $window_early_min + $window_margin - $early_min)}]
+  set late_by [expr {max($late_max - $window_late_max + $window_margin, $early_max - $window_early_max + $window_margin)}]
+  return [list [expr {max(0.0, $early_by, $late_by)}] [expr {$early_by > $late_by}]]
+}
+
+proc judge_window {step changes extents_before} {
+  estimate_parasitics -placement
+  report_worst_slack -max > /dev/null
+  set extents [window_extents]
+  set window [dict get $extents leaf]
+  set window_before [dict get $extents_before leaf]
+
+  # A leaf buffer pushed out of the window, or a fine gate pushed further out, undoes every change that loaded or
+  # unloaded the net that drives it
+  lassign $window_before late_min late_max early_min early_max
+  set pushed {}
+  dict for {key extent} $extents {
+    if {$key eq "leaf"} continue
+    if {![string match "net *" $key]} {
+      if {![dict exists $extents_before $key]} continue
+      set miss_before [lindex [window_miss [dict get $extents_before $key] $window_before] 0]
+      if {[lindex [window_miss $extent $window_before] 0] > $miss_before + 0.5 && ![dict exists $changes $key]} {
+        set input [input_pin $key]
+        if {$input ne "NULL"} {
+          dict set pushed [[$input getNet] getName] 1
+        }
+      }
+      continue
+    }
+    lassign $extent net_late_min net_late_max net_early_min net_early_max
+    if {$net_late_min < $late_min - 0.5 || $net_late_max > $late_max + 0.5 || $net_early_min < $early_min - 0.5 || $net_early_max > $early_max + 0.5} {
+      set net [[ord::get_db_block] findNet [string range $key 4 end]]
+      if {$net eq "NULL"} continue
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} continue
+      set input [input_pin [$driver getInst]]
+      if {$input ne "NULL"} {
+        dict set pushed [[$input getNet] getName] 1
+      }
+    }
+  }
+  set kept 0
+  set undone 0
+  dict for {gate change} $changes {
+    lassign $change undo parents
+    set miss_before [lindex [window_miss [dict get $extents_before $gate] $window_before] 0]
+    set clear 1
+    foreach parent $parents {
+      if {[dict exists $pushed $parent]} {
+        set clear 0
+      }
+    }
+    if {$clear && [lindex [window_miss [dict get $extents $gate] $window_before] 0] < $miss_before \
+      && [load_slew [output_net $gate]] <= $::tree_slew_bound && [load_slew [[input_pin $gate] getNet]] <= $::tree_slew_bound} {
+      incr kept
+    } else {
+      eval $undo
+      incr undone
+    }
+  }
+  if {$undone} {
+    estimate_parasitics -placement
+    report_worst_slack -max > /dev/null
+  }
+  set extents [window_extents]
+  set window [dict get $extents leaf]
+  set misses [lmap {gate extent} $extents {expr {$gate ne "leaf" && ![string match "net *" $gate] && [lindex [window_miss $extent $window] 0] > 0 ? $gate : [continue]}}]
+  puts [format "cts: window, %s: %d tried, %d kept; %d fine gates outside the leaf window SS %.1f to %.1f, FF %.1f to %.1f ps" \
+    $step [dict size $changes] $kept [llength $misses] {*}$window]
+}
+
+foreach round {1 2} {
+  foreach step {drive nets pads} {
+    estimate_parasitics -placement
+    report_worst_slack -max > /dev/null
+    set extents [window_extents]
+    set window [dict get $extents leaf]
+    lassign [level_pins $cells] pins domains
+    set changes {}
+    set taken {}
+    dict for {gate extent} $extents {
+      if {$gate eq "leaf" || [string match "net *" $gate]} continue
+      lassign [window_miss $extent $window] miss slower
+      if {$miss <= 0} continue
+      set master [[$gate getMaster] getName]
+      if {$step eq "drive"} {
+        set target [lindex [dict get $drive_steps $master] [expr {$slower ? 0 : 1}]]
+        if {$target eq ""} continue
+        $gate swapMaster [[ord::get_db] findMaster $target]
+        dict set changes $gate [list [list $gate swapMaster [[ord::get_db] findMaster $master]] [list [[[input_pin $gate] getNet] getName]]]
+        continue
+      }
+      if {$step eq "pads"} {
+        # An early gate whose whole branch, once a BUFx2 delays it, still ends before the window's late edge
+        lassign $extent late_min late_max early_min early_max
+        lassign $window window_late_min window_late_max window_early_min window_early_max
+        set input [input_pin $gate]
+        set driver [[$input getNet] getFirstOutput]
+        if {!$slower || $driver eq "NULL" || [string match clkbuf_*pad* [[$driver getInst] getName]] \
+          || $late_max + $pad_late > $window_late_max || $early_max + $pad_late / 2 > $window_early_max} continue
+        set current [$input getNet]
+        lassign [$input getAvgXY] found x y
+        insert_buffer -buffer_cell $balance_buffer -load_pins [get_pins "[$gate getName]/[[$input getMTerm] getName]"] \
+          -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+          -buffer_name clkbuf_leaf_pad_$leaf_padding -net_name clknet_leaf_pad_$leaf_padding
+        incr leaf_padding
+        dict set changes $gate [list [list remove_pad $gate] [list [$current getName]]]
+        continue
+      }
+      set input [input_pin $gate]
+      set current [$input getNet]
+      if {![dict exists $domains [$current getName]]} continue
+      set name "[$gate getName]/[[$input getMTerm] getName]"
+      set late_now [get_property [get_pins $name] arrival_max_rise]
+      set early_now [get_property [get_pins $name] arrival_min_rise]
+      lassign [$input getAvgXY] found x y
+      set domain [dict get $domains [$current getName]]
+      set best [list $miss ""]
+      foreach entry [expr {[dict exists $pins $domain] ? [dict get $pins $domain] : {}}] {
+        lassign $entry pin net pin_x pin_y
+        if {$net eq $current || [dict exists $taken $net]} continue
+        set distance [expr {abs($pin_x - $x) + abs($pin_y - $y)}]
+        if {$distance > $leaf_reach} continue
+        set microns [expr {$distance / double($dbu)}]
+        set late_shift [expr {[get_property [get_pins $pin] arrival_max_rise] + 0.2 * $microns - $late_now}]
+        set early_shift [expr {[get_property [get_pins $pin] arrival_min_rise] + 0.1 * $microns - $early_now}]
+        lassign $extent late_min late_max early_min early_max
+        set moved [list [expr {$late_min + $late_shift}] [expr {$late_max + $late_shift}] \
+          [expr {$early_min + $early_shift}] [expr {$early_max + $early_shift}]]
+        set cost [lindex [window_miss $moved $window] 0]
+        if {$cost < [lindex $best 0]} {
+          set best [list $cost $net]
+        }
+      }
+      if {[lindex $best 1] ne ""} {
+        move_cell $gate [lindex $best 1]
+        dict set taken [lindex $best 1] 1
+        dict set changes $gate [list [list move_cell $gate $current] [list [$current getName] [[lindex $best 1] getName]]]
+      }
+    }
+    judge_window "round $round, $step" $changes $extents
+  }
 }
 set slews [lmap gate $fine_gates {load_slew [output_net $gate]}]
 set pads [llength [lsearch -all -regexp [lmap inst [$block getInsts] {$inst getName}] {^clkbuf_leaf_pad}]]
