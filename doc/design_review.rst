@@ -101,7 +101,7 @@ The plan was reviewed before design work by readers who had only the requirement
      - A lane's product register gated by the lane's registered hold copy, which holds the valid term of the cycle before. After an idle spell, a 16x16 block whose first column has only c1 = 1 finds the product gate closed at step 0, so the product keeps a stale 0, the accumulator loads it and lane 8 returns 0 instead of 45. Every stall bubble repeats the slip.
      - high
      - Each gate is opened by its group's load condition in the same cycle. The product register is gated by ``coefficient_valid`` and ``active``, and only the accumulator, which adds the product a cycle later, by the registered hold copy.
-     - bench runs on the gated RTL and gate-level runs in sign-off; the clock gate test, which checks that every gated clock pulses exactly at its group's loads (not yet run)
+     - bench runs on the gated RTL and gate-level runs in sign-off; the clock gate test, which checks that every gated clock pulses exactly at its group's loads. The 12 bench runs pass on the gated RTL in CI, the clock gate test passes on all 12 runs and fails on nine broken copies of the RTL, among them the DR18 slip, and sign-off's gatesim passed on run 23's synthesized and final netlists
    * - DR19
      - ``clock_gate`` built only ``ICGx1``. On a 20-flop leaf of about 14 fF it gives about 106 ps of transition against the 60 ps clock slew limit, and it is about 52 ps slower than a ``BUFx12`` leaf at SS and 20 ps at FF, so no tap balances both corners. Balanced at SS, gated flops arrive about 12 ps early at FF and hold from gated into free-running flops falls from +5.0 to about -7 ps. Gated port registers would leave the 47.2 ps port-register window.
      - high
@@ -111,6 +111,6 @@ The plan was reviewed before design work by readers who had only the requirement
      - The reset ORed only into gates whose group holds reset state. Output FIFO entry 0 (44 data bits and a last flag, no reset) starts from all ones with ``fifo_push`` at 0, so its gate passes none of the reset's 2nd to 8th edges and the reset-gate check, which needs every gate to pass them, fails.
      - medium
      - The internal reset is ORed into the enable of every gate.
-     - the reset-gate check on the final netlist and sign-off's gate-level starts from random and all-ones states (not yet run)
+     - the reset-gate check on the final netlist and sign-off's gate-level starts from random and all-ones states. Both passed on run 23's final netlist, where every fine gate, closed at the start, passed 7 of the reset's 7 edges to its registers
 
 The accumulator loop meets its budget of about 410 ps at the slow corner only with the product registered ahead of it, and the plan requires that.

@@ -71,9 +71,10 @@ report_extracted "before repair_design"
 repair_design -slew_margin 5 -cap_margin 5
 
 # Repair setup at SS
-# Setup is repaired to 5 ps by sizing, pin swaps and Vt alone, so that no slew buffer is taken out again and each change stays
-# within its cell. Hold repair may then take no path below 5 ps.
-set setup_margin 5
+# Setup is repaired to 10 ps by sizing, pin swaps and Vt alone, so that no slew buffer is taken out again and each change stays
+# within its cell. Hold repair may then take no path below 10 ps. The changed nets are judged on estimated wires: run 23's
+# repair to 5 ps read +6.4 ps there, and sign-off's extraction of the routed result gave -0.4 ps.
+set setup_margin 10
 report_extracted "before setup repair"
 repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_buffer_removal -skip_gate_cloning
 
