@@ -196,3 +196,5 @@ Changes from release 1.2
 Release 2.0 is built by the flow from its own RTL, in which error recovery (bit 59 of a configuration packet, ``clear_error``, the specification's section Errors) is part of the design and no longer an ECO. A sender that never sets the bit sees release 1.1's behaviour. The outline and the pin positions are laid out by the same floorplan script from the same fixed figures as release 1.2's, but no check of release 2.0 compares its abstract with release 1.2's, so compare the two LEF files before you reuse a chip floorplan made for release 1.2. The timing models, the insertion delays and the port figures above are the ones of the release whose views you take: use the views of the same build, and balance the chip's tree against that build's clock report.
 
 The fine clock gates of release 2.0 remove 51 flops, so the block has 11,638 scan flops in its 16 chains. The chain lengths and the chains that invert follow from the stitch of each build, and ``make scan-shift`` prints them. A chip's test program written for release 1.2 needs the new lengths.
+
+The RTL has 364 fine gates. The clock tree stage of the flow slices each register group's flops among its gates again by location and adds copies of a group's gate where the group needs more parts, so the final netlist has more fine gates than the RTL, each copy named after its gate with a ``_location_`` suffix and wired to the same clock, enable and test enable nets. A chip-level power or test script that counts or names the gates should read them from the final netlist.

@@ -71,10 +71,12 @@ report_extracted "before repair_design"
 repair_design -slew_margin 5 -cap_margin 5
 
 # Repair setup at SS
-# Setup is repaired to 10 ps by sizing, pin swaps and Vt alone, so that no slew buffer is taken out again and each change stays
-# within its cell. Hold repair may then take no path below 10 ps. The changed nets are judged on estimated wires: run 23's
-# repair to 5 ps read +6.4 ps there, and sign-off's extraction of the routed result gave -0.4 ps.
-set setup_margin 10
+# Setup is repaired to 15 ps by sizing, pin swaps and Vt alone, so that no slew buffer is taken out again and each change stays
+# within its cell. Hold repair may then take no path below 10 ps. The changed nets are judged on estimated wires, which
+# read too well on the second pass's multiplier paths: run 23's repair to 5 ps read +6.4 ps there and -0.4 ps once
+# extracted, and run 24's +8.8 ps came out -2.3 ps.
+set setup_margin 15
+set hold_setup_margin 10
 report_extracted "before setup repair"
 repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_buffer_removal -skip_gate_cloning
 
@@ -83,7 +85,7 @@ repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_buffer_re
 report_extracted "before hold repair"
 unset_case_analysis [get_ports scan_enable]
 set_false_path -setup -from [get_ports scan_enable]
-repair_timing -hold -hold_margin 5 -setup_margin $setup_margin
+repair_timing -hold -hold_margin 5 -setup_margin $hold_setup_margin
 unset_path_exceptions -setup -from [get_ports scan_enable]
 set_case_analysis 0 [get_ports scan_enable]
 report_extracted "after repair, before legalizing"
