@@ -100,7 +100,7 @@ $(BUILD)/route/global.sha: $(BUILD)/cts/repaired.odb $(SETUP) constraints/func.s
 $(BUILD)/route/global.odb: $(BUILD)/route/global.sha
 	$(RUN) $(OPENROAD) -log $(@D)/global_log.txt flow/global_route.tcl | $(PROGRESS)
 
-$(BUILD)/route/routed.sha: $(BUILD)/route/global.odb $(SETUP) constraints/func.sdc flow/detail_route.tcl FORCE
+$(BUILD)/route/routed.sha: $(BUILD)/route/global.odb $(SETUP) constraints/func.sdc flow/guards.tcl flow/detail_route.tcl FORCE
 	$(stamp)
 
 $(BUILD)/route/routed.odb: $(BUILD)/route/routed.sha
@@ -109,7 +109,7 @@ $(BUILD)/route/routed.odb: $(BUILD)/route/routed.sha
 # Repair on extracted wires and route the changes
 # Extraction and the detailed route run in sessions of their own, because the router crashed after extraction in one session.
 # The route session exits with 3 when it has removed the wires of a net without pin access and wants a new session.
-$(BUILD)/eco/eco.sha: $(BUILD)/route/routed.odb $(SETUP) constraints/func.sdc constraints/shift.sdc flow/timing.tcl flow/extracted.tcl flow/extract.tcl flow/chains.tcl flow/eco.tcl flow/eco_route.tcl FORCE
+$(BUILD)/eco/eco.sha: $(BUILD)/route/routed.odb $(SETUP) constraints/func.sdc constraints/shift.sdc flow/timing.tcl flow/extracted.tcl flow/extract.tcl flow/chains.tcl flow/guards.tcl flow/eco.tcl flow/eco_route.tcl FORCE
 	$(stamp)
 
 $(BUILD)/eco/eco.odb: $(BUILD)/eco/eco.sha

@@ -1,6 +1,7 @@
 # Post-route repair, detailed route
 
 source flow/setup.tcl
+source flow/guards.tcl
 set ::clock_tree_built 1
 open_stage $build_dir/eco/repaired.odb
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
@@ -12,7 +13,9 @@ set block [ord::get_db_block]
 # wires of that net are then removed too, and the database is written back for a new session to route (exit status 3).
 # A second route in the same session, tried in run 10, stayed at 104 violations for 64 iterations without working on them.
 set route [list detailed_route -output_drc $out/drc.rpt -output_maze $out/maze.log -drc_report_iter_step 5 -verbose 1]
+set guards [guard_fine_gate_cuts]
 if {[catch {tee -variable route_log $route} message]} {
+  release_fine_gate_cuts $guards
   set stuck [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $route_log]
   if {$message ne "DRT-1231" || ![llength $stuck]} {
     error "detailed routing stopped: $message"
@@ -32,6 +35,7 @@ if {[catch {tee -variable route_log $route} message]} {
   exit 3
 }
 unset route_log
+release_fine_gate_cuts $guards
 
 # Stop on what the router left
 set violations [detailed_route_num_drvs]
