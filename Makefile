@@ -371,6 +371,17 @@ duty-bad-inputs:
 	THREADS=$(THREADS) SIGNOFF=$(BASELINE)/signoff/eco1 NETLIST=$(BASELINE)/eco1/final/eco1.v \
 	  taskset -c $(CPUS) tests/duty/bad_inputs.sh --good $(BUILD)/duty --build $(BUILD)/duty/bad
 
+# Power by group and unit of the sign-off run, for the release record, and its failure on a truncated power table
+.PHONY: unit-power unit-power-bad-inputs
+unit-power: $(BUILD)/final/final.v
+	taskset -c $(CPUS) python3 tests/duty/unit_power.py --signoff $(SIGNOFF_OUT) --netlist $< --out $(BUILD)/unit_power.rst
+
+unit-power-bad-inputs: $(BUILD)/final/final.v
+	rm -rf $(BUILD)/unit_power_bad && mkdir -p $(BUILD)/unit_power_bad/power
+	cp $(SIGNOFF_OUT)/report.json $(BUILD)/unit_power_bad/
+	head -1000 $(SIGNOFF_OUT)/power/instances.tsv > $(BUILD)/unit_power_bad/power/instances.tsv
+	! taskset -c $(CPUS) python3 tests/duty/unit_power.py --signoff $(BUILD)/unit_power_bad --netlist $< --out $(BUILD)/unit_power_bad/unit_power.rst
+
 # Every bench run on the RTL, with each fine clock gate checked at every edge of its unit's clock against its group's load condition
 .PHONY: clock-gates clock-gates-bad-inputs
 
