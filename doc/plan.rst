@@ -137,7 +137,7 @@ There is one clock tree from ``core_clk``. An ICG behind ``clock_gate`` gates ea
 
 Below the unit gates, and on ``core_clk`` in the other units, 364 fine gates (``ICGx8DC``) each clock one slice of 6 to 25 flops of a register group that loads on one condition in fewer than about half of the workload's cycles. The groups and their duties are given in the power baseline record in ``runs/``. A fine gate opens on its group's load condition in the same cycle, ORed with the unit's reset, and its flops have no hold multiplexer. A lane's product register therefore opens on ``coefficient_valid`` and ``active``, and only the accumulator, which adds the product a cycle later, on the lane's registered hold copy. Lanes 8 to 15 take part in the 16-point odd half as well and load in 63% of the cycles, so their product and accumulator stay ungated. The port registers (the input skid entries and the output register pair) stay on free-running leaves, because a gate's delay would move them out of the port-register window. A fine gate drives a leaf of up to about 14 fF, where ``ICGx1`` would give about 106 ps of transition against the 60 ps clock slew limit and a delay that no tap balances at both SS and FF. ``ICGx8DC`` stays within about 7 ps of a ``BUFx12`` leaf at both corners, and its clock pin costs about 2.3 fJ a cycle.
 
-The RTL slices each group in bit order, and placement then spreads a slice's bits along the data flow: in run 23 one line segment's slice of 22 flops spanned 59 um, and its routed net gave 70.5 ps of transition at TT. All gates of one group take the same clock, enable and test enable nets, so any of them can clock any of the group's flops. Before the clock tree is built, the flow therefore slices each group again by location: it cuts the group's flops in halves across the longer side until each part spans at most 30 um (half perimeter) with at most 24 flops, cuts no part below 8 flops, and gives each part a gate of the group, or a copy of one where the group has more parts than gates. On run 23's placement this gives 502 fine gates (138 copies), of which 12 drive parts wider than 30 um, against 210 of the 364 bit-order slices. Sign-off's equivalence check treats each gate as its flops' enable, so the copies and the moved flops are compared as such; the RTL's own clock gate test checks the 364 gates of the RTL.
+The RTL slices each group in bit order, and placement then spreads a slice's bits along the data flow: in run 23 one line segment's slice of 22 flops spanned 59 um, and its routed net gave 70.5 ps of transition at TT. All gates of one group take the same clock, enable and test enable nets, so any of them can clock any of the group's flops. Before the clock tree is built, the flow therefore slices each group again by location: it cuts the group's flops in halves across the longer side until each part spans at most 30 um (half perimeter) with at most 24 flops, cuts no part below 8 flops, and gives each part a gate of the group, or a copy of one where the group has more parts than gates. On run 23's placement this gives 502 fine gates (138 copies), of which 12 drive parts wider than 30 um, against 210 of the 364 bit-order slices. Sign-off's equivalence check treats each gate as its flops' enable, so the copies and the moved flops are compared as such; the RTL's own clock gate test checks the 364 gates of the RTL. The tree stage then keeps every leaf-level change only where the transitions at the cell's input and at its flops stay within 45 ps at SS on estimated wires, and a last pass tries to bring the fine gates' flops into the arrival window of the flops on leaf buffers by gate drive, by the net above the leaf and by a ``BUFx2`` pad, which is what the clock report judges. The routers keep their vias at least 23 nm from the fine gates' own V1 cuts, which the kit's technology LEF does not ask for and the sign-off deck does (V1.S.2), by V1 obstructions around those cuts while they route.
 
 The reset is synchronous. ``reset_pipeline`` samples ``core_rst_n`` and distributes registered active-high copies to the units, so that the partition comes out of reset at a fixed edge (the interface page gives the exact cycle in which ``coeff_ready`` rises). ``coeff_ready``, ``residual_valid`` and the status outputs are also cleared straight from the port pin, so that no port takes or offers a transfer while the logic behind it is still in reset. Only control state is reset: valid bits, counters, pointers, state machines and the configuration. Datapath registers are not.
 
