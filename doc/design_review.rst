@@ -106,7 +106,7 @@ The plan was reviewed before design work by readers who had only the requirement
      - ``clock_gate`` built only ``ICGx1``. On a 20-flop leaf of about 14 fF it gives about 106 ps of transition against the 60 ps clock slew limit, and it is about 52 ps slower than a ``BUFx12`` leaf at SS and 20 ps at FF, so no tap balances both corners. Balanced at SS, gated flops arrive about 12 ps early at FF and hold from gated into free-running flops falls from +5.0 to about -7 ps. Gated port registers would leave the 47.2 ps port-register window.
      - high
      - ``clock_gate`` takes a drive choice, and the fine gates use ``ICGx8DC``, within about 7 ps of a ``BUFx12`` leaf at both corners. Their clock pins (about 0.5 mW for 250 gates) are counted against the saving. The port registers stay on free-running leaves.
-     - sign-off's clocks, electrical and timing checks, and the clock report of the fine gates' branches and the port registers (not yet run)
+     - sign-off's clocks, electrical and timing checks, and the clock report of the fine gates' branches and the port registers. On release 2.0's layout (run 27) the clocks check passes (41.0 ps of slew at TT, port registers within 27.6 ps), as do the electrical and timing checks, with hold +5.0 ps at FF. The clock report passes on the port registers and on every transition (at most 48.2 ps at SS) and fails on 31 fine-gate branch items, up to 8.9 ps outside the leaf flops' window, which stand in the pending list
    * - DR20
      - The reset ORed only into gates whose group holds reset state. Output FIFO entry 0 (44 data bits and a last flag, no reset) starts from all ones with ``fifo_push`` at 0, so its gate passes none of the reset's 2nd to 8th edges and the reset-gate check, which needs every gate to pass them, fails.
      - medium

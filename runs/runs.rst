@@ -319,5 +319,57 @@ Every run at full size, with the stage it reached and its main figures. Setup ti
      - 0
      - 1 (V1.S.2 in sign-off)
      - 0.7%
+   * - 24
+     - f64ae75 (release 2.0's RTL), flow of commit 27b39e4
+     - fine gates sliced by location; every stage to GDS, the views, a whole sign-off run (``SIGNOFF FAIL``: slack, drc, rebuilt, record) and the own checks (clock report fails), in a clean clone from an empty build folder
+     - 74,186 placed
+     - 11,638
+     - 190.1 x 118.8
+     - 55.7%
+     - -2.3 (extracted)
+     - -0.0023
+     - +5.0 at FF
+     - 0
+     - 1 (V1.S.2 in sign-off)
+     - 0.4%
+   * - 25
+     - f64ae75, flow of commit 0ddf63b without its pad step
+     - tree and repair on run 24's placement
+     - 75,791
+     - 11,638
+     - 190.1 x 118.8
+     - -
+     - +1.4 (estimated)
+     - 0
+     - +6.0 at FF
+     - -
+     - -
+     - 0.2%
+   * - 26
+     - f64ae75, flow of commits 0ddf63b to b199ea0
+     - ``make signoff RECORD=1`` from an empty build folder: every stage, the views, a whole sign-off run (``SIGNOFF FAIL``: one V1.S.2 fault, stale pending rows, rebuilt) and the own checks (clock report fails)
+     - 73,109 placed
+     - 11,638
+     - 190.1 x 118.8
+     - 55.4%
+     - +6.5 (extracted)
+     - 0
+     - +5.2 at FF
+     - 0
+     - 1 (V1.S.2 in sign-off)
+     - 0.3%
+   * - 27
+     - f64ae75, flow of commit 54599d2
+     - run 26's stages to global route, then detailed route with guarded V1 cuts to the own checks; ``signoff run --release`` at commit b1a25b1 gives ``SIGNOFF PASS``; clock report fails (release 2.0)
+     - 73,109 placed
+     - 11,638
+     - 190.1 x 118.8
+     - 55.4%
+     - +6.5 (extracted)
+     - 0
+     - +5.0 at FF
+     - 0
+     - 0
+     - 0.3%
 
-Runs 1 to 4, run 11 and the CI rehearsal give timing on estimated parasitics with ideal clocks. Runs 5 to 8 and 13 to 23 give it after the clock tree, and the figure marked extracted is the sign-off's, except in run 17, which the flow's own extraction judged. Releases 1.0 and 1.1 are no runs of the flow: each is a ``--release`` sign-off run, on run 14's and run 15's build (``release-1.0.rst``, ``release-1.1.rst``). Runs 20 to 22 made release 1.2 and are recorded in ``release-1.2.rst``. The records: `r01-first-synthesis.rst`, `r02-first-placement.rst`, `r03-reworked-rtl.rst`, `r04-rtl-paths.rst`, `r05-first-route.rst`, `r06-reworked-rtl-to-route.rst`, `r07-first-signoff.rst`, `r08-outline-and-buffers.rst`, `r09-rtl-check.rst`, `r10-eco.rst`, `r11-4x4-placement.rst`, `r12-mutants.rst`, `r13-word-registers-to-route.rst`, `r14-closing-run.rst`, `r15-tree-and-chains.rst`, `r16-clean-run.rst`, `r17-gain-buffering.rst`, `r18-eco1-layout.rst` (with the ECO script's steps in `eco1-layout.rst`), `r19-eco1-chains.rst`, `eco1-bench.rst`, `release-1.0.rst`, `release-1.1.rst`, `release-1.2.rst`, `power-baseline.rst`, `mutants-2.0.rst`, `r23-fine-gates.rst`.
+Runs 1 to 4, run 11 and the CI rehearsal give timing on estimated parasitics with ideal clocks. Runs 5 to 8 and 13 to 27 give it after the clock tree, and the figure marked extracted is the sign-off's, except in run 17, which the flow's own extraction judged. Releases 1.0 and 1.1 are no runs of the flow: each is a ``--release`` sign-off run, on run 14's and run 15's build (``release-1.0.rst``, ``release-1.1.rst``). Runs 20 to 22 made release 1.2 and are recorded in ``release-1.2.rst``. The records: `r01-first-synthesis.rst`, `r02-first-placement.rst`, `r03-reworked-rtl.rst`, `r04-rtl-paths.rst`, `r05-first-route.rst`, `r06-reworked-rtl-to-route.rst`, `r07-first-signoff.rst`, `r08-outline-and-buffers.rst`, `r09-rtl-check.rst`, `r10-eco.rst`, `r11-4x4-placement.rst`, `r12-mutants.rst`, `r13-word-registers-to-route.rst`, `r14-closing-run.rst`, `r15-tree-and-chains.rst`, `r16-clean-run.rst`, `r17-gain-buffering.rst`, `r18-eco1-layout.rst` (with the ECO script's steps in `eco1-layout.rst`), `r19-eco1-chains.rst`, `eco1-bench.rst`, `release-1.0.rst`, `release-1.1.rst`, `release-1.2.rst`, `power-baseline.rst`, `mutants-2.0.rst`, `r23-fine-gates.rst`, `r24-location-slices.rst` (runs 24 to 27), `release-2.0.rst`.

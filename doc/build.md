@@ -38,6 +38,7 @@ The project needs the installed `signoff` command, which is its sign-off: only `
 | `make accumulator-paths` | the 50 worst accumulator loops at SS on the final database with its SPEF, by lane, Vt mix and critical input |
 | `make workload-figures` | the sustained rates and the intra 4x4 latency of the workload run on the RTL and both netlists, from `build/signoff/full` |
 | `make report` | placed timing with `scan_enable` held at 0, and the 50 worst accumulator loops |
+| `make unit-power` | power by group and by unit of the sign-off run in `SIGNOFF_OUT` (default `build/signoff/full`) with the final netlist, into `build/flow/unit_power.rst`; `make unit-power-bad-inputs` sees it fail on a truncated power table |
 | `make unit-report` | where one unit's cells lie on the placed database, its nets by neighbour, and setup at SS into and out of its registers (`UNIT`, default `u_transform_4x4`) |
 | `make port-paths` | setup at SS from `residual_ready` and into `coeff_ready` and `residual_valid`, on the final database and its SPEF (`PORT_ODB` and an empty `PORT_SPEF` time a placed database instead) |
 | `make picture` | the layout picture above, from the final database (`PICTURE_ODB` names another) |
