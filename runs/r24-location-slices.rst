@@ -33,7 +33,7 @@ Changes and what each gained
 - Slicing by location (27b39e4). All gates of one register group share clock, enable and test enable nets, so before the tree is built the stage cuts each group's flops in halves until every part spans at most 30 um with at most 24 flops, and gives each part a gate of the group or a copy. On run 23's placement: 502 fine gates (138 copies), 12 parts wider than 30 um against 210 of the 364 bit-order slices. Sign-off's clock slew at TT fell from 70.5 ps on 33 pins (run 23) to 45.2 ps (run 24), and the clock report's transition items went from 42 to none.
 - Input-slew condition and window pass (0ddf63b). Run 24's tree had hung second fine gates on pads' ``BUFx2`` and on split nets, with up to 116 ps at the gates' clock pins at SS. A leaf-level change now stays only where the transition at the cell's input is within 45 ps too, and a last pass tries to bring each fine gate's flops into the window of the flops on leaf buffers by drive, net and pad. Flop skew on run 24's placement after the tree: 46.7 ps at SS (run 24: 56.8) and 31.1 ps at FF (26.4). Repair buffers after the tree's repair: 9,177 in run 26 against 9,933 in run 24.
 - Post-route setup margin (2392d23, then b199ea0). The post-route repair judges the nets it changes on estimated wires: run 23's repair to 5 ps read +6.4 ps there and -0.4 ps at sign-off, run 24's +8.8 ps came out -2.3 ps. With a margin of 15 ps (hold repair held to 10 ps of setup), run 26 read +15.4 ps on the estimate and +6.5 ps at sign-off.
-- Guarded V1 cuts (54599d2). The single V1.S.2 fault of runs 23, 24 and 26 was each time a router via 20.6 nm or less from the corner of a V1 cut inside an ``ICGx8DC`` pin (the CLK pin's cut in runs 23 and 24), where the kit's LEF allows 18 nm and the deck wants 23 nm. Both routing stages now put a V1 obstruction 5 nm larger than each fine-gate cut in place while they route, and remove them before saving. Run 27's first detailed-route iteration had 19,408 violations against run 26's 19,404, and it ended with none, as run 26 did. A probe script run outside the project counted router V1 cuts within 23 nm corner to corner of a fine-gate cut: 4 in run 26's final database (one of them the sign-off fault, the other three outside the deck's sampled windows) and 0 in run 27's routed database. The probe is not a project check and is not committed.
+- Guarded V1 cuts (54599d2). The single V1.S.2 fault of runs 23, 24 and 26 was each time a router via 20.6 nm or less from the corner of a V1 cut inside an ``ICGx8DC`` pin (the CLK pin's cut in runs 23 and 24), where the kit's LEF allows 18 nm and the deck wants 23 nm. Both routing stages now put a V1 obstruction 5 nm larger than each fine-gate cut in place while they route, and remove them before saving. Run 27's first detailed-route iteration had 19,408 violations against run 26's 19,404, and it ended with none, as run 26 did. A probe script run outside the project counted router V1 cuts within 23 nm corner to corner of a fine-gate cut: 4 in run 26's final database (one of them the sign-off fault, the other three outside the deck's sampled windows) and 0 in run 27's routed and final databases. The probe is not a project check and is not committed.
 
 Stage figures
 -------------

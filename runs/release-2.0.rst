@@ -59,3 +59,11 @@ Not signed off
 --------------
 
 The project's clock report fails on run 27's final database: 31 items of 21 fine gates, whose flops lie up to 8.9 ps outside the arrival window of the flops on leaf buffers. Three versions of the tree (runs 23, 24 and 26) missed it, with 46, 20 and 31 items, and it stands in ``signoff/pending`` with its cause. Every other own check passes on run 27. Release 2.0 is thus not signed off by the project's bar: ``signoff`` gives ``SIGNOFF PASS`` with the release bars, and one own check fails.
+
+Weaknesses
+----------
+
+- Clock skew is 49.5 ps at SS, against release 1.2's 42.7 ps, and hold at FF keeps +5.0 ps with about 7,500 hold buffers, against 2,314 in release 1.2.
+- The 138 gate copies that slicing by location adds, and the leaves it needs, raise the clock network's power from run 23's 3.93 mW to 4.69 mW; the total stays 3.9 mW under the goal.
+- The deck's DRC runs on 52 of the die's 260 windows. The V1 guards are judged by that sample and by a probe script outside the project that found no router V1 cut within 23 nm of a fine-gate cut in run 27's routed and final databases (and four in run 26's final database, one of them the sign-off fault). The probe is not a project check and is not committed.
+- The post-route stage's estimate for the nets it changes read 8.9 ps better than the extraction in run 26 (+15.4 against +6.5 ps), so its 15 ps margin leaves about 6 ps.

@@ -44,4 +44,4 @@ The project needs the installed `signoff` command, which is its sign-off: only `
 
 [doc/build.md](doc/build.md) lists every target, the hand-off views and the tools, and the specification is in [doc/plan.rst](doc/plan.rst) and [doc/interface.rst](doc/interface.rst).
 
-`.ci/run` passed all 8 of its steps, the clock gate test among them, in a fresh clone of commit f8bcb90 with an empty home folder. The long runs of `make signoff` are outside CI, and run 23 is the latest.
+`.ci/run` passed all 8 of its steps, the clock gate test among them, in a fresh clone of commit 627bbfa with an empty home folder. The long runs of `make signoff` are outside CI, and run 27 is the latest.
