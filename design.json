@@ -50,7 +50,7 @@
       "+test=backpressure +vectors=tb/vectors",
       "+test=reset +vectors=tb/vectors",
       "+test=dr1 +vectors=tb/vectors",
-      "+test=dr2 +vectors=tb/vectors",
+      "+test=dr2,stall_latency +vectors=tb/vectors",
       "+test=workload +vectors=tb/vectors",
       "+test=recovery,recovery_clear,recovery_again +vectors=tb/vectors",
       "+test=recovery_edge,recovery_dr16,recovery_dr17 +vectors=tb/vectors",

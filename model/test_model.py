@@ -346,8 +346,9 @@ def test_reset_ends_error_state():
 
 def test_bench_vectors_current(tmp_path):
     root = pathlib.Path(__file__).resolve().parent.parent
-    subprocess.run([sys.executable, str(root / "tb" / "gen_vectors.py"), "--out", str(tmp_path)],
-                   check=True, capture_output=True)
+    for generator in ("gen_vectors.py", "gen_stall_vectors.py"):
+        subprocess.run([sys.executable, str(root / "tb" / generator), "--out", str(tmp_path)],
+                       check=True, capture_output=True)
     committed = sorted((root / "tb" / "vectors").glob("*.hex"))
     assert [path.name for path in committed] == sorted(path.name for path in tmp_path.glob("*.hex"))
     for path in committed:

@@ -66,6 +66,8 @@ module avs2_inverse_transform
   logic order_pop;
   logic main_block_done;
   logic output_empty;
+  logic small_merged;
+  logic [4:0] output_beats;
 
   coefficient_intake u_intake (
     .clk(core_clk),
@@ -90,6 +92,8 @@ module avs2_inverse_transform
     .order_pop(order_pop),
     .main_block_done(main_block_done),
     .output_empty(output_empty),
+    .small_merged(small_merged),
+    .output_beats(output_beats),
     .status_idle(status_idle),
     .status_error(status_error)
   );
@@ -338,7 +342,9 @@ module avs2_inverse_transform
     .residual_ready(residual_ready),
     .residual_data(residual_data),
     .main_block_done(main_block_done),
-    .output_empty(output_empty)
+    .output_empty(output_empty),
+    .small_merged(small_merged),
+    .output_beats(output_beats)
   );
 
 endmodule

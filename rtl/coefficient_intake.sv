@@ -35,12 +35,15 @@ module coefficient_intake
 
   input  logic main_block_done,
   input  logic output_empty,
+  input  logic small_merged,
+  input  logic [4:0] output_beats,
 
   output logic status_idle,
   output logic status_error
 );
 
   logic [4:0] main_in_flight;
+  logic small_backlog;
   logic error;
 
   // Input skid
@@ -163,6 +166,11 @@ module coefficient_intake
     end
   end
 
+  // Next beat at the port is the first coefficient beat of a held block
+  logic port_first_next;
+
+  assign port_first_next = port_hold_next && (push ? port_leading : (port_beats_left == 9'd4));
+
   always_comb begin
     port_hold_next = port_hold;
     if (push && !port_error) begin
@@ -179,7 +187,8 @@ module coefficient_intake
   // Ready only with room for one more beat whatever the parser does next cycle.
   // The pin clears it directly because the reset copy arrives one edge late.
   always_ff @(posedge clk) begin
-    coeff_ready <= core_rst_n && !reset && (skid_count_next <= 2'd1) && !(port_hold_next && (main_in_flight != 5'd0));
+    coeff_ready <= core_rst_n && !reset && (skid_count_next <= 2'd1)
+                   && !(port_hold_next && ((main_in_flight != 5'd0) || (port_first_next && small_backlog)));
   end
 
   // Leading beat checks
@@ -225,7 +234,7 @@ module coefficient_intake
   logic load_small;
   logic small_held;
 
-  assign small_held = block_hold && (main_in_flight != 5'd0);
+  assign small_held = block_hold && ((main_in_flight != 5'd0) || (block_first && small_backlog));
 
   always_comb begin
     pop = 1'b0;
@@ -322,6 +331,23 @@ module coefficient_intake
       main_in_flight <= main_in_flight
                         + {4'd0, accept_header && (head_shape != SHAPE_4X4)}
                         - {4'd0, main_block_done};
+    end
+  end
+
+  // Count the 4x4 path's beats ahead of the port
+  // The output's own count holds 4x4 beats alone whenever no main-path block is in flight, which is when the
+  // flag is read. The flag is registered, so it reads one cycle late and errs towards holding.
+  localparam int BACKLOG_LIMIT = 12;
+
+  logic [5:0] small_beats;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      small_beats <= 6'd0;
+      small_backlog <= 1'b0;
+    end else begin
+      small_beats <= small_beats + {5'd0, load_small} - {5'd0, small_merged};
+      small_backlog <= ({1'b0, small_beats} + {2'b00, output_beats}) > 7'(BACKLOG_LIMIT);
     end
   end
 

@@ -25,7 +25,9 @@ module residual_output (
   output logic [43:0] residual_data,
 
   output logic main_block_done,
-  output logic output_empty
+  output logic output_empty,
+  output logic small_merged,
+  output logic [4:0] output_beats
 );
 
   // Output FIFO
@@ -207,6 +209,8 @@ module residual_output (
     end
   end
 
+  assign small_merged = take_small;
+  assign output_beats = fifo_count + {4'd0, pair_valid[0]} + {4'd0, pair_valid[1]};
   assign output_empty = (fifo_count == 5'd0) && (pair_valid == 2'b00) && !current_valid && !following_valid;
 
 endmodule
