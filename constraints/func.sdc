@@ -11,9 +11,12 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# The SRAM has only a typical view, so it takes twice the derate of the kit cells.
+# The SRAM has only a typical view, so it takes twice the derate of the kit cells, on its delays and on its checks.
+# A check's early derate lengthens it too, so that hold at the SRAM pins keeps the margin.
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -early 1.10 -cell_check [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -late 1.10 -cell_check [get_lib_cells */fakeregfile_128x64]
 
 # Scan enable is held low in operation, which opens every clock gate to its own enable.
 set_case_analysis 0 [get_ports scan_enable]

@@ -11,12 +11,15 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# The SRAM has only a typical view, so it takes twice the derate of the kit cells.
+# The SRAM has only a typical view, so it takes twice the derate of the kit cells, on its delays and on its checks.
+# A check's early derate lengthens it too, so that hold at the SRAM pins keeps the margin.
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -early 1.10 -cell_check [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -late 1.10 -cell_check [get_lib_cells */fakeregfile_128x64]
 
-# Scan enable is held high during shift, which selects every scan input and opens every clock gate.
-set_case_analysis 1 [get_ports scan_enable]
+# Scan enable is left free, so that its own paths and the shift paths behind every clock gate are timed.
+# Held at 1 by case analysis, it would stop OpenSTA's clock at every clock gate.
 
 # Neighbours
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]

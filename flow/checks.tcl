@@ -29,16 +29,18 @@ foreach sdc $modes {
   }
 }
 
-# Unconstrained endpoints in operation
-# Shift mode is left out, because OpenSTA passes no clock edge through a clock gate whose test enable is held at 1.
-puts "check: timing [lindex $modes 0]"
-read_sdc [lindex $modes 0]
-tee -variable setup_log {check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks}
-foreach line [split [string trim $setup_log] "\n"] {
-  if {$line ne ""} {
-    fail "timing setup: $line"
+# Unconstrained endpoints in each mode
+foreach sdc $modes {
+  puts "check: timing $sdc"
+  read_sdc $sdc
+  tee -variable setup_log {check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks}
+  foreach line [split [string trim $setup_log] "\n"] {
+    if {$line ne ""} {
+      fail "timing setup in $sdc: $line"
+    }
   }
 }
+read_sdc [lindex $modes 0]
 
 # Macro placement
 set core [$block getCoreArea]

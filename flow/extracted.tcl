@@ -84,8 +84,6 @@ proc record {line} {
 
 # Report setup, hold and the electrical limits under the functional constraints
 # Hold is then read again with scan_enable free, as hold repair sees it, which times the scan paths of every register.
-# Held at 1, as in the shift mode, the enable stops the clock at every clock gate in OpenSTA, and only 3,769 of the
-# 11,728 registers of run 10 stay clocked.
 proc report_extracted {label} {
   global build_dir
   set file $build_dir/eco/report.txt

@@ -71,26 +71,31 @@ foreach {option port} {-from residual_ready -to coeff_ready -to residual_valid} 
 }
 puts "port: wrote $out"
 
-# Reach of scan_enable
-# Both modes hold scan_enable by case analysis, so its delay to the scan and test enables is read with that lifted.
-# The figure is the latest arrival at any of its loads at SS, from the port's own arrival at 0.
+# Reach and minimum delay of scan_enable
+# The functional mode holds scan_enable by case analysis, so its delay to the scan and test enables is read with that lifted.
+# The reach is the latest arrival at any of its loads at SS, and the minimum delay the earliest at FF, from the port at 0.
 unset_case_analysis [get_ports scan_enable]
 set_input_delay 0 -clock core_clk [get_ports scan_enable]
-set paths [find_timing_paths -from [get_ports scan_enable] -path_delay max -corner ss -group_path_count 100000 -endpoint_path_count 1]
-if {[llength $paths] == 0} {
-  error "port: no path from scan_enable"
-}
-set latest 0
-set latest_pin ""
-foreach path $paths {
-  set arrival [get_property [lindex [get_property $path points] end] arrival]
-  if {$arrival > $latest} {
-    set latest $arrival
-    set latest_pin [get_full_name [get_property $path endpoint]]
+set lines {}
+foreach {side corner label} {max ss "the last %.1f ps after the port at SS" min ff "the first %.1f ps after the port at FF"} {
+  set paths [find_timing_paths -from [get_ports scan_enable] -path_delay $side -corner $corner -group_path_count 100000 -endpoint_path_count 1]
+  if {[llength $paths] == 0} {
+    error "port: no $side path from scan_enable at $corner"
   }
+  set extreme ""
+  set extreme_pin ""
+  foreach path $paths {
+    set arrival [get_property [lindex [get_property $path points] end] arrival]
+    if {$extreme eq "" || ($side eq "max" && $arrival > $extreme) || ($side eq "min" && $arrival < $extreme)} {
+      set extreme $arrival
+      set extreme_pin [get_full_name [get_property $path endpoint]]
+    }
+  }
+  lappend lines [format "scan_enable reaches %d loads, $label (%s)" [llength $paths] $extreme $extreme_pin]
 }
-set line [format "scan_enable reaches %d loads, the last %.1f ps after the port at SS (%s)" [llength $paths] $latest $latest_pin]
-puts "port: $line"
 set report [open $out a]
-puts $report "\n$line"
+foreach line $lines {
+  puts "port: $line"
+  puts $report "\n$line"
+}
 close $report

@@ -35,21 +35,29 @@ if {$wires eq "extract"} {
   error "VIEWS_WIRES is extract or placed, not $wires"
 }
 
-# Drop the inputs' driving cell from the constraints
+# Drop the inputs' driving cell and the hold of scan_enable from the constraints
 # write_timing_model counts the clock port's driving cell into every arc, so the chip's own clock driver would be counted twice.
+# scan_enable is left free so that the model gives its setup and hold arcs, which the chip's shift mode times and its
+# functional mode disables by holding the pin at 0.
 set channel [open constraints/func.sdc]
 set sdc_text [read $channel]
 close $channel
-if {[regexp -line {^\s*set_driving_cell.*\\$} $sdc_text]} {
-  error "constraints/func.sdc continues a set_driving_cell line, which this filter cannot drop"
+if {[regexp -line {^\s*(set_driving_cell|set_case_analysis).*\\$} $sdc_text]} {
+  error "constraints/func.sdc continues a set_driving_cell or set_case_analysis line, which this filter cannot drop"
 }
+set dropped 0
 set channel [open $out/views.sdc w]
 foreach line [split $sdc_text \n] {
-  if {![regexp {^\s*set_driving_cell\s} $line]} {
+  if {[regexp {^\s*set_case_analysis\s+0\s+\[get_ports scan_enable\]\s*$} $line]} {
+    incr dropped
+  } elseif {![regexp {^\s*set_driving_cell\s} $line]} {
     puts $channel $line
   }
 }
 close $channel
+if {$dropped != 1} {
+  error "constraints/func.sdc holds scan_enable $dropped times, expected once"
+}
 set ::clock_tree_built 1
 read_sdc $out/views.sdc
 

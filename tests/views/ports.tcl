@@ -26,8 +26,7 @@ proc rtl_ports {file} {
 set top_rtl [expr {[info exists ::env(VIEWS_RTL)] ? $::env(VIEWS_RTL) : "rtl/$design.sv"}]
 
 # Inputs that the timing model leaves without a check
-# The functional constraints hold scan_enable at 0, so no path starts there.
-set unclocked_inputs {core_clk scan_enable}
+set unclocked_inputs {core_clk}
 
 # Record a miss and go on
 set failures 0
