@@ -272,7 +272,7 @@ Recovery
 
 A recovery packet is a legal configuration packet with ``clear_error`` set. A beat is tested as a recovery packet only when it is transferred at edge ``e+2`` or later, that is, when both the edge that transfers it and the edge before sample ``status_error`` high. Beats transferred at edges ``k+1`` to ``e+1`` are discarded untested, whatever they hold, because a sender with registered logic offered them before it could see ``status_error``. The first beat that passes the test is the recovery packet. It is the last beat of the window, and it is discarded like the others except that its bit depth, ``clip`` and ``bypass`` apply to every block whose header follows. If the recovery packet is transferred at edge ``r``, ``status_error`` falls after edge ``r+1``. The beat after the recovery packet is a leading beat, and it can be transferred at edge ``r+1``. Every block accepted after the recovery leaves after every block accepted before the illegal beat.
 
-After you sample ``status_error`` high, offer no beat other than the recovery packet until ``status_error`` has fallen. A registered sender that samples ``status_error`` high at edge ``e+1`` can offer the recovery packet for edge ``e+2``. A sender that breaks this rule and goes on with a block's coefficient beats can have one of them taken as the recovery packet, because a coefficient beat with 6144 in row ``4s+3``, 0 in rows ``4s+1`` and ``4s+2``, and 8, 10, 24, 26, 40, 42, 56 or 58 in row ``4s`` has exactly a recovery packet's bits. The partition then reads the next beat as a leading beat.
+After you sample ``status_error`` high, offer no beat other than the recovery packet until the recovery packet has been transferred. A registered sender that samples ``status_error`` high at edge ``e+1`` can offer the recovery packet for edge ``e+2``. A sender that breaks this rule and goes on with a block's coefficient beats can have one of them taken as the recovery packet, because a coefficient beat with 6144 in row ``4s+3``, 0 in rows ``4s+1`` and ``4s+2``, and 8, 10, 24, 26, 40, 42, 56 or 58 in row ``4s`` has exactly a recovery packet's bits. The partition then reads the next beat as a leading beat.
 
 A configuration packet with ``clear_error`` set and no error in progress is an ordinary configuration packet. A reset in the error state ends it, and the configuration returns to its reset values. A reset wins over a recovery packet: a recovery packet transferred at the edge that first samples ``core_rst_n`` low is discarded with the reset, like any beat at that edge. Rates, latencies and the 18-cycle bound of the intra luma 4x4 block with the secondary transform are the same after a recovery as after a reset.
 
@@ -284,7 +284,7 @@ Residuals leave in the order in which the blocks' headers arrived, a block at a 
 Bypass
 ~~~~~~
 
-A block accepted with ``bypass`` set goes through the same path as any other block of its shape, and leaves with its shape's full count of residual beats in raster order. Its sample at column ``x`` and row ``y`` is the coefficient at column ``x`` and row ``y``, saturated to 11 bits (a coefficient above 1023 leaves as 1023 and one below -1024 as -1024). On a logical-transform shape, every sample outside the low band (``x`` at least ``w`` or ``y`` at least ``h``) is 0. A bypassed block skips the secondary transform, and ``direction`` is still checked.
+A block accepted with ``bypass`` set goes through the same path as any other block of its shape, and leaves with its shape's full count of residual beats in raster order. Its sample at column ``x`` and row ``y`` is the coefficient at column ``x`` and row ``y``, saturated to 11 bits (a coefficient above 1023 leaves as 1023 and one below -1024 as -1024). On a logical-transform shape, every sample outside the low band (``x`` at least ``w`` or ``y`` at least ``h``) is 0. A bypassed block skips the secondary transform, and ``direction`` is still checked. Bypassed blocks have no rate target.
 
 Ordering and shared resources
 -----------------------------
@@ -301,9 +301,13 @@ Blocks never overtake each other. The cases where requests meet on one resource 
    * - Both halves of the transpose memory are full
      - The first pass stalls at its first write of the next block, and the coefficient port stops taking beats once the line buffer is full. No data is lost.
    * - An intra luma 4x4 block with a secondary direction follows blocks of the main path
-     - Its header is taken, and then ``coeff_ready`` stays low until the last residual beat of every earlier main-path block has been transferred. Its coefficient beats are then taken, and its last residual beat leaves at most 18 cycles after its last coefficient beat when ``residual_ready`` stays high.
+     - Its header is taken, and then ``coeff_ready`` stays low until the last residual beat of every earlier main-path block has been transferred. Its coefficient beats are then taken, and its last residual beat leaves at most 18 cycles after its last coefficient beat when ``residual_ready`` stays high from that beat to its last residual beat.
+   * - An intra luma 4x4 block with a secondary direction follows 4x4 blocks whose residual beats wait, because ``residual_ready`` was low
+     - Its header is taken, and then ``coeff_ready`` stays low until at most 12 residual beats of earlier blocks wait in the partition. The same 18-cycle bound then holds.
    * - Any other 4x4 block follows blocks of the main path
      - It is taken at once and waits inside the 4x4 path. When that path is full, ``coeff_ready`` falls until the main path has drained ahead of it.
+   * - A leading beat of any kind follows a 4x16 or 16x4 block
+     - It waits only while the intake holds beats of the block ahead, and never for earlier blocks to finish.
    * - ``residual_ready`` stays low
      - The output fills, then the engines stall, then ``coeff_ready`` falls. Nothing is lost, and every engine resumes where it stopped.
    * - An illegal beat is followed at once by a legal header
@@ -311,17 +315,17 @@ Blocks never overtake each other. The cases where requests meet on one resource 
    * - An illegal beat is followed at once by a recovery packet
      - The packet is discarded untested, because it is transferred before edge ``e+2``, and ``status_error`` stays high. You must send the recovery packet again after you have sampled ``status_error`` high.
 
-The hold of the intra luma 4x4 block with the secondary transform costs the sender the time that the main path needs to drain. Behind a 32x32 block with ``residual_ready`` high, the header waits about one block time of the second pass plus the output pipeline, measured by the testbench's workload run.
+The hold of the intra luma 4x4 block with the secondary transform costs the sender the time that the main path needs to drain. Behind a 32x32 block with ``residual_ready`` high, its coefficient beats wait about one block time of the second pass plus the output pipeline, measured by the testbench's workload run.
 
 Status
 ------
 
-``status_idle`` is high when the partition holds no block and no beat anywhere, and no residual beat waits. It falls after every edge that transfers a beat on the coefficient port, including a configuration packet, and rises again at most a few cycles after the last residual beat of the last block has been transferred. ``status_error`` is described under `Errors`_.
+``status_idle`` is high when the partition holds no block and no beat anywhere, and no residual beat waits. It falls after every edge that transfers a beat on the coefficient port, including a configuration packet, and rises again within 2 cycles of the last transfer on either port once no block is held. ``status_error`` is described under `Errors`_.
 
 Reset
 -----
 
-``core_rst_n`` is synchronous and active low. Count as edge 0 the first rising edge of ``core_clk`` that samples it high after it was low.
+``core_rst_n`` is synchronous and active low. Outputs are undefined until the first edge that samples ``core_rst_n`` low. Count as edge 0 the first rising edge of ``core_clk`` that samples it high after it was low.
 
 .. list-table::
    :header-rows: 1

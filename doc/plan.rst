@@ -85,11 +85,14 @@ Rates and latency
      - 1,024 output beats a block against at most 960 cycles in each engine, so the output port is busy every cycle
    * - Intra 4x4 with secondary transform
      - last residual beat at most 18 cycles after the last coefficient beat
-     - the 4x4 path, and the intake's hold of such a block until the main path has drained
+     - the 4x4 path, and the intake's hold of such a block until the main path and any backlog of the 4x4 path have drained
+   * - Bypass
+     - Bypassed blocks have no rate target
+     - none needed, because the targets serve decoding and bypass is a test mode
 
 The rates are taken over the steady state of a back-to-back stream without the pipeline fill, so a single bubble at a block boundary shows (a 64x64 stream with one lost cycle a block reads 3.996). Throughput of a 32x32 stream scales with ``LANES / 16`` below 16 lanes, because the 32-point odd half then takes a second round. ``LANES`` therefore stays at 16 or more.
 
-Blocks leave in order, so an intra luma 4x4 block behind a large block could not meet 18 cycles. The intake takes the header of a 4x4 block that selects the secondary kernel and then holds its coefficient beats until every earlier main-path block has left the residual port. Blocks ahead of it in the 4x4 path do not hold it, because that path keeps pace with the port. The latency goal is the worst case over every such block of the workload, mixed streams included.
+Blocks leave in order, so an intra luma 4x4 block behind a large block could not meet 18 cycles. The intake takes the header of a 4x4 block that selects the secondary kernel and then holds its coefficient beats until every earlier main-path block has left the residual port. It also holds the block's first coefficient beat while more than 12 residual beats of earlier 4x4 blocks wait between the 4x4 path's input and the residual port. With ``residual_ready`` high that path keeps pace with the port and never holds more than 12, so the hold acts only on a backlog that a stall of ``residual_ready`` has left. The latency goal is the worst case over every such block of the workload, mixed streams included.
 
 Timing structure
 ----------------

@@ -87,7 +87,7 @@ Open:
 - The plan's promise that a bank's clock runs only when the bank is accessed is checked by `make sram-clock` on the RTL only, in two-state simulation with `scan_enable` at 0. Every bench run keeps it at every bank and pin.
 - The timing models carry no on-chip variation, because `write_timing_model` leaves out the derates of the constraints. They also give only the late clock-to-output time, so hold at the outputs reads better from a model than from sign-off, and `scan_enable` has no arc. The integration notes say how to allow for this.
 - The transpose memory presents one assembled row instead of a ping-pong pair, and the wavelet keeps one low-band row and a two-beat queue. The stated rates hold; rows of 4 or 8 coefficients take about 5 cycles each.
-- An intra 8x8 luma stream with the secondary transform runs at 0.89 samples a cycle, because the secondary transform computes one result a cycle. No rate is specified for that case.
+- An intra 8x8 luma stream with both secondary steps runs at 0.88 samples a cycle (73 cycles a block), because the secondary transform computes one result a cycle. No rate is specified for that case.
 
 ## ECO 1 (tags v1.2 and earlier)
 
