@@ -69,7 +69,7 @@ The chip must provide its M8 and M9 mesh over the block and join it to these str
 Clock
 -----
 
-``core_clk`` enters on the north edge and drives one tree built by the flow: a trunk on M4 to M7 with double spacing, a branch behind each unit's clock gate, and the SRAM clock gates hung on the free-running trunk, each on the tree net that brings its SRAM pin nearest the register mean, with up to three buffers ahead of a gate that would be early. Balance the chip's tree against the insertion delays below, measured from the ``core_clk`` pin with extracted wires and the 5% derates, by ``make clock-report`` on the final database of run 15:
+``core_clk`` enters on the north edge and drives one tree built by the flow: a trunk on M4 to M7 with double spacing, a branch behind each unit's clock gate, and the SRAM clock gates hung on the free-running trunk, each on the tree net that brings its SRAM pin nearest the register mean, with up to three buffers ahead of a gate that would be early. Balance the chip's tree against the insertion delays below, measured from the ``core_clk`` pin with extracted wires and the 5% derates, by ``make clock-report`` on the final database of run 28:
 
 .. list-table::
    :header-rows: 1
@@ -79,19 +79,19 @@ Clock
      - Late at SS, min / mean / max (ps)
      - Early at FF, min / mean / max (ps)
    * - every flop
-     - 11,686
-     - 273.9 / 303.3 / 323.4
-     - 142.1 / 156.5 / 170.1
+     - 11,645
+     - 295.9 / 319.9 / 357.1
+     - 149.7 / 163.4 / 189.8
    * - flops at the ports
-     - 193
-     - 277.7 / 304.9 / 323.2
-     - 144.7 / 157.7 / 166.5
+     - 196
+     - 300.9 / 328.1 / 341.2
+     - 156.7 / 167.6 / 175.1
    * - SRAM clock pins
      - 8
-     - 293.6 / 303.0 / 312.1
-     - 150.2 / 153.8 / 157.3
+     - 316.0 / 328.8 / 342.9
+     - 158.6 / 168.9 / 178.9
 
-The flops' skew is 49.5 ps at SS and 28.1 ps at FF, and every SRAM clock pin lies within 9.6 ps of the flop mean at SS and 6.3 ps at FF, inside the flops' spread, which the clock report checks. Sign-off's own clock check, which holds the flops at the ports within 5% of the period of the mean, passed on the same database.
+The flops' skew is 61.2 ps at SS and 40.1 ps at FF, and every SRAM clock pin lies within 23.0 ps of the flop mean at SS and 15.5 ps at FF, inside the flops' spread, which the clock report checks. Sign-off's own clock check, which holds the flops at the ports within 5% of the period of the mean, passed on the same database.
 
 Sign-off counts the port budgets from the register clock pin nearest the mean arrival, so the chip's tree should deliver ``core_clk`` to the pin with the same latency as to the neighbours' registers, and the block's mean arrival is the figure to balance.
 
@@ -145,24 +145,24 @@ Each budget is the delay outside the block, from the neighbour's register clock 
      - 473
      - clock-to-output of the last flop of the chain
 
-Every input is assumed to be driven by a ``BUFx4_ASAP7_75t_R`` and every output to see 5 fF. The clock carries 30 ps of setup uncertainty and 8 ps of hold uncertainty. On the final database of run 15 (``make port-paths``), the worst setup slack at SS is +45.8 ps from ``residual_ready``, +313.4 ps into ``coeff_ready`` and +97.3 ps into ``residual_valid``.
+Every input is assumed to be driven by a ``BUFx4_ASAP7_75t_R`` and every output to see 5 fF. The clock carries 30 ps of setup uncertainty and 8 ps of hold uncertainty. On the final database of run 28 (``make port-paths``), the worst setup slack at SS is +26.3 ps from ``residual_ready``, +291.6 ps into ``coeff_ready`` and +109.0 ps into ``residual_valid``.
 
 Scan
 ----
 
-The block has 16 scan chains of 730 or 731 flops (11,686 in all), each climbing the west half of its vertical strip of the core and returning down the east half, between ``scan_in[k]`` and ``scan_out[k]`` on the south edge. The scan flop ``SDFHx1`` has only an inverted output, and every link goes from ``QN`` to the next ``SI``, so each flop inverts what it shifts on: a chain of an odd length delivers its ``scan_in`` pattern inverted at ``scan_out``. ``make scan-shift`` prints each chain's length and inversion as simulated on the final netlist (run 15: the six chains of 731 flops, 2, 5, 7, 10, 13 and 15, invert, and the ten of 730 do not).
+The block has 16 scan chains of 727 or 728 flops (11,645 in all), each climbing the west half of its vertical strip of the core and returning down the east half, between ``scan_in[k]`` and ``scan_out[k]`` on the south edge. The scan flop ``SDFHx1`` has only an inverted output, and every link goes from ``QN`` to the next ``SI``, so each flop inverts what it shifts on: a chain of an odd length delivers its ``scan_in`` pattern inverted at ``scan_out``. ``make scan-shift`` prints each chain's length and inversion as simulated on the final netlist (run 28: the three chains of 727 flops, 0, 5 and 10, invert, and the thirteen of 728 do not).
 
-``scan_enable`` must stay at 0 in operation and at 1 during a shift. Sign-off holds it at those values by case analysis in the two modes, so no mode times a path from it. It drives every scan flop's ``SE`` pin and every clock gate's test enable, which also opens every gate, so every register shifts. Through its buffer tree it reaches the last of these pins 1,353 ps after the port, at SS on the final database of run 15 (``make port-paths``). No capture at speed is constrained: change ``scan_enable`` only between shift cycles, at least that long before the next ``core_clk`` edge.
+``scan_enable`` must stay at 0 in operation and at 1 during a shift. The functional mode holds it at 0 by case analysis. The shift mode leaves it free with its 4 ns budgets, so sign-off times its paths and the scan paths behind every clock gate, setup and hold. It drives every scan flop's ``SE`` pin and every clock gate's test enable, which also opens every gate, so every register shifts. Through its buffer tree it reaches the last of these pins 1,284 ps after the port at SS and the first 66 ps after the port at FF, on the final database of run 28 (``make port-paths``). No capture at speed is constrained: change ``scan_enable`` only between shift cycles, at least 1,284 ps before the next ``core_clk`` edge.
 
 Figures that are estimates
 --------------------------
 
-The SRAM ``fakeregfile_128x64`` comes with a typical-only Liberty model and an abstract. Every figure that rests on them is an estimate: the SRAM's timing at SS and FF (its model's typical figures with twice the derate of the kit cells), the block's power (the SRAM's share comes from the typical model), and the static IR drop (the SRAM currents come from the same model). The SRAM cell in the GDS is empty, so DRC and LVS see only its abstract.
+The SRAM ``fakeregfile_128x64`` comes with a typical-only Liberty model and an abstract. Every figure that rests on them is an estimate: the SRAM's timing at SS and FF (its model's typical figures with twice the derate of the kit cells, on its delays and on its setup and hold checks), the block's power (the SRAM's share comes from the typical model), and the static IR drop (the SRAM currents come from the same model). The SRAM cell in the GDS is empty, so DRC and LVS see only its abstract.
 
 Timing models
 -------------
 
-Each model was written from the functional constraints with the ``set_driving_cell`` lines dropped, because ``write_timing_model`` counts the clock port's driving cell into every arc. Every input has a setup and a hold arc against the rising edge of ``core_clk``, except ``scan_enable``, which the functional mode holds at 0. Every output has a clock-to-output arc, and the clock pin carries the block's insertion delay as clock-tree arcs. ``VDD`` and ``VSS`` are supply pins.
+Each model was written from the functional constraints with the ``set_driving_cell`` lines dropped, because ``write_timing_model`` counts the clock port's driving cell into every arc. The ``set_case_analysis`` line of ``scan_enable`` is dropped too, so every input has a setup and a hold arc against the rising edge of ``core_clk``. The arcs of ``scan_enable`` serve the shift mode: its setup arc at SS, about 1 ns, is longer than the functional period, so hold the pin at 0 by case analysis in the chip's functional mode, as the block's own constraints do. Every output has a clock-to-output arc, and the clock pin carries the block's insertion delay as clock-tree arcs. ``VDD`` and ``VSS`` are supply pins.
 
 You must take three limits of the models into account:
 
@@ -195,6 +195,11 @@ Changes from release 1.2
 
 Release 2.0 is built by the flow from its own RTL, in which error recovery (bit 59 of a configuration packet, ``clear_error``, the specification's section Errors) is part of the design and no longer an ECO. A sender that never sets the bit sees release 1.1's behaviour. The outline and the pin positions are laid out by the same floorplan script from the same fixed figures as release 1.2's, but no check of release 2.0 compares its abstract with release 1.2's, so compare the two LEF files before you reuse a chip floorplan made for release 1.2. The timing models, the insertion delays and the port figures above are the ones of the release whose views you take: use the views of the same build, and balance the chip's tree against that build's clock report.
 
-The fine clock gates of release 2.0 remove 51 flops, so the block has 11,638 scan flops in its 16 chains. The chain lengths and the chains that invert follow from the stitch of each build, and ``make scan-shift`` prints them. A chip's test program written for release 1.2 needs the new lengths.
+The fine clock gates of release 2.0 remove 51 flops, and the intake's count of waiting 4x4 beats in release 2.1 adds 7, so the block has 11,645 scan flops in its 16 chains. The chain lengths and the chains that invert follow from the stitch of each build, and ``make scan-shift`` prints them. A chip's test program written for release 1.2 needs the new lengths.
 
 The RTL has 364 fine gates. The clock tree stage of the flow slices each register group's flops among its gates again by location and adds copies of a group's gate where the group needs more parts, so the final netlist has more fine gates than the RTL, each copy named after its gate with a ``_location_`` suffix and wired to the same clock, enable and test enable nets. A chip-level power or test script that counts or names the gates should read them from the final netlist.
+
+Changes from release 2.0
+------------------------
+
+Release 2.1 changes no port, pin or outline. The intake holds the first coefficient beat of an intra luma 4x4 block with a secondary direction while more than 12 beats of earlier 4x4 blocks wait in the partition, so the block's 18-cycle bound also holds after a stall of ``residual_ready`` (the interface page, Ordering and shared resources). The shift mode leaves ``scan_enable`` free, and the timing models give it setup and hold arcs, as described under Scan and Timing models. The SRAM's doubled derate applies to its setup and hold checks as well as to its delays.
