@@ -40,7 +40,7 @@ The project needs the installed `signoff` command, which is its sign-off: only `
 | `make report` | placed timing with `scan_enable` held at 0, and the 50 worst accumulator loops |
 | `make unit-power` | power by group and by unit of the sign-off run in `SIGNOFF_OUT` (default `build/signoff/full`) with the final netlist, into `build/flow/unit_power.rst`; `make unit-power-bad-inputs` sees it fail on a truncated power table |
 | `make unit-report` | where one unit's cells lie on the placed database, its nets by neighbour, and setup at SS into and out of its registers (`UNIT`, default `u_transform_4x4`) |
-| `make port-paths` | setup at SS from `residual_ready` and into `coeff_ready` and `residual_valid`, on the final database and its SPEF (`PORT_ODB` and an empty `PORT_SPEF` time a placed database instead) |
+| `make port-paths` | setup at SS from `residual_ready` and into `coeff_ready` and `residual_valid`, and the reach of `scan_enable` at SS and its minimum delay at FF, on the final database and its SPEF (`PORT_ODB` and an empty `PORT_SPEF` time a placed database instead) |
 | `make picture` | the layout picture above, from the final database (`PICTURE_ODB` names another) |
 | `make bench-bad-inputs` | the workload run with `residual_ready` high in one cycle of eight, which must fail both rate targets and the 4x4 latency target |
 | `make sram-clock` | every bench run on the RTL, with the `wclk` and `rclk` pins of each SRAM bank checked in every cycle: one rising edge at the `core_clk` edge when the pin's strobe or the bank's reset is asserted, none otherwise, and at least 128 write and 128 read edges per bank in each run |
@@ -48,5 +48,7 @@ The project needs the installed `signoff` command, which is its sign-off: only `
 | `make mutant-proofs` | SymbiYosys proofs that surviving mutants 90 and 109 change nothing, that mutant 16's gate is open wherever the original's is and that its ports equal the original's, with three covers, and seven bad inputs on each of which a proof must fail (about 23 minutes on one CPU) |
 | `make ci` | the model's self-test, `signoff` lock, design, bench (whose workload run fails on a rate or latency below target), coverage and mutants, the four-state reset check, the SRAM clock test, the flow through global placement with its checks, the floorplan check, `signoff run --early` |
 | `bash .ci/run` | installs the packages that the steps need, runs each step of `make ci` on its own (on past a failure), prints how many passed and failed, and exits with an error if any failed |
+
+The bench's vectors in `tb/vectors` are written by `tb/gen_vectors.py` and, for the stall case, by `tb/gen_stall_vectors.py`, whose `--sweep FOLDER` option writes one test for each combination of earlier 4x4 blocks, stall length and direction. `make model-test` writes both sets again and compares them with the committed files.
 
 Each stage is redone when the content of its inputs changes. `build/` may be a link to a folder outside the checkout.
