@@ -69,7 +69,7 @@ The chip must provide its M8 and M9 mesh over the block and join it to these str
 Clock
 -----
 
-``core_clk`` enters on the north edge and drives one tree built by the flow: a trunk on M4 to M7 with double spacing, a branch behind each unit's clock gate, and the SRAM clock gates hung on the free-running trunk, each on the tree net that brings its SRAM pin nearest the register mean, with up to three buffers ahead of a gate that would be early. Balance the chip's tree against the insertion delays below, measured from the ``core_clk`` pin with extracted wires and the 5% derates, by ``make clock-report`` on the final database of run 28:
+``core_clk`` enters on the north edge and drives one tree built by the flow: a trunk on M4 to M7 with double spacing, a branch behind each unit's clock gate, and the SRAM clock gates hung on the free-running trunk, each on the tree net that brings its SRAM pin nearest the register mean, with up to three buffers ahead of a gate that would be early. Balance the chip's tree against the insertion delays below, measured from the ``core_clk`` pin with extracted wires and the 5% derates, by ``make clock-report`` on the final database of run 28, the layout of release 2.1 (commit 9d29b9d):
 
 .. list-table::
    :header-rows: 1
