@@ -44,4 +44,4 @@ The project needs the installed `signoff` command, which is its sign-off: only `
 
 [doc/build.md](doc/build.md) lists every target, the hand-off views and the tools, and the specification is in [doc/plan.rst](doc/plan.rst) and [doc/interface.rst](doc/interface.rst).
 
-`.ci/run` passed all 8 of its steps in a fresh clone of commit 1760076, which holds run 28's RTL, constraints and flow, with an empty home folder. The long runs of `make signoff` are outside CI, and run 28 is the latest.
+`.ci/run` passed all 8 of its steps in fresh clones of commit 1760076, which holds run 28's RTL, constraints and flow, and of commit 3da408f, each with an empty home folder. The long runs of `make signoff` are outside CI, and run 28 is the latest.
