@@ -202,4 +202,4 @@ The RTL has 364 fine gates. The clock tree stage of the flow slices each registe
 Changes from release 2.0
 ------------------------
 
-Release 2.1 changes no port, pin or outline. The intake holds the first coefficient beat of an intra luma 4x4 block with a secondary direction while more than 12 beats of earlier 4x4 blocks wait in the partition, so the block's 18-cycle bound also holds after a stall of ``residual_ready`` (the interface page, Ordering and shared resources). The shift mode leaves ``scan_enable`` free, and the timing models give it setup and hold arcs, as described under Scan and Timing models. The SRAM's doubled derate applies to its setup and hold checks as well as to its delays.
+Release 2.1 changes no port, pin or outline. The intake takes the header and at most two coefficient beats of an intra luma 4x4 block with a secondary direction while more than 12 residual beats of earlier 4x4 blocks wait in the partition, so the block's 18-cycle bound also holds after a stall of ``residual_ready`` (the interface page, Ordering and shared resources). The shift mode leaves ``scan_enable`` free, and the timing models give it setup and hold arcs, as described under Scan and Timing models. The SRAM's doubled derate applies to its setup and hold checks as well as to its delays.

@@ -303,7 +303,7 @@ Blocks never overtake each other. The cases where requests meet on one resource 
    * - An intra luma 4x4 block with a secondary direction follows blocks of the main path
      - Its header is taken, and then ``coeff_ready`` stays low until the last residual beat of every earlier main-path block has been transferred. Its coefficient beats are then taken, and its last residual beat leaves at most 18 cycles after its last coefficient beat when ``residual_ready`` stays high from that beat to its last residual beat.
    * - An intra luma 4x4 block with a secondary direction follows 4x4 blocks whose residual beats wait, because ``residual_ready`` was low
-     - Its header is taken, and then ``coeff_ready`` stays low until at most 12 residual beats of earlier blocks wait in the partition. The same 18-cycle bound then holds.
+     - Its header and up to two of its coefficient beats are taken, and then ``coeff_ready`` stays low until at most 12 residual beats of earlier blocks wait in the partition. The same 18-cycle bound then holds.
    * - Any other 4x4 block follows blocks of the main path
      - It is taken at once and waits inside the 4x4 path. When that path is full, ``coeff_ready`` falls until the main path has drained ahead of it.
    * - A leading beat of any kind follows a 4x16 or 16x4 block

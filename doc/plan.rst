@@ -92,7 +92,7 @@ Rates and latency
 
 The rates are taken over the steady state of a back-to-back stream without the pipeline fill, so a single bubble at a block boundary shows (a 64x64 stream with one lost cycle a block reads 3.996). Throughput of a 32x32 stream scales with ``LANES / 16`` below 16 lanes, because the 32-point odd half then takes a second round. ``LANES`` therefore stays at 16 or more.
 
-Blocks leave in order, so an intra luma 4x4 block behind a large block could not meet 18 cycles. The intake takes the header of a 4x4 block that selects the secondary kernel and then holds its coefficient beats until every earlier main-path block has left the residual port. It also holds the block's first coefficient beat while more than 12 residual beats of earlier 4x4 blocks wait between the 4x4 path's input and the residual port. With ``residual_ready`` high that path keeps pace with the port, so the hold is meant for a backlog that a stall of ``residual_ready`` has left: the bench's secondary and workload runs take the same number of cycles with the hold as without it, and with a limit of 10 as with 12. Over a sweep of 0 to 14 earlier 4x4 blocks, stalls ending at edges 0 to 100 and each direction (``tb/gen_stall_vectors.py --sweep``), the worst latency is 15 cycles with a limit of 12, and 18 with 16. The latency goal is the worst case over every such block of the workload, mixed streams included.
+Blocks leave in order, so an intra luma 4x4 block behind a large block could not meet 18 cycles. The intake takes the header of a 4x4 block that selects the secondary kernel and then holds its coefficient beats until every earlier main-path block has left the residual port. It also holds the block's first coefficient beat while more than 12 residual beats of earlier 4x4 blocks wait between the 4x4 path's input and the residual port. That count leaves out beats still in the intake's two-entry skid and is registered, so the port may take up to two of the block's coefficient beats, which wait in the skid. With ``residual_ready`` high that path keeps pace with the port, so the hold is meant for a backlog that a stall of ``residual_ready`` has left: the bench's secondary and workload runs take the same number of cycles with the hold as without it, and with a limit of 10 as with 12. Over a sweep of 0 to 14 earlier 4x4 blocks, stalls ending at edges 0 to 100 and each direction (``tb/gen_stall_vectors.py --sweep``), the worst latency is 15 cycles with a limit of 12, and 18 with 16. The latency goal is the worst case over every such block of the workload, mixed streams included.
 
 Timing structure
 ----------------

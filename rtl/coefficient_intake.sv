@@ -336,7 +336,8 @@ module coefficient_intake
 
   // Count the 4x4 path's beats ahead of the port
   // The output's own count holds 4x4 beats alone whenever no main-path block is in flight, which is when the
-  // flag is read. The flag is registered, so it reads one cycle late and errs towards holding.
+  // flag is read. The count leaves out beats still in the skid and the flag is registered, so the port side can
+  // take up to two beats of the held block, which the parser's hold then keeps in the skid.
   localparam int BACKLOG_LIMIT = 12;
 
   logic [5:0] small_beats;

@@ -159,10 +159,10 @@ Sign-off's figures; the release 1.1 column is the frozen sign-off run of run 21,
    * - Worst setup through the intake, func, SS
      - -
      - +3.5 (``coeff_data[26]`` to ``u_intake.port_armed``), the block's worst path
-   * - Power at SS, workload (mW)
+   * - Power at SS, workload (mW; estimates, the SRAMs' share from their typical-only model)
      - 35.93
      - 35.97
-   * - Static IR, VDD / VSS
+   * - Static IR, VDD / VSS (estimates, the SRAM currents from their typical-only model)
      - 1.27% / 1.70% (10.7 mV)
      - 1.27% / 1.70% (10.7 mV)
    * - Wire length (um)

@@ -23,8 +23,8 @@ Releases 1.0 to 1.2 of the partition were built before the power recovery of rel
 | ECO size | cells moved 0, added at most 264, removed at most 28, nets rerouted at most 620 | 0 moved, 262 added, 24 removed, 610 nets rerouted | `signoff` goals |
 | Clock | as release 1.1 | 280.8 ps mean arrival at SS, 47.8 ps slew, port registers within 25.0 ps | `signoff` clocks |
 | Routing, DRC, LVS | clean | 0 router violations, 0 DRC violations, LVS clean | `signoff` routing, drc, lvs |
-| Static IR per rail | at most 3% | 1.70% (10.7 mV) | `signoff` ir |
-| Power at SS, workload | reported | 35.97 mW | `signoff` power |
+| Static IR per rail | at most 3% | 1.70% (10.7 mV), an estimate because the SRAM currents come from its typical-only model | `signoff` ir |
+| Power at SS, workload | reported | 35.97 mW (estimate from the SRAM's typical-only model) | `signoff` power |
 | Placed cells, wire | 100,000 ceiling | 75,089 cells, 377,945 um of wire | `signoff` placement, routing |
 | Scan | 16 chains | 16 chains of 730 or 731 flops, 11,689 flops, each chain flushed in simulation | `make eco-scan-shift` |
 
@@ -139,4 +139,4 @@ If the ECO's parasitics are written for each corner, set `ECO_SPEF` to the SS fi
 
 The bad inputs of the ECO's checks are `make eco-sram-clock-bad-inputs`, `eco-scan-shift-bad-inputs`, `eco-check-views-bad-inputs` and `eco-check-bad-inputs`. Each runs the frozen target's broken copies on the ECO's RTL, netlist, views or database.
 
-Run 22 gives the ECO's figures, which equal run 19's ([runs/release-1.2.rst](../runs/release-1.2.rst), [runs/r19-eco1-chains.rst](../runs/r19-eco1-chains.rst)): 262 cells added, 24 removed and none moved (fill not counted), 610 nets rerouted, setup +3.5 ps at SS and hold +5.0 ps at FF in both modes, 35.97 mW, against release 1.1's +4.4 ps, +5.0 ps and 35.93 mW. The patched bench reads its vectors from `build/eco1/source/tb/vectors`, which `make eco-source` writes from the patched generator.
+Run 22 gives the ECO's figures, which equal run 19's ([runs/release-1.2.rst](../runs/release-1.2.rst), [runs/r19-eco1-chains.rst](../runs/r19-eco1-chains.rst)): 262 cells added, 24 removed and none moved (fill not counted), 610 nets rerouted, setup +3.5 ps at SS and hold +5.0 ps at FF in both modes, 35.97 mW (est.), against release 1.1's +4.4 ps, +5.0 ps and 35.93 mW (est.). The patched bench reads its vectors from `build/eco1/source/tb/vectors`, which `make eco-source` writes from the patched generator.
