@@ -82,7 +82,7 @@ $(BUILD)/place/placed.sha: $(BUILD)/place/global.odb $(SETUP) constraints/func.s
 $(BUILD)/place/placed.odb: $(BUILD)/place/placed.sha
 	$(RUN) $(OPENROAD) -log $(@D)/log.txt flow/place.tcl | $(PROGRESS)
 
-$(BUILD)/cts/cts.sha: $(BUILD)/place/placed.odb $(SETUP) constraints/func.sdc flow/cts.tcl FORCE
+$(BUILD)/cts/cts.sha: $(BUILD)/place/placed.odb $(SETUP) constraints/func.sdc flow/clock_tree.tcl flow/cts.tcl FORCE
 	$(stamp)
 
 $(BUILD)/cts/cts.odb: $(BUILD)/cts/cts.sha
@@ -109,7 +109,7 @@ $(BUILD)/route/routed.odb: $(BUILD)/route/routed.sha
 # Repair on extracted wires and route the changes
 # Extraction and the detailed route run in sessions of their own, because the router crashed after extraction in one session.
 # The route session exits with 3 when it has removed the wires of a net without pin access and wants a new session.
-$(BUILD)/eco/eco.sha: $(BUILD)/route/routed.odb $(SETUP) constraints/func.sdc constraints/shift.sdc flow/timing.tcl flow/extracted.tcl flow/extract.tcl flow/chains.tcl flow/guards.tcl flow/eco.tcl flow/eco_route.tcl FORCE
+$(BUILD)/eco/eco.sha: $(BUILD)/route/routed.odb $(SETUP) constraints/func.sdc constraints/shift.sdc flow/timing.tcl flow/extracted.tcl flow/extract.tcl flow/chains.tcl flow/guards.tcl flow/clock_tree.tcl flow/eco.tcl flow/eco_route.tcl FORCE
 	$(stamp)
 
 $(BUILD)/eco/eco.odb: $(BUILD)/eco/eco.sha

@@ -1,6 +1,7 @@
 # Clock tree
 
 source flow/setup.tcl
+source flow/clock_tree.tcl
 open_stage $build_dir/place/placed.odb
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set block [ord::get_db_block]
@@ -252,24 +253,6 @@ clock_tree_synthesis -root_buf $root_buffer -buf_list $tree_buffer \
   -apply_ndr none -repair_clock_nets
 set_propagated_clock [all_clocks]
 
-# Tell tree cells from sinks
-# Tree buffers, and fine gates by their clock pin, are cells of the tree. A fine gate stands at a leaf of its unit's tree.
-proc tree_buffer {inst} {
-  return [regexp {^(clkbuf|delaybuf)} [$inst getName]]
-}
-proc tree_cell {iterm} {
-  set inst [$iterm getInst]
-  return [expr {[tree_buffer $inst] || ([fine_gate $inst] && [[$iterm getMTerm] getName] eq "CLK")}]
-}
-proc output_net {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-      return [$iterm getNet]
-    }
-  }
-  return NULL
-}
-
 # Leaf nets by domain, inner nets, and the domain of every tree net
 # A domain is the free-running tree or the branch behind one unit gate. A fine gate's output belongs to its unit's
 # domain but is no leaf net, since a register moved there would be gated.
@@ -403,17 +386,6 @@ dict for {net entry} $sizes {
 }
 puts "cts: $merged leaves of $small_leaf flops or fewer merged into their neighbours"
 estimate_parasitics -placement
-
-# Worst transition at a net's loads, in ps
-proc load_slew {net} {
-  set worst 0.0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      set worst [expr {max($worst, [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] slew_max])}]
-    }
-  }
-  return $worst
-}
 
 # Split the nets above the leaves that the fine gates load
 # A fine gate's clock pin takes 6.1 fF, five times a BUFx12's, so a net that drove a few leaf buffers can now drive
@@ -569,18 +541,6 @@ proc tree_nets {through_gates} {
 # Late clock arrival at a pin, which is the slow corner's, in ps
 proc arrival {pin} {
   return [get_property [get_pins $pin] arrival_max_rise]
-}
-
-# Flop clock pins, without clock gates and SRAMs
-proc flop_clock_pins {} {
-  set pins {}
-  foreach pin [all_registers -edge_triggered -clock_pins] {
-    set master [get_property [get_cells -of_objects $pin] ref_name]
-    if {![string match ICG* $master] && ![string match fakeregfile* $master]} {
-      lappend pins $pin
-    }
-  }
-  return $pins
 }
 
 # Mean arrival at the flops, late at the slow corner (max) or early at the fast one (min)
@@ -824,17 +784,6 @@ foreach size $leaf_sizes {
     [expr {$index < [llength $leaf_sizes] - 1 ? "[lindex $leaf_sizes [expr {$index + 1}]]_ASAP7_75t_L" : ""}]]
 }
 
-# Input pin of a leaf cell
-proc input_pin {inst} {
-  foreach iterm [$inst getITerms] {
-    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
-    if {[tree_buffer $inst] || [[$iterm getMTerm] getName] eq "CLK"} {
-      return $iterm
-    }
-  }
-  return NULL
-}
-
 # Leaf cells: fine gates, and tree buffers that drive only flops and dummy loads
 proc leaf_cells {} {
   set cells {}
@@ -1068,50 +1017,6 @@ for {set pass 1} {$pass <= 4} {incr pass} {
 # or further out.
 # Without that last condition, the moves of a first try widened the window at SS from 368.8 to 399.5 ps.
 set window_margin 2.0
-
-# Arrival extremes of each fine gate's flops and of the leaf buffers' flops, late and early: {late_min late_max early_min early_max}
-proc window_extents {} {
-  set owner {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![fine_gate $inst]} continue
-    foreach iterm [[output_net $inst] getITerms] {
-      if {[$iterm isInputSignal]} {
-        dict set owner [string map {\\ ""} [[$iterm getInst] getName]] $inst
-      }
-    }
-  }
-  set extents {}
-  foreach pin [flop_clock_pins] {
-    set late [get_property $pin arrival_max_rise]
-    set early [get_property $pin arrival_min_rise]
-    set name [string map {\\ ""} [get_full_name [get_cells -of_objects $pin]]]
-    if {[dict exists $owner $name]} {
-      set keys [list [dict get $owner $name]]
-    } else {
-      set keys [list leaf "net [get_full_name [get_nets -of_objects $pin]]"]
-    }
-    foreach key $keys {
-      if {[dict exists $extents $key]} {
-        lassign [dict get $extents $key] late_min late_max early_min early_max
-        dict set extents $key [list [expr {min($late_min, $late)}] [expr {max($late_max, $late)}] \
-          [expr {min($early_min, $early)}] [expr {max($early_max, $early)}]]
-      } else {
-        dict set extents $key [list $late $late $early $early]
-      }
-    }
-  }
-  return $extents
-}
-
-# How far a gate's flops lie outside the window, in ps, and on which side: {distance slower}
-proc window_miss {extent window} {
-  global window_margin
-  lassign $extent late_min late_max early_min early_max
-  lassign $window window_late_min window_late_max window_early_min window_early_max
-  set early_by [expr {max($window_late_min + $window_margin - $late_min, $window_early_min + $window_margin - $early_min)}]
-  set late_by [expr {max($late_max - $window_late_max + $window_margin, $early_max - $window_early_max + $window_margin)}]
-  return [list [expr {max(0.0, $early_by, $late_by)}] [expr {$early_by > $late_by}]]
-}
 
 proc judge_window {step changes extents_before} {
   estimate_parasitics -placement
