@@ -2,6 +2,9 @@
 # Shared by the tree stage, which builds and balances the tree on estimated wires, and the post-route stage, which
 # corrects the leaf level on extracted wires.
 
+# Transition bound at the tree's loads at SS, in ps
+set tree_slew_bound 45.0
+
 # Tell tree cells from sinks
 # Tree buffers, and fine gates by their clock pin, are cells of the tree. A fine gate stands at a leaf of its unit's tree.
 proc tree_buffer {inst} {
@@ -96,4 +99,74 @@ proc window_miss {extent window} {
   set early_by [expr {max($window_late_min + $window_margin - $late_min, $window_early_min + $window_margin - $early_min)}]
   set late_by [expr {max($late_max - $window_late_max + $window_margin, $early_max - $window_early_max + $window_margin)}]
   return [list [expr {max(0.0, $early_by, $late_by)}] [expr {$early_by > $late_by}]]
+}
+
+# Judge a set of changes to fine gates against the leaf window, keep those that brought their gate nearer and undo the rest
+# Each change is {undo parents}: the script that undoes it and the nets whose loads it changed. The update script
+# brings the timing up to date after the changes. A change stays only where its gate's distance outside the window
+# shrinks and the transitions at the gate's input and at its flops stay within the tree's bound. A leaf buffer pushed
+# out of the window, or a fine gate pushed further out, undoes every change that loaded or unloaded the net that
+# drives it. Gives a summary line.
+proc judge_window {changes extents_before update} {
+  uplevel #0 $update
+  set extents [window_extents]
+  set window [dict get $extents leaf]
+  set window_before [dict get $extents_before leaf]
+
+  # A leaf buffer pushed out of the window, or a fine gate pushed further out, undoes every change that loaded or
+  # unloaded the net that drives it
+  lassign $window_before late_min late_max early_min early_max
+  set pushed {}
+  dict for {key extent} $extents {
+    if {$key eq "leaf"} continue
+    if {![string match "net *" $key]} {
+      if {![dict exists $extents_before $key]} continue
+      set miss_before [lindex [window_miss [dict get $extents_before $key] $window_before] 0]
+      if {[lindex [window_miss $extent $window_before] 0] > $miss_before + 0.5 && ![dict exists $changes $key]} {
+        set input [input_pin $key]
+        if {$input ne "NULL"} {
+          dict set pushed [[$input getNet] getName] 1
+        }
+      }
+      continue
+    }
+    lassign $extent net_late_min net_late_max net_early_min net_early_max
+    if {$net_late_min < $late_min - 0.5 || $net_late_max > $late_max + 0.5 || $net_early_min < $early_min - 0.5 || $net_early_max > $early_max + 0.5} {
+      set net [[ord::get_db_block] findNet [string range $key 4 end]]
+      if {$net eq "NULL"} continue
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} continue
+      set input [input_pin [$driver getInst]]
+      if {$input ne "NULL"} {
+        dict set pushed [[$input getNet] getName] 1
+      }
+    }
+  }
+  set kept 0
+  set undone 0
+  dict for {gate change} $changes {
+    lassign $change undo parents
+    set miss_before [lindex [window_miss [dict get $extents_before $gate] $window_before] 0]
+    set clear 1
+    foreach parent $parents {
+      if {[dict exists $pushed $parent]} {
+        set clear 0
+      }
+    }
+    if {$clear && [lindex [window_miss [dict get $extents $gate] $window_before] 0] < $miss_before \
+      && [load_slew [output_net $gate]] <= $::tree_slew_bound && [load_slew [[input_pin $gate] getNet]] <= $::tree_slew_bound} {
+      incr kept
+    } else {
+      eval $undo
+      incr undone
+    }
+  }
+  if {$undone} {
+    uplevel #0 $update
+  }
+  set extents [window_extents]
+  set window [dict get $extents leaf]
+  set misses [lmap {gate extent} $extents {expr {$gate ne "leaf" && ![string match "net *" $gate] && [lindex [window_miss $extent $window] 0] > 0 ? $gate : [continue]}}]
+  return [format "%d tried, %d kept; %d fine gates outside the leaf window SS %.1f to %.1f, FF %.1f to %.1f ps" \
+    [dict size $changes] $kept [llength $misses] {*}$window]
 }

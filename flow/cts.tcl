@@ -390,8 +390,7 @@ estimate_parasitics -placement
 # Split the nets above the leaves that the fine gates load
 # A fine gate's clock pin takes 6.1 fF, five times a BUFx12's, so a net that drove a few leaf buffers can now drive
 # ten fine gates or more, with transitions past 100 ps at SS. Such a net is cut in two by location, with the far half
-# of its load weighed in pin capacitance on a copy of its driver, until every load sees at most the bound.
-set tree_slew_bound 45.0
+# of its load weighed in pin capacitance on a copy of its driver, until every load sees at most the tree's bound.
 set split 0
 for {set round 1} {$round <= 6} {incr round} {
   report_worst_slack -max > /dev/null
@@ -1017,72 +1016,7 @@ for {set pass 1} {$pass <= 4} {incr pass} {
 # or further out.
 # Without that last condition, the moves of a first try widened the window at SS from 368.8 to 399.5 ps.
 set window_margin 2.0
-
-proc judge_window {step changes extents_before} {
-  estimate_parasitics -placement
-  report_worst_slack -max > /dev/null
-  set extents [window_extents]
-  set window [dict get $extents leaf]
-  set window_before [dict get $extents_before leaf]
-
-  # A leaf buffer pushed out of the window, or a fine gate pushed further out, undoes every change that loaded or
-  # unloaded the net that drives it
-  lassign $window_before late_min late_max early_min early_max
-  set pushed {}
-  dict for {key extent} $extents {
-    if {$key eq "leaf"} continue
-    if {![string match "net *" $key]} {
-      if {![dict exists $extents_before $key]} continue
-      set miss_before [lindex [window_miss [dict get $extents_before $key] $window_before] 0]
-      if {[lindex [window_miss $extent $window_before] 0] > $miss_before + 0.5 && ![dict exists $changes $key]} {
-        set input [input_pin $key]
-        if {$input ne "NULL"} {
-          dict set pushed [[$input getNet] getName] 1
-        }
-      }
-      continue
-    }
-    lassign $extent net_late_min net_late_max net_early_min net_early_max
-    if {$net_late_min < $late_min - 0.5 || $net_late_max > $late_max + 0.5 || $net_early_min < $early_min - 0.5 || $net_early_max > $early_max + 0.5} {
-      set net [[ord::get_db_block] findNet [string range $key 4 end]]
-      if {$net eq "NULL"} continue
-      set driver [$net getFirstOutput]
-      if {$driver eq "NULL"} continue
-      set input [input_pin [$driver getInst]]
-      if {$input ne "NULL"} {
-        dict set pushed [[$input getNet] getName] 1
-      }
-    }
-  }
-  set kept 0
-  set undone 0
-  dict for {gate change} $changes {
-    lassign $change undo parents
-    set miss_before [lindex [window_miss [dict get $extents_before $gate] $window_before] 0]
-    set clear 1
-    foreach parent $parents {
-      if {[dict exists $pushed $parent]} {
-        set clear 0
-      }
-    }
-    if {$clear && [lindex [window_miss [dict get $extents $gate] $window_before] 0] < $miss_before \
-      && [load_slew [output_net $gate]] <= $::tree_slew_bound && [load_slew [[input_pin $gate] getNet]] <= $::tree_slew_bound} {
-      incr kept
-    } else {
-      eval $undo
-      incr undone
-    }
-  }
-  if {$undone} {
-    estimate_parasitics -placement
-    report_worst_slack -max > /dev/null
-  }
-  set extents [window_extents]
-  set window [dict get $extents leaf]
-  set misses [lmap {gate extent} $extents {expr {$gate ne "leaf" && ![string match "net *" $gate] && [lindex [window_miss $extent $window] 0] > 0 ? $gate : [continue]}}]
-  puts [format "cts: window, %s: %d tried, %d kept; %d fine gates outside the leaf window SS %.1f to %.1f, FF %.1f to %.1f ps" \
-    $step [dict size $changes] $kept [llength $misses] {*}$window]
-}
+set window_update {estimate_parasitics -placement; report_worst_slack -max > /dev/null}
 
 foreach round {1 2} {
   foreach step {drive nets pads} {
@@ -1153,7 +1087,7 @@ foreach round {1 2} {
         dict set changes $gate [list [list move_cell $gate $current] [list [$current getName] [[lindex $best 1] getName]]]
       }
     }
-    judge_window "round $round, $step" $changes $extents
+    puts "cts: window, round $round, $step: [judge_window $changes $extents $window_update]"
   }
 }
 set slews [lmap gate $fine_gates {load_slew [output_net $gate]}]
