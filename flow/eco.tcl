@@ -4,6 +4,7 @@ source flow/setup.tcl
 source flow/timing.tcl
 source flow/extracted.tcl
 source flow/chains.tcl
+source flow/clock_tree.tcl
 set ::clock_tree_built 1
 set out $build_dir/eco
 open_routed $build_dir/route/routed.odb
@@ -47,6 +48,150 @@ puts "eco: recorded [dict size $cells] cells and [dict size $pins] nets"
 global_route -start_incremental
 est::set_parasitics_src placement
 unset_dont_use [get_lib_cells *_SL]
+
+# Bring the fine gates into the leaf buffers' window on extracted wires
+# The tree stage balances the leaf level on estimated wires, and run 28's routed tree still left 17 fine gates up to
+# 10.5 ps outside the window of the flops on leaf buffers that the clock report wants, most of them late at both
+# corners: four ICGx8DC on one BUFx12 and line buffer gates behind the tree stage's BUFx2 pads. Each gate outside the
+# window, shrunk by a margin, tries one size step of its own drive and then of the tree buffer that drives its clock
+# pin, each first towards the side it misses on and then the other way: on run 28's tree a BUFx24 stepped down to
+# BUFx16f brought its early gate 2.7 ps earlier still, and a BUFx12 stepped down to BUFx10 brought three late gates
+# 3.9 ps earlier, because a smaller input pin speeds the net above. Sizing keeps every net's routed wire, so each
+# change is timed on the extracted parasitics with only the pin loads changed; the post-route repair below then sees
+# the new clock, and the nets of the resized cells are routed again with the rest. A BUFx2 ahead of an early gate is
+# left to the tree stage: here it replaces the extracted parasitics of the gate's net with an estimate, which moved
+# that net's other loads by 6 ps and stayed after the BUFx2 was taken out again.
+# Changes are judged one at a time. Besides the tree stage's judge, a change stays only where the gates' total distance
+# outside the window shrinks, no more gates lie outside it, and the spread of all flops, fine gates' and leaf buffers'
+# alike, grows by at most 0.5 ps at either corner. Judged together, run 28's changes kept 9 driver steps whose larger
+# input pins slowed the nets above them and moved the window's late edge out by 3.7 ps at SS.
+set window_margin 1.0
+set window_update {report_worst_slack -max > /dev/null}
+set gate_sizes {ICGx4DC ICGx8DC}
+set buffer_sizes {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
+
+# Routed wires already give up to 47 ps at some fine gates' clock pins at SS, above the tree stage's bound, so a change
+# here may leave transitions up to 50 ps, which keeps 10 ps below the clock report's limit.
+set tree_slew_bound 50.0
+
+# Next master towards a side in a list of sizes, or nothing
+proc size_step {master sizes slower} {
+  if {![regexp {^(.+)(_ASAP7_75t_L)$} $master -> size suffix]} {
+    return ""
+  }
+  set index [lsearch -exact $sizes $size]
+  if {$index < 0} {
+    return ""
+  }
+  set index [expr {$slower ? $index - 1 : $index + 1}]
+  if {$index < 0 || $index >= [llength $sizes]} {
+    return ""
+  }
+  return [lindex $sizes $index]$suffix
+}
+
+# Fine gates outside the window
+proc window_misses {extents} {
+  set window [dict get $extents leaf]
+  return [lmap {gate extent} $extents {expr {$gate ne "leaf" && ![string match "net *" $gate] && [lindex [window_miss $extent $window] 0] > 0 ? $gate : [continue]}}]
+}
+
+# Gates' total distance outside the window, in ps
+proc window_distance {extents} {
+  set window [dict get $extents leaf]
+  set total 0.0
+  dict for {gate extent} $extents {
+    if {$gate ne "leaf" && ![string match "net *" $gate]} {
+      set total [expr {$total + [lindex [window_miss $extent $window] 0]}]
+    }
+  }
+  return $total
+}
+
+# Spread of all flops, {late_min late_max early_min early_max}
+proc flop_range {extents} {
+  set range [dict get $extents leaf]
+  dict for {key extent} $extents {
+    if {$key eq "leaf" || [string match "net *" $key]} continue
+    lassign $range late_min late_max early_min early_max
+    lassign $extent gate_late_min gate_late_max gate_early_min gate_early_max
+    set range [list [expr {min($late_min, $gate_late_min)}] [expr {max($late_max, $gate_late_max)}] \
+      [expr {min($early_min, $gate_early_min)}] [expr {max($early_max, $gate_early_max)}]]
+  }
+  return $range
+}
+
+# Whether a spread lies within another widened by 0.5 ps
+proc range_within {range outer} {
+  lassign $range late_min late_max early_min early_max
+  lassign $outer outer_late_min outer_late_max outer_early_min outer_early_max
+  return [expr {$late_min >= $outer_late_min - 0.5 && $late_max <= $outer_late_max + 0.5 \
+    && $early_min >= $outer_early_min - 0.5 && $early_max <= $outer_early_max + 0.5}]
+}
+
+report_worst_slack -max > /dev/null
+set extents [window_extents]
+record [format "before the leaf window: %d fine gates outside the leaf window SS %.1f to %.1f, FF %.1f to %.1f ps; flops SS %.1f to %.1f, FF %.1f to %.1f ps" \
+  [llength [window_misses $extents]] {*}[dict get $extents leaf] {*}[flop_range $extents]]
+set window_changes 0
+foreach round {1 2 3} {
+  set kept_in_round 0
+  foreach step {gate driver} {
+    foreach gate [window_misses $extents] {
+      lassign [window_miss [dict get $extents $gate] [dict get $extents leaf]] miss slower
+      if {$miss <= 0} continue
+      set net [[input_pin $gate] getNet]
+      if {$step eq "gate"} {
+        set cell $gate
+        set sizes $gate_sizes
+        set parents [list [$net getName]]
+      } else {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![tree_buffer [$driver getInst]]} continue
+        set cell [$driver getInst]
+        set sizes $buffer_sizes
+        set parents [list [$net getName] [[[input_pin $cell] getNet] getName]]
+      }
+
+      # The step towards the gate's side first, then the other, since a larger cell also loads the net above it
+      set master [[$cell getMaster] getName]
+      foreach direction [list $slower [expr {!$slower}]] {
+        set target [size_step $master $sizes $direction]
+        if {$target eq ""} continue
+        set undo [list $cell swapMaster [[ord::get_db] findMaster $master]]
+        $cell swapMaster [[ord::get_db] findMaster $target]
+        set what "[$cell getName] $master to $target for [$gate getName]"
+        set outside_before [llength [window_misses $extents]]
+        set distance_before [window_distance $extents]
+        set verdict [judge_window [dict create $gate [list $undo $parents]] $extents $window_update]
+        set after [window_extents]
+        if {![regexp {^1 tried, 1 kept} $verdict]} {
+          puts "eco: leaf window, $what undone by the tree stage's judge"
+          set extents $after
+          continue
+        }
+        if {![range_within [flop_range $after] [flop_range $extents]] || [llength [window_misses $after]] > $outside_before \
+          || [window_distance $after] >= $distance_before} {
+          puts [format "eco: leaf window, %s undone: flops SS %.1f to %.1f, FF %.1f to %.1f ps; %d outside, %.1f ps in all, against %d and %.1f ps" \
+            $what {*}[flop_range $after] [llength [window_misses $after]] [window_distance $after] $outside_before $distance_before]
+          eval $undo
+          uplevel #0 $window_update
+          set extents [window_extents]
+          continue
+        }
+        set extents $after
+        incr window_changes
+        incr kept_in_round
+        puts [format "eco: leaf window, %s, %.1f ps outside before" $what $miss]
+        break
+      }
+    }
+  }
+  record [format "leaf window, round %d: %d changes kept, %d fine gates outside the leaf window SS %.1f to %.1f, FF %.1f to %.1f ps; flops SS %.1f to %.1f, FF %.1f to %.1f ps" \
+    $round $kept_in_round [llength [window_misses $extents]] {*}[dict get $extents leaf] {*}[flop_range $extents]]
+  if {$kept_in_round == 0} break
+}
+record "after the leaf window: $window_changes cells resized"
 
 # Fold buffer chains on paths near the setup limit
 # Folding a chain takes buffers out of the far loads' paths, so a path that ran through one chain may then run through
