@@ -54,9 +54,11 @@ unset_dont_use [get_lib_cells *_SL]
 # 10.5 ps outside the window of the flops on leaf buffers that the clock report wants, most of them late at both
 # corners: four ICGx8DC on one BUFx12 and line buffer gates behind the tree stage's BUFx2 pads. Each gate outside the
 # window, shrunk by a margin, tries one size step of its own drive and then of the tree buffer that drives its clock
-# pin, each first towards the side it misses on and then the other way: on run 28's tree a BUFx24 stepped down to
-# BUFx16f brought its early gate 2.7 ps earlier still, and a BUFx12 stepped down to BUFx10 brought three late gates
-# 3.9 ps earlier, because a smaller input pin speeds the net above. Sizing keeps every net's routed wire, so each
+# pin, each first towards the side it misses on and then the other way, and last that buffer's threshold voltage
+# towards its side (RVT slower, SLVT faster), which keeps its input pin. A size alone is no sure step: on run 28's tree
+# a BUFx24 stepped down to BUFx16f brought its early gate 2.7 ps earlier still, and a BUFx12 stepped down to BUFx10
+# brought three late gates 3.9 ps earlier, because a smaller input pin speeds the net above. The gates themselves keep
+# their LVT masters, by which the clock report knows them. Sizing keeps every net's routed wire, so each
 # change is timed on the extracted parasitics with only the pin loads changed; the post-route repair below then sees
 # the new clock, and the nets of the resized cells are routed again with the rest. A BUFx2 ahead of an early gate is
 # left to the tree stage: here it replaces the extracted parasitics of the gate's net with an estimate, which moved
@@ -73,6 +75,19 @@ set buffer_sizes {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx
 # Routed wires already give up to 47 ps at some fine gates' clock pins at SS, above the tree stage's bound, so a change
 # here may leave transitions up to 50 ps, which keeps 10 ps below the clock report's limit.
 set tree_slew_bound 50.0
+
+# Next threshold voltage towards a side, or nothing: RVT is the slowest, SLVT the fastest
+proc vt_step {master slower} {
+  if {![regexp {^(.+_ASAP7_75t_)(R|L|SL)$} $master -> stem vt]} {
+    return ""
+  }
+  set flavours {R L SL}
+  set index [expr {[lsearch -exact $flavours $vt] + ($slower ? -1 : 1)}]
+  if {$index < 0 || $index >= [llength $flavours]} {
+    return ""
+  }
+  return $stem[lindex $flavours $index]
+}
 
 # Next master towards a side in a list of sizes, or nothing
 proc size_step {master sizes slower} {
@@ -136,7 +151,7 @@ record [format "before the leaf window: %d fine gates outside the leaf window SS
 set window_changes 0
 foreach round {1 2 3} {
   set kept_in_round 0
-  foreach step {gate driver} {
+  foreach step {gate driver vt} {
     foreach gate [window_misses $extents] {
       lassign [window_miss [dict get $extents $gate] [dict get $extents leaf]] miss slower
       if {$miss <= 0} continue
@@ -156,7 +171,12 @@ foreach round {1 2 3} {
       # The step towards the gate's side first, then the other, since a larger cell also loads the net above it
       set master [[$cell getMaster] getName]
       foreach direction [list $slower [expr {!$slower}]] {
-        set target [size_step $master $sizes $direction]
+        if {$step eq "vt"} {
+          if {$direction != $slower} continue
+          set target [vt_step $master $direction]
+        } else {
+          set target [size_step $master $sizes $direction]
+        }
         if {$target eq ""} continue
         set undo [list $cell swapMaster [[ord::get_db] findMaster $master]]
         $cell swapMaster [[ord::get_db] findMaster $target]
