@@ -69,7 +69,7 @@ The chip must provide its M8 and M9 mesh over the block and join it to these str
 Clock
 -----
 
-``core_clk`` enters on the north edge and drives one tree built by the flow: a trunk on M4 to M7 with double spacing, a branch behind each unit's clock gate, and the SRAM clock gates hung on the free-running trunk, each on the tree net that brings its SRAM pin nearest the register mean, with up to three buffers ahead of a gate that would be early. Balance the chip's tree against the insertion delays below, measured from the ``core_clk`` pin with extracted wires and the 5% derates, by ``make clock-report`` on the final database of run 28, the layout of release 2.1 (commit 9d29b9d):
+``core_clk`` enters on the north edge and drives one tree built by the flow: a trunk on M4 to M7 with double spacing, a branch behind each unit's clock gate, and the SRAM clock gates hung on the free-running trunk, each on the tree net that brings its SRAM pin nearest the register mean, with up to three buffers ahead of a gate that would be early. Balance the chip's tree against the insertion delays below, measured from the ``core_clk`` pin with extracted wires and the 5% derates, by ``make clock-report`` on the final database of run 29, the layout of release 2.2 (commit bcfaa25):
 
 .. list-table::
    :header-rows: 1
@@ -80,18 +80,18 @@ Clock
      - Early at FF, min / mean / max (ps)
    * - every flop
      - 11,645
-     - 295.9 / 319.9 / 357.1
-     - 149.7 / 163.4 / 189.8
+     - 296.4 / 320.1 / 348.2
+     - 150.5 / 163.6 / 184.7
    * - flops at the ports
      - 196
-     - 300.9 / 328.1 / 341.2
-     - 156.7 / 167.6 / 175.1
+     - 300.9 / 328.4 / 341.7
+     - 156.7 / 167.7 / 175.1
    * - SRAM clock pins
      - 8
-     - 316.0 / 328.8 / 342.9
-     - 158.6 / 168.9 / 178.9
+     - 316.0 / 329.3 / 344.7
+     - 158.6 / 169.3 / 180.5
 
-The flops' skew is 61.2 ps at SS and 40.1 ps at FF, and every SRAM clock pin lies within 23.0 ps of the flop mean at SS and 15.5 ps at FF, inside the flops' spread, which the clock report checks. Sign-off's own clock check, which holds the flops at the ports within 5% of the period of the mean, passed on the same database.
+The flops' skew is 51.8 ps at SS and 34.2 ps at FF, and every SRAM clock pin lies within 24.7 ps of the flop mean at SS and 16.9 ps at FF, inside the flops' spread, which the clock report checks. Sign-off's own clock check, which holds the flops at the ports within 5% of the period of the mean, passed on the same database.
 
 Sign-off counts the port budgets from the register clock pin nearest the mean arrival, so the chip's tree should deliver ``core_clk`` to the pin with the same latency as to the neighbours' registers, and the block's mean arrival is the figure to balance.
 
@@ -145,14 +145,14 @@ Each budget is the delay outside the block, from the neighbour's register clock 
      - 473
      - clock-to-output of the last flop of the chain
 
-Every input is assumed to be driven by a ``BUFx4_ASAP7_75t_R`` and every output to see 5 fF. The clock carries 30 ps of setup uncertainty and 8 ps of hold uncertainty. On the final database of run 28 (``make port-paths``), the worst setup slack at SS is +26.3 ps from ``residual_ready``, +291.6 ps into ``coeff_ready`` and +109.0 ps into ``residual_valid``.
+Every input is assumed to be driven by a ``BUFx4_ASAP7_75t_R`` and every output to see 5 fF. The clock carries 30 ps of setup uncertainty and 8 ps of hold uncertainty. On the final database of run 29 (``make port-paths``), the worst setup slack at SS is +25.3 ps from ``residual_ready``, +292.7 ps into ``coeff_ready`` and +110.1 ps into ``residual_valid``.
 
 Scan
 ----
 
-The block has 16 scan chains of 727 or 728 flops (11,645 in all), each climbing the west half of its vertical strip of the core and returning down the east half, between ``scan_in[k]`` and ``scan_out[k]`` on the south edge. The scan flop ``SDFHx1`` has only an inverted output, and every link goes from ``QN`` to the next ``SI``, so each flop inverts what it shifts on: a chain of an odd length delivers its ``scan_in`` pattern inverted at ``scan_out``. ``make scan-shift`` prints each chain's length and inversion as simulated on the final netlist (run 28: the three chains of 727 flops, 0, 5 and 10, invert, and the thirteen of 728 do not).
+The block has 16 scan chains of 727 or 728 flops (11,645 in all), each climbing the west half of its vertical strip of the core and returning down the east half, between ``scan_in[k]`` and ``scan_out[k]`` on the south edge. The scan flop ``SDFHx1`` has only an inverted output, and every link goes from ``QN`` to the next ``SI``, so each flop inverts what it shifts on: a chain of an odd length delivers its ``scan_in`` pattern inverted at ``scan_out``. ``make scan-shift`` prints each chain's length and inversion as simulated on the final netlist (run 29: the three chains of 727 flops, 0, 5 and 10, invert, and the thirteen of 728 do not).
 
-``scan_enable`` must stay at 0 in operation and at 1 during a shift. The functional mode holds it at 0 by case analysis. The shift mode leaves it free with its 4 ns budgets, so sign-off times its paths and the scan paths behind every clock gate, setup and hold. It drives every scan flop's ``SE`` pin and every clock gate's test enable, which also opens every gate, so every register shifts. Through its buffer tree it reaches the last of these pins 1,284 ps after the port at SS and the first 66 ps after the port at FF, on the final database of run 28 (``make port-paths``). No capture at speed is constrained: change ``scan_enable`` only between shift cycles, at least 1,284 ps before the next ``core_clk`` edge.
+``scan_enable`` must stay at 0 in operation and at 1 during a shift. The functional mode holds it at 0 by case analysis. The shift mode leaves it free with its 4 ns budgets, so sign-off times its paths and the scan paths behind every clock gate, setup and hold. It drives every scan flop's ``SE`` pin and every clock gate's test enable, which also opens every gate, so every register shifts. Through its buffer tree it reaches the last of these pins 1,284 ps after the port at SS and the first 66 ps after the port at FF, on the final database of run 29 (``make port-paths``). No capture at speed is constrained: change ``scan_enable`` only between shift cycles, at least 1,284 ps before the next ``core_clk`` edge.
 
 Figures that are estimates
 --------------------------
@@ -203,3 +203,8 @@ Changes from release 2.0
 ------------------------
 
 Release 2.1 changes no port, pin or outline. The intake takes the header and at most two coefficient beats of an intra luma 4x4 block with a secondary direction while more than 12 residual beats of earlier 4x4 blocks wait in the partition, so the block's 18-cycle bound also holds after a stall of ``residual_ready`` (the interface page, Ordering and shared resources). The shift mode leaves ``scan_enable`` free, and the timing models give it setup and hold arcs, as described under Scan and Timing models. The SRAM's doubled derate applies to its setup and hold checks as well as to its delays.
+
+Changes from release 2.1
+------------------------
+
+Release 2.2 changes no port, pin, outline or function. After routing, the flow resizes 14 cells of the clock tree, among them three buffers in SLVT and one in RVT, so that every fine gate's flops arrive within the spread of the flops on leaf buffers; the flops' skew falls from 61.2 to 51.8 ps at SS. The timing models' clock-to-output arcs at ``core_clk`` are about 8 ps shorter than release 2.1's, and hold inside the block at FF has +3.5 ps where release 2.1 had +5.2 ps, so balance the chip's tree against the insertion delays above and take release 2.2's views, not release 2.1's.

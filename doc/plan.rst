@@ -161,7 +161,7 @@ The tree builder can also leave a register on a net that drives tree buffers. ``
 
 After the tree the constraints are read again, so that the port budgets count from the mean arrival. Setup is then repaired at the slow corner with ``scan_enable`` held at 0, and hold at both corners with ``scan_enable`` free, so that the shift paths into the scan inputs get hold buffers too. Hold repair keeps a margin of 10 ps for the step from estimated to extracted wires. SLVT cells are allowed only in these repairs and in the post-route stage.
 
-After detailed routing, the post-route stage extracts the wires and repairs on them. The slew repair of the placement stage lays a long net with many loads as a chain of buffers, each driving a cluster of loads and the next buffer, and in run 15 such a chain of nine buffers held the select of the secondary transform's output word 48 ps past the limit, where no sizing could help. The stage therefore first folds every chain of four or more buffers on a path within 20 ps of the limit at SS: the buffers keep their places and loads, and each group of about the square root of the chain's length is fed from the head of the group before. Sizing, pin swaps and Vt swaps then repair setup, and hold buffers go in last. Before any of this, the stage brings the fine gates into the arrival window of the flops on leaf buffers on the extracted wires, where the tree stage could judge only on estimates: a gate outside the window by more than a 1 ps margin tries one size step of its own drive, one size step of the tree buffer that drives its clock pin either way, and that buffer's RVT or SLVT twin, one change at a time, and a change stays only where the gates' total distance outside shrinks, no more gates lie outside and the spread of all flops grows by at most 0.5 ps at either corner. The gates keep their LVT masters. The nets of the resized cells are then routed again with the repair's.
+After detailed routing, the post-route stage extracts the wires and repairs on them. The slew repair of the placement stage lays a long net with many loads as a chain of buffers, each driving a cluster of loads and the next buffer, and in run 15 such a chain of nine buffers held the select of the secondary transform's output word 48 ps past the limit, where no sizing could help. The stage therefore first folds every chain of four or more buffers on a path within 20 ps of the limit at SS: the buffers keep their places and loads, and each group of about the square root of the chain's length is fed from the head of the group before. Sizing, pin swaps and Vt swaps then repair setup, and hold buffers go in last. Before any of this, the stage brings the fine gates into the arrival window of the flops on leaf buffers on the extracted wires, where the tree stage could judge only on estimates: a gate outside the window by more than a 1 ps margin tries one size step of its own drive, one size step of the tree buffer that drives its clock pin either way, and that buffer's RVT or SLVT twin, one change at a time, and a change stays only where the gates' total distance outside shrinks, no more gates lie outside and the spread of all flops grows by at most 0.5 ps at either corner. The gates keep their LVT masters. The nets of the resized cells are then routed again with the repair's. In run 29 this resized 14 cells, and every fine gate's flops lie within the window after routing.
 
 Floorplan
 ---------

@@ -384,5 +384,18 @@ Every run at full size, with the stage it reached and its main figures. Setup ti
      - 0
      - 0
      - 0.4%
+   * - 29
+     - 7ca1638, flow of commit ea5d31f
+     - every stage to detailed routing from an empty build folder at commit 779cad9, the post-route stage onward, sign-off and own checks at commit ea5d31f; ``make signoff RELEASE=1`` at commit bcfaa25 on the same build (release 2.2); every own check passes
+     - 73,130 placed
+     - 11,645
+     - 190.1 x 118.8
+     - 55.4%
+     - +14.4 (extracted)
+     - 0
+     - +3.5 at FF
+     - 0
+     - 0
+     - 0.4%
 
-Runs 1 to 4, run 11 and the CI rehearsal give timing on estimated parasitics with ideal clocks. Runs 5 to 8 and 13 to 28 give it after the clock tree, and the figure marked extracted is the sign-off's, except in run 17, which the flow's own extraction judged. Releases 1.0 and 1.1 are no runs of the flow: each is a ``--release`` sign-off run, on run 14's and run 15's build (``release-1.0.rst``, ``release-1.1.rst``). Runs 20 to 22 made release 1.2 and are recorded in ``release-1.2.rst``. The records: `r01-first-synthesis.rst`, `r02-first-placement.rst`, `r03-reworked-rtl.rst`, `r04-rtl-paths.rst`, `r05-first-route.rst`, `r06-reworked-rtl-to-route.rst`, `r07-first-signoff.rst`, `r08-outline-and-buffers.rst`, `r09-rtl-check.rst`, `r10-eco.rst`, `r11-4x4-placement.rst`, `r12-mutants.rst`, `r13-word-registers-to-route.rst`, `r14-closing-run.rst`, `r15-tree-and-chains.rst`, `r16-clean-run.rst`, `r17-gain-buffering.rst`, `r18-eco1-layout.rst` (with the ECO script's steps in `eco1-layout.rst`), `r19-eco1-chains.rst`, `eco1-bench.rst`, `release-1.0.rst`, `release-1.1.rst`, `release-1.2.rst`, `power-baseline.rst`, `mutants-2.0.rst`, `r23-fine-gates.rst`, `r24-location-slices.rst` (runs 24 to 27), `release-2.0.rst`, `r28-release-2.1.rst`, `release-2.1.rst`.
+Runs 1 to 4, run 11 and the CI rehearsal give timing on estimated parasitics with ideal clocks. Runs 5 to 8 and 13 to 29 give it after the clock tree, and the figure marked extracted is the sign-off's, except in run 17, which the flow's own extraction judged. Releases 1.0 and 1.1 are no runs of the flow: each is a ``--release`` sign-off run, on run 14's and run 15's build (``release-1.0.rst``, ``release-1.1.rst``). Runs 20 to 22 made release 1.2 and are recorded in ``release-1.2.rst``. The records: `r01-first-synthesis.rst`, `r02-first-placement.rst`, `r03-reworked-rtl.rst`, `r04-rtl-paths.rst`, `r05-first-route.rst`, `r06-reworked-rtl-to-route.rst`, `r07-first-signoff.rst`, `r08-outline-and-buffers.rst`, `r09-rtl-check.rst`, `r10-eco.rst`, `r11-4x4-placement.rst`, `r12-mutants.rst`, `r13-word-registers-to-route.rst`, `r14-closing-run.rst`, `r15-tree-and-chains.rst`, `r16-clean-run.rst`, `r17-gain-buffering.rst`, `r18-eco1-layout.rst` (with the ECO script's steps in `eco1-layout.rst`), `r19-eco1-chains.rst`, `eco1-bench.rst`, `release-1.0.rst`, `release-1.1.rst`, `release-1.2.rst`, `power-baseline.rst`, `mutants-2.0.rst`, `r23-fine-gates.rst`, `r24-location-slices.rst` (runs 24 to 27), `release-2.0.rst`, `r28-release-2.1.rst`, `release-2.1.rst`, `r29-leaf-window.rst`, `release-2.2.rst`.
