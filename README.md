@@ -45,4 +45,4 @@ The project needs the installed `signoff` command, which is its sign-off: only `
 
 [doc/build.md](doc/build.md) lists every target, the hand-off views and the tools, and the specification is in [doc/plan.rst](doc/plan.rst) and [doc/interface.rst](doc/interface.rst).
 
-`.ci/run` passed all 8 of its steps in a fresh clone of commit ea5d31f, which holds run 29's RTL, constraints and flow, with an empty home folder. The long runs of `make signoff` are outside CI, and run 29 is the latest.
+`.ci/run` passed all 8 of its steps in fresh clones of commit ea5d31f, which holds run 29's RTL, constraints and flow, and of commit b791fa4, each with an empty home folder. The long runs of `make signoff` are outside CI, and run 29 is the latest.
