@@ -154,7 +154,7 @@ Weaknesses
 ----------
 
 - The clock report passes with little room: the earliest fine gate's flops at SS arrive 0.2 ps after the earliest flop on a leaf buffer (296.6 against 296.4 ps). A change of routing near those branches can fail it again.
-- Hold at FF fell from +5.2 to +3.5 ps. The post-route repair reached +5.2 ps on estimated wires for the nets it changed, and the routed, extracted result is 1.7 ps lower. Sign-off's worst hold path at FF runs from ``u_transform_4x4.columns[66]`` to ``u_transform_4x4.rows[18]``, both behind fine gates of the 4x4 path, whose capture branch arrives 39.7 ps after the launch branch. Whether the window's RVT step on the 4x4 path's ``BUFx24`` or the routing of the changed nets moved it was not looked for.
+- Hold at FF fell from +5.2 to +3.5 ps. The post-route repair reached +5.2 ps on estimated wires for the nets it changed, and the routed, extracted result is 1.7 ps lower. Sign-off's worst hold path at FF runs from ``u_transform_4x4.columns[66]`` to ``u_transform_4x4.rows[18]``, both behind fine gates of the 4x4 path, whose capture branch arrives 39.7 ps after the launch branch. On that path, run 28's final database gives +7.4 ps and run 29's +3.5 ps at FF (both read in OpenROAD with each run's final SPEF): the launch branch is the same to 0.1 ps, and the capture branch's ``BUFx24`` (``clkbuf_3_7__f_transform_4x4_clk``) takes 40.9 ps where it took 36.9 ps, with the same output net, loads and wire capacitance. Its input net also feeds ``clkbuf_split_2``, the ``BUFx24`` that the window stepped to RVT, and was routed again with it, so the RVT twin's input pin or that net's new route slowed the edge at its input; the two were not told apart.
 - The tree now holds three SLVT and one RVT buffer among its LVT cells. Sign-off derates every cell alike, and no check judges how differently the flavours track between corners.
 - The post-route stage cannot pad an early gate (see the trials), so an early gate whose drive and driver steps fail stays outside.
 - As in run 28: the 4x4 hold's limit of 12 rests on a simulated sweep, not on a proof; the ``scan_enable`` arcs at SS are longer than the functional period, so a chip must hold the pin at 0 in its functional mode; the deck's DRC samples 52 of the die's 260 windows.
